@@ -1,0 +1,170 @@
+SicilyStrait-EC interface
+=========================
+
+This note specifies what is seen at the ports and registers of
+``echo_canceller``, fully enough to verify the block from outside. Cycle
+numbers and arithmetic are those of the specification.
+
+Ports
+-----
+
+===================  =====  ====  ==========  =====================================
+port                 dir    bits  clock       function
+===================  =====  ====  ==========  =====================================
+``clk``              in     1                 core clock, 150 MHz
+``rst_n``            in     1     clk         core reset, active low
+``tx_valid``         in     1     clk         transmit sample valid
+``tx_i``, ``tx_q``   in     12    clk         transmit reference sample
+``rx_valid``         in     1     clk         receive sample valid
+``rx_i``, ``rx_q``   in     12    clk         receive sample
+``out_valid``        out    1     clk         cancelled sample valid
+``out_i``, ``out_q`` out    14    clk         cancelled sample
+``s_axi_aclk``       in     1                 AXI4-Lite clock, 75 MHz
+``s_axi_aresetn``    in     1     s_axi_aclk  AXI4-Lite reset, active low
+``s_axi_awvalid``    in     1     s_axi_aclk  write address valid
+``s_axi_awready``    out    1     s_axi_aclk  write address ready
+``s_axi_awaddr``     in     12    s_axi_aclk  write address
+``s_axi_wvalid``     in     1     s_axi_aclk  write data valid
+``s_axi_wready``     out    1     s_axi_aclk  write data ready
+``s_axi_wdata``      in     32    s_axi_aclk  write data
+``s_axi_wstrb``      in     4     s_axi_aclk  write byte strobes
+``s_axi_bvalid``     out    1     s_axi_aclk  write response valid
+``s_axi_bready``     in     1     s_axi_aclk  write response ready
+``s_axi_bresp``      out    2     s_axi_aclk  write response
+``s_axi_arvalid``    in     1     s_axi_aclk  read address valid
+``s_axi_arready``    out    1     s_axi_aclk  read address ready
+``s_axi_araddr``     in     12    s_axi_aclk  read address
+``s_axi_rvalid``     out    1     s_axi_aclk  read data valid
+``s_axi_rready``     in     1     s_axi_aclk  read data ready
+``s_axi_rdata``      out    32    s_axi_aclk  read data
+``s_axi_rresp``      out    2     s_axi_aclk  read response
+``scan_en``          in     1                 scan shift enable
+``scan_mode``        in     1                 scan mode: clock gates on, resets from ports
+``scan_in``          in     8                 scan chain inputs
+``scan_out``         out    8                 scan chain outputs
+===================  =====  ====  ==========  =====================================
+
+Streams
+-------
+
+The sample streams have no back-pressure. A transmit sample is taken in every
+cycle, as zero when ``tx_valid`` is low, from cycle 256 after a core reset
+(the end of ``memory_init``). A receive sample is taken in every cycle, and
+``out_valid`` repeats ``rx_valid`` two cycles later. ``out_i`` and ``out_q``
+are defined in every cycle after reset, valid or not: they are the cancelled
+value of whatever ``rx_i`` and ``rx_q`` held. While ``rst_n`` holds the core in
+reset, ``out_valid`` and the output data are low and the inputs are ignored.
+
+Registers
+---------
+
+Addresses are byte offsets, and bits 1:0 of an address are ignored. Reserved
+bits read as zero and ignore writes. ``s_axi_wstrb`` selects the bytes that a
+write changes.
+
+=========  ============  ======  ===========  ===================================
+offset     register      access  reset        fields
+=========  ============  ======  ===========  ===================================
+0x000      ID            R       0x5EC101nn   31:16 identification 0x5EC1, 15:8
+                                              revision 1, 7:0 ``OUT_TAPS``
+0x004      CONTROL       RW      0            0 ``freeze``
+0x008      STATUS        R                    0 ``init_done``, 1 ``frozen``
+0x00C      DELAY         RW      0            7:0 bulk delay D
+0x010      STEP          RW      0x00080808   3:0 SW, 11:8 SG, 19:16 SH
+0x100      H0 to H3      R       see below    15:0 I, 31:16 Q, sign extended
+0x200      W0 to W(T-1)  R       0            15:0 I, 31:16 Q, sign extended
+0x800      G0 to G511    R       0x00004000   15:0 I, 31:16 Q
+=========  ============  ======  ===========  ===================================
+
+``H0`` resets to 0x00001000 and ``H1`` to ``H3`` to zero. ``frozen`` is the
+freeze state of the current lane period. Every other address, ``W`` beyond
+``OUT_TAPS - 1`` included, is unmapped.
+
+Responses
+~~~~~~~~~
+
+* OKAY for a read of any register above and for a write to CONTROL, DELAY or
+  STEP.
+* SLVERR for a write to a read-only register, for any access to an unmapped
+  address (a read then returns zero data), and for a transfer that a core reset
+  interrupts.
+
+AXI4-Lite transfers
+-------------------
+
+The slave handles one transfer at a time. It accepts a write only when it sees
+``s_axi_awvalid`` and ``s_axi_wvalid`` high at the same ``s_axi_aclk`` edge,
+so a held write always has its data. A master that presents the address alone
+waits until it presents the data too.
+
+* When idle, the slave samples the valid inputs at each edge. After an edge at
+  which it sees a write (both valids) or a read, it raises the matching readies
+  for one cycle, and the handshake completes at the next edge.
+* When it sees a write and a read at the same edge, the write goes first and
+  the read is accepted after the write's response handshake.
+* A write whose handshake completes at the edge that ends core cycle c changes
+  the register in cycle ``c + 6``. ``s_axi_bvalid`` rises three ``s_axi_aclk``
+  edges after the handshake.
+* A read whose handshake completes at the edge that ends core cycle c returns
+  the register as held in cycle ``c + 2``. A table entry is read on port B in
+  the first cycle from ``c + 2`` on whose phase is 0 or 2, and returns the
+  entry as left by all earlier writes. ``s_axi_rvalid`` rises within four
+  ``s_axi_aclk`` edges of the handshake.
+* No transfer is accepted while either reset is active, while the AXI side
+  sees the core reset, or before ``init_done``.
+
+Where requests meet
+-------------------
+
+Write and read in one cycle
+    The write is taken first, so the read returns the value after the write.
+    A read and a write can never meet at one register in one core cycle.
+
+Configuration changes mid-stream
+    A DELAY write switches the bulk-delay read address in the cycle it takes
+    effect. A STEP write applies to lane updates from the lane cycle in which
+    it is held, and to table and input FIR updates whose ``d`` is held from
+    that cycle. A CONTROL write takes effect at the next period whose freeze
+    state is sampled after it.
+
+Table readback against table update
+    Port B is used by the update in phases 1 and 3 and by readback in phases 0
+    and 2, so they never meet. Readback during adaptation returns the entry's
+    value in its read cycle.
+
+Forward read against update write
+    A forward read of an entry that port B writes in the same cycle returns
+    the new value, by bypass. The SRAM read is not issued then.
+
+Bulk delay 0 and 255
+    At D = 0 the sample written in a cycle is the one read, and it is returned
+    from a register. At D = 255 the read address is one ahead of the write
+    address, and the oldest sample is returned.
+
+Coefficient readback against update
+    ``W`` and ``H`` reads return the register as held in cycle ``c + 2``, so a
+    read during adaptation returns a value that the model gives for that cycle.
+
+Core reset during a transfer
+    The AXI side sees the core reset one cycle before the core does. It stops
+    accepting, answers any accepted transfer that has no response yet with
+    SLVERR (reads with zero data), and leaves a response that is already valid
+    at the port unchanged until its handshake. No read is left without a
+    response.
+
+AXI reset during a transfer
+    The interface returns to idle and drops any held transfer and response.
+    A write that was accepted less than two edges before the synchronized
+    reset appears does not change the configuration. The slave's outputs go
+    low within three ``s_axi_aclk`` edges of the reset's assertion, so the
+    master must not sample them during its own reset.
+
+Integration
+-----------
+
+* ``s_axi_aclk`` must be ``clk`` divided by two from the same source, with
+  its rising edges within 100 ps of those of ``clk`` at the ports.
+* Each reset must be held for at least four ``s_axi_aclk`` periods.
+* The transmit inputs are timed against 2.7 ns of outside delay, the receive
+  inputs alike, the outputs against 3.0 ns, and the AXI4-Lite ports against
+  6.7 ns each way.

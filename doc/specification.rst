@@ -1,0 +1,435 @@
+SicilyStrait-EC specification
+=============================
+
+SicilyStrait-EC is the nonlinear transmit-echo canceller of a full-duplex cable
+node. It models the echo path as a Wiener-Hammerstein chain, a linear input
+FIR, a memoryless complex gain that depends on the signal envelope and a linear
+output FIR, and subtracts its estimate from the receive stream at one complex
+sample per 150 MHz clock. All three parts adapt by delayed LMS. The chip
+carries four copies, one per band segment.
+
+The block is one level, ``echo_canceller``, in IHP SG13G2 with seven two-port
+256x32 SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``). Ports, registers and the
+outcome of every conflict are in the interface specification. This document
+fixes the arithmetic and the cycle of every event, so that the reference model
+is bit-exact with the RTL.
+
+Notation
+--------
+
+Cycles are counted on ``core_clk`` from cycle 0, the first cycle in which the
+core is out of reset (see `Resets`_). A value "in cycle c" is the output of a
+register during cycle c. All quantities are two's complement integers.
+
+* ``round(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` for ``s >= 1`` (half up).
+* ``satN(x)`` clamps ``x`` to ``[-2^(N-1), 2^(N-1)-1]``.
+* Complex values have an in-phase (I) and a quadrature (Q) part, and every
+  operation on them applies per part. ``a * b`` is the exact complex product,
+  ``conj(a)`` negates Q.
+* ``T`` is ``OUT_TAPS`` (8 to 20) and ``L = ceil(T/4)`` the number of output
+  FIR lanes. The planned build has ``T = 16`` and ``L = 4``.
+* ``ph(c) = c mod 4`` is the phase of cycle c. A period is four cycles that
+  start at a cycle of phase 0.
+
+Number formats
+--------------
+
+============================  =======  ==========================================
+quantity                      bits     scale
+============================  =======  ==========================================
+``tx``, ``rx`` samples        12       integer, full scale 2047
+bulk-delayed sample ``xd``    12       as ``tx``
+input FIR coefficient ``h``   14       1.0 = 4096 (range -2 to 2)
+input FIR output ``u``        15       ``xd`` times 8 at ``h0 = 1.0``
+magnitude ``mag``             14 (u)   ``min(16383, floor(sqrt(uI^2+uQ^2)))``
+gain entry ``G``              16       1.0 = 16384
+interpolated gain ``g``       16       as ``G``
+gain output ``v``             16       as ``u`` at unity gain
+output FIR coefficient ``w``  14       1.0 = 8192
+cancelled sample ``e``        14       ``rx`` times 4
+backpropagated error ``d``    16       as ``e``
+input FIR error ``du``        16       as ``e``
+============================  =======  ==========================================
+
+Forward path
+------------
+
+A sample is followed through the forward path under its index m, the cycle in
+which its tap-0 product reaches the subtractor. A transmit sample presented in
+cycle ``m - 20`` gets index m.
+
+Transmit port
+    ``x(c)``, the transmit port register in cycle c, holds ``tx`` of cycle
+    ``c - 1`` when ``tx_valid`` was high and ``c - 1 >= 256``, and zero
+    otherwise.
+
+Bulk delay
+    ``xd(m) = x(m - 19 - D)``, where ``D`` is the bulk delay register (0 to
+    255) in cycle ``m - 19``, and ``x`` of a negative cycle is zero. The bulk
+    delay SRAM is written with ``x(c)`` at address ``c mod 256`` in cycle c and
+    read at ``(c - D) mod 256`` in the same cycle. At ``D = 0`` the read would
+    meet the write, so the read is not issued and the registered write data is
+    returned in its place. ``xd(m)`` is available in cycle ``m - 17``.
+
+Input FIR
+    ``u(m) = sat15(round(sum_{j=0..3} h_j * xd(m - j), 9))``, with ``h_j`` as
+    held in cycle ``m - 17``. ``u(m)`` is in a register in cycle ``m - 15``.
+
+Magnitude
+    ``mag(m) = min(16383, isqrt(uI^2 + uQ^2))``, exact, in a register in cycle
+    ``m - 9``. The table index is ``k = mag >> 5`` (0 to 511), the fraction
+    ``f = mag mod 32``. When ``k = 511`` the fraction ``fe`` is 0, otherwise
+    ``fe = f``.
+
+Table read
+    The even bank holds entries 0, 2, ... 510 at address ``n >> 1``, the odd
+    bank entries 1, 3, ... 511. In cycle ``m - 9`` port A reads the even bank
+    at ``((k + 1) >> 1) mod 256`` and the odd bank at ``k >> 1``, which give
+    ``Gk = G[k]`` and ``Gk1 = G[k+1]``. At ``k = 511`` the even address wraps
+    to entry 0, whose value is not used. The read returns the table content
+    including every port B write of cycles up to and including ``m - 9``. A
+    port B write to the entry being read in the same cycle is returned by
+    bypass, and the SRAM read is then not issued.
+
+Interpolation
+    ``g(m) = Gk + round((Gk1 - Gk) * fe, 5)``, in a register in cycle
+    ``m - 5``. The result lies between ``Gk`` and ``Gk1``, so it needs no
+    saturation.
+
+Gain multiply
+    ``v(m) = sat16(round(g(m) * u(m), 14))``, in a register in cycle ``m - 3``.
+
+Output FIR and subtractor
+    ``v(m)`` is copied into a register at every lane in cycle ``m - 2``. The
+    FIR is in transposed form: tap k forms ``w_k * v`` when ``v`` arrives and
+    its partial sum reaches the subtractor k cycles later. The estimate in
+    cycle s is
+
+    ``S(s) = sum_{k=0..T-1} w_k(s - 2 - k) * v(s - k)``
+
+    where ``w_k(c)`` is the coefficient register in cycle c. The subtractor
+    computes
+
+    ``e(s) = sat14(4 * r(s) - y(s))``, ``y(s) = round(S(s), 13)`` for
+    ``s >= 256`` and 0 before,
+
+    where ``r(s)`` is the receive data presented in cycle ``s - 1``, whatever
+    ``rx_valid`` was. ``e(s)`` drives ``out_i`` and ``out_q`` in cycle
+    ``s + 1``, and ``out_valid`` in cycle ``s + 1`` is ``rx_valid`` of cycle
+    ``s - 1``. Out of reset every output register is zero.
+
+Latency
+~~~~~~~
+
+The transmit latency is counted from the cycle in which a sample is presented
+at ``tx_*`` to the cycle in which its tap-0 product is at the subtractor. It is
+20 cycles at zero bulk delay (limit 32), and the product drives ``out_*`` one
+cycle later. The receive latency is counted from the cycle in which a sample is
+presented at ``rx_*`` to the cycle in which its cancelled sample is at
+``out_*``. It is 2 cycles (limit 4). Both are fixed: no input, register or
+state changes them, and every cycle carries one sample, so the throughput is
+one sample per cycle.
+
+The forward stages are placed from logic depth at the slow corner, and the
+numbers above are the unit boundaries.
+
+=======================  ==================  ====================
+unit                     output register     stages after input
+=======================  ==================  ====================
+transmit port            ``m - 19``          1
+bulk delay               ``m - 17``          2 (SRAM read)
+input FIR                ``m - 15``          2
+magnitude                ``m - 9``           6
+table read               ``m - 7``           2 (SRAM read)
+interpolation            ``m - 5``           2
+gain multiply            ``m - 3``           2
+broadcast                ``m - 2``           1
+output FIR               ``m``               2
+subtractor               ``m + 1``           1 (output register)
+=======================  ==================  ====================
+
+Adaptation
+----------
+
+Errors
+~~~~~~
+
+The error used for adaptation is ``ee(s) = e(s)`` when ``rx_valid`` of cycle
+``s - 1`` was high and ``s >= 256``, and zero otherwise. ``e`` drives the
+output register in cycle ``s + 1``, and one copy of that register reaches every
+lane in cycle ``s + 2``. In the following, lane cycle ``c`` is the cycle in
+which error ``ee(c - 2)`` is at the lanes.
+
+Lanes and anchors
+~~~~~~~~~~~~~~~~~
+
+Lane g (0 to L-1) holds taps ``4g`` to ``4g + 3``. Lane 0 lies at the
+subtractor, lane L-1 at the west end. In lane cycle c, lane g works on tap
+``k = 4g + ph(c)`` only. A tap with ``k >= T`` does not exist and contributes
+nothing.
+
+Every lane holds an anchor regressor for the whole period. In the period that
+starts at cycle ``c0``, lane g holds ``v(c0 - 2 - 4g)``, so that for each of
+its taps ``v(c - 2 - k)`` is the anchor. Lane 0 loads its anchor from the v
+delay line at the end of the cycle before the period, and lane g loads lane
+``g - 1``'s anchor at the same edge. Anchors are never gated.
+
+Freeze
+~~~~~~
+
+``Fz(c0)``, the freeze state of the period starting at cycle ``c0``, is the
+freeze bit of the control register as held in cycle ``c0 - 2``. A period with
+``Fz = 1`` is frozen.
+
+Output FIR update
+~~~~~~~~~~~~~~~~~
+
+In lane cycle c of an unfrozen period, tap ``k = 4g + ph(c)`` is updated by
+
+``w_k <- sat14(w_k + round(ee(c - 2) * conj(v(c - 2 - k)), 12 + SW))``
+
+where ``SW`` is the output FIR step field in cycle c. The new value is held
+from cycle ``c + 3``, before the tap's next update at ``c + 4``. In a frozen
+period no output coefficient changes.
+
+Backpropagation
+~~~~~~~~~~~~~~~
+
+In the same lane cycle the lane forms ``conj(w_k(c)) * ee(c - 2)``, with the
+coefficient before that cycle's update, and adds it to the partial sum of its
+anchor. Partial sums move one lane west per period with their anchor, so for
+anchor ``p`` (``p mod 4 = 2``)
+
+``d(p) = sat16(round(sum_{k=0..T-1} conj(w_k(p + 2 + k)) * ee(p + k), 13))``
+
+is held at the west end in cycle ``tp = p + 4L + 4``.
+
+``d(p)`` is applied to the table and the input FIR only when ``p + 2 >= 256``
+and none of the L periods in which it was summed (those starting at
+``p + 2 + 4g``, g = 0 to L-1) was frozen. Once applied, its table and input
+FIR updates complete even if a later period is frozen. After a freeze ends,
+the first L anchors are therefore not applied, because their partial sums were
+held over the freeze.
+
+Table update
+~~~~~~~~~~~~
+
+For an applied ``d(p)``, with ``k``, ``fe`` and ``u(p)`` of the same index and
+``SG`` the table step field in cycle ``tp``:
+
+* ``P = d(p) * conj(u(p))``, exact.
+* ``inc_lo = round(P * (32 - fe), 21 + SG)`` and ``inc_hi = round(P * fe, 21 + SG)``.
+* Port B reads ``Gk`` and ``Gk1`` in cycle ``tp + 3``, and writes
+  ``sat16(Gk + inc_lo + leak(Gk))`` and ``sat16(Gk1 + inc_hi + leak(Gk1))``
+  back in cycle ``tp + 5``. At ``k = 511`` only entry 511 is written.
+
+Port B therefore reads in cycles of phase 1 and writes in cycles of phase 3.
+The next anchor's read comes after the write, so updates never overlap.
+
+Leakage
+    ``(h, G, w)`` and ``(h, G/c, c w)`` give the same estimate for any complex
+    c, so nothing in the error opposes a slow drift of scale between the table
+    and the output FIR, and rounding drives one. A weak pull towards unity pins
+    the table's scale, and one on ``h0`` pins the input FIR's. For anchors with
+    ``((p + 2) / 4) mod 256 = 0``, ``leak(x)`` moves each part of an entry one
+    LSB towards unity (I towards 16384, Q towards 0); for other anchors it is
+    zero. The pull acts at most once per 1024 cycles on one table pair, far
+    below the adaptation rate.
+
+Input FIR update
+~~~~~~~~~~~~~~~~
+
+The input FIR error uses the gain interpolated again from the pair that port B
+read, before its update:
+
+* ``gb = Gk + round((Gk1 - Gk) * fe, 5)``
+* ``du = sat16(round(conj(gb) * d(p), 14))``
+
+With ``SH`` the input FIR step field in cycle ``tp``, for i = 0 to 3 the tap
+``j = 3 - i`` is updated by
+
+``h_j <- sat14(h_j + round(du * conj(xd(p - j)), 8 + SH) + lk)``
+
+and holds the new value from cycle ``tp + 11 + i``. ``lk`` is the leak of
+``h0`` towards (4096, 0) for ``j = 0`` in a leak anchor, computed from ``h0``
+before the update, and zero otherwise. The ``xd`` line is read at a fixed
+offset, so it returns ``xd(p - 3 + i)`` in the i-th cycle, which is why the
+taps are taken from 3 down to 0.
+
+Delay lines and offsets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Four two-port SRAMs hold the regressor history. Each is written on port A
+every cycle at address ``c mod 256`` and read on port B at a fixed offset
+behind it. A word written in cycle w and read in cycle ``w + o`` is in the
+read register two cycles later.
+
+=================  ===========  ================  ==============  ==========
+line               written      value             read offset     T = 16
+=================  ===========  ================  ==============  ==========
+``xd``             ``m - 16``   ``xd(m)``         ``4L + 29``     45
+``u``              ``m - 15``   ``u(m)``          ``4L + 17``     33
+magnitude          ``m - 9``    ``mag(m)``        ``4L + 11``     27
+``v``              ``m - 3``    ``v(m)``          2               2
+=================  ===========  ================  ==============  ==========
+
+Word layouts: ``xd`` and bulk delay words hold I in bits 11:0 and Q in bits
+23:12; ``u`` holds I in 14:0 and Q in 29:15; magnitude in 13:0; ``v`` and
+table entries hold I in 15:0 and Q in 31:16. Unused bits are written 0.
+
+Adaptation schedule for anchor p
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  ======================================
+cycle                    event
+=======================  ======================================
+``p + 2 + 4g + j``       lane g, phase j: update and product
+``tp = p + 4L + 4``      ``d(p)``, ``u(p)`` and ``mag(p)`` held
+``tp + 3``               port B reads the pair
+``tp + 5``               port B writes the pair
+``tp + 8``               ``du`` held
+``tp + 8 + i``           ``xd(p - 3 + i)`` held, i = 0 to 3
+``tp + 11 + i``          ``h_(3-i)`` holds its new value
+=======================  ======================================
+
+Step sizes
+~~~~~~~~~~
+
+The step register holds three 4-bit fields, ``SW``, ``SG`` and ``SH``, each
+reset to 8. A larger field is a smaller step.
+
+Reset values
+~~~~~~~~~~~~
+
+After a core reset ``h`` is a unit impulse (``h0 = 4096``, ``h1`` to ``h3``
+zero), every table entry is unity (16384, 0) and ``w`` is zero. With ``h`` or
+the table at zero every gradient would be zero and nothing would adapt. The
+output FIR moves first, because ``v`` is nonzero from the first sample.
+
+Memory initialization
+---------------------
+
+After a core reset the block runs ``memory_init`` in cycles 0 to 255. In cycle
+c it writes unity into entry ``c`` of both table banks on port B and zero into
+address c of the bulk delay and the four lines on port A. During it:
+
+* no transmit sample is accepted and the estimate is zero, so ``out_*`` carries
+  ``sat14(4 r)`` with its ``rx_valid``;
+* errors do not adapt (``ee`` is zero) and no ``d`` is applied;
+* the forward table reads and all delay-line reads are not issued, and their
+  read registers hold zero, so no uninitialized word reaches the data path;
+* the AXI side accepts no transfer.
+
+The status bit ``init_done`` is set from cycle 256. Registers in the forward
+path need no reset of their own, because zero data flushes them during
+``memory_init``. Coefficients, control state and valid flags are reset.
+
+Clocks
+------
+
+==============  ================  ============  ===========
+clock           port              func          shift
+==============  ================  ============  ===========
+``core_clk``    ``clk``           6.667 ns      40 ns
+``axi_clk``     ``s_axi_aclk``    13.334 ns     40 ns
+==============  ================  ============  ===========
+
+``axi_clk`` is divided from the same source outside the block and is phase
+aligned with ``core_clk``: every ``axi_clk`` rising edge coincides with a
+``core_clk`` rising edge. Transfers between the two are ordinary timed paths,
+with no synchronizer. Only the AXI handshake registers run on ``axi_clk``.
+
+Skew between the two clock ports
+    The block's timing assumes that the two clock edges reach the ports within
+    100 ps of each other at every corner. The constraints add those 100 ps to
+    the uncertainty between ``core_clk`` and ``axi_clk`` in both directions,
+    for setup and for hold, and chip integration must meet the figure.
+
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
+Uncertainty is 200 ps for setup and 50 ps for hold, with 5% on-chip variation.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are
+active low and both clocks run during reset. Each reset is asserted and
+released through its own synchronizer, so every register changes on an edge of
+its own clock.
+
+* ``rst_n`` passes three ``core_clk`` registers. The AXI side sees the second
+  stage, one cycle before the third stage resets the core. If edge R is the
+  first rising edge of ``clk`` that samples ``rst_n`` high, cycle 0 starts at
+  edge ``R + 2``.
+* ``s_axi_aresetn`` passes two ``axi_clk`` registers.
+* Each reset must be held low for at least four ``axi_clk`` periods, that is
+  four consecutive ``s_axi_aclk`` rising edges and eight ``clk`` rising edges.
+  That clears the synchronizers, the AXI side's view of the core reset and
+  every pipeline that the reset reaches.
+
+A core reset alone returns the configuration, the coefficients, the table and
+the pipelines to their reset values and starts ``memory_init``. The AXI side
+stops accepting when it sees the core reset, completes any transfer it holds
+with SLVERR, and keeps a response that is already valid at the port unchanged.
+
+An AXI reset alone returns the bus interface to idle. The configuration and
+adaptation are untouched. A write that was accepted less than two ``axi_clk``
+edges before the synchronized reset appears is dropped, because the master
+may not have seen the handshake.
+
+In scan mode (``scan_mode`` high) both resets come straight from their ports
+and every clock gate is enabled.
+
+Modes
+-----
+
+In ``func`` both scan inputs are low. In ``shift`` (25 MHz on both clocks)
+``scan_en`` and ``scan_mode`` are high. The design is full scan with eight
+chains, and the ``axi_clk`` registers are on chains of their own, so no chain
+changes clock. The clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate``
+wrapper) stop the lanes' update and backpropagation registers, the output
+coefficients, the table update and the input FIR update while frozen.
+
+Floorplan
+---------
+
+The block is a 5:1 strip between the transmit front end to the north and the
+receive front end to the south. Data flows west to east on the forward path and
+east to west on the adaptation path.
+
+* The seven SRAMs (702.8 um by 137.0 um) lie unrotated in two rows, pins facing
+  the middle band, with a 40 um halo. The north row holds the bulk delay and
+  the even and odd gain banks, the south row the ``xd``, ``u`` and magnitude
+  lines and then the ``v`` line. Both rows start 150 um in from the west edge.
+* The transmit pins use the window at the west end of the north edge, west of
+  the north row. ``clk`` and ``rst_n`` sit on the north edge east of the north
+  row. The receive and output pins are on the south edge at the east end, east
+  of the south row. AXI4-Lite and scan pins use the west edge.
+* The bulk delay, input FIR, magnitude, table, interpolation, gain multiply,
+  table update and input FIR update lie in the west band between the rows,
+  followed by lane L-1. The other lanes run east, lane 0 furthest east with
+  the subtractor.
+* Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
+  horizontal straps that also cross the SRAMs' Metal4 supply pins, and
+  TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is
+  the chip's, and the block draws none.
+* The outline is set at RTL freeze from the measured area at 62% utilization
+  (standard cells and macros over the core).
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+With 1.9 mm2 of cells and 0.67 mm2 of SRAMs at 62%, the core needs about
+4.2 mm2, so a 5:1 strip is about 4.6 mm by 0.92 mm. Each row of three or four
+SRAMs with their halos is about 2.2 to 3.0 mm long, which keeps the rows in the
+west half and leaves the east end for the lanes.
+
+Each SRAM read leaves about 1.1 ns of the 6.667 ns period after its 5.3 ns
+clock-to-output at the slow corner, so every read lands in a register at the
+macro's pins.
+
+IR drop
+~~~~~~~
+
+Static IR drop is at most 3% of the supply on each rail. The analysis feeds
+the grid where the chip's TopMetal2 straps cross the block's TopMetal1 straps,
+at a pitch of 100 um in both directions.
