@@ -1,0 +1,68 @@
+// Programmable delay of 0 to 255 transmit samples in one SRAM.
+module bulk_delay (
+    input  wire        clk,
+    input  wire        init_active,
+    input  wire [7:0]  cycle_address,
+    input  wire [7:0]  delay,
+    input  wire [11:0] x_i,
+    input  wire [11:0] x_q,
+    output wire [11:0] xd_i,
+    output wire [11:0] xd_q,
+
+    output wire        sram_a_enable,
+    output wire        sram_a_write,
+    output wire [7:0]  sram_a_address,
+    output wire [31:0] sram_a_write_data,
+    output wire        sram_b_enable,
+    output wire        sram_b_write,
+    output wire [7:0]  sram_b_address,
+    output wire [31:0] sram_b_write_data,
+    // verilator lint_off UNUSEDSIGNAL
+    input  wire [31:0] sram_b_read_data
+    // verilator lint_on UNUSEDSIGNAL
+);
+
+    wire [23:0] sample;
+    wire        read_enable;
+    reg  [23:0] held_sample;
+    reg  [23:0] held_sample_late;
+    reg         bypass;
+    reg         bypass_late;
+    reg  [23:0] read_sample;
+
+    // WRITE PORT
+    assign sample = init_active ? 24'd0 : {x_q, x_i};
+
+    assign sram_a_enable = 1'b1;
+    assign sram_a_write = 1'b1;
+    assign sram_a_address = cycle_address;
+    assign sram_a_write_data = {8'd0, sample};
+
+    // READ PORT
+    // At zero delay the read address equals the write address, which the
+    // macro cannot resolve, so the read is dropped and the sample is taken
+    // from the bypass registers instead.
+    assign read_enable = !init_active && (delay != 8'd0);
+
+    assign sram_b_enable = read_enable;
+    assign sram_b_write = 1'b0;
+    assign sram_b_address = cycle_address - delay;
+    assign sram_b_write_data = 32'd0;
+
+    // BYPASS
+    always @(posedge clk) begin
+        held_sample <= sample;
+        held_sample_late <= held_sample;
+        bypass <= !read_enable;
+        bypass_late <= bypass;
+    end
+
+    // READ DATA
+    always @(posedge clk) begin
+        read_sample <= sram_b_read_data[23:0];
+    end
+
+    assign xd_i = bypass_late ? held_sample_late[11:0] : read_sample[11:0];
+    assign xd_q = bypass_late ? held_sample_late[23:12] : read_sample[23:12];
+
+endmodule
