@@ -55,7 +55,7 @@ def is_leak_anchor(p):
     return ((p + 2) >> 2) & 255 == 0
 
 
-class TableUpdate:
+class AnchorUpdate:
     __slots__ = ("p", "d", "apply", "leak", "k", "fe", "u", "step_g", "step_h",
                  "inc_lo", "inc_hi", "low", "high", "du", "xd")
 
@@ -400,7 +400,7 @@ class EchoModel:
         for lane in range(self.lanes):
             if self.fz[(first + lane) & 63]:
                 apply = False
-        self.d_pending[p + self.d_offset] = TableUpdate(p, d, apply)
+        self.d_pending[p + self.d_offset] = AnchorUpdate(p, d, apply)
 
     # TABLE AND INPUT FIR UPDATE
 

@@ -103,8 +103,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1, help="stimulus seed (default 1)")
     parser.add_argument("--taps", type=int, default=16, help="OUT_TAPS (default 16)")
     parser.add_argument("--delay", type=int, default=0, help="DELAY register, 0 to 255 (default 0)")
-    parser.add_argument("--steps", type=parse_steps, default=[6, 2, 8],
-                        help="SW,SG,SH step fields (default 6,2,8)")
+    parser.add_argument("--steps", type=parse_steps, default=[6, 0, 6],
+                        help="SW,SG,SH step fields (default 6,0,6)")
     parser.add_argument("--config-cycle", type=int, default=300,
                         help="first cycle in which DELAY and STEP hold the values above (default 300)")
     parser.add_argument("--freeze", type=parse_window, action="append", default=[],

@@ -1,0 +1,517 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+import time
+from multiprocessing import Pool
+
+from echo_model import (EchoModel, CONTROL, DELAY, STEP, GAIN_UNITY, H_UNITY,
+                        round_shift, saturate)
+from echo_path import Stimulus, EchoPath, CANCELLER_LAG
+
+STEPS = (6, 0, 6)
+WINDOW = 8192
+
+
+def step_word(steps):
+    return steps[0] | steps[1] << 8 | steps[2] << 16
+
+
+def decibels(numerator, denominator):
+    if denominator <= 0:
+        return float("inf")
+    if numerator <= 0:
+        return float("-inf")
+    return 10 * math.log10(numerator / denominator)
+
+
+class Bench:
+    """Drives the model from a stimulus and keeps echo and residual power per window."""
+
+    def __init__(self, taps=16, stimulus=None, trace=None, window=WINDOW):
+        self.model = EchoModel(taps, trace=trace)
+        self.window = window
+        self.stimulus = stimulus or Stimulus()
+        self.writes = {}
+        self.rx_history = [(0, 0), (0, 0)]
+        self.windows = []
+        self.echo = 0
+        self.residual = 0
+        self.count = 0
+
+    def write(self, cycle, offset, value):
+        self.writes.setdefault(cycle, []).append((offset, value))
+
+    def run(self, cycles, hook=None):
+        model = self.model
+        for _ in range(cycles):
+            cycle = model.cycle
+            for offset, value in self.writes.get(cycle, ()):
+                model.write_register(offset, value)
+            if hook is not None:
+                hook(cycle)
+            inputs = self.stimulus.next()
+            out_valid, out_i, out_q = model.step(*inputs)
+
+            # out_* of cycle c + 1 cancels rx presented in cycle c - 1
+            rx_i, rx_q = self.rx_history[(cycle - 1) & 1]
+            self.rx_history[cycle & 1] = (inputs[4], inputs[5])
+            if out_valid:
+                self.echo += 16 * (rx_i * rx_i + rx_q * rx_q)
+                self.residual += out_i * out_i + out_q * out_q
+            self.count += 1
+            if self.count == self.window:
+                self.windows.append((cycle + 1, self.echo, self.residual))
+                self.echo = self.residual = self.count = 0
+
+    def erle(self, last=1):
+        echo = sum(window[1] for window in self.windows[-last:])
+        residual = sum(window[2] for window in self.windows[-last:])
+        return decibels(echo, residual)
+
+
+def coefficients(model):
+    return ([model.w(k) for k in range(model.taps)], [model.h(j) for j in range(4)],
+            [model.table(n) for n in range(512)])
+
+
+# ADAPTATION
+
+def check_adaptation(cycles=100000, steps=STEPS, delay=40, extra_lag=2, seed=11,
+                     limit_db=25.0):
+    lines = []
+    bench = Bench(stimulus=Stimulus(seed=seed, delay=delay, extra_lag=extra_lag))
+    bench.write(300, DELAY, delay)
+    bench.write(300, STEP, step_word(steps))
+    bench.run(cycles)
+    model = bench.model
+
+    held = Bench(stimulus=Stimulus(seed=seed, delay=delay, extra_lag=extra_lag))
+    held.write(300, DELAY, delay)
+    held.write(300, STEP, step_word((steps[0], 15, 15)))
+    held.run(cycles)
+
+    figures = ", ".join("%.1f" % decibels(echo, residual)
+                        for _, echo, residual in bench.windows[::max(1, len(bench.windows) // 8)])
+    lines.append("echo to residual per %d-cycle window: %s" % (WINDOW, figures))
+    final = bench.erle()
+    lines.append("final window %.1f dB (limit %.1f dB), with table and input FIR held %.1f dB"
+                 % (final, limit_db, held.erle()))
+
+    moved = sum(1 for n in range(512) if model.table(n) != (GAIN_UNITY, 0))
+    h_move = max(abs(model.h(0)[0] - H_UNITY), abs(model.h(0)[1]),
+                 *(abs(part) for j in range(1, 4) for part in model.h(j)))
+    lines.append("table entries moved %d, largest input FIR change %d LSB" % (moved, h_move))
+    lines.append("h = %s" % [model.h(j) for j in range(4)])
+    lines.append("w = %s" % [model.w(k) for k in range(model.taps)])
+    passed = final >= limit_db and moved >= 32 and h_move >= 16
+    return passed, lines
+
+
+# TABLE END
+
+def check_table_end(cycles=30000, steps=STEPS, full_scale=True, level=600, seed=12):
+    forward = {"samples": 0, "k511": 0}
+    k_of = {}
+    low_of = {}
+    g_of = {}
+    writes = []
+    applied = {}
+
+    def collect(record):
+        kind = record["kind"]
+        if kind == "cycle":
+            c = record["cycle"]
+            if c < 400:
+                return
+            k_of[c + 9] = (record["k"], record["fe"])
+            low_of[c + 7] = record["gk"]
+            g_of[c + 5] = record["g"]
+            forward["samples"] += 1
+            forward["k511"] += record["k"] == 511
+        elif kind == "table":
+            writes.append((record["entry"], record["p"]))
+        elif kind == "d" and record["apply"]:
+            applied[record["p"]] = record["k"]
+
+    bench = Bench(stimulus=Stimulus(seed=seed, full_scale=full_scale, level=level),
+                  trace=collect)
+    bench.write(300, STEP, step_word(steps))
+    bench.run(cycles)
+    model = bench.model
+
+    # interpolation at k = 511 must return G[511] itself
+    compared = mismatched = 0
+    for m, (k, fe) in k_of.items():
+        if k == 511 and m in g_of:
+            compared += 1
+            if fe != 0 or g_of[m] != low_of[m]:
+                mismatched += 1
+
+    # anchors whose write lies beyond the run are left out
+    at_top = [p for p, k in applied.items()
+              if k == 511 and p + model.d_offset + 5 < model.cycle]
+    entry_0_writes = sum(1 for entry, source in writes if entry == 0 and source in at_top)
+    wrong_pairs = sum(1 for p in at_top
+                      if sorted(entry for entry, source in writes if source == p) != [511])
+    share = forward["k511"] / max(1, forward["samples"])
+    g511 = model.table(511)
+    moved_511 = abs(g511[0] - GAIN_UNITY) + abs(g511[1])
+    lines = [
+        "k = 511 in %.1f%% of samples, %d applied anchors at k = 511" % (100 * share, len(at_top)),
+        "G[511] = %s, G[510] = %s, G[0] = %s, writes to entry 0 at k = 511: %d" % (
+            g511, model.table(510), model.table(0), entry_0_writes),
+        "anchors at k = 511 writing other than entry 511 alone: %d" % wrong_pairs,
+        "gain at k = 511 differing from G[511]: %d of %d" % (mismatched, compared),
+    ]
+    passed = (share > 0.5 and entry_0_writes == 0 and model.table(0) == (GAIN_UNITY, 0)
+              and wrong_pairs == 0 and compared > 0 and mismatched == 0 and moved_511 >= 64)
+    return passed, lines
+
+
+# FREEZE
+
+def freeze_run(cycles, steps, seed, window, echo_change):
+    """One run with its coefficient changes, d events and snapshots, freeze window or none."""
+    result = {"d": [], "changes": {"w": [], "h": [], "table": []}, "snapshots": {}}
+    current = {}
+    initial = {"w": (0, 0), "h": (0, 0), "table": (GAIN_UNITY, 0)}
+
+    def collect(record):
+        kind = record["kind"]
+        if kind == "d":
+            result["d"].append((record["p"], record["cycle"], record["apply"]))
+        elif kind in initial:
+            key = (kind, record.get("k", record.get("j", record.get("entry"))))
+            old = current.get(key, (H_UNITY, 0) if key == ("h", 0) else initial[kind])
+            value = record["value"]
+            result["changes"][kind].append(
+                (record["cycle"], (value[0] - old[0]) ** 2 + (value[1] - old[1]) ** 2))
+            current[key] = value
+
+    path = EchoPath(CANCELLER_LAG + 2)
+    bench = Bench(stimulus=Stimulus(seed=seed, path=path), trace=collect, window=512)
+    model = bench.model
+    bench.write(300, STEP, step_word(steps))
+    if window:
+        bench.write(window[0], CONTROL, 1)
+        bench.write(window[1], CONTROL, 0)
+        marks = (window[0] + 64, window[1])
+    else:
+        marks = ()
+
+    def hook(cycle):
+        if cycle in marks:
+            result["snapshots"][cycle] = coefficients(model)
+        if echo_change is not None and cycle == echo_change[0]:
+            path.gain = echo_change[1]
+
+    bench.run(cycles, hook)
+    result["windows"] = bench.windows
+    result["lanes"] = model.lanes
+    return result
+
+
+def check_freeze(cycles=64000, steps=STEPS, start=40000, end=45000, echo_change=None, seed=13):
+    span = 8192
+    frozen_run = freeze_run(cycles, steps, seed, (start, end), echo_change)
+    reference = freeze_run(cycles, steps, seed, None, echo_change)
+    lanes = frozen_run["lanes"]
+
+    # Fz(c0) is the freeze bit held in cycle c0 - 2
+    frozen = set(c0 for c0 in range(start + 2, end + 2) if c0 % 4 == 0)
+    resumed_at = max(frozen) + 4
+    wrong_apply = 0
+    dropped = 0
+    for p, tp, apply in frozen_run["d"]:
+        periods = set(p + 2 + 4 * lane for lane in range(lanes))
+        expected = p + 2 >= 256 and not frozen.intersection(periods)
+        wrong_apply += apply != expected
+        dropped += tp >= resumed_at and not apply
+
+    def power(run, first, last):
+        return sum(residual for c, _, residual in run["windows"] if first < c <= last)
+
+    def movement(run, kind, first, last):
+        return math.sqrt(sum(size for c, size in run["changes"][kind] if first <= c < last))
+
+    rise = decibels(power(frozen_run, end, end + span), power(reference, end, end + span))
+    ratios = {}
+    for kind in ("w", "h", "table"):
+        ratios[kind] = (movement(frozen_run, kind, end, end + 1024)
+                        / max(1.0, movement(reference, kind, end, end + 1024)))
+    snapshots = frozen_run["snapshots"]
+    unchanged = snapshots[start + 64] == snapshots[end]
+    resumed = all(any(end <= c < end + 512 for c, _ in frozen_run["changes"][kind])
+                  for kind in ratios)
+    lines = [
+        "coefficients unchanged while frozen: %s, apply flags differing from the rule: %d"
+        % (unchanged, wrong_apply),
+        "anchors not applied after the freeze: %d (expected %d)" % (dropped, lanes),
+        "residual over %d cycles after leaving, against a run without freeze: %+.2f dB"
+        % (span, rise),
+        "coefficient movement in the first 1024 cycles against that run: "
+        + ", ".join("%s %.2f" % item for item in ratios.items()),
+        "all three parts updating within 512 cycles of leaving: %s" % resumed,
+    ]
+    passed = (unchanged and wrong_apply == 0 and dropped == lanes and rise <= 1.0
+              and resumed and all(ratio <= 1.5 for ratio in ratios.values()))
+    return passed, lines
+
+
+# DRIFT
+
+def check_drift(cycles=3000000, steps=STEPS, delay=10, seed=14, reports=6, margin=0.75):
+    bench = Bench(stimulus=Stimulus(seed=seed, delay=delay))
+    bench.write(300, DELAY, delay)
+    bench.write(300, STEP, step_word(steps))
+    model = bench.model
+    extremes = {"w": 0, "h": 0, "g_low": GAIN_UNITY, "g_high": GAIN_UNITY, "g_q": 0}
+    lines = []
+    chunk = 4096
+    report_every = max(chunk, (cycles // reports) // chunk * chunk)
+    done = 0
+    while done < cycles:
+        run = min(chunk, cycles - done)
+        bench.run(run)
+        done += run
+        w_peak = max(max(abs(model.w_i[k]), abs(model.w_q[k])) for k in range(model.taps))
+        h_peak = max(max(abs(model.h_i[j]), abs(model.h_q[j])) for j in range(4))
+        extremes["w"] = max(extremes["w"], w_peak)
+        extremes["h"] = max(extremes["h"], h_peak)
+        extremes["g_low"] = min(extremes["g_low"], min(model.g_i))
+        extremes["g_high"] = max(extremes["g_high"], max(model.g_i))
+        extremes["g_q"] = max(extremes["g_q"], max(abs(q) for q in model.g_q))
+        if done % report_every == 0 or done == cycles:
+            used = [n for n in range(512) if model.table(n) != (GAIN_UNITY, 0)]
+            mean_i = sum(model.g_i[n] for n in used) / max(1, len(used))
+            mean_q = sum(model.g_q[n] for n in used) / max(1, len(used))
+            lines.append("%8d cycles: %.1f dB, |w| %5d, |h| %5d, h0 %s, table I %d..%d, "
+                         "|Q| <= %d, mean of %d moved entries %.0f,%.0f" % (
+                             done, bench.erle(), w_peak, h_peak, model.h(0), min(model.g_i),
+                             max(model.g_i), max(abs(q) for q in model.g_q), len(used),
+                             mean_i, mean_q))
+    w_limit = int(margin * 8191)
+    g_limit = int(margin * 32767)
+    lines.append("peaks over the run: |w| %d, |h| %d (limit %d), table I %d..%d, |Q| %d (limit %d)"
+                 % (extremes["w"], extremes["h"], w_limit, extremes["g_low"], extremes["g_high"],
+                    extremes["g_q"], g_limit))
+    passed = (extremes["w"] <= w_limit and extremes["h"] <= w_limit
+              and extremes["g_high"] <= g_limit and extremes["g_low"] >= -g_limit
+              and extremes["g_q"] <= g_limit and bench.erle() >= 20.0)
+    return passed, lines
+
+
+# SPECIFICATION FORMULAS
+
+def check_formulas(taps_list=(8, 13, 16, 20), cycles=3000, steps=(6, 0, 6),
+                   freeze=(1500, 1700), delay=5, model_class=EchoModel):
+    lines = []
+    passed = True
+    for taps in taps_list:
+        records = {}
+        events = []
+
+        def collect(record):
+            if record["kind"] == "cycle":
+                records[record["cycle"]] = record
+            else:
+                events.append(record)
+
+        model = model_class(taps, trace=collect)
+        stimulus = Stimulus(seed=15, delay=delay)
+        w_history = {}
+        h_history = {}
+        for cycle in range(cycles):
+            if cycle == 300:
+                model.write_register(DELAY, delay)
+                model.write_register(STEP, step_word(steps))
+            if cycle == freeze[0]:
+                model.write_register(CONTROL, 1)
+            if cycle == freeze[1]:
+                model.write_register(CONTROL, 0)
+            w_history[cycle] = [model.w(k) for k in range(taps)]
+            h_history[cycle] = [model.h(j) for j in range(4)]
+            model.step(*stimulus.next())
+
+        lanes = model.lanes
+        x = {c: r["x"] for c, r in records.items()}
+        xd = {c + 17: r["xd"] for c, r in records.items()}
+        u = {c + 15: r["u"] for c, r in records.items()}
+        mag = {c + 9: r["mag"] for c, r in records.items()}
+        v = {c + 3: r["v"] for c, r in records.items()}
+        ee = {c: r["ee"] for c, r in records.items()}
+        errors = {}
+
+        def fail(name):
+            errors[name] = errors.get(name, 0) + 1
+
+        def product(a, b):
+            return a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0]
+
+        for s in range(300, cycles):
+            total = [0, 0]
+            for k in range(taps):
+                term = product(w_history[s - 2 - k][k], v.get(s - k, (0, 0)))
+                total[0] += term[0]
+                total[1] += term[1]
+            if tuple(total) != records[s]["S"]:
+                fail("S")
+            period = s - (s & 3)
+            for lane in range(lanes):
+                if records[s]["anchors"][lane] != v.get(period - 2 - 4 * lane, (0, 0)):
+                    fail("anchor")
+        for m in range(400, cycles - 20):
+            if xd[m] != x.get(m - 19 - delay, (0, 0)):
+                fail("xd")
+            total = [0, 0]
+            for j in range(4):
+                term = product(h_history[m - 17][j], xd[m - j])
+                total[0] += term[0]
+                total[1] += term[1]
+            expected = (saturate(round_shift(total[0], 9), 15),
+                        saturate(round_shift(total[1], 9), 15))
+            if expected != u[m]:
+                fail("u")
+        applied = 0
+        for record in events:
+            if record["kind"] == "d":
+                p = record["p"]
+                if record["cycle"] != p + 4 * lanes + 4:
+                    fail("tp")
+                if p < 300 or not record["apply"]:
+                    continue
+                applied += 1
+                total = [0, 0]
+                for k in range(taps):
+                    wi, wq = w_history[p + 2 + k][k]
+                    term = product((wi, -wq), ee[p + k])
+                    total[0] += term[0]
+                    total[1] += term[1]
+                expected = (saturate(round_shift(total[0], 13), 16),
+                            saturate(round_shift(total[1], 13), 16))
+                if expected != record["d"]:
+                    fail("d")
+                if record["u"] != u[p] or record["k"] != mag[p] >> 5:
+                    fail("u(p) or mag(p)")
+            elif record["kind"] == "h":
+                i = 3 - record["j"]
+                if record["xd"] != xd[record["p"] - 3 + i]:
+                    fail("xd(p - j)")
+                if record["cycle"] != record["p"] + 4 * lanes + 15 + i:
+                    fail("h cycle")
+        lines.append("OUT_TAPS %d: %d cycles, %d applied anchors, mismatches %s" % (
+            taps, cycles, applied, errors or "none"))
+        if errors or applied == 0:
+            passed = False
+    return passed, lines
+
+
+# REGISTERS
+
+def check_registers(model_class=EchoModel):
+    failures = []
+
+    def expect(name, got, wanted):
+        if got != wanted:
+            failures.append("%s: %s, expected %s" % (name, got, wanted))
+
+    for taps in (8, 16, 20):
+        model = model_class(taps)
+        expect("ID", model.read_register(0x000), (0x5EC10100 | taps, "OKAY"))
+        expect("CONTROL", model.read_register(0x004), (0, "OKAY"))
+        expect("DELAY", model.read_register(0x00C), (0, "OKAY"))
+        expect("STEP", model.read_register(0x010), (0x00080808, "OKAY"))
+        expect("H0", model.read_register(0x100), (0x00001000, "OKAY"))
+        expect("H3", model.read_register(0x10C), (0, "OKAY"))
+        expect("last W", model.read_register(0x200 + 4 * (taps - 1)), (0, "OKAY"))
+        expect("W beyond OUT_TAPS", model.read_register(0x200 + 4 * taps), (0, "SLVERR"))
+        expect("G0", model.read_register(0x800), (0x00004000, "OKAY"))
+        expect("G511", model.read_register(0xFFC), (0x00004000, "OKAY"))
+        expect("unmapped read", model.read_register(0x014), (0, "SLVERR"))
+        expect("STATUS in memory_init", model.read_register(0x008), (0, "OKAY"))
+
+    model = model_class(16)
+    expect("write ID", model.write_register(0x000, 0xFFFFFFFF), "SLVERR")
+    expect("write STATUS", model.write_register(0x008, 3), "SLVERR")
+    expect("write H1", model.write_register(0x104, 0x1234), "SLVERR")
+    expect("write G7", model.write_register(0x81C, 0), "SLVERR")
+    expect("write unmapped", model.write_register(0x020, 1), "SLVERR")
+    expect("H1 after write", model.read_register(0x104), (0, "OKAY"))
+    expect("G7 after write", model.read_register(0x81C), (0x00004000, "OKAY"))
+    expect("write STEP", model.write_register(0x010, 0xFFFFFFFF), "OKAY")
+    expect("STEP reserved bits", model.read_register(0x010), (0x000F0F0F, "OKAY"))
+    model.write_register(0x012, 0x00000300, strobe=0x2)
+    expect("STEP byte 1 alone", model.read_register(0x010), (0x000F030F, "OKAY"))
+    model.write_register(0x00C, 0x12345678, strobe=0xE)
+    expect("DELAY without byte 0", model.read_register(0x00C), (0, "OKAY"))
+    model.write_register(0x00F, 0x000000AB)
+    expect("DELAY with address bits 1:0 set", model.read_register(0x00C), (0xAB, "OKAY"))
+    model.write_register(0x004, 0xFFFFFFFF)
+    expect("CONTROL", model.read_register(0x004), (1, "OKAY"))
+
+    # STATUS: init_done from cycle 256, frozen from the period sampled after the write
+    model = model_class(16)
+    for _ in range(256):
+        model.step(0, 0, 0, 0, 0, 0)
+    expect("STATUS at 256", model.status(), 1)
+    model.write_register(0x004, 1)
+    seen = []
+    for _ in range(8):
+        seen.append(model.status())
+        model.step(0, 0, 0, 0, 0, 0)
+    expect("STATUS from 256 with freeze written in 256", seen, [1, 1, 1, 1, 3, 3, 3, 3])
+
+    lines = failures or ["reset values, responses, strobes and STATUS as in the interface"]
+    return not failures, lines
+
+
+CHECKS = {
+    "registers": check_registers,
+    "adaptation": check_adaptation,
+    "table_end": check_table_end,
+    "freeze": check_freeze,
+    "drift": check_drift,
+    "formulas": check_formulas,
+}
+
+
+def run_check(item):
+    name, options = item
+    started = time.time()
+    try:
+        passed, lines = CHECKS[name](**options)
+    except Exception as error:
+        passed, lines = False, ["stopped: %r" % error]
+    return name, passed, lines, time.time() - started
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Self-checks of the reference model.")
+    parser.add_argument("--drift-cycles", type=int, default=3000000,
+                        help="length of the drift run (default 3000000)")
+    parser.add_argument("--only", nargs="+", choices=sorted(CHECKS), help="run these checks only")
+    parser.add_argument("--jobs", type=int, default=4, help="parallel processes, at most 8 (default 4)")
+    args = parser.parse_args()
+
+    names = args.only or list(CHECKS)
+    items = [(name, {"cycles": args.drift_cycles} if name == "drift" else {}) for name in names]
+    items.sort(key=lambda item: item[0] != "drift")
+    failed = []
+    with Pool(max(1, min(8, args.jobs, len(items)))) as pool:
+        for name, passed, lines, seconds in pool.imap_unordered(run_check, items):
+            print("%s %s (%.0f s)" % ("PASS" if passed else "FAIL", name, seconds))
+            for line in lines:
+                print("    " + line)
+            sys.stdout.flush()
+            if not passed:
+                failed.append(name)
+    if failed:
+        print("failed: " + " ".join(failed))
+        return 1
+    print("all %d checks passed" % len(names))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
