@@ -35,7 +35,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_minimum +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_minimum +seed=2 +verilator+rand+reset+2 +verilator+seed+29",
+      "+test=freeze",
+      "+test=delay",
+      "+test=fullscale",
+      "+test=input_fir"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/echo_model.py",

@@ -1,0 +1,886 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from echo_model import EchoModel  # noqa: E402
+
+COMMAND = "python3 tests/make_cases.py"
+OUT_TAPS = 16
+INIT_CYCLES = 256
+MIN_RESET_SLOTS = 8  # four s_axi_aclk periods
+SPACING = 16  # slots between transfers that keeps the slave idle
+
+# REGISTER MAP
+ID = 0x000
+CONTROL = 0x004
+STATUS = 0x008
+DELAY = 0x00C
+STEP = 0x010
+H_BASE = 0x100
+W_BASE = 0x200
+G_BASE = 0x800
+STEP_RESET = 0x00080808
+
+OKAY = 0
+SLVERR = 2
+RESPONSE = {"OKAY": OKAY, "SLVERR": SLVERR, OKAY: OKAY, SLVERR: SLVERR}
+
+# SLOT WORD FIELDS
+FLAG_CHECK_OUT = 52
+FLAG_CHECK_AXI = 53
+FLAG_AXI_CLOSED = 54
+FLAG_WINDOW = 55
+FLAG_TX_MARK = 56
+FLAG_RX_MARK = 57
+FLAG_EARLY = 58
+FLAG_LATE = 59
+
+MAGIC_SLOTS = 0x5EC1CA5E
+MAGIC_OPS = 0x5EC1A71E
+
+
+def twos(value, bits):
+    return int(value) & ((1 << bits) - 1)
+
+
+def step_word(sw, sg, sh):
+    return sw | sg << 8 | sh << 16
+
+
+class Op:
+    def __init__(self, kind, slot, address, data=0, strobe=0xF):
+        self.kind = kind
+        self.slot = slot
+        self.address = address
+        self.data = data
+        self.strobe = strobe
+        self.handshake = 0
+        self.response = OKAY
+        self.rdata = 0
+        self.alt_response = OKAY
+        self.alt_rdata = 0
+        self.alt = False
+        self.tolerant = False
+        self.w_lag = 0
+        self.ready_lag = 0
+        self.abort_hold = 0
+        self.after_write = False
+        self.unchecked = False
+        self.b_timing = False
+        self.link = None
+        self.index = 0
+
+    def word(self):
+        fields = [
+            (0, 24, self.slot),
+            (24, 1, 1 if self.kind == "read" else 0),
+            (25, 12, self.address),
+            (37, 32, self.data),
+            (69, 4, self.strobe),
+            (73, 24, self.handshake),
+            (97, 2, self.response),
+            (99, 32, self.rdata),
+            (131, 32, self.alt_rdata),
+            (163, 2, self.alt_response),
+            (165, 1, self.tolerant),
+            (166, 8, self.w_lag),
+            (174, 8, self.ready_lag),
+            (182, 8, self.abort_hold),
+            (190, 1, self.after_write),
+            (191, 1, self.unchecked),
+            (192, 1, self.b_timing),
+            (193, 1, self.alt),
+            (194, 1, self.link is not None),
+            (195, 12, self.link.index if self.link is not None else 0),
+        ]
+        word = 0
+        for low, bits, value in fields:
+            value = int(value)
+            assert 0 <= value < 1 << bits, (low, value)
+            word |= value << low
+        return word
+
+
+class Channel:
+    """Wiener-Hammerstein echo path from the transmit port to the receive port."""
+
+    def __init__(self, input_fir=(1.0,), compression=0.1, rotation=0.2,
+                 output_fir=(0.5,), gain=1.0):
+        self.input_fir = np.array(input_fir, dtype=complex)
+        self.compression = compression
+        self.rotation = rotation
+        self.output_fir = np.array(output_fir, dtype=complex) * gain
+
+    def apply(self, x):
+        full_scale = 2048.0 * math.sqrt(2.0)
+        z = np.convolve(x, self.input_fir)[:len(x)]
+        level = (np.abs(z) / full_scale) ** 2
+        z = z * (1.0 - self.compression * level) * np.exp(1j * self.rotation * level)
+        return np.convolve(z, self.output_fir)[:len(x)]
+
+
+class Case:
+    def __init__(self, name, slots, seed):
+        self.name = name
+        self.n = slots
+        self.rng = np.random.default_rng(seed)
+        self.rst_n = np.zeros(slots, dtype=np.int64)
+        self.aresetn = np.zeros(slots, dtype=np.int64)
+        self.tx_valid = np.zeros(slots, dtype=np.int64)
+        self.tx = np.zeros(slots, dtype=complex)
+        self.rx_valid = np.zeros(slots, dtype=np.int64)
+        self.rx = np.zeros(slots, dtype=complex)
+        self.flags = np.zeros(slots, dtype=np.int64)
+        self.expected = np.zeros((slots, 3), dtype=np.int64)
+        self.ops = []
+        self.events = {}
+        self.echo_segments = []
+        self.rx_garbage = np.zeros(slots, dtype=bool)
+        self.tx_latency = 0
+        self.rx_latency = 0
+        self.residual_db = 0
+        self.notes = []
+        self.free = 0
+
+    # RESETS
+
+    def reset_core(self, start, length):
+        assert length >= MIN_RESET_SLOTS
+        self.rst_n[start:start + length] = 0
+        self.rst_n[start + length:] = 1
+
+    def reset_axi(self, start, length):
+        assert length >= MIN_RESET_SLOTS and start % 2 == 0 and length % 2 == 0
+        self.aresetn[start:start + length] = 0
+        self.aresetn[start + length:] = 1
+
+    def release(self, slot):
+        self.rst_n[slot:] = 1
+        self.aresetn[slot:] = 1
+
+    def epochs(self):
+        """Cycle-0 slot and last stepped slot of every core epoch."""
+        result = []
+        low = None
+        for t in range(self.n):
+            if self.rst_n[t] == 0 and (t == 0 or self.rst_n[t - 1] == 1):
+                low = t
+                if result and result[-1][1] is None:
+                    result[-1][1] = t + 2
+            if t > 0 and self.rst_n[t] == 1 and self.rst_n[t - 1] == 0:
+                result.append([t + 3, None, low])
+        if result and result[-1][1] is None:
+            result[-1][1] = self.n - 2
+        return result
+
+    def start(self, epoch):
+        return self.epochs()[epoch][0]
+
+    def slot(self, epoch, cycle):
+        return self.start(epoch) + cycle
+
+    # STIMULUS
+
+    def gaussian(self, first, last, rms, valid=1.0):
+        n = last - first
+        x = self.rng.normal(0.0, rms, n) + 1j * self.rng.normal(0.0, rms, n)
+        self.put_tx(first, x, valid)
+
+    def constant_envelope(self, first, last, magnitude, valid=1.0):
+        n = last - first
+        x = magnitude * np.exp(2j * np.pi * self.rng.random(n))
+        self.put_tx(first, x, valid)
+
+    def full_scale(self, first, last, valid=1.0):
+        n = last - first
+        corners = np.array([2047 + 2047j, -2048 + 2047j, 2047 - 2048j, -2048 - 2048j])
+        self.put_tx(first, corners[self.rng.integers(0, 4, n)], valid)
+
+    def put_tx(self, first, x, valid):
+        x = np.clip(np.round(x.real), -2048, 2047) + 1j * np.clip(np.round(x.imag), -2048, 2047)
+        n = len(x)
+        self.tx[first:first + n] = x
+        if valid >= 1.0:
+            self.tx_valid[first:first + n] = 1
+        else:
+            self.tx_valid[first:first + n] = self.rng.random(n) < valid
+
+    def receive(self, first, last, valid=1.0):
+        n = last - first
+        if valid >= 1.0:
+            self.rx_valid[first:last] = 1
+        else:
+            self.rx_valid[first:last] = self.rng.random(n) < valid
+
+    def echo(self, first, last, channel, delay, noise):
+        self.echo_segments.append((first, last, channel, delay, noise))
+
+    def build_rx(self):
+        # The transmitter sends zero while tx_valid is low, and that is what echoes.
+        sent = np.where(self.tx_valid == 1, self.tx, 0)
+        for first, last, channel, delay, noise in self.echo_segments:
+            y = channel.apply(sent)
+            t = np.arange(first, last)
+            source = t - delay
+            echo = np.where(source >= 0, y[np.clip(source, 0, self.n - 1)], 0)
+            echo = echo + self.rng.normal(0.0, noise, len(t)) + 1j * self.rng.normal(0.0, noise, len(t))
+            self.rx[first:last] = echo
+
+        # Invalid receive slots carry data that must pass to out_* unchanged.
+        garbage = (self.rx_valid == 0) & self.rx_garbage
+        count = int(garbage.sum())
+        self.rx[garbage] = self.rng.integers(-2048, 2048, count) + 1j * self.rng.integers(-2048, 2048, count)
+        self.rx = np.clip(np.round(self.rx.real), -2048, 2047) + 1j * np.clip(np.round(self.rx.imag), -2048, 2047)
+
+    def flag(self, bit, first, last):
+        self.flags[first:last] |= 1 << bit
+
+    # EVENTS
+
+    def at(self, epoch, cycle, action):
+        self.events.setdefault((epoch, cycle), []).append(action)
+
+    def write(self, epoch, cycle, address, value, strobe=0xF):
+        """Write held from the first cycle at or after cycle that the AXI clock and earlier transfers allow."""
+        start = self.start(epoch)
+        slot = max(start + cycle - 9, self.free)
+        slot += slot % 2
+        op = Op("write", slot, address, value, strobe)
+        op.handshake = slot + 4
+        op.b_timing = True
+        held = op.handshake - start + 5
+
+        def apply(model, op=op):
+            op.response = RESPONSE[model.write_register(op.address, op.data, op.strobe)]
+        self.at(epoch, held, apply)
+        self.ops.append(op)
+        self.free = slot + SPACING
+        return held
+
+    def read(self, epoch, cycle, address, ready_lag=0):
+        """Read whose handshake ends the first cycle at or after cycle that is allowed."""
+        start = self.start(epoch)
+        slot = max(start + cycle - 3, self.free)
+        slot += slot % 2
+        op = Op("read", slot, address)
+        op.handshake = slot + 4
+        op.ready_lag = ready_lag
+        sample = op.handshake - start + 1
+        if address & 0xFFC >= G_BASE:
+            sample += sample % 2
+
+        def apply(model, op=op):
+            value, response = model.read_register(op.address)
+            op.rdata = value
+            op.response = RESPONSE[response]
+        self.at(epoch, sample, apply)
+        self.ops.append(op)
+        self.free = slot + SPACING + 2 * ready_lag
+        return op.handshake - start - 1
+
+    def raw(self, kind, slot, address, data=0, strobe=0xF):
+        assert slot % 2 == 0
+        op = Op(kind, slot, address, data, strobe)
+        self.ops.append(op)
+        return op
+
+    # MODEL RUN
+
+    def run(self):
+        self.build_rx()
+        epochs = self.epochs()
+        model = EchoModel(out_taps=OUT_TAPS)
+        self.model = model
+        self.checkpoints = {}
+        first_zero = epochs[0][2] + 4
+        self.flags[first_zero:] |= 1 << FLAG_CHECK_OUT
+        stepping = {}
+        for index, (start, last, low) in enumerate(epochs):
+            for t in range(start, last + 1):
+                stepping[t] = (index, t - start)
+        for t in range(self.n):
+            if t not in stepping:
+                continue
+            epoch, cycle = stepping[t]
+            if cycle == 0:
+                model.reset()
+            assert model.cycle == cycle
+            for action in self.events.pop((epoch, cycle), []):
+                action(model)
+            tx = self.tx[t]
+            rx = self.rx[t]
+            out = model.step(int(self.tx_valid[t]), twos(tx.real, 12), twos(tx.imag, 12),
+                             int(self.rx_valid[t]), twos(rx.real, 12), twos(rx.imag, 12))
+            if t + 1 < self.n:
+                self.expected[t + 1] = out
+        assert not self.events, f"{self.name}: events outside every epoch {sorted(self.events)[:4]}"
+        self.closed_edges(epochs)
+
+    def closed_edges(self, epochs):
+        # Edges at which no handshake may complete, by any reading of the
+        # specification: one AXI cycle of margin is left at each end.
+        for start, last, low in epochs:
+            self.flags[low + 8:start + INIT_CYCLES + 2] |= 1 << FLAG_AXI_CLOSED
+        t = 0
+        while t < self.n:
+            if self.aresetn[t] == 0:
+                first = t
+                while t < self.n and self.aresetn[t] == 0:
+                    t += 1
+                self.flags[first + 8:t + 6] |= 1 << FLAG_AXI_CLOSED
+            t += 1
+
+    def checked_axi_from(self, slot):
+        self.flags[slot:] |= 1 << FLAG_CHECK_AXI
+
+    # FILES
+
+    def write_files(self, directory):
+        header = f"// Generated by {COMMAND}; do not edit.\n"
+        words = []
+        for t in range(self.n):
+            tx = self.tx[t]
+            rx = self.rx[t]
+            valid, out_i, out_q = self.expected[t]
+            word = (twos(rx.imag, 12)
+                    | twos(rx.real, 12) << 12
+                    | int(self.rx_valid[t]) << 24
+                    | twos(tx.imag, 12) << 25
+                    | twos(tx.real, 12) << 37
+                    | int(self.tx_valid[t]) << 49
+                    | int(self.rst_n[t]) << 50
+                    | int(self.aresetn[t]) << 51
+                    | int(self.flags[t])
+                    | twos(out_q, 14) << 64
+                    | twos(out_i, 14) << 78
+                    | int(valid) << 92)
+            words.append(word)
+        first = (MAGIC_SLOTS << 64 | self.n << 40 | len(self.ops) << 24
+                 | self.tx_latency << 16 | self.rx_latency << 8 | self.residual_db)
+        with open(directory / f"{self.name}.cyc", "w") as handle:
+            handle.write(header)
+            handle.write(f"{first:024x}\n")
+            handle.write("".join(f"{w:024x}\n" for w in words))
+        ops = sorted(self.ops, key=lambda op: op.slot)
+        for index, op in enumerate(ops):
+            op.index = index
+        with open(directory / f"{self.name}.axi", "w") as handle:
+            handle.write(header)
+            handle.write(f"{MAGIC_OPS << 224 | len(ops):064x}\n")
+            handle.write("".join(f"{op.word():064x}\n" for op in ops))
+
+
+# SHARED PIECES
+
+def normal_start(case, length=12):
+    case.reset_core(0, length)
+    case.reset_axi(0, length)
+    case.checked_axi_from(length + 8)
+
+
+def traffic(case, first, last, channel, delay, rms=400.0, noise=1.5, tx_valid=1.0, rx_valid=1.0):
+    first = max(first, 0)
+    case.gaussian(first, last, rms, tx_valid)
+    case.receive(first, last, rx_valid)
+    case.echo(first, last, channel, delay, noise)
+
+
+def quiet(case, first, last):
+    # Transmit data is held invalid, so only the receive stream reaches out_*.
+    n = last - first
+    case.gaussian(first, last, 300.0, valid=0.0)
+    case.tx_valid[first:last] = 0
+    case.receive(first, last, 0.7)
+    case.rx_garbage[first:last] = True
+    case.echo(first, last, Channel(compression=0.0, rotation=0.0, output_fir=(0.0,)), 0, 300.0)
+    assert n > 0
+
+
+def residual_power(case, first, last):
+    valid = case.expected[first:last, 0] == 1
+    e = case.expected[first:last, 1:3][valid].astype(float)
+    return float((e ** 2).sum(axis=1).mean())
+
+
+def read_coefficients(case, epoch, cycle, gains=()):
+    for k in range(OUT_TAPS):
+        cycle = case.read(epoch, cycle, W_BASE + 4 * k)
+    for j in range(4):
+        cycle = case.read(epoch, cycle, H_BASE + 4 * j)
+    for n in gains:
+        cycle = case.read(epoch, cycle, G_BASE + 4 * n)
+    return cycle
+
+
+def model_value(case, op, epoch, cycle):
+    def apply(model, op=op):
+        value, response = model.read_register(op.address)
+        op.rdata = value
+        op.response = RESPONSE[response]
+    case.at(epoch, cycle, apply)
+
+
+def access_after_reset(case, slot, read_address, epoch, settle):
+    """A read and a read-only write presented in the first AXI cycle after a reset ends."""
+    slot += slot % 2
+    read = case.raw("read", slot, read_address)
+    model_value(case, read, epoch, settle)
+    write = case.raw("write", slot, ID, 0xFFFFFFFF)
+    write.response = SLVERR
+    case.free = max(case.free, slot + 2 * SPACING)
+    return read, write
+
+
+def even(slot):
+    return slot + slot % 2
+
+
+MILD = Channel(compression=0.12, rotation=0.25,
+               output_fir=(0.5, 0.2 - 0.1j, -0.12j, 0.06, 0.03 + 0.02j, -0.02))
+
+
+# CASES
+
+def case_workload():
+    case = Case("workload", 24000, 11)
+    normal_start(case)
+    start = case.start(0)
+    traffic(case, start - 40, case.n, MILD, 20)
+
+    case.flag(FLAG_WINDOW, start + 4000, case.n - 10)
+    early = (start + 300, start + 1300)
+    late = (case.n - 3000, case.n - 10)
+    case.flag(FLAG_EARLY, *early)
+    case.flag(FLAG_LATE, *late)
+    read_coefficients(case, 0, case.n - start - 700)
+    case.run()
+
+    reduction = 10 * math.log10(residual_power(case, *early) / residual_power(case, *late))
+    case.residual_db = 10
+    case.notes.append(f"residual falls by {reduction:.1f} dB")
+    assert reduction > case.residual_db + 6
+    return case
+
+
+def case_latency():
+    case = Case("latency", 6600, 12)
+    normal_start(case)
+    start = case.start(0)
+    train_end = start + 5000
+    direct = Channel(compression=0.05, rotation=0.1, output_fir=(0.45, 0.15 - 0.1j, 0.05j))
+    traffic(case, start - 40, train_end, direct, 19)
+    case.write(0, train_end - start, CONTROL, 1)
+
+    # Quiet ports, then one transmit impulse and one receive impulse.
+    case.tx_valid[train_end:] = 1
+    case.tx[train_end:] = 0
+    impulse = train_end + 501
+    case.tx[impulse] = 1200 - 700j
+    case.flag(FLAG_TX_MARK, impulse, impulse + 1)
+    case.tx_latency = 20
+    rx_pulse = impulse + 200
+    case.rx_valid[rx_pulse] = 1
+    case.rx[rx_pulse] = 611 - 237j
+    case.flag(FLAG_RX_MARK, rx_pulse, rx_pulse + 1)
+    case.rx_latency = 2
+    read_coefficients(case, 0, rx_pulse + 100 - start)
+    case.run()
+
+    # The first change at out_* must be the one that the figures count.
+    assert not case.expected[impulse:impulse + 21, 1:3].any()
+    assert case.expected[impulse + 21, 1:3].any()
+    assert not case.expected[rx_pulse:rx_pulse + 2, 0].any() and case.expected[rx_pulse + 2, 0] == 1
+    return case
+
+
+def case_registers():
+    case = Case("registers", 2200, 13)
+    normal_start(case)
+    start = case.start(0)
+    traffic(case, start - 40, case.n, MILD, 20, tx_valid=0.7, rx_valid=0.6)
+    case.rx_garbage[:] = True
+
+    # Transfers presented during memory_init wait for init_done.
+    early = case.raw("read", even(start + 20), STATUS)
+    model_value(case, early, 0, 300)
+    early_write = case.raw("write", even(start + 60), ID, 0x12345678)
+    early_write.response = SLVERR
+    case.free = start + 300
+
+    c = 300
+    for address in (ID, CONTROL, STATUS, DELAY, STEP, ID | 1, STEP | 3):
+        c = case.read(0, c, address)
+    c = read_coefficients(case, 0, c, gains=(0, 1, 2, 255, 256, 510, 511))
+
+    # Unmapped reads, and writes to read-only or unmapped addresses.
+    for address in (0x014, 0x018, 0x0FC, 0x110, 0x1FC, W_BASE + 4 * OUT_TAPS, 0x7FC):
+        c = case.read(0, c, address)
+    for address in (ID, STATUS, H_BASE, H_BASE + 12, W_BASE, W_BASE + 60, G_BASE, 0xFFC,
+                    0x014, W_BASE + 4 * OUT_TAPS, 0x7FC):
+        c = case.write(0, c, address, 0xA5A5A5A5)
+    c = case.read(0, c, ID)
+    c = case.read(0, c, H_BASE)
+
+    # Strobes, reserved bits and ignored address bits.
+    for value, strobe in ((0x00070605, 0x1), (0x000A0B0C, 0x2), (0xFFFFFFFF, 0xC), (0x00000000, 0x0)):
+        c = case.write(0, c, STEP, value, strobe)
+        c = case.read(0, c, STEP)
+    c = case.write(0, c, STEP, STEP_RESET)
+    c = case.write(0, c, DELAY | 3, 0xFFFFFF03)
+    c = case.read(0, c, DELAY | 1)
+    c = case.write(0, c, DELAY, 0x00000007, strobe=0x0)
+    c = case.read(0, c, DELAY)
+    c = case.write(0, c, CONTROL, 0xFFFFFFFE)
+    c = case.read(0, c, CONTROL)
+    c = case.write(0, c, DELAY, 0)
+
+    # Write and read presented together: the write goes first.
+    for address, value in ((DELAY, 0x2C), (STEP, 0x00090807), (CONTROL, 1), (CONTROL, 0), (DELAY, 0)):
+        slot = even(max(case.start(0) + c, case.free))
+        write = case.raw("write", slot, address, value)
+        write.handshake = slot + 4
+        write.b_timing = True
+        held = write.handshake - start + 5
+        read = case.raw("read", slot, address)
+        read.after_write = True
+
+        def apply(model, write=write, read=read):
+            write.response = RESPONSE[model.write_register(write.address, write.data, write.strobe)]
+            value, response = model.read_register(read.address)
+            read.rdata = value
+            read.response = RESPONSE[response]
+        case.at(0, held, apply)
+        case.free = slot + 2 * SPACING
+        c = held + 30
+
+    # Back-to-back reads, each response held for a while.
+    slot = even(max(case.start(0) + c, case.free))
+    for lag, address in enumerate((ID, DELAY, STEP, G_BASE + 4 * 450, CONTROL)):
+        op = case.raw("read", slot, address)
+        op.ready_lag = 3 * lag
+        model_value(case, op, 0, slot - start + 150)
+    case.free = slot + 200
+
+    # Write address first, data five AXI cycles later.
+    slot = even(case.free)
+    write = case.raw("write", slot, DELAY, 0x11)
+    write.w_lag = 5
+    write.handshake = slot + 10 + 4
+    write.b_timing = True
+    case.at(0, write.handshake - start + 5,
+            lambda model, op=write: setattr(op, "response", RESPONSE[model.write_register(op.address, op.data)]))
+    case.free = write.handshake + SPACING
+    c = case.read(0, 0, DELAY)
+    c = case.write(0, c, DELAY, 0)
+    assert start + c < case.n - 100
+    case.run()
+    assert case.model.table(450) == (16384, 0)
+    return case
+
+
+def sweep_epoch(case):
+    return len(case.epochs()) - 1
+
+
+def case_reset_core():
+    case = Case("reset_core", 26400, 14)
+    normal_start(case)
+    start = case.start(0)
+
+    # Core reset alone in mid-traffic, with an access as it ends.
+    low = start + 2600
+    case.reset_core(low, MIN_RESET_SLOTS)
+    traffic_end = low + 2000
+    traffic(case, start - 40, traffic_end, MILD, 20)
+    case.write(0, 300, STEP, step_word(7, 7, 7))
+    case.write(0, 340, DELAY, 0)
+    read_coefficients(case, 0, 2000)
+    access_after_reset(case, low + MIN_RESET_SLOTS, STEP, 1, 300)
+    read_coefficients(case, 1, 1200)
+    quiet(case, traffic_end, case.n)
+    t = even(traffic_end + 100)
+
+    # Reset in each cycle of a write, then read back the register.
+    for offset in range(16):
+        write = case.raw("write", t, DELAY, 0x40 + offset)
+        write.tolerant = True
+        case.reset_core(t + offset, MIN_RESET_SLOTS)
+        epoch = sweep_epoch(case)
+        case.free = 0
+        read = case.raw("read", even(case.start(epoch) + 300), DELAY)
+        read.alt = True
+        read.alt_rdata = 0x40 + offset
+        read.link = write
+        model_value(case, read, epoch, 300)
+        t = even(case.start(epoch) + 330)
+
+    # Reset in each cycle of a configuration read.
+    for offset in range(16):
+        epoch = sweep_epoch(case)
+        case.free = 0
+        case.write(epoch, t - case.start(epoch) + 9, STEP, 0x00050607)
+        slot = even(case.free)
+        read = case.raw("read", slot, STEP)
+        read.rdata = 0x00050607
+        read.tolerant = True
+        read.alt = True
+        read.alt_rdata = STEP_RESET
+        case.reset_core(slot + offset, MIN_RESET_SLOTS)
+        t = even(case.start(sweep_epoch(case)) + 262)
+
+    # Reset in each cycle of a table read, response taken at once and held.
+    for lag, offsets in ((0, range(16)), (4, range(22))):
+        for offset in offsets:
+            read = case.raw("read", t, G_BASE + 4 * 77)
+            read.ready_lag = lag
+            read.rdata = 0x00004000
+            read.tolerant = True
+            read.alt = True
+            read.alt_rdata = 0x00004000
+            case.reset_core(t + offset, MIN_RESET_SLOTS)
+            t = even(case.start(sweep_epoch(case)) + 262)
+
+    # Write address alone across a core reset, data after init_done.
+    write = case.raw("write", t, DELAY, 0x33)
+    case.reset_core(t + 6, MIN_RESET_SLOTS)
+    epoch = sweep_epoch(case)
+    data_slot = even(case.start(epoch) + 300)
+    write.w_lag = (data_slot - t) // 2
+    write.handshake = data_slot + 4
+    write.b_timing = True
+    case.at(epoch, write.handshake - case.start(epoch) + 5,
+            lambda model, op=write: setattr(op, "response", RESPONSE[model.write_register(op.address, op.data)]))
+    case.free = write.handshake + SPACING
+    c = case.read(epoch, 0, DELAY)
+    c = case.write(epoch, c, STEP, 0x00060606)
+    c = case.read(epoch, c, STEP)
+    c = case.read(epoch, c, DELAY)
+    assert case.start(epoch) + c < case.n - 50, case.start(epoch) + c
+    case.run()
+    return case
+
+
+def case_reset_axi():
+    case = Case("reset_axi", 4600, 15)
+    normal_start(case)
+    start = case.start(0)
+    traffic_end = start + 3600
+    traffic(case, start - 40, traffic_end, MILD, 20)
+    quiet(case, traffic_end, case.n)
+    case.write(0, 300, STEP, step_word(7, 7, 7))
+    read_coefficients(case, 0, 900)
+
+    # AXI reset alone in mid-traffic, with an access as it ends.
+    low = even(start + 1500)
+    case.reset_axi(low, MIN_RESET_SLOTS)
+    access_after_reset(case, low + MIN_RESET_SLOTS, STEP, 0, 1600)
+    read_coefficients(case, 0, 1700)
+
+    # AXI reset while a read is pending in mid-traffic.
+    slot = even(start + 2600)
+    read = case.raw("read", slot, W_BASE + 4)
+    read.unchecked = True
+    read.abort_hold = 2
+    case.reset_axi(slot + 2, MIN_RESET_SLOTS)
+    case.free = slot + 40
+    read_coefficients(case, 0, 2700)
+
+    # AXI reset in each AXI cycle of a write. Its valids are still held when
+    # the reset comes at offsets 0 and 1, so the write must be dropped.
+    t = even(traffic_end + 40)
+    for offset in range(6):
+        value = 0x20 + offset
+        write = case.raw("write", t, DELAY, value)
+        write.unchecked = True
+        write.abort_hold = 2
+        case.reset_axi(t + 2 * offset, MIN_RESET_SLOTS)
+        if offset >= 2:
+            case.at(0, t + 4 - start + 5,
+                    lambda model, value=value: model.write_register(DELAY, value))
+        case.free = t + 2 * offset + MIN_RESET_SLOTS + 12
+        c = case.read(0, 0, DELAY)
+        t = even(start + c + 20)
+
+    # AXI reset in each AXI cycle of a read.
+    for offset in range(8):
+        read = case.raw("read", t, G_BASE + 4 * 3)
+        read.unchecked = True
+        read.abort_hold = 2
+        case.reset_axi(t + 2 * offset, MIN_RESET_SLOTS)
+        case.free = t + 2 * offset + MIN_RESET_SLOTS + 12
+        c = case.read(0, 0, W_BASE + 8)
+        c = case.read(0, c, G_BASE + 4 * 3)
+        t = even(start + c + 20)
+    assert t < case.n - 40
+    case.run()
+    return case
+
+
+def reset_minimum(seed):
+    case = Case(f"reset_minimum_{seed}", 3900, 100 + seed)
+    rng = case.rng
+    head = 2 * int(rng.integers(6, 20))
+
+    # Start from whatever state the simulator gives, with both resets together.
+    case.release(0)
+    case.gaussian(0, head, 300.0)
+    case.receive(0, head, 0.5)
+    case.reset_core(head, MIN_RESET_SLOTS)
+    case.reset_axi(head, MIN_RESET_SLOTS)
+    case.checked_axi_from(head + MIN_RESET_SLOTS + 8)
+    access_after_reset(case, head + MIN_RESET_SLOTS, STATUS, 0, 300)
+    start = case.start(0)
+    traffic(case, head, case.n, MILD, 20)
+    case.write(0, 300, STEP, step_word(7, 6, 6))
+
+    # Core reset alone.
+    low = start + 1200 + int(rng.integers(0, 40))
+    case.reset_core(low, MIN_RESET_SLOTS)
+    read_coefficients(case, 0, 700)
+    access_after_reset(case, low + MIN_RESET_SLOTS, STEP, 1, 300)
+
+    # AXI reset alone.
+    start = case.start(1)
+    low = even(start + 700 + int(rng.integers(0, 40)))
+    case.reset_axi(low, MIN_RESET_SLOTS)
+    access_after_reset(case, low + MIN_RESET_SLOTS, STATUS, 1, low - start + 100)
+    read_coefficients(case, 1, low - start + 200)
+
+    # Both together again.
+    low = even(start + 1300 + int(rng.integers(0, 40)))
+    case.reset_core(low, MIN_RESET_SLOTS)
+    case.reset_axi(low, MIN_RESET_SLOTS)
+    access_after_reset(case, low + MIN_RESET_SLOTS, DELAY, 2, 300)
+    c = read_coefficients(case, 2, 800)
+    assert case.start(2) + c < case.n - 40
+    case.run()
+    return case
+
+
+def case_reset_minimum():
+    return [reset_minimum(1), reset_minimum(2)]
+
+
+def case_freeze():
+    case = Case("freeze", 13000, 16)
+    normal_start(case)
+    start = case.start(0)
+    traffic(case, start - 40, case.n, MILD, 20)
+
+    # Ten periods of freeze at convergence.
+    frozen = case.write(0, 6000, CONTROL, 1)
+    case.read(0, frozen + 8, STATUS)
+    thawed = case.write(0, frozen + 40, CONTROL, 0)
+    assert thawed == frozen + 40
+    case.read(0, thawed + 20, STATUS)
+    c = read_coefficients(case, 0, thawed + 400)
+
+    # A long freeze with a step change inside it.
+    frozen = case.write(0, c + 1500, CONTROL, 1)
+    c = read_coefficients(case, 0, frozen + 20)
+    case.write(0, c, STEP, step_word(6, 7, 7))
+    thawed = case.write(0, frozen + 900, CONTROL, 1 << 31)
+    c = read_coefficients(case, 0, thawed + 1200, gains=(60, 61, 100))
+    assert start + c < case.n - 40
+    case.run()
+    return case
+
+
+def case_delay():
+    case = Case("delay", 15000, 17)
+    normal_start(case)
+    start = case.start(0)
+    case.gaussian(0, case.n, 400.0)
+    case.receive(0, case.n)
+
+    first = case.write(0, 5000, DELAY, 255)
+    case.echo(0, start + first, MILD, 20, 1.5)
+    case.read(0, first + 10, DELAY)
+    second = case.write(0, first + 5000, DELAY, 37)
+    case.echo(start + first, start + second, MILD, 19 + 255 + 1, 1.5)
+    case.echo(start + second, case.n, MILD, 19 + 37 + 1, 1.5)
+    read_coefficients(case, 0, second - 400)
+    c = read_coefficients(case, 0, case.n - start - 400)
+    assert start + c < case.n - 40
+    case.run()
+    return case
+
+
+def case_fullscale():
+    case = Case("fullscale", 15000, 18)
+    normal_start(case)
+    start = case.start(0)
+    strong = Channel(compression=0.3, rotation=0.4, output_fir=(0.45, 0.12 - 0.08j, 0.04j))
+    traffic(case, start - 40, case.n, strong, 20, rms=500.0)
+    for burst in range(start + 300, case.n, 600):
+        case.full_scale(burst, min(burst + 150, case.n))
+    case.write(0, 300, STEP, step_word(8, 5, 8))
+
+    # Invalid samples in the second half, with garbage on invalid receive slots.
+    half = start + 9000
+    case.tx_valid[half:] = case.rng.random(case.n - half) < 0.85
+    case.rx_valid[half:] = case.rng.random(case.n - half) < 0.8
+    case.rx_garbage[half:] = True
+    read_coefficients(case, 0, 8000, gains=(0, 511))
+    c = read_coefficients(case, 0, case.n - start - 800, gains=(0, 1, 255, 256, 509, 510, 511))
+    assert start + c < case.n - 40
+    case.run()
+    moved = case.model.table(511) != (16384, 0)
+    assert moved and case.model.table(0) == (16384, 0)
+    return case
+
+
+def case_input_fir():
+    case = Case("input_fir", 26000, 19)
+    normal_start(case)
+    start = case.start(0)
+    path = Channel(input_fir=(0.8, 0.3 + 0.2j, -0.18j, 0.1), compression=0.5, rotation=0.7,
+                   output_fir=(0.55, 0.1j, -0.05))
+    case.gaussian(0, case.n, 600.0)
+    envelope = [(start + 9000, start + 11000), (start + 19000, start + 20000)]
+    for first, last in envelope:
+        case.constant_envelope(first, last, 1100.0)
+    case.receive(0, case.n)
+    case.echo(0, case.n, path, 20, 1.5)
+    case.write(0, 300, STEP, step_word(8, 6, 4))
+
+    # Readback during adaptation, table entries while the envelope holds them.
+    for cycle in (5000, 12000, 21000):
+        read_coefficients(case, 0, cycle)
+    for first, last in envelope:
+        c = first - start + 200
+        for n in range(262, 292):
+            c = case.read(0, c, G_BASE + 4 * n)
+    c = read_coefficients(case, 0, case.n - start - 600)
+    assert start + c < case.n - 40
+    case.run()
+    h = [case.model.h(j) for j in range(4)]
+    case.notes.append(f"h {h}")
+    assert abs(h[1][0]) + abs(h[1][1]) > 400
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    args = parser.parse_args()
+    builders = {name[5:]: value for name, value in globals().items() if name.startswith("case_")}
+    directory = pathlib.Path(args.out)
+    directory.mkdir(parents=True, exist_ok=True)
+    for name in args.names or list(builders):
+        result = builders[name]()
+        for case in result if isinstance(result, list) else [result]:
+            case.write_files(directory)
+            print(f"{case.name}: {case.n} slots, {len(case.ops)} transfers", *case.notes)
+
+
+if __name__ == "__main__":
+    main()
