@@ -152,21 +152,26 @@ module output_fir_lane #(
                 // Three real products in place of four, with k1 = (vI + vQ)(wI + wQ),
                 // k2 = vI wI and k3 = vQ wQ. I is k2 - k3 and Q is k1 - k2 - k3.
                 // They are kept modulo 2^WIDTH, which is all the sum needs.
-                wire signed [WIDTH-1:0] full_k1 = broadcast_sum * w_sum;
-                wire signed [WIDTH-1:0] full_k2 = broadcast_i * w_i;
-                wire signed [WIDTH-1:0] full_k3 = broadcast_q * w_q;
-                reg         [WIDTH-1:0] k1;
-                reg         [WIDTH-1:0] k2;
-                reg         [WIDTH-1:0] k3;
-                reg  [WIDTH-1:0]   partial_i;
-                reg  [WIDTH-1:0]   partial_q;
+                localparam integer K1_BITS = (WIDTH < 32) ? WIDTH : 32;
+
+                wire signed [K1_BITS-1:0] full_k1 = broadcast_sum * w_sum;
+                wire signed [29:0]        full_k2 = broadcast_i * w_i;
+                wire signed [29:0]        full_k3 = broadcast_q * w_q;
+                reg         [K1_BITS-1:0] k1;
+                reg         [29:0]        k2;
+                reg         [29:0]        k3;
+                reg         [WIDTH-1:0]   partial_i;
+                reg         [WIDTH-1:0]   partial_q;
+                wire        [WIDTH-1:0]   term_k1 = {{(WIDTH - K1_BITS){k1[K1_BITS-1]}}, k1};
+                wire        [WIDTH-1:0]   term_k2 = {{(WIDTH - 30){k2[29]}}, k2};
+                wire        [WIDTH-1:0]   term_k3 = {{(WIDTH - 30){k3[29]}}, k3};
 
                 always @(posedge clk) begin
                     k1 <= full_k1;
                     k2 <= full_k2;
                     k3 <= full_k3;
-                    partial_i <= chain_link_i[tap + 1][WIDTH-1:0] + k2 - k3;
-                    partial_q <= chain_link_q[tap + 1][WIDTH-1:0] + k1 - k2 - k3;
+                    partial_i <= chain_link_i[tap + 1][WIDTH-1:0] + term_k2 - term_k3;
+                    partial_q <= chain_link_q[tap + 1][WIDTH-1:0] + term_k1 - term_k2 - term_k3;
                 end
 
                 assign chain_link_i[tap] = {{(35 - WIDTH){partial_i[WIDTH-1]}}, partial_i};
