@@ -19,15 +19,16 @@ module canceller_output (
     reg [11:0] receive_q;
     reg        receive_valid;
 
-    always @(posedge clk) begin
-        receive_i <= rx_i;
-        receive_q <= rx_q;
-    end
-
+    // The port registers are reset so that a sample presented during reset
+    // never reaches out_i and out_q.
     always @(posedge clk) begin
         if (!reset_n) begin
+            receive_i <= 12'd0;
+            receive_q <= 12'd0;
             receive_valid <= 1'b0;
         end else begin
+            receive_i <= rx_i;
+            receive_q <= rx_q;
             receive_valid <= rx_valid;
         end
     end
