@@ -116,7 +116,9 @@ Output FIR and subtractor
     where ``r(s)`` is the receive data presented in cycle ``s - 1``, whatever
     ``rx_valid`` was. ``e(s)`` drives ``out_i`` and ``out_q`` in cycle
     ``s + 1``, and ``out_valid`` in cycle ``s + 1`` is ``rx_valid`` of cycle
-    ``s - 1``. Out of reset every output register is zero.
+    ``s - 1``. The receive port registers and the output registers are reset,
+    so ``r(0)`` is zero, ``rx_valid`` of cycle -1 counts as low and
+    ``out_valid`` is low in cycle 1.
 
 Latency
 ~~~~~~~
@@ -202,7 +204,9 @@ anchor ``p`` (``p mod 4 = 2``)
 
 ``d(p) = sat16(round(sum_{k=0..T-1} conj(w_k(p + 2 + k)) * ee(p + k), 13))``
 
-is held at the west end in cycle ``tp = p + 4L + 4``.
+is held at the west end in cycle ``tp = p + 4L + 4`` when it is applied.
+Partial sums hold during a frozen period, so the value of a ``d`` that is not
+applied is not specified.
 
 ``d(p)`` is applied to the table and the input FIR only when ``p + 2 >= 256``
 and none of the L periods in which it was summed (those starting at

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it, working concrete cases through it by hand.
+Each row below is a fault they could show, with the fix that went into the
+specification and the test or run that covers it. Rows 12 to 16 come from a
+second reading of the plan. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The ``xd`` line is read at a fixed offset, so phase j returned
+       ``xd(p-a+j)`` while tap j needs ``xd(p-j)``. At most one tap in four
+       got its own regressor, and a bit-exact model would have agreed.
+     - high
+     - Phase j updates tap ``3 - j``, which the fixed offset serves exactly
+       (specification, Input FIR update).
+     - Bench run ``identify``: an echo path whose input FIR is not a unit
+       impulse, ``h`` read back and compared with the model.
+   * - 2
+     - A saturated magnitude gives ``k = 511``, and the even address
+       ``(k+1)>>1 = 256`` wraps to entry 0, so the forward path interpolated
+       towards ``G0`` and the update wrote into ``G0``.
+     - high
+     - A ``k = 511`` flag forces the fraction to 0 in interpolation and
+       update, and suppresses the even-bank write.
+     - Bench run ``full_scale``: full-scale input after convergence, then
+       ``G0`` and ``G511`` read back and compared with the model.
+   * - 3
+     - With ``h = 0`` every gradient is zero, so the block never adapts.
+     - high
+     - Reset values are a unit impulse for ``h``, unity for the table and zero
+       for ``w``.
+     - Bench run ``workload``: the residual power falls after reset.
+   * - 4
+     - An asynchronous reset assertion cleared one domain inside the other's
+       setup window, and a late core reset let the AXI side write registers
+       held in reset.
+     - high
+     - Both resets are asserted and released through synchronizers, the AXI
+       side stops one stage before the core's reset acts, and each reset lasts
+       at least four ``axi_clk`` periods.
+     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both``: each reset
+       alone in every core cycle of a write and a read, at the minimum length,
+       from a random start state.
+   * - 5
+     - Gated anchor registers went stale during a freeze, so after ten frozen
+       periods three lanes updated 24 taps with regressors 40 samples old.
+     - medium
+     - Anchor registers are never gated.
+     - Bench run ``freeze``: freeze for ten periods at convergence, leave it,
+       compare ``w`` with the model.
+   * - 6
+     - A core reset cleared a table read that was waiting for port B, and
+       ``s_axi_rvalid`` never rose.
+     - medium
+     - On seeing the core reset the AXI side answers any held transfer with
+       SLVERR.
+     - Bench run ``reset_core``: a core reset in each cycle of a table read,
+       with ``s_axi_rready`` low and high.
+   * - 7
+     - The kit's SRAM model returns the old word when both ports meet on one
+       address, so a missing bypass passes simulation.
+     - medium
+     - The project's own SRAM model corrupts the data and fires an assertion
+       on any same-address meeting.
+     - Bench runs ``bulk_delay`` (D = 0 and 255), ``workload`` (forward read
+       against update write) and ``axi`` (readback during adaptation).
+   * - 8
+     - North-edge pins over the north macro row could not be routed, since the
+       macros block Metal1 to Metal4 and Metal5 carries straps.
+     - high
+     - Rows start 150 um in from the west edge, the transmit pins use that
+       window, ``clk`` and ``rst_n`` sit east of the north row, and the ``v``
+       line ends west of the receive pins.
+     - The floorplan check in CI (no pin faces a macro) and a global route
+       with no unrouted net.
+   * - 9
+     - Two macro rows of 2.2 mm did not fit the west third, and the band
+       between them would have run at 70% while the east end sat at 47%.
+     - medium
+     - The macros fill the west half, and the outline's height keeps the band
+       no denser than the east half.
+     - The density map and layout picture of the first placed run.
+   * - 10
+     - The per-unit cell counts summed to 117,000, not 105,000, and tie cells
+       and hold fixes on the SRAM inputs were not counted.
+     - medium
+     - The plan states 117,000 at 16 taps, the cost per tap and per lane, and
+       a first outline of 4.6 by 0.92 mm.
+     - The first synthesis count, recorded in the run table, sets
+       ``OUT_TAPS``.
+   * - 11
+     - Four input-FIR stages for 7.2 ns of logic left two of them under half
+       the period, and the gain multiply and output FIR had the same fault.
+     - medium
+     - Stage boundaries follow logic depth (3.4 to 5.5 ns a stage) and may
+       cross unit boundaries.
+     - The routed per-stage report along the transmit path.
+   * - 12
+     - ``(h, G, w)`` and ``(h, G/c, c w)`` give the same estimate, so rounding
+       drives a random walk of scale between the table and the output FIR
+       until one of them saturates, which no short test shows.
+     - high
+     - A weak pull towards unity on the table and on ``h0``, once per 1024
+       cycles (specification, Leakage).
+     - The model's drift check, run for millions of cycles, with the
+       coefficients bounded.
+   * - 13
+     - A core reset between AW and W answered the write before its data, and
+       the late W beat was paired with the next AW, so every later write
+       landed one beat behind.
+     - high
+     - A write is accepted only with AW and W together, and a response
+       already valid is kept through a core reset.
+     - Bench run ``axi``: AW presented alone, a core reset, W later, then
+       further writes checked.
+   * - 14
+     - The AXI side's early view of the core reset was the synchronizer's
+       metastable first stage, which several registers could read
+       differently.
+     - medium
+     - The core reset passes three stages, the AXI side reads the second and
+       the core the third.
+     - Bench run ``reset_core`` and the crossings check of the sign-off run.
+   * - 15
+     - The skew between ``s_axi_aclk`` and ``clk`` at the ports had no limit,
+       while the paths between them had 50 ps of hold margin.
+     - medium
+     - The specification allows 100 ps between the clock ports, and the
+       constraints add it to the uncertainty between the clocks both ways.
+     - Sign-off timing in both modes at the slow and fast corners.
+   * - 16
+     - Clearing AXI ready directly by the reset let a write that the master
+       never completed change the configuration.
+     - medium
+     - The outputs are registers, and an accepted write is committed only
+       after the synchronized reset could have shown a reset present at
+       acceptance.
+     - Bench run ``reset_axi``: the AXI reset in every cycle of a write, with
+       the configuration read back.
