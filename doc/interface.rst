@@ -70,7 +70,7 @@ offset     register      access  reset        fields
 0x004      CONTROL       RW      0            0 ``freeze``
 0x008      STATUS        R                    0 ``init_done``, 1 ``frozen``
 0x00C      DELAY         RW      0            7:0 bulk delay D
-0x010      STEP          RW      0x00080808   3:0 SW, 11:8 SG, 19:16 SH
+0x010      STEP          RW      0x00060006   3:0 SW, 11:8 SG, 19:16 SH
 0x100      H0 to H3      R       see below    15:0 I, 31:16 Q, sign extended
 0x200      W0 to W(T-1)  R       0            15:0 I, 31:16 Q, sign extended
 0x800      G0 to G511    R       0x00004000   15:0 I, 31:16 Q

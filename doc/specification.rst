@@ -222,7 +222,7 @@ For an applied ``d(p)``, with ``k``, ``fe`` and ``u(p)`` of the same index and
 ``SG`` the table step field in cycle ``tp``:
 
 * ``P = d(p) * conj(u(p))``, exact.
-* ``inc_lo = round(P * (32 - fe), 21 + SG)`` and ``inc_hi = round(P * fe, 21 + SG)``.
+* ``inc_lo = round(P * (32 - fe), 15 + SG)`` and ``inc_hi = round(P * fe, 15 + SG)``.
 * Port B reads ``Gk`` and ``Gk1`` in cycle ``tp + 3``, and writes
   ``sat16(Gk + inc_lo + leak(Gk))`` and ``sat16(Gk1 + inc_hi + leak(Gk1))``
   back in cycle ``tp + 5``. At ``k = 511`` only entry 511 is written.
@@ -254,9 +254,9 @@ With ``SH`` the input FIR step field in cycle ``tp``, for i = 0 to 3 the tap
 
 ``h_j <- sat14(h_j + round(du * conj(xd(p - j)), 8 + SH) + lk)``
 
-and holds the new value from cycle ``tp + 11 + i``. ``lk`` is the leak of
-``h0`` towards (4096, 0) for ``j = 0`` in a leak anchor, computed from ``h0``
-before the update, and zero otherwise. The ``xd`` line is read at a fixed
+and holds the new value from cycle ``tp + 11 + i``. ``lk`` moves each part of
+``h0`` one LSB towards (4096, 0) for ``j = 0`` in a leak anchor, computed from
+``h0`` before the update, and is zero otherwise. The ``xd`` line is read at a fixed
 offset, so it returns ``xd(p - 3 + i)`` in the i-th cycle, which is why the
 taps are taken from 3 down to 0.
 
@@ -299,8 +299,10 @@ cycle                    event
 Step sizes
 ~~~~~~~~~~
 
-The step register holds three 4-bit fields, ``SW``, ``SG`` and ``SH``, each
-reset to 8. A larger field is a smaller step.
+The step register holds three 4-bit fields, ``SW``, ``SG`` and ``SH``, reset
+to 6, 0 and 6. A larger field is a smaller step. With the synthetic echo path
+of the model's checks the output FIR settles within about 4,000 cycles at
+these values. Fields below 3 for ``SW`` or below 4 for ``SH`` can diverge.
 
 Reset values
 ~~~~~~~~~~~~

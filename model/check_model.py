@@ -421,7 +421,7 @@ def check_registers(model_class=EchoModel):
         expect("ID", model.read_register(0x000), (0x5EC10100 | taps, "OKAY"))
         expect("CONTROL", model.read_register(0x004), (0, "OKAY"))
         expect("DELAY", model.read_register(0x00C), (0, "OKAY"))
-        expect("STEP", model.read_register(0x010), (0x00080808, "OKAY"))
+        expect("STEP", model.read_register(0x010), (0x00060006, "OKAY"))
         expect("H0", model.read_register(0x100), (0x00001000, "OKAY"))
         expect("H3", model.read_register(0x10C), (0, "OKAY"))
         expect("last W", model.read_register(0x200 + 4 * (taps - 1)), (0, "OKAY"))

@@ -18,7 +18,7 @@ W_BASE = 0x200
 G_BASE = 0x800
 
 ID_VALUE = 0x5EC10100
-STEP_RESET = 0x00080808
+STEP_RESET = 0x00060006
 WRITE_FIELDS = {CONTROL: 0x00000001, DELAY: 0x000000FF, STEP: 0x000F0F0F}
 
 OKAY = "OKAY"
@@ -426,7 +426,7 @@ class EchoModel:
                 ui, uq = job.u
                 pi = di * ui + dq * uq
                 pq = dq * ui - di * uq
-                shift = 21 + job.step_g
+                shift = 15 + job.step_g
                 job.inc_lo = (round_shift(pi * (32 - job.fe), shift),
                               round_shift(pq * (32 - job.fe), shift))
                 job.inc_hi = (round_shift(pi * job.fe, shift),
