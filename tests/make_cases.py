@@ -26,7 +26,7 @@ STEP = 0x010
 H_BASE = 0x100
 W_BASE = 0x200
 G_BASE = 0x800
-STEP_RESET = 0x00080808
+STEP_RESET = 0x00060006
 
 OKAY = 0
 SLVERR = 2
@@ -112,8 +112,9 @@ class Channel:
     """Wiener-Hammerstein echo path from the transmit port to the receive port."""
 
     def __init__(self, input_fir=(1.0,), compression=0.1, rotation=0.2,
-                 output_fir=(0.5,), gain=1.0):
+                 output_fir=(0.5,), gain=1.0, saturation=None):
         self.input_fir = np.array(input_fir, dtype=complex)
+        self.saturation = saturation
         self.compression = compression
         self.rotation = rotation
         self.output_fir = np.array(output_fir, dtype=complex) * gain
@@ -123,6 +124,8 @@ class Channel:
         z = np.convolve(x, self.input_fir)[:len(x)]
         level = (np.abs(z) / full_scale) ** 2
         z = z * (1.0 - self.compression * level) * np.exp(1j * self.rotation * level)
+        if self.saturation is not None:
+            z = z / np.sqrt(1.0 + (np.abs(z) / self.saturation) ** 2)
         return np.convolve(z, self.output_fir)[:len(x)]
 
 
@@ -821,7 +824,6 @@ def case_fullscale():
     traffic(case, start - 40, case.n, strong, 20, rms=500.0)
     for burst in range(start + 300, case.n, 600):
         case.full_scale(burst, min(burst + 150, case.n))
-    case.write(0, 300, STEP, step_word(8, 5, 8))
 
     # Invalid samples in the second half, with garbage on invalid receive slots.
     half = start + 9000
@@ -841,15 +843,17 @@ def case_input_fir():
     case = Case("input_fir", 26000, 19)
     normal_start(case)
     start = case.start(0)
-    path = Channel(input_fir=(0.8, 0.3 + 0.2j, -0.18j, 0.1), compression=0.5, rotation=0.7,
-                   output_fir=(0.55, 0.1j, -0.05))
+    # A saturating amplifier between the two filters, so that the output FIR
+    # alone cannot absorb the input FIR.
+    path = Channel(input_fir=(0.8, 0.3 + 0.2j, -0.18j, 0.1), compression=0.0, rotation=0.7,
+                   output_fir=(1.0, 0.2j, -0.1), saturation=700.0)
     case.gaussian(0, case.n, 600.0)
     envelope = [(start + 9000, start + 11000), (start + 19000, start + 20000)]
     for first, last in envelope:
         case.constant_envelope(first, last, 1100.0)
     case.receive(0, case.n)
     case.echo(0, case.n, path, 20, 1.5)
-    case.write(0, 300, STEP, step_word(8, 6, 4))
+    case.write(0, 300, STEP, step_word(6, 0, 5))
 
     # Readback during adaptation, table entries while the envelope holds them.
     for cycle in (5000, 12000, 21000):
@@ -863,7 +867,7 @@ def case_input_fir():
     case.run()
     h = [case.model.h(j) for j in range(4)]
     case.notes.append(f"h {h}")
-    assert abs(h[1][0]) + abs(h[1][1]) > 400
+    assert abs(h[1][0]) > 600 and abs(h[2][1]) > 300
     return case
 
 
