@@ -53,12 +53,14 @@ module gain_update #(
 
     clock_gate u_clock_gate (
         .clk(clk),
-        .enable(delta_apply | flight[1] | flight[2]),
+        .enable(delta_apply | flight[1] | flight[2] | flight[3]),
         .test_enable(scan_mode),
         .gated_clk(update_clk)
     );
 
-    // ERROR TIMES CONJUGATE REGRESSOR
+    // ANCHOR HOLD
+    // Anchors come at most every four cycles, so one datapath forms the I
+    // part of the increments and then, one cycle behind, the Q part.
 
     wire signed [14:0] u_i = u_history[14:0];
     wire signed [14:0] u_q = u_history[29:15];
@@ -68,75 +70,76 @@ module gain_update #(
     wire [5:0] weight_low = 6'd32 - {1'b0, fraction};
     wire [5:0] weight_high = {1'b0, fraction};
 
-    reg signed [30:0] product_ii;
-    reg signed [30:0] product_qq;
-    reg signed [30:0] product_qi;
-    reg signed [30:0] product_iq;
-    reg        [8:0]  index_1;
-    reg        [5:0]  weight_even_1;
-    reg        [5:0]  weight_odd_1;
-    reg        [3:0]  step_1;
+    reg signed [15:0] delta_i_held;
+    reg signed [15:0] delta_q_held;
+    reg signed [14:0] u_i_held;
+    reg signed [14:0] u_q_held;
+    reg        [8:0]  index_held;
+    reg        [5:0]  weight_even_held;
+    reg        [5:0]  weight_odd_held;
+    reg        [3:0]  step_held;
 
     always @(posedge update_clk) begin
-        product_ii <= delta_i * u_i;
-        product_qq <= delta_q * u_q;
-        product_qi <= delta_q * u_i;
-        product_iq <= delta_i * u_q;
-        index_1 <= index;
-        weight_even_1 <= index[0] ? weight_high : weight_low;
-        weight_odd_1 <= index[0] ? weight_low : weight_high;
-        step_1 <= step_table;
+        if (delta_apply) begin
+            delta_i_held <= delta_i;
+            delta_q_held <= delta_q;
+            u_i_held <= u_i;
+            u_q_held <= u_q;
+            index_held <= index;
+            weight_even_held <= index[0] ? weight_high : weight_low;
+            weight_odd_held <= index[0] ? weight_low : weight_high;
+            step_held <= step_table;
+        end
     end
 
-    wire signed [31:0] product_i = {product_ii[30], product_ii} + {product_qq[30], product_qq};
-    wire signed [31:0] product_q = {product_qi[30], product_qi} - {product_iq[30], product_iq};
+    // ERROR TIMES CONJUGATE REGRESSOR
+    // P = (dI uI + dQ uQ) + j (dQ uI - dI uQ), I products in tp, Q in tp + 1
+
+    wire signed [15:0] first_delta = flight[1] ? delta_q_held : delta_i;
+    wire signed [14:0] first_u = flight[1] ? u_i_held : u_i;
+    wire signed [15:0] second_delta = flight[1] ? delta_i_held : delta_q;
+    wire signed [14:0] second_u = flight[1] ? u_q_held : u_q;
+
+    reg signed [30:0] product_first;
+    reg signed [30:0] product_second;
+
+    always @(posedge update_clk) begin
+        product_first <= first_delta * first_u;
+        product_second <= second_delta * second_u;
+    end
+
+    wire signed [31:0] first_wide = {product_first[30], product_first};
+    wire signed [31:0] second_wide = {product_second[30], product_second};
+    wire signed [31:0] product = flight[2] ? first_wide - second_wide : first_wide + second_wide;
 
     // SPLIT ONTO THE PAIR
 
-    wire signed [6:0]  even_factor = {1'b0, weight_even_1};
-    wire signed [6:0]  odd_factor = {1'b0, weight_odd_1};
-    wire signed [16:0] coarse_even_i;
-    wire signed [16:0] coarse_even_q;
-    wire signed [16:0] coarse_odd_i;
-    wire signed [16:0] coarse_odd_q;
-    wire        [19:0] unused_fraction_even_i;
-    wire        [19:0] unused_fraction_even_q;
-    wire        [19:0] unused_fraction_odd_i;
-    wire        [19:0] unused_fraction_odd_q;
+    wire signed [6:0]  even_factor = {1'b0, weight_even_held};
+    wire signed [6:0]  odd_factor = {1'b0, weight_odd_held};
+    wire signed [16:0] coarse_even;
+    wire signed [16:0] coarse_odd;
+    wire        [19:0] unused_fraction_even;
+    wire        [19:0] unused_fraction_odd;
 
-    assign {coarse_even_i, unused_fraction_even_i} = product_i * even_factor;
-    assign {coarse_even_q, unused_fraction_even_q} = product_q * even_factor;
-    assign {coarse_odd_i, unused_fraction_odd_i} = product_i * odd_factor;
-    assign {coarse_odd_q, unused_fraction_odd_q} = product_q * odd_factor;
+    assign {coarse_even, unused_fraction_even} = product * even_factor;
+    assign {coarse_odd, unused_fraction_odd} = product * odd_factor;
 
-    reg signed [16:0] scaled_even_i;
-    reg signed [16:0] scaled_even_q;
-    reg signed [16:0] scaled_odd_i;
-    reg signed [16:0] scaled_odd_q;
-    reg        [8:0]  index_2;
-    reg        [5:0]  weight_even_2;
-    reg        [5:0]  weight_odd_2;
-    reg        [3:0]  step_2;
+    reg signed [16:0] scaled_even;
+    reg signed [16:0] scaled_odd;
 
     always @(posedge update_clk) begin
-        scaled_even_i <= coarse_even_i;
-        scaled_even_q <= coarse_even_q;
-        scaled_odd_i <= coarse_odd_i;
-        scaled_odd_q <= coarse_odd_q;
-        index_2 <= index_1;
-        weight_even_2 <= weight_even_1;
-        weight_odd_2 <= weight_odd_1;
-        step_2 <= step_1;
+        scaled_even <= coarse_even;
+        scaled_odd <= coarse_odd;
     end
 
     // ROUND BY 21 + SG
     // The low 20 bits were dropped above. Shifting by SG more and rounding
     // off the last bit gives the same result as adding half of 2^(21 + SG).
 
-    wire signed [16:0] half_even_i = scaled_even_i >>> step_2;
-    wire signed [16:0] half_even_q = scaled_even_q >>> step_2;
-    wire signed [16:0] half_odd_i = scaled_odd_i >>> step_2;
-    wire signed [16:0] half_odd_q = scaled_odd_q >>> step_2;
+    wire signed [16:0] half_even = scaled_even >>> step_held;
+    wire signed [16:0] half_odd = scaled_odd >>> step_held;
+    wire signed [15:0] rounded_even = half_even[16:1] + {15'd0, half_even[0]};
+    wire signed [15:0] rounded_odd = half_odd[16:1] + {15'd0, half_odd[0]};
 
     reg signed [15:0] increment_even_i;
     reg signed [15:0] increment_even_q;
@@ -145,15 +148,17 @@ module gain_update #(
 
     always @(posedge update_clk) begin
         if (flight[2]) begin
-            increment_even_i <= half_even_i[16:1] + {15'd0, half_even_i[0]};
-            increment_even_q <= half_even_q[16:1] + {15'd0, half_even_q[0]};
-            increment_odd_i <= half_odd_i[16:1] + {15'd0, half_odd_i[0]};
-            increment_odd_q <= half_odd_q[16:1] + {15'd0, half_odd_q[0]};
-            update_address_even <= index_2[8:1] + {7'd0, index_2[0]};
-            update_address_odd <= index_2[8:1];
-            update_write_even <= ~&index_2;
-            pair_weight_even <= weight_even_2;
-            pair_weight_odd <= weight_odd_2;
+            increment_even_i <= rounded_even;
+            increment_odd_i <= rounded_odd;
+            update_address_even <= index_held[8:1] + {7'd0, index_held[0]};
+            update_address_odd <= index_held[8:1];
+            update_write_even <= ~&index_held;
+            pair_weight_even <= weight_even_held;
+            pair_weight_odd <= weight_odd_held;
+        end
+        if (flight[3]) begin
+            increment_even_q <= rounded_even;
+            increment_odd_q <= rounded_odd;
         end
     end
 
