@@ -116,40 +116,57 @@ module gain_update #(
 
     wire signed [6:0]  even_factor = {1'b0, weight_even_held};
     wire signed [6:0]  odd_factor = {1'b0, weight_odd_held};
-    wire signed [16:0] coarse_even;
-    wire signed [16:0] coarse_odd;
-    wire        [19:0] unused_fraction_even;
-    wire        [19:0] unused_fraction_odd;
+    wire signed [22:0] coarse_even;
+    wire signed [22:0] coarse_odd;
+    wire        [13:0] unused_fraction_even;
+    wire        [13:0] unused_fraction_odd;
 
     assign {coarse_even, unused_fraction_even} = product * even_factor;
     assign {coarse_odd, unused_fraction_odd} = product * odd_factor;
 
-    reg signed [16:0] scaled_even;
-    reg signed [16:0] scaled_odd;
+    reg signed [22:0] scaled_even;
+    reg signed [22:0] scaled_odd;
 
     always @(posedge update_clk) begin
         scaled_even <= coarse_even;
         scaled_odd <= coarse_odd;
     end
 
-    // ROUND BY 21 + SG
-    // The low 20 bits were dropped above. Shifting by SG more and rounding
-    // off the last bit gives the same result as adding half of 2^(21 + SG).
+    // ROUND BY 15 + SG
+    // The low 14 bits were dropped above. Shifting by SG more and rounding
+    // off the last bit gives the same result as adding half of 2^(15 + SG).
+    // An increment beyond 18 bits saturates the entry whatever its value, so
+    // it is clamped there to keep the adders narrow.
 
-    wire signed [16:0] half_even = scaled_even >>> step_held;
-    wire signed [16:0] half_odd = scaled_odd >>> step_held;
-    wire signed [15:0] rounded_even = half_even[16:1] + {15'd0, half_even[0]};
-    wire signed [15:0] rounded_odd = half_odd[16:1] + {15'd0, half_odd[0]};
+    wire signed [22:0] half_even = scaled_even >>> step_held;
+    wire signed [22:0] half_odd = scaled_odd >>> step_held;
+    wire signed [22:0] rounded_even = {half_even[22], half_even[22:1]} + {22'd0, half_even[0]};
+    wire signed [22:0] rounded_odd = {half_odd[22], half_odd[22:1]} + {22'd0, half_odd[0]};
+    wire signed [17:0] clamped_even = clamp_increment(rounded_even);
+    wire signed [17:0] clamped_odd = clamp_increment(rounded_odd);
 
-    reg signed [15:0] increment_even_i;
-    reg signed [15:0] increment_even_q;
-    reg signed [15:0] increment_odd_i;
-    reg signed [15:0] increment_odd_q;
+    function [17:0] clamp_increment;
+        input signed [22:0] value;
+        begin
+            if (value > 23'sd131071) begin
+                clamp_increment = 18'h1ffff;
+            end else if (value < -23'sd131072) begin
+                clamp_increment = 18'h20000;
+            end else begin
+                clamp_increment = value[17:0];
+            end
+        end
+    endfunction
+
+    reg signed [17:0] increment_even_i;
+    reg signed [17:0] increment_even_q;
+    reg signed [17:0] increment_odd_i;
+    reg signed [17:0] increment_odd_q;
 
     always @(posedge update_clk) begin
         if (flight[2]) begin
-            increment_even_i <= rounded_even;
-            increment_odd_i <= rounded_odd;
+            increment_even_i <= clamped_even;
+            increment_odd_i <= clamped_odd;
             update_address_even <= index_held[8:1] + {7'd0, index_held[0]};
             update_address_odd <= index_held[8:1];
             update_write_even <= ~&index_held;
@@ -157,8 +174,8 @@ module gain_update #(
             pair_weight_odd <= weight_odd_held;
         end
         if (flight[3]) begin
-            increment_even_q <= rounded_even;
-            increment_odd_q <= rounded_odd;
+            increment_even_q <= clamped_even;
+            increment_odd_q <= clamped_odd;
         end
     end
 
@@ -166,21 +183,21 @@ module gain_update #(
 
     function [15:0] updated_part;
         input signed [15:0] value;
-        input signed [15:0] increment;
+        input signed [17:0] increment;
         input signed [15:0] target;
         input               leak_enable;
-        reg   signed [17:0] sum;
+        reg   signed [19:0] sum;
         begin
-            sum = {value[15], value[15], value} + {increment[15], increment[15], increment};
+            sum = {{4{value[15]}}, value} + {{2{increment[17]}}, increment};
             if (leak_enable && value < target) begin
-                sum = sum + 18'sd1;
+                sum = sum + 20'sd1;
             end
             if (leak_enable && value > target) begin
-                sum = sum - 18'sd1;
+                sum = sum - 20'sd1;
             end
-            if (sum > 18'sd32767) begin
+            if (sum > 20'sd32767) begin
                 updated_part = 16'h7fff;
-            end else if (sum < -18'sd32768) begin
+            end else if (sum < -20'sd32768) begin
                 updated_part = 16'h8000;
             end else begin
                 updated_part = sum[15:0];
