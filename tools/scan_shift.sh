@@ -12,7 +12,11 @@ out=${SCAN_SHIFT_DIR:-build/scan_shift}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out" || exit 2
 
-for input in "$layout" "$stitch_log"; do
+# The LEFs are the flow's, from flow/settings.mk by way of make.
+for setting in TECH_LEF CELL_LEF MACRO_LEF; do
+    [ -n "${!setting:-}" ] || { echo "scan_shift: $setting is not set; run it through make" >&2; exit 2; }
+done
+for input in "$layout" "$stitch_log" "$TECH_LEF" "$CELL_LEF" "$MACRO_LEF"; do
     [ -s "$input" ] || { echo "scan_shift: missing $input" >&2; exit 2; }
 done
 
@@ -30,9 +34,6 @@ plusargs=$(printf '%s\n' "$chains" | awk '{sub(":", "", $3); printf "+length%s=%
 chained=$(printf '%s\n' "$chains" | awk '{sum += $4} END {print sum}')
 
 # NETLIST
-TECH_LEF=$kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
-CELL_LEF=$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-MACRO_LEF=$kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 NETLIST_DEF=$layout NETLIST_VERILOG=$out/netlist.v \
     openroad -no_init -no_splash -exit scripts/write_netlist.tcl > "$out/netlist.log" 2>&1
 if [ $? -ne 0 ] || [ ! -s "$out/netlist.v" ]; then
