@@ -1,0 +1,45 @@
+set netlist $::env(SYNTH_NETLIST)
+set out_dir [file dirname $netlist]
+file mkdir $out_dir
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# The first Liberty file sets the units, and the macros' view comes last.
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_SLOW_LIB_FILES)] {
+    read_liberty $lib
+}
+# With the LEF the wires are the process's own, not the library's wire load model.
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(MACRO_LEF)
+set_dont_use $::env(SYNTH_DONT_USE_CELLS)
+
+# REGISTERS
+# Registers keep their names and their polarity, so that equivalence and the
+# sign-off checks can pair them with the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# DESIGN
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) { lappend blackboxes -blackbox $module }
+}
+read_rtl -top $::env(DESIGN) {*}$blackboxes {*}$::env(RTL_FILES)
+link_design $::env(DESIGN)
+
+# Clock gates stay as instantiated, also the ones that scan holds open.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"]
+
+read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
+
+# SYNTHESIS
+synthesize
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cells.rpt
+report_design_area > $out_dir/area.rpt
+report_checks -path_count 20 > $out_dir/paths.rpt
+write_netlist $netlist
+file copy -force $::env(FUNC_SDC) $out_dir/func.sdc
+file copy -force $::env(SHIFT_SDC) $out_dir/shift.sdc
