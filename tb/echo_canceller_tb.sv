@@ -200,6 +200,10 @@ module echo_canceller_tb;
     logic [1:0]  read_held_resp;
     logic [31:0] read_held_data;
 
+    // Outcomes of transfers that a reset may cut
+    int     cut_by_reset;
+    int     accepted_after_reset;
+
     // Figures
     longint window_slots;
     longint window_samples;
@@ -219,8 +223,11 @@ module echo_canceller_tb;
     endfunction
 
     function automatic string op_text(int n);
-        return $sformatf("%s %03x (transfer %0d, presented in slot %0d)",
-                         op_is_read(n) ? "read" : "write", op_address(n), n, op_slot(n));
+        string kind;
+        kind = "write";
+        if (op_is_read(n))
+            kind = "read";
+        return $sformatf("%s %03x (transfer %0d, presented in slot %0d)", kind, op_address(n), n, op_slot(n));
     endfunction
 
     // STREAM CHECK
@@ -285,22 +292,31 @@ module echo_canceller_tb;
 
     // RESPONSE CHECK
     function automatic void check_response(int n, logic [1:0] resp, logic [31:0] data);
-        int  reference;
+        int  first;
         bit  use_alt;
         logic [1:0]  expected_resp;
         logic [31:0] expected_data;
+        string note;
         if (op_unchecked(n))
             return;
-        reference = op_linked(n) ? handshake_edge[op_link(n)] : handshake_edge[n];
-        use_alt = op_alt(n) && reference > last_release && last_release > op_slot(n) - 400;
+        // The alternative applies when the transfer, or the one it is linked
+        // to, was presented before a core reset and accepted after it.
+        first = op_linked(n) ? op_link(n) : n;
+        use_alt = op_alt(n) && last_release > op_slot(first) && handshake_edge[first] > last_release;
         expected_resp = use_alt ? op_alt_response(n) : op_response(n);
         expected_data = use_alt ? op_alt_rdata(n) : op_rdata(n);
-        if (op_tolerant(n) && !use_alt && resp == 2'b10 && (!op_is_read(n) || data == 32'd0))
+        if (use_alt)
+            accepted_after_reset++;
+        if (op_tolerant(n) && !use_alt && resp == 2'b10 && (!op_is_read(n) || data == 32'd0)) begin
+            cut_by_reset++;
             return;
+        end
+        note = "";
+        if (use_alt)
+            note = " (accepted after the core reset)";
         if (resp !== expected_resp || (op_is_read(n) && data !== expected_data))
             fail($sformatf("%s: response %0d data %08x, expected %0d %08x%s",
-                           op_text(n), resp, data, expected_resp, expected_data,
-                           use_alt ? " (accepted after the core reset)" : ""));
+                           op_text(n), resp, data, expected_resp, expected_data, note));
     endfunction
 
     // WRITE MASTER
@@ -332,6 +348,7 @@ module echo_canceller_tb;
             write_since = t;
             write_ready_wait = op_ready_lag(write_op);
             write_response_seen = 1'b0;
+            write_handshake = 1'b0;
         end else if (write_state == 1 && !s_axi_wvalid && !in_reset) begin
             if (write_w_lag > 0)
                 write_w_lag--;
@@ -352,8 +369,7 @@ module echo_canceller_tb;
         end
 
         if (write_state != 0 && t - write_since > WAIT_LIMIT) begin
-            fail($sformatf("%s: no %s after %0d slots", op_text(write_op),
-                           write_state == 1 ? "handshake" : "response", WAIT_LIMIT));
+            fail($sformatf("%s: no handshake or response after %0d slots", op_text(write_op), WAIT_LIMIT));
             s_axi_awvalid = 1'b0;
             s_axi_wvalid = 1'b0;
             op_done[write_op] = 1'b1;
@@ -362,7 +378,8 @@ module echo_canceller_tb;
 
         while (write_state == 0 && write_next < op_count && op_is_read(write_next))
             write_next++;
-        if (write_state == 0 && !in_reset && write_next < op_count && op_slot(write_next) <= t) begin
+        if (write_state == 0 && write_next < op_count && op_slot(write_next) <= t &&
+            (!in_reset || op_abort_hold(write_next) > 0)) begin
             write_op = write_next;
             write_next++;
             write_state = 1;
@@ -408,6 +425,7 @@ module echo_canceller_tb;
             read_since = t;
             read_ready_wait = op_ready_lag(read_op);
             read_response_seen = 1'b0;
+            read_handshake = 1'b0;
         end
 
         if (read_state == 2) begin
@@ -422,8 +440,7 @@ module echo_canceller_tb;
         end
 
         if (read_state != 0 && t - read_since > WAIT_LIMIT) begin
-            fail($sformatf("%s: no %s after %0d slots", op_text(read_op),
-                           read_state == 1 ? "handshake" : "response", WAIT_LIMIT));
+            fail($sformatf("%s: no handshake or response after %0d slots", op_text(read_op), WAIT_LIMIT));
             s_axi_arvalid = 1'b0;
             op_done[read_op] = 1'b1;
             read_state = 0;
@@ -431,7 +448,8 @@ module echo_canceller_tb;
 
         while (read_state == 0 && read_next < op_count && !op_is_read(read_next))
             read_next++;
-        if (read_state == 0 && !in_reset && read_next < op_count && op_slot(read_next) <= t) begin
+        if (read_state == 0 && read_next < op_count && op_slot(read_next) <= t &&
+            (!in_reset || op_abort_hold(read_next) > 0)) begin
             read_op = read_next;
             read_next++;
             read_state = 1;
@@ -595,6 +613,8 @@ module echo_canceller_tb;
         read_response_seen = 1'b0;
         read_held_resp = 2'b00;
         read_held_data = 32'd0;
+        cut_by_reset = 0;
+        accepted_after_reset = 0;
         window_slots = 0;
         window_samples = 0;
         early_power = 0.0;
@@ -643,6 +663,9 @@ module echo_canceller_tb;
                     fail($sformatf("%s: not completed by the end of the case", op_text(n)));
             end
 
+        if (cut_by_reset + accepted_after_reset > 0)
+            $display("transfers answered SLVERR by a core reset %0d, accepted after one %0d",
+                     cut_by_reset, accepted_after_reset);
         if (window_slots > 0)
             $display("FIGURE samples_per_cycle %0.4f", real'(window_samples) / real'(window_slots));
         if (early_count > 0 && late_count > 0) begin

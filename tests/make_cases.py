@@ -593,7 +593,7 @@ def sweep_epoch(case):
 
 
 def case_reset_core():
-    case = Case("reset_core", 26400, 14)
+    case = Case("reset_core", 29800, 14)
     normal_start(case)
     start = case.start(0)
 
@@ -610,25 +610,26 @@ def case_reset_core():
     quiet(case, traffic_end, case.n)
     t = even(traffic_end + 100)
 
-    # Reset in each cycle of a write, then read back the register.
-    for offset in range(16):
-        write = case.raw("write", t, DELAY, 0x40 + offset)
+    # Reset in each cycle of a write, then read back the register. At the
+    # negative offsets the write is held off until init_done.
+    for offset in range(-4, 16):
+        write = case.raw("write", t, DELAY, 0x50 + offset)
         write.tolerant = True
         case.reset_core(t + offset, MIN_RESET_SLOTS)
         epoch = sweep_epoch(case)
         case.free = 0
         read = case.raw("read", even(case.start(epoch) + 300), DELAY)
         read.alt = True
-        read.alt_rdata = 0x40 + offset
+        read.alt_rdata = 0x50 + offset
         read.link = write
         model_value(case, read, epoch, 300)
         t = even(case.start(epoch) + 330)
 
     # Reset in each cycle of a configuration read.
-    for offset in range(16):
+    for offset in range(-4, 16):
         epoch = sweep_epoch(case)
         case.free = 0
-        case.write(epoch, t - case.start(epoch) + 9, STEP, 0x00050607)
+        case.write(epoch, t - case.start(epoch) + 50, STEP, 0x00050607)
         slot = even(case.free)
         read = case.raw("read", slot, STEP)
         read.rdata = 0x00050607
