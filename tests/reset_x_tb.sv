@@ -105,6 +105,7 @@ module reset_x_tb;
         @(posedge s_axi_aclk);
         @(negedge clk);
         step_name = {name, ", in reset"};
+        {s_axi_awvalid, s_axi_wvalid, s_axi_bready, s_axi_arvalid, s_axi_rready} = '0;
         if (core) rst_n = 1'b0;
         if (axi) s_axi_aresetn = 1'b0;
         repeat (MINIMUM_AXI_EDGES - 1) @(posedge s_axi_aclk);
@@ -174,21 +175,24 @@ module reset_x_tb;
     // The core ignores its inputs from the third clk edge that samples rst_n
     // low until two edges after the first that samples it high, so the
     // streams carry unknowns then, and a core register that the reset misses
-    // stays unknown.
+    // stays unknown. They are unknown before the first core reset too, or
+    // known inputs would flush the pipelines and hide a missing reset.
     int   core_low_edges;
     int   core_high_edges;
+    logic core_reset_seen;
     logic stream_traffic;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             core_low_edges++;
+            if (core_low_edges >= 3) core_reset_seen = 1'b1;
             core_high_edges = 0;
         end else begin
             core_high_edges++;
             if (core_high_edges > 2 && core_low_edges >= 3) core_low_edges = 0;
         end
         #1;
-        if (core_low_edges >= 3) begin
+        if (!core_reset_seen || core_low_edges >= 3) begin
             {tx_valid, tx_i, tx_q, rx_valid, rx_i, rx_q} = 'x;
         end else if (stream_traffic) begin
             tx_valid = $urandom;
@@ -203,25 +207,23 @@ module reset_x_tb;
     end
 
     // STIMULUS
-    // Bus address and data are unknown outside a transfer and the scan inputs
-    // always are, so that only state and the valid inputs can define an output.
+    // The master's valid and ready inputs are unknown until the first reset,
+    // from which on they are low outside a transfer. Bus address and data
+    // are unknown outside a transfer and the scan inputs always are.
     string test_case;
 
     initial begin
         rst_n = 1'b1;
         s_axi_aresetn = 1'b1;
-        core_low_edges = 3;
+        core_low_edges = 0;
         core_high_edges = 0;
+        core_reset_seen = 1'b0;
         stream_traffic = 1'b0;
-        s_axi_awvalid = 1'b0;
+        {s_axi_awvalid, s_axi_wvalid, s_axi_bready, s_axi_arvalid, s_axi_rready} = 'x;
         s_axi_awaddr = 'x;
-        s_axi_wvalid = 1'b0;
         s_axi_wdata = 'x;
         s_axi_wstrb = 'x;
-        s_axi_bready = 1'b0;
-        s_axi_arvalid = 1'b0;
         s_axi_araddr = 'x;
-        s_axi_rready = 1'b0;
         scan_en = 1'b0;
         scan_mode = 1'b0;
         scan_in = 'x;
