@@ -1,0 +1,232 @@
+source flow/load.tcl
+set_thread_count $::env(THREADS)
+read_stage $::env(BUILD_DIR)/place/place.odb
+read_timing
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set limit $::env(CLONE_SINK_LIMIT)
+
+# SINKS
+# A register's sinks are the pins that its value reaches through buffers and
+# inverters, each with the parity of the inverters on its way. Port buffers
+# count as sinks, so that ports stay where they are.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc is_tree_cell {inst} {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return 0 }
+    set net [output_net $inst]
+    expr {$net ne "NULL" && [llength [$net getBTerms]] == 0}
+}
+
+# Returns {sinks cells}: sinks as {iterm parity}, cells of the tree below the net.
+proc tree_below {net parity} {
+    set sinks {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_tree_cell $inst]} {
+            lappend cells $inst
+            set inverted [string match sg13g2_inv_* [[$inst getMaster] getName]]
+            lassign [tree_below [output_net $inst] [expr {$parity ^ $inverted}]] more_sinks more_cells
+            lappend sinks {*}$more_sinks
+            lappend cells {*}$more_cells
+        } else {
+            lappend sinks [list $iterm $parity]
+        }
+    }
+    list $sinks $cells
+}
+
+proc register_slack {inst} {
+    set worst ""
+    foreach output {Q Q_N} {
+        set iterm [$inst findITerm $output]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set value [get_property [get_pins "[$inst getName]/$output"] slack_max]
+        if {$value ne "" && $value < 1e9 && ($worst eq "" || $value < $worst)} { set worst $value }
+    }
+    return $worst
+}
+
+# Reset and clock trees are left to their own repair: only registers whose
+# sinks are all data pins are cloned.
+proc register_tree {inst} {
+    set sinks {}
+    set cells {}
+    foreach {output parity} {Q 0 Q_N 1} {
+        set iterm [$inst findITerm $output]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lassign [tree_below [$iterm getNet] $parity] more_sinks more_cells
+        lappend sinks {*}$more_sinks
+        lappend cells {*}$more_cells
+    }
+    list $sinks $cells
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    lassign [register_tree $inst] sinks cells
+    if {[llength $sinks] <= $limit} continue
+    set pins [lmap sink $sinks { [[lindex $sink 0] getMTerm] getName }]
+    if {"RESET_B" in $pins || "CLK" in $pins} continue
+    lappend candidates [list $inst $sinks $cells [register_slack $inst]]
+}
+puts "Cloning: [llength $candidates] registers have more than $limit sinks"
+
+# CLONES
+# The buffer and inverter tree goes, the sinks are split into groups of nearby
+# pins along the strip, and each group beyond the one nearest the register gets
+# a copy placed at its centre. Inverted sinks hang on Q_N, or on one new
+# inverter where the flop has none. Copies share every input, scan pins
+# included, so in shift mode they load what the register loads.
+proc centre {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        lassign [[[lindex $sink 0] getInst] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+    }
+    list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
+proc driven_net {inst output name} {
+    set iterm [$inst findITerm $output]
+    if {[$iterm getNet] eq "NULL"} { $iterm connect [odb::dbNet_create [ord::get_db_block] $name] }
+    $iterm getNet
+}
+
+proc attach {register sinks name} {
+    set even [lmap sink $sinks { expr {[lindex $sink 1] ? [continue] : [lindex $sink 0]} }]
+    set odd [lmap sink $sinks { expr {[lindex $sink 1] ? [lindex $sink 0] : [continue]} }]
+    foreach {pins output} [list $even Q $odd Q_N] {
+        if {![llength $pins]} continue
+        if {[$register findITerm $output] ne "NULL"} {
+            set net [driven_net $register $output "${name}_$output"]
+        } else {
+            set block [ord::get_db_block]
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] "${name}_inverter"]
+            [$inverter findITerm A] connect [driven_net $register Q "${name}_Q"]
+            set net [odb::dbNet_create $block "${name}_inverted"]
+            [$inverter findITerm Y] connect $net
+            $inverter setLocation {*}[centre [lmap pin $pins { list $pin 1 }]]
+            $inverter setPlacementStatus PLACED
+        }
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+}
+
+set clones {}
+# The tree is read again here: copies made earlier may have joined it.
+foreach candidate $candidates {
+    set inst [lindex $candidate 0]
+    lassign [register_tree $inst] sinks cells
+    set name [$inst getName]
+    foreach sink $sinks { [lindex $sink 0] disconnect }
+    foreach cell $cells {
+        set cell_net [output_net $cell]
+        odb::dbInst_destroy $cell
+        if {$cell_net ne "NULL" && [llength [$cell_net getITerms]] == 0} { odb::dbNet_destroy $cell_net }
+    }
+
+    # The next flop of the scan chain stays on the register itself, so the
+    # chain keeps running through the registers that it was stitched with.
+    set chain_sinks [lmap sink $sinks { expr {[[[lindex $sink 0] getMTerm] getName] eq "SCD" ? $sink : [continue]} }]
+    set sinks [lmap sink $sinks { expr {[[[lindex $sink 0] getMTerm] getName] eq "SCD" ? [continue] : $sink} }]
+
+    set groups [expr {([llength $sinks] + [llength $chain_sinks] + $limit - 1) / $limit}]
+    set by_x [lsort -integer -index 2 [lmap sink $sinks { list {*}$sink [lindex [[[lindex $sink 0] getInst] getLocation] 0] }]]
+    set size [expr {double([llength $by_x]) / $groups}]
+    set parts {}
+    for {set group 0} {$group < $groups} {incr group} {
+        set first [expr {round($group * $size)}]
+        set last [expr {round(($group + 1) * $size) - 1}]
+        lappend parts [lmap entry [lrange $by_x $first $last] { lrange $entry 0 1 }]
+    }
+
+    lassign [$inst getLocation] home_x home_y
+    set nearest 0
+    set best Inf
+    for {set group 0} {$group < $groups} {incr group} {
+        lassign [centre [lindex $parts $group]] x y
+        set distance [expr {abs($x - $home_x) + abs($y - $home_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $group
+        }
+    }
+
+    set copies {}
+    for {set group 0} {$group < $groups} {incr group} {
+        set part [lindex $parts $group]
+        if {$group == $nearest} {
+            attach $inst [concat $part $chain_sinks] $name
+            continue
+        }
+        set copy_name "${name}_clone[llength $copies]"
+        set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        $copy setLocation {*}[centre $part]
+        $copy setPlacementStatus PLACED
+        attach $copy $part $copy_name
+        lappend copies $copy
+    }
+    lappend clones [list $inst [expr {[llength $sinks] + [llength $chain_sinks]}] [lindex $candidate 3] $copies]
+}
+global_connect
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement
+
+# REPORTS
+set reports $::env(BUILD_DIR)/clone
+file mkdir $reports
+estimate_parasitics -placement
+set table [open $reports/clone_report.txt w]
+puts $table [format "%-64s %6s %6s %12s %12s" register sinks copies slack_before slack_after]
+foreach clone $clones {
+    lassign $clone inst sinks before copies
+    set after [register_slack $inst]
+    foreach copy $copies {
+        set slack [register_slack $copy]
+        if {$slack ne "" && ($after eq "" || $slack < $after)} { set after $slack }
+    }
+    puts $table [format "%-64s %6d %6d %12.3f %12.3f" [$inst getName] $sinks [llength $copies] $before $after]
+}
+close $table
+
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 20 -format end > $reports/worst_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/worst_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+with_output_to_variable slack { report_worst_slack -max -digits 3 }
+set summary [open $reports/timing.rpt w]
+puts $summary [string trim $slack]
+close $summary
+report_design_area
+
+global_connect
+check_supplies
+write_stage clone

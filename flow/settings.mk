@@ -1,0 +1,78 @@
+# DESIGN
+export DESIGN ?= echo_canceller
+export BUILD_DIR ?= build/$(DESIGN)
+export THREADS ?= 8
+export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# PLATFORM
+# The layout uses the open flow's platform LEFs, which sign-off reads too: the
+# kit's own technology LEF names its generated vias differently.
+export KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_NAME ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+export MACRO_LEF ?= $(KIT_DIR)/sg13g2_sram/lef/$(MACRO_NAME).lef
+export SLOW_LIB_FILES ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_SLOW_LIB_FILES ?= $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_NAME)_slow_1p08V_125C.lib
+export MACRO_FAST_LIB_FILES ?= $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_NAME)_fast_1p32V_m55C.lib
+export WIRE_RC_FILE ?= $(PLATFORM_DIR)/setRC.tcl
+
+# Scan flops are swapped in by the flow, latches and three-state cells have
+# no place in a full-scan block, and the bus holder and the plain clock gate
+# are never wanted. dfrbp_2 is barred as in the kit's own flow.
+export DONT_USE_CELLS ?= sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
+export SYNTH_DONT_USE_CELLS ?= $(DONT_USE_CELLS) sg13g2_dlygate*
+export CLOCK_GATE_CELL ?= sg13g2_slgcp_1
+
+# SYNTHESIS
+export FUNC_SDC ?= constraints/func.sdc
+export SHIFT_SDC ?= constraints/shift.sdc
+export SYNTH_DIR ?= $(BUILD_DIR)/synth
+export SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
+
+# FLOORPLAN
+export CORE_UTILIZATION ?= 62
+export CORE_ASPECT ?= 5
+export CORE_MARGIN ?= 4.8 3.78
+export SITE ?= CoreSite
+export MACRO_HALO ?= 40
+export MACRO_WEST_OFFSET ?= 150
+export MACRO_SPACING ?= 40
+export MACRO_NORTH_ROW ?= u_bulk_delay u_gain_even u_gain_odd
+export MACRO_SOUTH_ROW ?= u_line_xd u_line_u u_line_magnitude u_line_v
+export TRANSMIT_PINS ?= tx_*
+export TRANSMIT_WINDOW ?= 150
+export CLOCK_PINS ?= clk rst_n
+export RECEIVE_PINS ?= rx_* out_*
+export RECEIVE_WINDOW ?= 500
+export WEST_PINS ?= s_axi_* scan_*
+export PIN_LAYER_VERTICAL ?= Metal2
+export PIN_LAYER_HORIZONTAL ?= Metal3
+export MIN_ROUTING_LAYER ?= Metal2
+export MAX_ROUTING_LAYER ?= Metal5
+
+# SCAN
+export SCAN_CHAINS ?= 8
+export SCAN_AXI_CHAINS ?= 7
+export SCAN_ENABLE_PORT ?= scan_en
+export SCAN_SYNCHRONIZER_INPUTS ?= rst_n s_axi_aresetn
+export CORE_CLOCK_PORT ?= clk
+export AXI_CLOCK_PORT ?= s_axi_aclk
+
+# POWER GRID
+export RAIL_WIDTH ?= 0.44
+export STRAP_M5_WIDTH ?= 2.2
+export STRAP_M5_PITCH ?= 45.36
+export MACRO_STRAP_M5_WIDTH ?= 2.2
+export MACRO_STRAP_M5_PITCH ?= 20.0
+export STRAP_TM1_WIDTH ?= 4.0
+export STRAP_TM1_PITCH ?= 50.0
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.70
+export SETUP_MARGIN ?= 0.0
+
+# REGISTER CLONING
+export CLONE_SINK_LIMIT ?= 32
