@@ -474,7 +474,8 @@ module echo_canceller_tb;
 
         if (word[53] && axi_low_edges >= 3 &&
             (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
-             s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0))
+             s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0 || s_axi_bresp !== 2'b00 ||
+             s_axi_rresp !== 2'b00 || s_axi_rdata !== 32'd0))
             fail($sformatf("slot %0d: AXI outputs still high %0d edges into s_axi_aresetn",
                            t, axi_low_edges));
         axi_low_edges = s_axi_aresetn ? 0 : axi_low_edges + 1;

@@ -571,15 +571,16 @@ def case_registers():
         model_value(case, op, 0, slot - start + 150)
     case.free = slot + 200
 
-    # Write address first, data five AXI cycles later.
+    # Write address first, data five AXI cycles later, response held.
     slot = even(case.free)
     write = case.raw("write", slot, DELAY, 0x11)
     write.w_lag = 5
+    write.ready_lag = 3
     write.handshake = slot + 10 + 4
     write.b_timing = True
     case.at(0, write.handshake - start + 5,
             lambda model, op=write: setattr(op, "response", RESPONSE[model.write_register(op.address, op.data)]))
-    case.free = write.handshake + SPACING
+    case.free = write.handshake + SPACING + 8
     c = case.read(0, 0, DELAY)
     c = case.write(0, c, DELAY, 0)
     assert start + c < case.n - 100
@@ -823,8 +824,15 @@ def case_fullscale():
     start = case.start(0)
     strong = Channel(compression=0.3, rotation=0.4, output_fir=(0.45, 0.12 - 0.08j, 0.04j))
     traffic(case, start - 40, case.n, strong, 20, rms=500.0)
+    # The reset table step diverges at full scale, so a smaller one is set.
+    case.write(0, 290, STEP, step_word(6, 6, 6))
     for burst in range(start + 300, case.n, 600):
         case.full_scale(burst, min(burst + 150, case.n))
+
+        # Runs of zero samples inside a burst give k = 0 forward reads in the
+        # cycles in which k = 511 updates are written.
+        for gap in range(burst + 40, min(burst + 150, case.n), 23):
+            case.tx[gap:gap + 6] = 0
 
     # Invalid samples in the second half, with garbage on invalid receive slots.
     half = start + 9000
@@ -835,8 +843,11 @@ def case_fullscale():
     c = read_coefficients(case, 0, case.n - start - 800, gains=(0, 1, 255, 256, 509, 510, 511))
     assert start + c < case.n - 40
     case.run()
-    moved = case.model.table(511) != (16384, 0)
-    assert moved and case.model.table(0) == (16384, 0)
+    assert case.model.table(511) != (16384, 0) and case.model.table(0) == (16384, 0)
+    reduction = 10 * math.log10(residual_power(case, start + 300, start + 1300)
+                                / residual_power(case, case.n - 2000, case.n - 10))
+    case.notes.append(f"G511 {case.model.table(511)}, residual falls by {reduction:.1f} dB")
+    assert reduction > 10
     return case
 
 
