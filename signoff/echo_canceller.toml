@@ -17,3 +17,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The core reset enters a synchronizer like any core-domain input, so it gets
+# the stream inputs' budget.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.7]
