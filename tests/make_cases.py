@@ -819,12 +819,15 @@ def case_delay():
 
 
 def case_fullscale():
-    case = Case("fullscale", 15000, 18)
+    case = Case("fullscale", 19000, 18)
     normal_start(case)
     start = case.start(0)
     strong = Channel(compression=0.3, rotation=0.4, output_fir=(0.45, 0.12 - 0.08j, 0.04j))
     traffic(case, start - 40, case.n, strong, 20, rms=500.0)
-    # The reset table step diverges at full scale, so a smaller one is set.
+
+    # The reset table step diverges at full scale, so a smaller one is set
+    # until the end, where the reset step drives the table, v and h into
+    # saturation.
     case.write(0, 290, STEP, step_word(6, 6, 6))
     for burst in range(start + 300, case.n, 600):
         case.full_scale(burst, min(burst + 150, case.n))
@@ -840,13 +843,18 @@ def case_fullscale():
     case.rx_valid[half:] = case.rng.random(case.n - half) < 0.8
     case.rx_garbage[half:] = True
     read_coefficients(case, 0, 8000, gains=(0, 511))
-    c = read_coefficients(case, 0, case.n - start - 800, gains=(0, 1, 255, 256, 509, 510, 511))
+    c = read_coefficients(case, 0, 13000, gains=(0, 1, 255, 256, 509, 510, 511))
+    converged = {}
+    case.at(0, c + 20, lambda model: converged.update(g0=model.table(0), g511=model.table(511)))
+    c = case.write(0, c + 40, STEP, STEP_RESET)
+    c = read_coefficients(case, 0, case.n - start - 800, gains=(0, 1, 509, 510, 511))
     assert start + c < case.n - 40
     case.run()
-    assert case.model.table(511) != (16384, 0) and case.model.table(0) == (16384, 0)
+
+    assert converged["g511"] != (16384, 0) and converged["g0"] == (16384, 0)
     reduction = 10 * math.log10(residual_power(case, start + 300, start + 1300)
-                                / residual_power(case, case.n - 2000, case.n - 10))
-    case.notes.append(f"G511 {case.model.table(511)}, residual falls by {reduction:.1f} dB")
+                                / residual_power(case, start + 12000, start + 13000))
+    case.notes.append(f"G511 {converged['g511']}, residual falls by {reduction:.1f} dB")
     assert reduction > 10
     return case
 
