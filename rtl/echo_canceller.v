@@ -1,6 +1,6 @@
 // Top level of the transmit-echo canceller.
 module echo_canceller #(
-    parameter OUT_TAPS = 16
+    parameter OUT_TAPS = 8
 ) (
     input  wire        clk,
     input  wire        rst_n,
