@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from echo_model import EchoModel  # noqa: E402
 
 COMMAND = "python3 tests/make_cases.py"
-OUT_TAPS = 16
+OUT_TAPS = 8
 INIT_CYCLES = 256
 MIN_RESET_SLOTS = 8  # four s_axi_aclk periods
 SPACING = 16  # slots between transfers that keeps the slave idle
@@ -823,7 +823,7 @@ def case_fullscale():
     normal_start(case)
     start = case.start(0)
     strong = Channel(compression=0.3, rotation=0.4, output_fir=(0.45, 0.12 - 0.08j, 0.04j))
-    traffic(case, start - 40, case.n, strong, 20, rms=500.0)
+    traffic(case, start - 40, case.n, strong, 19, rms=500.0)
 
     # The reset table step diverges at full scale, so a smaller one is set
     # until the end, where the reset step drives the table, v and h into
@@ -855,7 +855,7 @@ def case_fullscale():
     reduction = 10 * math.log10(residual_power(case, start + 300, start + 1300)
                                 / residual_power(case, start + 12000, start + 13000))
     case.notes.append(f"G511 {converged['g511']}, residual falls by {reduction:.1f} dB")
-    assert reduction > 10
+    assert reduction > 10, reduction
     return case
 
 

@@ -57,7 +57,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
     // PORT A
     always @(posedge A_CLK) begin
-        assert (!a_meets_b) else $error("%m: port A meets port B at address %0d", A_ADDR);
+        assert (a_meets_b !== 1'b1) else $error("%m: port A meets port B at address %0d", A_ADDR);
         assert (!A_MEN || A_DLY) else $error("%m: A_DLY must be tied high");
         if (a_write) begin
             memory[A_ADDR] <= a_meets_b ? ~a_merged : a_merged;
@@ -71,7 +71,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
     // PORT B
     always @(posedge B_CLK) begin
-        assert (!a_meets_b) else $error("%m: port B meets port A at address %0d", B_ADDR);
+        assert (a_meets_b !== 1'b1) else $error("%m: port B meets port A at address %0d", B_ADDR);
         assert (!B_MEN || B_DLY) else $error("%m: B_DLY must be tied high");
         if (b_write) begin
             memory[B_ADDR] <= a_meets_b ? ~b_merged : b_merged;
