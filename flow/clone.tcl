@@ -85,8 +85,9 @@ puts "Cloning: [llength $candidates] registers have more than $limit sinks"
 # The buffer and inverter tree goes, the sinks are split into groups of nearby
 # pins along the strip, and each group beyond the one nearest the register gets
 # a copy placed at its centre. Inverted sinks hang on Q_N, or on one new
-# inverter where the flop has none. Copies share every input, scan pins
-# included, so in shift mode they load what the register loads.
+# inverter where the flop has none. Copies share the functional inputs and
+# scan_en. The chains are stitched only after this, so that every copy takes
+# its own place on a chain.
 proc centre {sinks} {
     set x 0
     set y 0
@@ -140,12 +141,7 @@ foreach candidate $candidates {
         if {$cell_net ne "NULL" && [llength [$cell_net getITerms]] == 0} { odb::dbNet_destroy $cell_net }
     }
 
-    # The next flop of the scan chain stays on the register itself, so the
-    # chain keeps running through the registers that it was stitched with.
-    set chain_sinks [lmap sink $sinks { expr {[[[lindex $sink 0] getMTerm] getName] eq "SCD" ? $sink : [continue]} }]
-    set sinks [lmap sink $sinks { expr {[[[lindex $sink 0] getMTerm] getName] eq "SCD" ? [continue] : $sink} }]
-
-    set groups [expr {([llength $sinks] + [llength $chain_sinks] + $limit - 1) / $limit}]
+    set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
     set by_x [lsort -integer -index 2 [lmap sink $sinks { list {*}$sink [lindex [[[lindex $sink 0] getInst] getLocation] 0] }]]
     set size [expr {double([llength $by_x]) / $groups}]
     set parts {}
@@ -171,13 +167,13 @@ foreach candidate $candidates {
     for {set group 0} {$group < $groups} {incr group} {
         set part [lindex $parts $group]
         if {$group == $nearest} {
-            attach $inst [concat $part $chain_sinks] $name
+            attach $inst $part $name
             continue
         }
         set copy_name "${name}_clone[llength $copies]"
         set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "SCD"} {
                 [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
             }
         }
@@ -186,8 +182,130 @@ foreach candidate $candidates {
         attach $copy $part $copy_name
         lappend copies $copy
     }
-    lappend clones [list $inst [expr {[llength $sinks] + [llength $chain_sinks]}] [lindex $candidate 3] $copies]
+    lappend clones [list $inst [llength $sinks] [lindex $candidate 3] $copies]
 }
+
+# SCAN CHAINS
+# Follows a clock net back through buffers, inverters and clock gates to its port.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [[lindex $ports 0] getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate; break }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set inputs [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        set clock_input [$inst findITerm CLK]
+        if {$clock_input ne "NULL"} {
+            set net [$clock_input getNet]
+        } elseif {[llength $inputs] == 1} {
+            set net [[lindex $inputs 0] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    list $x $y
+}
+
+# Serpentine order: the upper half of the band runs east, the lower half west,
+# so that both ends of a chain lie at the west edge with the scan pins.
+proc band_order {flops} {
+    set by_y [lsort -integer -index 2 [lmap inst $flops { list $inst {*}[location $inst] }]]
+    set half [expr {[llength $by_y] / 2}]
+    set lower [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -index 1 [lrange $by_y $half end]]
+    lmap entry [concat $upper $lower] { lindex $entry 0 }
+}
+
+proc connect_pins {from to} {
+    set net [$from getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[[$from getInst] getName]_scan"]
+        $from connect $net
+    }
+    $to connect $net
+}
+
+set domains [dict create $::env(CORE_CLOCK_PORT) {} $::env(AXI_CLOCK_PORT) {}]
+set first_stages {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set port [clock_port [$inst findITerm CLK]]
+    if {![dict exists $domains $port]} { error "scan flop [$inst getName] is clocked from '$port'" }
+    dict lappend domains $port $inst
+    set data [[$inst findITerm D] getNet]
+    if {$data ne "NULL"} {
+        foreach bterm [$data getBTerms] {
+            if {[$bterm getName] in $::env(SCAN_SYNCHRONIZER_INPUTS)} { lappend first_stages $inst }
+        }
+    }
+}
+
+set axi_chains $::env(SCAN_AXI_CHAINS)
+set core_chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    if {$chain ni $axi_chains} { lappend core_chains $chain }
+}
+
+# The chain list is the scan shift test's input, one line a chain.
+file mkdir $::env(BUILD_DIR)/clone
+set chain_report [open $::env(BUILD_DIR)/clone/scan_chains.rpt w]
+foreach {port chains} [list $::env(CORE_CLOCK_PORT) $core_chains $::env(AXI_CLOCK_PORT) $axi_chains] {
+    set flops [lsort -integer -index 1 [lmap inst [dict get $domains $port] { list $inst [lindex [location $inst] 1] }]]
+    set flops [lmap entry $flops { lindex $entry 0 }]
+    set count [llength $chains]
+    set total [llength $flops]
+    for {set index 0} {$index < $count} {incr index} {
+        set chain [lindex $chains $index]
+        set first [expr {$index * $total / $count}]
+        set last [expr {($index + 1) * $total / $count - 1}]
+        set order [band_order [lrange $flops $first $last]]
+
+        # A synchronizer's first stage never ends a chain, so it goes first.
+        set stages [lmap inst $order { expr {$inst in $first_stages ? $inst : [continue]} }]
+        set order [concat $stages [lmap inst $order { expr {$inst in $first_stages ? [continue] : $inst} }]]
+
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set input_net [$scan_in getNet]
+        if {$input_net eq "NULL"} {
+            set input_net [odb::dbNet_create $block "scan_in_$chain"]
+            $scan_in connect $input_net
+        }
+        [[lindex $order 0] findITerm SCD] connect $input_net
+        for {set position 1} {$position < [llength $order]} {incr position} {
+            connect_pins [[lindex $order [expr {$position - 1}]] findITerm Q] [[lindex $order $position] findITerm SCD]
+        }
+
+        # The RTL ties the scan output low until now; its tie cell goes with it.
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        set tie_net [$scan_out getNet]
+        $scan_out disconnect
+        set last_q [[lindex $order end] findITerm Q]
+        if {[$last_q getNet] eq "NULL"} {
+            $last_q connect [odb::dbNet_create $block "scan_out_$chain"]
+        }
+        $scan_out connect [$last_q getNet]
+        if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+            set loads [lmap iterm [$tie_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {![llength $loads]} {
+                foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+                odb::dbNet_destroy $tie_net
+            }
+        }
+        puts "Scan chain $chain: [llength $order] flops on $port"
+        puts $chain_report "Scan chain $chain: [llength $order] flops on $port"
+    }
+}
+close $chain_report
 global_connect
 
 # REPAIR
