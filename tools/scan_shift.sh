@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
 build=${BUILD_DIR:-build/echo_canceller}
 layout=${SCAN_DEF:-$build/clone/clone.def}
-stitch_log=${SCAN_LOG:-$build/logs/place.log}
+stitch_log=${SCAN_LOG:-$build/clone/scan_chains.rpt}
 out=${SCAN_SHIFT_DIR:-build/scan_shift}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out" || exit 2
