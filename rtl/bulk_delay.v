@@ -31,7 +31,9 @@ module bulk_delay (
     reg  [23:0] read_sample;
 
     // WRITE PORT
-    assign sample = init_active ? 24'd0 : {x_q, x_i};
+    // The transmit port register holds zero until memory_init is done, so the
+    // SRAM is zeroed with no gate on its data pins.
+    assign sample = {x_q, x_i};
 
     assign sram_a_enable = 1'b1;
     assign sram_a_write = 1'b1;
