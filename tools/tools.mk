@@ -16,3 +16,6 @@ SIMULATOR = poppy
 
 # EQUIVALENCE
 EQUIVALENCE = eqcheck
+
+# The router's own settings, sourced by every layout stage after its database.
+export LAYOUT_SETUP = tools/layout_setup.tcl
