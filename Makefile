@@ -13,9 +13,17 @@ GRID_DB = $(BUILD_DIR)/grid/grid.odb
 PLACE_DB = $(BUILD_DIR)/place/place.odb
 CLONE_DB = $(BUILD_DIR)/clone/clone.odb
 PLACED_DEF = $(BUILD_DIR)/clone/clone.def
+CTS_DB = $(BUILD_DIR)/cts/cts.odb
+ROUTE_DB = $(BUILD_DIR)/route/route.odb
+FINAL_DB = $(BUILD_DIR)/final/final.odb
+FINAL_DEF = $(BUILD_DIR)/final/final.def
+FINAL_GDS = $(BUILD_DIR)/final/final.gds
 PICTURE = $(BUILD_DIR)/picture/placed.png
+ROUTED_PICTURE = $(BUILD_DIR)/picture/routed.png
 EARLY_DIR = build/signoff/$(DESIGN).early
+SIGNOFF_DIR = build/signoff/$(DESIGN)
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+STREAM_RUN = klayout -zz
 
 # STAGE INPUTS
 # A stage runs again only when the content of its inputs or the values of its
@@ -32,6 +40,14 @@ PLACE_INPUTS = $(GRID_DB) flow/place.tcl flow/load.tcl $(FUNC_SDC) constraints/c
 PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN DONT_USE_CELLS WIRE_RC_FILE
 CLONE_INPUTS = $(PLACE_DB) flow/clone.tcl flow/load.tcl
 CLONE_SETTINGS = CLONE_SINK_LIMIT SETUP_MARGIN SCAN_SYNCHRONIZER_INPUTS SCAN_CHAINS SCAN_AXI_CHAINS CORE_CLOCK_PORT AXI_CLOCK_PORT
+CTS_INPUTS = $(CLONE_DB) flow/cts.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
+CTS_SETTINGS = FAST_LIB_FILES MACRO_FAST_LIB_FILES MAX_FANOUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW CTS_SMALL_BUFFER CLOCK_GATE_CELL ROUTE_SETUP_MARGIN HOLD_MARGIN MACRO_HOLD_UNCERTAINTY
+ROUTE_INPUTS = $(CTS_DB) flow/route.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
+ROUTE_SETTINGS = ROUTE_SETUP_MARGIN HOLD_MARGIN MACRO_HOLD_UNCERTAINTY ROUTING_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN DETAILED_ROUTE_ITERATIONS
+FINAL_INPUTS = $(ROUTE_DB) flow/final.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
+FINAL_SETTINGS = FILL_CELLS RCX_RULES MACRO_HOLD_UNCERTAINTY
+GDS_INPUTS = $(FINAL_DEF) flow/gds.py
+GDS_SETTINGS = CELL_GDS MACRO_GDS LAYER_MAP
 
 define stage_hash
 $(HASH_DIR)/$(1).sha: FORCE $(3)
@@ -47,9 +63,13 @@ $(eval $(call stage_hash,scan,SCAN,$(FLOORPLAN_DB)))
 $(eval $(call stage_hash,grid,GRID,$(SCAN_DB)))
 $(eval $(call stage_hash,place,PLACE,$(GRID_DB)))
 $(eval $(call stage_hash,clone,CLONE,$(PLACE_DB)))
+$(eval $(call stage_hash,cts,CTS,$(CLONE_DB)))
+$(eval $(call stage_hash,route,ROUTE,$(CTS_DB)))
+$(eval $(call stage_hash,final,FINAL,$(ROUTE_DB)))
+$(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
 
-.PHONY: all synth floorplan scan grid place clone picture early check-floorplan check-slack ci clean FORCE
-all: clone
+.PHONY: all synth floorplan scan grid place clone cts route final gds picture routed-picture early signoff check-floorplan check-slack check-route scan-shift ci clean FORCE
+all: gds
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -83,11 +103,39 @@ $(CLONE_DB): $(HASH_DIR)/clone.sha $(PLACE_DB)
 	@mkdir -p $(LOG_DIR) $(@D)
 	$(LAYOUT_RUN) flow/clone.tcl 2>&1 | tee $(LOG_DIR)/clone.log
 
+cts: $(CTS_DB)
+$(CTS_DB): $(HASH_DIR)/cts.sha $(CLONE_DB)
+	@mkdir -p $(LOG_DIR) $(@D)
+	$(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
+
+route: $(ROUTE_DB)
+$(ROUTE_DB): $(HASH_DIR)/route.sha $(CTS_DB)
+	@mkdir -p $(LOG_DIR) $(@D)
+	$(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(LOG_DIR)/route.log
+
+final: $(FINAL_DB)
+$(FINAL_DB): $(HASH_DIR)/final.sha $(ROUTE_DB)
+	@mkdir -p $(LOG_DIR) $(@D)
+	$(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
+
+# GDS
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(HASH_DIR)/gds.sha $(FINAL_DB)
+	@mkdir -p $(LOG_DIR) $(@D)
+	$(STREAM_RUN) -rd layout_def=$(FINAL_DEF) -rd layout_gds=$@ -r flow/gds.py 2>&1 | tee $(LOG_DIR)/gds.log
+	@test -s $@
+
 # PICTURE
 picture: $(PICTURE)
 $(PICTURE): $(CLONE_DB) flow/picture.tcl
 	@mkdir -p $(LOG_DIR) $(@D)
 	PICTURE=$@ PLACED_DEF=$(PLACED_DEF) $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+	@test -s $@
+
+routed-picture: $(ROUTED_PICTURE)
+$(ROUTED_PICTURE): $(FINAL_DB) flow/picture.tcl
+	@mkdir -p $(LOG_DIR) $(@D)
+	PICTURE=$@ PLACED_DEF=$(FINAL_DEF) PICTURE_WIRES=1 $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/routed_picture.log
 	@test -s $@
 
 # CHECKS
@@ -98,19 +146,46 @@ check-floorplan: $(CLONE_DB)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(BUILD_DIR)/floorplan/floorplan.def \
 	    2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
-# Negative placed slack fails unless signoff/pending lists the slack check.
+# Negative slack fails unless signoff/pending lists the slack check.
+SLACK_REPORT ?= $(BUILD_DIR)/clone/timing.rpt
 check-slack: $(CLONE_DB)
-	@slack=$$(awk '/worst slack max/ { print $$4 }' $(BUILD_DIR)/clone/timing.rpt); \
-	test -n "$$slack" || { echo "no placed slack in $(BUILD_DIR)/clone/timing.rpt"; exit 1; }; \
-	echo "placed worst setup slack $$slack ns"; \
-	if awk -v s="$$slack" 'BEGIN { exit !(s < 0) }'; then \
-	    grep -qs '^$(DESIGN)[^ ]*:slack' signoff/pending || { echo "negative slack is not listed in signoff/pending"; exit 1; }; \
-	fi
+	@slack=$$(awk '/worst slack max/ { print $$4 }' $(SLACK_REPORT)); \
+	test -n "$$slack" || { echo "no worst slack in $(SLACK_REPORT)"; exit 1; }; \
+	hold=$$(awk '/worst slack min/ { print $$4 }' $(SLACK_REPORT)); \
+	echo "worst setup slack $$slack ns, hold $${hold:-not timed} in $(SLACK_REPORT)"; \
+	for value in $$slack $$hold; do \
+	    if awk -v s="$$value" 'BEGIN { exit !(s < 0) }'; then \
+	        grep -qs '^$(DESIGN)[^ ]*:slack' signoff/pending || { echo "negative slack is not listed in signoff/pending"; exit 1; }; \
+	    fi; \
+	done
 
-ci: clone
+# The routed layout fails on any router marker, wiring fault, antenna
+# violation or unrouted net, and on negative slack after extraction unless
+# signoff/pending lists the slack check.
+check-route: $(FINAL_DB)
+	@awk '{ count[$$1 " " $$2] = $$3 } \
+	    END { n = split("router violations|wiring faults|antenna violations|unrouted nets", keys, "|"); bad = 0; \
+	          for (i = 1; i <= n; i++) { \
+	              if (!(keys[i] in count) || count[keys[i]] !~ /^[0-9]+$$/) { print "no count of " keys[i]; bad = 1; continue } \
+	              print keys[i] ": " count[keys[i]]; if (count[keys[i]] > 0) bad = 1 } \
+	          exit bad }' $(BUILD_DIR)/final/route_checks.rpt
+	@$(MAKE) --no-print-directory check-slack SLACK_REPORT=$(BUILD_DIR)/final/timing.rpt
+
+scan-shift: $(CLONE_DB)
+	SCAN_DEF=$(FINAL_DEF) SCAN_LOG=$(BUILD_DIR)/clone/scan_chains.rpt SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift tools/scan_shift.sh
+
+ci: final
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-slack
+	$(MAKE) check-route
+	$(MAKE) scan-shift
+
+# SIGN-OFF
+# The whole sign-off of the routed layout, about an hour on this block.
+signoff: $(FINAL_GDS)
+	@mkdir -p $(LOG_DIR)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $(LOG_DIR)/signoff.log
 
 clean:
 	rm -rf $(BUILD_DIR)/*

@@ -76,3 +76,36 @@ export SETUP_MARGIN ?= 0.0
 
 # REGISTER CLONING
 export CLONE_SINK_LIMIT ?= 32
+
+# CLOCK TREE
+# The kit's Liberty limits fanout to 8, clock nets included.
+export MAX_FANOUT ?= 8
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_CLUSTER_DIAMETER ?= 60
+export CTS_BUF_DISTANCE ?= 200
+export CTS_MAX_SKEW ?= 0.15
+export CTS_SMALL_BUFFER ?= sg13g2_buf_4
+export HOLD_MARGIN ?= 0.03
+# From the tree on, setup is repaired with room for what extraction adds
+# over the estimates.
+export ROUTE_SETUP_MARGIN ?= 0.15
+# The constraints' hold uncertainty of 0.05 ns plus 0.1 ns of margin, set on
+# the SRAMs' clock pins only.
+export MACRO_HOLD_UNCERTAINTY ?= 0.15
+
+# ROUTING
+# Metal2 keeps most of its tracks for pin access. The shares follow what
+# took the least detailed routing time on this kit.
+export ROUTING_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_DIODE ?= sg13g2_antennanp
+export ANTENNA_MARGIN ?= 10
+export DETAILED_ROUTE_ITERATIONS ?= 64
+
+# FINISHING
+export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# GDS
+export CELL_GDS ?= $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export MACRO_GDS ?= $(KIT_DIR)/sg13g2_sram/gds/$(MACRO_NAME).gds
+export LAYER_MAP ?= $(PLATFORM_DIR)/sg13g2.map

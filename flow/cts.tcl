@@ -1,0 +1,108 @@
+source flow/load.tcl
+set_thread_count $::env(THREADS)
+read_stage $::env(BUILD_DIR)/clone/clone.odb {slow fast}
+read_timing
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+set block [ord::get_db_block]
+
+# CLOCK TREES
+# The kit's fanout limit of 8 binds the clock nets too, so leaf clusters
+# hold at most eight sinks. The SRAM clock pins are sinks like the flops.
+# The axi_clk tree is short and core_clk's long, and both meet on timed
+# paths, so a tree may wait for the other's registers.
+clock_tree_synthesis \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -latency_for_inputs trees
+
+# SMALL CLOCK NETS
+# The tree builder can leave a gated clock of a few registers without a
+# buffer of its own, and sign-off counts such a branch as a missing tree.
+# Each clock net that still drives a register or SRAM clock pin straight
+# from a port or a clock gate gets one buffer.
+proc clock_driver {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return port }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match $::env(CLOCK_GATE_CELL) [[[$iterm getInst] getMaster] getName]]} { return gate }
+    }
+    return ""
+}
+
+proc is_clock_sink {iterm} {
+    set mterm [$iterm getMTerm]
+    if {[[[$iterm getInst] getMaster] isBlock]} { return [expr {[$mterm getSigType] eq "CLOCK"}] }
+    expr {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] && [$mterm getName] eq "CLK"}
+}
+
+set small 0
+foreach net [$block getNets] {
+    if {[clock_driver $net] eq ""} continue
+    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [is_clock_sink $iterm] ? $iterm : [continue]} }]
+    if {![llength $sinks]} continue
+    set name [$net getName]
+    insert_buffer -net $name -buffer_cell $::env(CTS_SMALL_BUFFER) \
+        -buffer_name "clock_buffer_$small" -net_name "clock_net_$small"
+    puts "Clock net $name: one buffer for [llength $sinks] sinks"
+    incr small
+}
+puts "Small clock nets buffered: $small"
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the mean arrival at the registers, which the
+# constraints find once the tree is marked as built.
+read_built_timing
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# REPORTS
+set reports $::env(BUILD_DIR)/cts
+file mkdir $reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_skew -digits 3
+report_checks -path_delay max -group_path_count 20 -format end > $reports/worst_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/worst_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/worst_hold_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+write_timing_summary $reports
+report_design_area
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop, so its port must drive a buffer tree and
+# no net of that tree may exceed the fanout limit.
+proc enable_tree {net depth} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set widest [llength $loads]
+    set deepest $depth
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            lassign [enable_tree [$output getNet] [expr {$depth + 1}]] width level
+            set widest [expr {max($widest, $width)}]
+            set deepest [expr {max($deepest, $level)}]
+        }
+    }
+    list $widest $deepest
+}
+lassign [enable_tree [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet] 0] widest deepest
+puts "Scan enable tree: $deepest levels, largest fanout $widest"
+if {$widest > $::env(MAX_FANOUT)} { error "the scan enable tree has a net of fanout $widest" }
+
+global_connect
+check_supplies
+write_stage cts
