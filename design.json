@@ -46,7 +46,8 @@
       "+test=freeze",
       "+test=delay",
       "+test=fullscale",
-      "+test=input_fir"
+      "+test=input_fir",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -281,11 +281,13 @@ module echo_canceller_tb;
         tx_q = word[36:25];
         tx_i = word[48:37];
         tx_valid = word[49];
+        // In scan mode rst_n bypasses the synchronizer.
         if (t > 0 && word[50] && !slot_word(t - 1)[50]) begin
             last_release = t;
-            core_start = t + 3;
+            core_start = word[60] ? t : t + 3;
         end
         rst_n = word[50];
+        scan_mode = word[60];
         if (t % 2 == 0)
             s_axi_aresetn = word[51];
     endtask

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import math
 import pathlib
 import sys
@@ -9,7 +10,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from echo_model import EchoModel  # noqa: E402
+from echo_model import EchoModel, toward  # noqa: E402
 
 COMMAND = "python3 tests/make_cases.py"
 OUT_TAPS = 8
@@ -41,6 +42,7 @@ FLAG_TX_MARK = 56
 FLAG_RX_MARK = 57
 FLAG_EARLY = 58
 FLAG_LATE = 59
+SCAN_MODE = 60
 
 MAGIC_SLOTS = 0x5EC1CA5E
 MAGIC_OPS = 0x5EC1A71E
@@ -146,6 +148,7 @@ class Case:
         self.events = {}
         self.echo_segments = []
         self.rx_garbage = np.zeros(slots, dtype=bool)
+        self.scan_mode = np.zeros(slots, dtype=np.int64)
         self.tx_latency = 0
         self.rx_latency = 0
         self.residual_db = 0
@@ -168,20 +171,39 @@ class Case:
         self.rst_n[slot:] = 1
         self.aresetn[slot:] = 1
 
+    def scan(self, first, last):
+        self.scan_mode[first:last] = 1
+
     def epochs(self):
         """Cycle-0 slot and last stepped slot of every core epoch."""
+        # In scan mode rst_n reaches the core without the synchronizer, so
+        # the core stops in the slot that drives it low and cycle 0 is the
+        # slot that drives it high.
         result = []
         low = None
         for t in range(self.n):
+            scan = self.scan_mode[t] == 1
             if self.rst_n[t] == 0 and (t == 0 or self.rst_n[t - 1] == 1):
                 low = t
                 if result and result[-1][1] is None:
-                    result[-1][1] = t + 2
+                    result[-1][1] = t - 1 if scan else t + 2
             if t > 0 and self.rst_n[t] == 1 and self.rst_n[t - 1] == 0:
-                result.append([t + 3, None, low])
+                result.append([t if scan else t + 3, None, low])
         if result and result[-1][1] is None:
             result[-1][1] = self.n - 2
         return result
+
+    def check_scan_edges(self):
+        # Scan mode may change only while both resets are steady, and a reset
+        # may change only while scan mode is steady.
+        def edges(signal):
+            return np.flatnonzero(np.diff(signal)) + 1
+        for t in edges(self.rst_n).tolist() + edges(self.aresetn).tolist():
+            window = self.scan_mode[max(t - 8, 0):t + 8]
+            assert window.min() == window.max(), f"{self.name}: scan_mode changes near a reset edge in slot {t}"
+        for t in edges(self.scan_mode):
+            assert self.rst_n[t - 8:t + 8].all() or not self.rst_n[t - 8:t + 8].any(), t
+            assert self.aresetn[t - 8:t + 8].all() or not self.aresetn[t - 8:t + 8].any(), t
 
     def start(self, epoch):
         return self.epochs()[epoch][0]
@@ -298,6 +320,7 @@ class Case:
 
     def run(self):
         self.build_rx()
+        self.check_scan_edges()
         epochs = self.epochs()
         model = EchoModel(out_taps=OUT_TAPS)
         self.model = model
@@ -317,14 +340,17 @@ class Case:
             assert model.cycle == cycle
             for action in self.events.pop((epoch, cycle), []):
                 action(model)
-            tx = self.tx[t]
-            rx = self.rx[t]
-            out = model.step(int(self.tx_valid[t]), twos(tx.real, 12), twos(tx.imag, 12),
-                             int(self.rx_valid[t]), twos(rx.real, 12), twos(rx.imag, 12))
+            out = self.step_model(model, t)
             if t + 1 < self.n:
                 self.expected[t + 1] = out
         assert not self.events, f"{self.name}: events outside every epoch {sorted(self.events)[:4]}"
         self.closed_edges(epochs)
+
+    def step_model(self, model, t):
+        tx = self.tx[t]
+        rx = self.rx[t]
+        return model.step(int(self.tx_valid[t]), twos(tx.real, 12), twos(tx.imag, 12),
+                          int(self.rx_valid[t]), twos(rx.real, 12), twos(rx.imag, 12))
 
     def closed_edges(self, epochs):
         # Edges at which no handshake may complete, by any reading of the
@@ -337,7 +363,10 @@ class Case:
                 first = t
                 while t < self.n and self.aresetn[t] == 0:
                     t += 1
-                self.flags[first + 8:t + 6] |= 1 << FLAG_AXI_CLOSED
+                if self.scan_mode[first]:
+                    self.flags[first + 4:t + 3] |= 1 << FLAG_AXI_CLOSED
+                else:
+                    self.flags[first + 8:t + 6] |= 1 << FLAG_AXI_CLOSED
             t += 1
 
     def checked_axi_from(self, slot):
@@ -361,6 +390,7 @@ class Case:
                     | int(self.rst_n[t]) << 50
                     | int(self.aresetn[t]) << 51
                     | int(self.flags[t])
+                    | int(self.scan_mode[t]) << SCAN_MODE
                     | twos(out_q, 14) << 64
                     | twos(out_i, 14) << 78
                     | int(valid) << 92)
@@ -773,6 +803,62 @@ def case_reset_minimum():
     return [reset_minimum(1), reset_minimum(2)]
 
 
+def case_scan():
+    case = Case("scan", 4800, 20)
+    normal_start(case)
+    start = case.start(0)
+    held = 40
+    entry = even(start + 1200)
+    traffic(case, start - 40, entry, MILD, 20)
+    case.write(0, 300, STEP, step_word(7, 7, 7))
+    case.write(0, 340, DELAY, 5)
+    read_coefficients(case, 0, 800)
+
+    # Scan mode is entered and left while both resets are held. It opens
+    # every clock gate, which leaves adaptation undefined, so the transmit
+    # side stays idle there and the estimate stays zero.
+    case.reset_core(entry, held)
+    case.reset_axi(entry, held)
+    case.scan(entry + 16, case.n)
+    quiet(case, entry, case.n)
+
+    # Release taken straight from both reset ports
+    c = case.read(1, 300, STATUS)
+    for address in (ID, DELAY, STEP):
+        c = case.read(1, c, address)
+    case.write(1, c, DELAY, 9)
+
+    # AXI reset alone. The slave leaves reset at the first edge that sees
+    # s_axi_aresetn high, so the access presented with it completes at once.
+    start = case.start(1)
+    low = even(start + 600)
+    case.reset_axi(low, MIN_RESET_SLOTS)
+    read, write = access_after_reset(case, low + MIN_RESET_SLOTS, DELAY, 1, low - start + 100)
+    write.handshake = write.slot + 4
+    write.b_timing = True
+
+    # Core reset alone
+    low = start + 900
+    case.reset_core(low, MIN_RESET_SLOTS)
+    c = case.read(2, 300, DELAY)
+    c = case.read(2, c, STATUS)
+
+    # Back to functional mode inside a reset of both domains
+    start = case.start(2)
+    exit_low = even(start + 700)
+    case.reset_core(exit_low, held)
+    case.reset_axi(exit_low, held)
+    case.scan_mode[exit_low + 24:] = 0
+    access_after_reset(case, exit_low + held, STEP, 3, 300)
+    start = case.start(3)
+    traffic(case, start - 40, case.n, MILD, 20)
+    case.write(3, 320, STEP, step_word(7, 6, 6))
+    c = read_coefficients(case, 3, 1100, gains=(0, 1))
+    assert start + c < case.n - 40, start + c
+    case.run()
+    return case
+
+
 def case_freeze():
     case = Case("freeze", 13000, 16)
     normal_start(case)
@@ -859,20 +945,91 @@ def case_fullscale():
     return case
 
 
+def leak_meeting(case, epoch, period, results):
+    """A k = 511 leak anchor whose write cycle meets a chosen k = 0 forward read."""
+    start = case.start(epoch)
+    lanes = -(-OUT_TAPS // 4)
+    p = 1024 * period - 2
+    tp = p + 4 * lanes + 4
+    m = tp + 5 + 9
+    case.tx[start + p - 20] = 2047 + 2047j
+
+    def choose(model):
+        probe = copy.deepcopy(model)
+        h = None
+        while probe.cycle < m - 9:
+            if probe.cycle == m - 17:
+                h = (list(probe.h_i), list(probe.h_q))
+            case.step_model(probe, start + probe.cycle)
+        job = probe.updates.get(tp)
+        if job is None or job.k != 511 or not job.leak:
+            results.append((period, "no k = 511 leak update"))
+            return
+        low_i, low_q = probe.table(0)
+        high_i, high_q = probe.table(1)
+
+        # Samples m-3 to m, with tap 0 kept at k = 0 and the others steering u
+        rng = case.rng
+        count = 40000
+        xd = rng.integers(-48, 49, size=(count, 4, 2))
+        xd[:, 0, :] = rng.integers(-4, 5, size=(count, 2))
+        h_i = np.array(h[0])
+        h_q = np.array(h[1])
+        acc_i = (h_i * xd[:, :, 0] - h_q * xd[:, :, 1]).sum(axis=1)
+        acc_q = (h_i * xd[:, :, 1] + h_q * xd[:, :, 0]).sum(axis=1)
+        u_i = np.clip((acc_i + 256) >> 9, -16384, 16383)
+        u_q = np.clip((acc_q + 256) >> 9, -16384, 16383)
+        power = u_i * u_i + u_q * u_q
+        fraction = np.floor(np.sqrt(power)).astype(np.int64)
+        fraction -= fraction * fraction > power
+
+        def gain_out(entry_i, entry_q):
+            g_i = entry_i + ((high_i - entry_i) * fraction + 16 >> 5)
+            g_q = entry_q + ((high_q - entry_q) * fraction + 16 >> 5)
+            v_i = np.clip(g_i * u_i - g_q * u_q + 8192 >> 14, -32768, 32767)
+            v_q = np.clip(g_i * u_q + g_q * u_i + 8192 >> 14, -32768, 32767)
+            return v_i, v_q
+
+        v_i, v_q = gain_out(low_i, low_q)
+        other_i, other_q = gain_out(toward(low_i, 16384), toward(low_q, 0))
+        hits = np.flatnonzero((power > 0) & (power < 1024) & ((v_i != other_i) | (v_q != other_q)))
+        if len(hits) == 0:
+            results.append((period, f"no sample separates G0 {(low_i, low_q)}"))
+            return
+        # First sample whose changed v shows at out_*
+        for pick in hits[:40]:
+            for j in range(4):
+                case.tx[start + m - 20 - j] = complex(*xd[pick, j])
+            probe = copy.deepcopy(model)
+            while probe.cycle <= m - 9:
+                case.step_model(probe, start + probe.cycle)
+            assert probe.v[m & 255] == (v_i[pick], v_q[pick]) and probe.g_i[0] == low_i
+            twin = copy.deepcopy(probe)
+            twin.v[m & 255] = (int(other_i[pick]), int(other_q[pick]))
+            for t in range(start + probe.cycle, start + probe.cycle + 60):
+                if case.step_model(probe, t) != case.step_model(twin, t):
+                    results.append((period, "seen at out_*"))
+                    return
+        results.append((period, "lost in rounding"))
+
+    case.at(epoch, m - 40, choose)
+
+
 def case_input_fir():
-    case = Case("input_fir", 26000, 19)
+    case = Case("input_fir", 40000, 19)
     normal_start(case)
     start = case.start(0)
+    tail = 26000
     # A saturating amplifier between the two filters, so that the output FIR
     # alone cannot absorb the input FIR.
     path = Channel(input_fir=(0.8, 0.3 + 0.2j, -0.18j, 0.1), compression=0.0, rotation=0.7,
                    output_fir=(1.0, 0.2j, -0.1), saturation=700.0)
-    case.gaussian(0, case.n, 600.0)
+    case.gaussian(0, tail, 600.0)
     envelope = [(start + 9000, start + 11000), (start + 19000, start + 20000)]
     for first, last in envelope:
         case.constant_envelope(first, last, 1100.0)
     case.receive(0, case.n)
-    case.echo(0, case.n, path, 20, 1.5)
+    case.echo(0, tail, path, 20, 1.5)
     case.write(0, 300, STEP, step_word(6, 0, 5))
 
     # Readback during adaptation, table entries while the envelope holds them.
@@ -882,12 +1039,34 @@ def case_input_fir():
         c = first - start + 200
         for n in range(262, 292):
             c = case.read(0, c, G_BASE + 4 * n)
-    c = read_coefficients(case, 0, case.n - start - 600)
+    c = read_coefficients(case, 0, tail - start - 600)
+    assert start + c < tail - 40
+    identified = {}
+    case.at(0, c + 20, lambda model: identified.update(h=[model.h(j) for j in range(4)]))
+
+    # LEAK WRITES AGAINST ENTRY 0
+    # A k = 511 update writes only entry 511, but its even address is that of
+    # entry 0. Each leak anchor at k = 511 therefore meets a k = 0 read of
+    # entry 0, and its sample is chosen so that G0 and G0 moved by one leak
+    # step give a different v. Small samples under strong receive noise keep
+    # G0 far enough from unity for that.
+    case.write(0, tail - start + 20, STEP, step_word(8, 0, 10))
+    case.tx[tail:] = case.rng.integers(-3, 4, case.n - tail) + 1j * case.rng.integers(-3, 4, case.n - tail)
+    case.tx_valid[tail:] = 1
+    case.echo(tail, case.n, path, 20, 1500.0)
+    meetings = []
+    for period in range((tail - start + 1500) // 1024 + 1, (case.n - start - 900) // 1024 + 1):
+        leak_meeting(case, 0, period, meetings)
+    c = read_coefficients(case, 0, case.n - start - 700, gains=(0, 1, 511))
     assert start + c < case.n - 40
     case.run()
-    h = [case.model.h(j) for j in range(4)]
+
+    h = identified["h"]
     case.notes.append(f"h {h}")
     assert abs(h[1][0]) > 600 and abs(h[2][1]) > 300
+    seen = sum(1 for _, outcome in meetings if outcome == "seen at out_*")
+    case.notes.append(f"{seen} of {len(meetings)} leak meetings reach out_*")
+    assert seen >= 2, meetings
     return case
 
 
