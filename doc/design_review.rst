@@ -23,7 +23,7 @@ second reading of the plan. Bench runs are named by their ``+test`` argument.
      - high
      - Phase j updates tap ``3 - j``, which the fixed offset serves exactly
        (specification, Input FIR update).
-     - Bench run ``identify``: an echo path whose input FIR is not a unit
+     - Bench run ``input_fir``: an echo path whose input FIR is not a unit
        impulse, ``h`` read back and compared with the model.
    * - 2
      - A saturated magnitude gives ``k = 511``, and the even address
@@ -32,7 +32,7 @@ second reading of the plan. Bench runs are named by their ``+test`` argument.
      - high
      - A ``k = 511`` flag forces the fraction to 0 in interpolation and
        update, and suppresses the even-bank write.
-     - Bench run ``full_scale``: full-scale input after convergence, then
+     - Bench run ``fullscale``: full-scale input after convergence, then
        ``G0`` and ``G511`` read back and compared with the model.
    * - 3
      - With ``h = 0`` every gradient is zero, so the block never adapts.
@@ -48,9 +48,11 @@ second reading of the plan. Bench runs are named by their ``+test`` argument.
      - Both resets are asserted and released through synchronizers, the AXI
        side stops one stage before the core's reset acts, and each reset lasts
        at least four ``axi_clk`` periods.
-     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both``: each reset
-       alone in every core cycle of a write and a read, at the minimum length,
-       from a random start state.
+     - Bench runs ``reset_core`` and ``reset_axi``: each reset alone in every
+       core cycle of a write and a read, at the minimum length. Bench run
+       ``reset_minimum``: both resets together from a random start state.
+       Bench run ``scan``: both resets taken straight from their ports in scan
+       mode.
    * - 5
      - Gated anchor registers went stale during a freeze, so after ten frozen
        periods three lanes updated 24 taps with regressors 40 samples old.
@@ -72,8 +74,8 @@ second reading of the plan. Bench runs are named by their ``+test`` argument.
      - medium
      - The project's own SRAM model corrupts the data and fires an assertion
        on any same-address meeting.
-     - Bench runs ``bulk_delay`` (D = 0 and 255), ``workload`` (forward read
-       against update write) and ``axi`` (readback during adaptation).
+     - Bench runs ``delay`` (D = 0 and 255), ``workload`` (forward read
+       against update write) and ``input_fir`` (readback during adaptation).
    * - 8
      - North-edge pins over the north macro row could not be routed, since the
        macros block Metal1 to Metal4 and Metal5 carries straps.
@@ -121,8 +123,8 @@ second reading of the plan. Bench runs are named by their ``+test`` argument.
      - high
      - A write is accepted only with AW and W together, and a response
        already valid is kept through a core reset.
-     - Bench run ``axi``: AW presented alone, a core reset, W later, then
-       further writes checked.
+     - Bench run ``reset_core``: AW presented alone, a core reset, W later,
+       then further writes checked.
    * - 14
      - The AXI side's early view of the core reset was the synchronizer's
        metastable first stage, which several registers could read
