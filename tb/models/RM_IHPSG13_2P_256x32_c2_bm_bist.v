@@ -52,12 +52,30 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     // read data undefined, so the model inverts them to make the fault visible.
     wire a_meets_b = same_address & ((a_write & (b_write | b_read)) | (b_write & a_read));
 
+    // CHECK ARMING
+    // Until reset reaches the logic that drives the enables they are arbitrary,
+    // so the meeting check is armed once one port has been idle for eight
+    // cycles in a row, which memory_init gives every macro.
+    reg [3:0] idle_run = 4'd0;
+    reg       armed = 1'b0;
+
+    always @(posedge A_CLK) begin
+        if (A_MEN !== 1'b1 || B_MEN !== 1'b1) begin
+            idle_run <= (idle_run == 4'd8) ? idle_run : idle_run + 4'd1;
+        end else begin
+            idle_run <= 4'd0;
+        end
+        if (idle_run == 4'd8) begin
+            armed <= 1'b1;
+        end
+    end
+
     wire [31:0] a_merged = (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
     wire [31:0] b_merged = (memory[B_ADDR] & ~B_BM) | (B_DIN & B_BM);
 
     // PORT A
     always @(posedge A_CLK) begin
-        assert (a_meets_b !== 1'b1) else $error("%m: port A meets port B at address %0d", A_ADDR);
+        assert (!armed || a_meets_b !== 1'b1) else $error("%m: port A meets port B at address %0d", A_ADDR);
         assert (!A_MEN || A_DLY) else $error("%m: A_DLY must be tied high");
         if (a_write) begin
             memory[A_ADDR] <= a_meets_b ? ~a_merged : a_merged;
@@ -71,7 +89,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
     // PORT B
     always @(posedge B_CLK) begin
-        assert (a_meets_b !== 1'b1) else $error("%m: port B meets port A at address %0d", B_ADDR);
+        assert (!armed || a_meets_b !== 1'b1) else $error("%m: port B meets port A at address %0d", B_ADDR);
         assert (!B_MEN || B_DLY) else $error("%m: B_DLY must be tied high");
         if (b_write) begin
             memory[B_ADDR] <= a_meets_b ? ~b_merged : b_merged;
