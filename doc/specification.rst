@@ -391,7 +391,10 @@ Modes
 In ``func`` both scan inputs are low. In ``shift`` (25 MHz on both clocks)
 ``scan_en`` and ``scan_mode`` are high. The design is full scan with eight
 chains, and the ``axi_clk`` registers are on chains of their own, so no chain
-changes clock. The clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate``
+changes clock. With ``scan_mode`` high every clock gate is open, so the
+registers behind them load in every cycle and adaptation is not defined. Only
+the resets, which then act and release without the synchronizer delay, and
+the shift path are specified in scan mode. The clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper) stop the lanes' update and backpropagation registers, the output
 coefficients, the table update and the input FIR update while frozen.
 
