@@ -1,3 +1,11 @@
+# INPUTS
+foreach name {TECH_LEF CELL_LEF MACRO_LEF SLOW_LIB_FILES MACRO_SLOW_LIB_FILES FUNC_SDC MACRO_NAME STAGE_REPORT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+}
+foreach name {STAGE_DEF STAGE_NETLIST STAGE_SPEF WIRE_RC_FILE} {
+    if {[info exists ::env($name)] && ![file readable $::env($name)]} { error "cannot read $name $::env($name)" }
+}
+
 # DESIGN
 foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEF)] {
     read_lef $lef
@@ -8,6 +16,7 @@ foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_SLOW_LIB_FILES)] {
 if {[info exists ::env(STAGE_DEF)]} {
     read_def $::env(STAGE_DEF)
 } elseif {[info exists ::env(STAGE_NETLIST)]} {
+    if {![info exists ::env(DESIGN)]} { error "set DESIGN to link STAGE_NETLIST" }
     read_verilog $::env(STAGE_NETLIST)
     link_design $::env(DESIGN)
 } else {
@@ -88,10 +97,10 @@ proc output_pins {group} {
 # TRANSMIT PATH
 # The walk runs forward from the transmit port registers and stops at the
 # output registers. A group that feeds itself holds state (a coefficient,
-# a count or an enabled register) and is left out, which cuts every
-# adaptation loop, so what remains is the feed-forward transmit path.
-# The bulk delay SRAM is the only memory on that path: its samples are
-# written on port A and read back on port B.
+# a count or an enabled register) and is not walked through, which cuts
+# every adaptation loop. The bulk delay SRAM is the only memory walked
+# through. The history SRAMs return their words a fixed distance behind the
+# write, not one cycle, so the walk ends at their write ports.
 set memory_paths [dict create u_bulk_delay.u_macro:A u_bulk_delay.u_macro:B]
 
 set start_groups {}
@@ -164,27 +173,32 @@ while {$changed} {
     }
 }
 
-# Depth of each group from the transmit port, for the order of the report
-set depth [dict create]
-foreach group $start_groups { dict set depth $group 0 }
-set frontier $start_groups
-while {[llength $frontier]} {
-    set next {}
-    foreach group $frontier {
-        if {![dict exists $edges $group]} continue
-        foreach target [dict keys [dict get $edges $group]] {
-            if {[dict exists $reaches $target] && ![dict exists $depth $target]} {
-                dict set depth $target [expr {[dict get $depth $group] + 1}]
-                lappend next $target
+# PIPELINE POSITIONS
+# A group's position is the fewest cycles from the transmit port register
+# to it. Port A of the bulk delay SRAM takes the write and the read address
+# in the same cycle as the write, and port B returns the word one cycle
+# later, so the link from A to B adds no cycle.
+set position [dict create]
+foreach group $start_groups { dict set position $group 0 }
+set changed 1
+while {$changed} {
+    set changed 0
+    dict for {group targets} $edges {
+        if {![dict exists $position $group]} continue
+        dict for {target pins} $targets {
+            set next [expr {[dict get $position $group] + ($pins eq "memory" ? 0 : 1)}]
+            if {![dict exists $position $target] || $next < [dict get $position $target]} {
+                dict set position $target $next
+                set changed 1
             }
         }
     }
-    set frontier $next
 }
 
-# STAGE DELAYS
-# A stage's delay runs from the launching clock pin to the capturing data
-# pin: clock to output, logic and wires, without clock latency or setup.
+# STAGE PATHS
+# A path belongs to the stage that ends at its capturing group, so the
+# tap products of the input FIR and the partial sums of the output FIR's
+# transposed chain count in the stage of the adder they feed.
 proc is_logic {cell} {
     global registers macro_name
     set kind [get_property $cell ref_name]
@@ -198,89 +212,173 @@ proc pin_is_launch {pin} {
     expr {[get_property $cell ref_name] eq $macro_name || [dict exists $registers [get_full_name $cell]]}
 }
 
+# Returns the worst path's delay from the launching clock pin to the
+# capturing data pin (clock to output, logic and wires, no clock latency or
+# setup), its logic cells and its launching instance.
+proc worst_path {from to} {
+    set arguments [list -to $to -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $from]} { lappend arguments -from $from }
+    set ends [find_timing_paths {*}$arguments]
+    if {![llength $ends]} { return {} }
+    set path_end [lindex $ends 0]
+    set delay [sta::time_sta_ui [expr {[$path_end data_arrival_time] - [$path_end source_clk_latency]}]]
+    set period [get_property [$path_end target_clk] period]
+    if {![string is double -strict $delay] || ![string is double -strict $period] || $period <= 0} {
+        error "unreadable path delay '$delay' or period '$period'"
+    }
+    set cells {}
+    set launch ""
+    # The pins run from the capturing pin back to the clock source, and the
+    # launching output ends the data part.
+    foreach pin [[$path_end path] pins] {
+        set cell [$pin instance]
+        if {[get_property $pin direction] eq "output" && ![is_logic $cell] && [pin_is_launch $pin]} {
+            set launch [get_full_name $cell]
+            break
+        }
+        set name [get_full_name $cell]
+        if {$name ni $cells && [is_logic $cell]} { lappend cells $name }
+    }
+    if {$launch eq ""} { error "no launching register on the path to [get_full_name [lindex $to 0]]" }
+    list $delay $period [llength $cells] $launch
+}
+
 set rows {}
+set period ""
 dict for {group targets} $edges {
     if {![dict exists $reaches $group]} continue
     dict for {target pins} $targets {
-        if {![dict exists $reaches $target] || $target in $feeds_itself} continue
-        if {$pins eq "memory"} {
-            lappend rows [list [dict get $depth $group] $group $target "" 0 "" "memory" ""]
-            continue
-        }
-        set ends [find_timing_paths -from [launch_pins $group] -to $pins -path_delay max \
-            -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} { error "no timed path from $group to $target" }
-        set path_end [lindex $ends 0]
-        set delay [expr {[$path_end data_arrival_time] - [$path_end source_clk_latency]}]
-        set period [get_property [$path_end target_clk] period]
-        set cells {}
-        set kinds {}
-        # The path's pins run from the capturing pin back to the clock
-        # source. The launching output ends the data part.
-        foreach pin [[$path_end path] pins] {
-            set cell [$pin instance]
-            if {[get_property $pin direction] eq "output" && ![is_logic $cell]
-                && [pin_is_launch $pin]} break
-            set name [get_full_name $cell]
-            if {$name ni $cells && [is_logic $cell]} {
-                lappend cells $name
-                lappend kinds [get_property $cell ref_name]
-            }
-        }
+        if {$pins eq "memory" || $target in $feeds_itself} continue
+        set result [worst_path [launch_pins $group] $pins]
+        if {![llength $result]} { error "no timed path from $group to $target" }
+        lassign $result delay period cells
         # An SRAM read counts as logic, with its clock to output.
-        set logic [expr {[llength $cells] > 0 || [string match *:? $group]}]
-        lappend rows [list [dict get $depth $group] $group $target [sta::time_sta_ui $delay] $logic $period \
-            [llength $cells] [lrange [lsort -unique $kinds] 0 2]]
+        set logic [expr {$cells > 0 || [string match *:? $group]}]
+        set kind [expr {[dict exists $reaches $target] ? "path" : "adaptation"}]
+        lappend rows [list [expr {[dict get $position $target] - 1}] $kind $delay $cells $logic $group $target]
     }
 }
 
+# The read address of the bulk delay SRAM comes from the cycle counter and
+# the delay register, not from the transmit port, but it is set up in the
+# write cycle, so it is judged with that stage.
+foreach port {A B} {
+    set address_pins [get_pins -quiet [list u_bulk_delay.u_macro/${port}_ADDR* u_bulk_delay.u_macro/${port}_MEN \
+        u_bulk_delay.u_macro/${port}_REN u_bulk_delay.u_macro/${port}_WEN]]
+    if {![llength $address_pins]} { error "no address pins on u_bulk_delay.u_macro port $port" }
+    set result [worst_path {} $address_pins]
+    if {![llength $result]} continue
+    lassign $result delay period cells launch
+    if {![dict exists $registers $launch] && [get_property [get_cells $launch] ref_name] ne $macro_name} {
+        error "port $port address path starts at $launch, which is not a register"
+    }
+    lappend rows [list [expr {[dict get $position u_bulk_delay.u_macro:A] - 1}] address $delay $cells \
+        [expr {$cells > 0}] [register_group $launch] u_bulk_delay.u_macro:$port]
+}
+if {$period eq ""} { error "no stage was timed" }
+
 # REPORT
 set report [open $::env(STAGE_REPORT) w]
-set failures 0
-set stages 0
 proc line {text} {
     global report
     puts $text
     puts $report $text
 }
+
+set last_stage -1
+foreach group $end_groups {
+    if {[dict exists $position $group] && [dict get $position $group] - 1 > $last_stage} {
+        set last_stage [expr {[dict get $position $group] - 1}]
+    }
+}
+if {$last_stage < 0} { error "the walk never reaches an output register" }
+set half [expr {$period / 2.0}]
+set failures 0
+set problems {}
+
 line "Transmit path stages at the slow corner, wires: $wires"
-line "[llength $start_groups] start groups, [llength $end_groups] end groups, [llength $feeds_itself] state groups left out"
-line [format "%-5s %-8s %-6s %-7s %s -> %s" depth delay_ns cells result from to]
-foreach row [lsort -integer -index 0 $rows] {
-    lassign $row level from to delay logic period cells kinds
-    if {$cells eq "memory"} {
-        line [format "%-5d %-8s %-6s %-7s %s -> %s" $level - - memory $from $to]
+line [format "Period %.3f ns, a stage with logic needs %.3f ns. Cycle m-19 holds the transmit port register." $period $half]
+line ""
+line [format "%-5s %-6s %-8s %-8s %-5s %-8s %s -> %s" stage cycle worst_ns margin cells verdict from to]
+for {set stage 0} {$stage <= $last_stage} {incr stage} {
+    set judged [lsort -real -decreasing -index 2 [lsearch -all -inline -regexp $rows "^$stage (path|address) "]]
+    set cycle [expr {$stage == 19 ? "m" : "m-[expr {19 - $stage}]"}]
+    if {![llength $judged]} {
+        line [format "%-5d %-6s %-8s %-8s %-5s %-8s %s" $stage $cycle - - - MISSING "no register-to-register path"]
+        lappend problems "stage $stage has no path"
         continue
     }
-    incr stages
+    lassign [lindex $judged 0] - - delay cells - from to
+    set logic 0
+    foreach row $judged { if {[lindex $row 4]} { set logic 1 } }
+    set margin [expr {$delay - $half}]
     if {!$logic} {
-        set result "wire"
-    } elseif {$delay < $period / 2.0} {
-        set result "FAIL"
+        set verdict "no logic"
+    } elseif {$margin < 0} {
+        set verdict FAIL
         incr failures
     } else {
-        set result "ok"
+        set verdict ok
     }
-    line [format "%-5d %-8.3f %-6d %-7s %s -> %s  %s" $level $delay $cells $result $from $to \
-        [string map {sg13g2_ ""} $kinds]]
+    line [format "%-5d %-6s %-8.3f %+-8.3f %-5d %-8s %s -> %s" $stage $cycle $delay $margin $cells $verdict $from $to]
 }
 
-# UNITS
-# Every unit of the transmit path must carry at least one stage, so that a
+line ""
+line "Every path by stage. Kind path is on the transmit path, address is the bulk delay SRAM's address,"
+line "and adaptation leaves the transmit path to serve only the adaptation and is never judged."
+line [format "%-5s %-11s %-8s %-5s %s -> %s" stage kind delay_ns cells from to]
+foreach row [lsort -integer -index 0 [lsort -real -decreasing -index 2 $rows]] {
+    lassign $row stage kind delay cells logic from to
+    line [format "%-5d %-11s %-8.3f %-5d %s -> %s" $stage $kind $delay $cells $from $to]
+}
+
+# UNIT BOUNDARIES
+# The groups that end each unit must sit at the cycle that the
+# specification gives them, which also fixes the 20 cycles from the
+# transmit port to the subtractor. A bypassed or added register moves them.
+set boundaries {
+    {^x_[iq]$}                                                                0
+    {^u_bulk_delay\.u_macro:[AB]$}                                            1
+    {^u_bulk_delay_logic\.(read_sample|held_sample_late)$}                    2
+    {^u_input_fir\.u_[iq]$}                                                   4
+    {^u_magnitude\.mag$}                                                      10
+    {^u_gain_(even|odd)\.u_macro:A$}                                          11
+    {^u_gain_interpolator\.gain_[iq]$}                                        14
+    {^u_gain_multiplier\.v_[iq]$}                                             16
+    {^u_output_fir\.g_lane\[[0-9]+\]\.u_lane\.broadcast_[iq]$}                17
+    {^u_output_fir\.g_lane\[0\]\.u_lane\.g_tap\[0\]\.g_present\.partial_[iq]$} 19
+    {^u_canceller_output\.out_[iq]$}                                          20
+}
+foreach {pattern expected} $boundaries {
+    set found 0
+    dict for {group -} $reaches {
+        if {![regexp $pattern $group]} continue
+        incr found
+        if {![dict exists $position $group]} {
+            lappend problems "$group has no position"
+        } elseif {[dict get $position $group] != $expected} {
+            lappend problems "$group at cycle [dict get $position $group] after the port register, expected $expected"
+        }
+    }
+    if {!$found} { lappend problems "no group matches $pattern" }
+}
+
+# Every unit of the transmit path must carry a judged path, so that a
 # renamed or cut path fails rather than passing short.
-set missing {}
-foreach unit {u_bulk_delay u_input_fir. u_magnitude. u_gain_even. u_gain_odd. u_gain_table. u_gain_interpolator. u_gain_multiplier.
-              u_output_fir. u_canceller_output.} {
+foreach unit {u_bulk_delay u_input_fir. u_magnitude. u_gain_even. u_gain_odd. u_gain_table. u_gain_interpolator.
+              u_gain_multiplier. u_output_fir. u_canceller_output.} {
     set found 0
     foreach row $rows {
-        if {[string match $unit* [lindex $row 1]] || [string match $unit* [lindex $row 2]]} { set found 1; break }
+        if {[lindex $row 1] ne "adaptation" && ([string match $unit* [lindex $row 5]] || [string match $unit* [lindex $row 6]])} {
+            set found 1
+            break
+        }
     }
-    if {!$found} { lappend missing $unit }
+    if {!$found} { lappend problems "unit $unit carries no path" }
 }
-if {[llength $missing]} {
-    line "missing units: [join $missing]"
-    incr failures
-}
-line "$stages stages, $failures failures"
+
+line ""
+foreach problem $problems { line "ERROR $problem" }
+line "[expr {$last_stage + 1}] stages, $failures failing, [llength $problems] errors"
 close $report
-if {$failures} { exit 1 }
+if {$failures || [llength $problems]} { exit 1 }
