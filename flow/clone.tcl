@@ -235,6 +235,21 @@ proc connect_pins {from to} {
     $to connect $net
 }
 
+# Follows a data net back through the port buffers to an input port.
+proc data_port {net} {
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [[lindex $ports 0] getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst]; break }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 set domains [dict create $::env(CORE_CLOCK_PORT) {} $::env(AXI_CLOCK_PORT) {}]
 set first_stages {}
 foreach inst [$block getInsts] {
@@ -242,12 +257,11 @@ foreach inst [$block getInsts] {
     set port [clock_port [$inst findITerm CLK]]
     if {![dict exists $domains $port]} { error "scan flop [$inst getName] is clocked from '$port'" }
     dict lappend domains $port $inst
-    set data [[$inst findITerm D] getNet]
-    if {$data ne "NULL"} {
-        foreach bterm [$data getBTerms] {
-            if {[$bterm getName] in $::env(SCAN_SYNCHRONIZER_INPUTS)} { lappend first_stages $inst }
-        }
-    }
+    if {[data_port [[$inst findITerm D] getNet]] in $::env(SCAN_SYNCHRONIZER_INPUTS)} { lappend first_stages $inst }
+}
+puts "Scan: [llength $first_stages] synchronizer first stages start their chains"
+if {[llength $first_stages] != [llength $::env(SCAN_SYNCHRONIZER_INPUTS)]} {
+    error "found [llength $first_stages] synchronizer first stages for [llength $::env(SCAN_SYNCHRONIZER_INPUTS)] inputs"
 }
 
 set axi_chains $::env(SCAN_AXI_CHAINS)
@@ -306,6 +320,39 @@ foreach {port chains} [list $::env(CORE_CLOCK_PORT) $core_chains $::env(AXI_CLOC
     }
 }
 close $chain_report
+
+# SCAN PORT BUFFERS
+# The scan ports were joined after the port buffers were placed, so each one
+# that meets a flop directly gets a buffer of its own.
+proc add_port_buffer {bterm} {
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    set pins [$net getITerms]
+    if {[llength $pins] == 1 && [string match sg13g2_buf_* [[[[lindex $pins 0] getInst] getMaster] getName]]} return
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] "${name}_buffer"]
+    set inner [odb::dbNet_create $block "${name}_inner"]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    }
+    $buffer setLocation {*}[[[lindex $pins 0] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "Scan port [$bterm getName]: buffer added"
+}
+
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} { add_port_buffer $bterm }
+}
 global_connect
 
 # REPAIR

@@ -8,14 +8,15 @@ set block [ord::get_db_block]
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the clock nets too, so leaf clusters
 # hold at most eight sinks. The SRAM clock pins are sinks like the flops.
-# The axi_clk tree is short and core_clk's long, and both meet on timed
-# paths, so a tree may wait for the other's registers.
+# Strong buffers far apart keep the core_clk tree across the strip to about
+# ten levels, which halves the latency and with it what the on-chip
+# variation derates take from every path.
 clock_tree_synthesis \
+    -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -max_skew $::env(CTS_MAX_SKEW) \
-    -latency_for_inputs trees
+    -max_skew $::env(CTS_MAX_SKEW)
 
 # SMALL CLOCK NETS
 # The tree builder can leave a gated clock of a few registers without a
@@ -56,6 +57,29 @@ detailed_placement
 # Port budgets now count from the mean arrival at the registers, which the
 # constraints find once the tree is marked as built.
 read_built_timing
+
+# CLOCK BALANCE
+# axi_clk and core_clk meet on timed paths, but the axi_clk tree is far
+# shorter than core_clk's, which spans the strip. Without a balance, hold
+# repair pads the crossings by the whole difference and setup fails on them.
+# Buffers go in at the axi_clk port until its mean arrival at the registers
+# reaches core_clk's at the slow corner.
+estimate_parasitics -placement
+set target [mean_clock_arrival core_clk slow]
+set arrival [mean_clock_arrival axi_clk slow]
+puts [format "Clock balance: core_clk %.3f ns, axi_clk %.3f ns" $target $arrival]
+set delays 0
+while {$target - $arrival > $::env(CLOCK_BALANCE_TOLERANCE)} {
+    set port_net [[[$block findBTerm $::env(AXI_CLOCK_PORT)] getNet] getName]
+    insert_buffer -net $port_net -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
+        -buffer_name "clock_delay_$delays" -net_name "clock_delay_net_$delays"
+    incr delays
+    if {$delays > $::env(CLOCK_DELAY_LIMIT)} { error "axi_clk needs more than $::env(CLOCK_DELAY_LIMIT) delay buffers" }
+    estimate_parasitics -placement
+    set arrival [mean_clock_arrival axi_clk slow]
+}
+puts [format "Clock balance: %d buffers, axi_clk now %.3f ns" $delays $arrival]
+detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement

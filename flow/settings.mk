@@ -76,15 +76,20 @@ export SETUP_MARGIN ?= 0.0
 
 # REGISTER CLONING
 export CLONE_SINK_LIMIT ?= 32
+export PORT_BUFFER ?= sg13g2_buf_4
 
 # CLOCK TREE
 # The kit's Liberty limits fanout to 8, clock nets included.
 export MAX_FANOUT ?= 8
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 60
-export CTS_BUF_DISTANCE ?= 200
+export CTS_BUF_DISTANCE ?= 600
+export CTS_BUFFERS ?= sg13g2_buf_8 sg13g2_buf_16
 export CTS_MAX_SKEW ?= 0.15
 export CTS_SMALL_BUFFER ?= sg13g2_buf_4
+export CLOCK_DELAY_BUFFER ?= sg13g2_buf_2
+export CLOCK_DELAY_LIMIT ?= 60
+export CLOCK_BALANCE_TOLERANCE ?= 0.05
 export HOLD_MARGIN ?= 0.03
 # From the tree on, setup is repaired with room for what extraction adds
 # over the estimates.
