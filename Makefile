@@ -140,7 +140,7 @@ $(ROUTED_PICTURE): $(FINAL_DB) flow/picture.tcl
 
 # CHECKS
 early: $(CLONE_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS) 2>&1 | tee $(LOG_DIR)/early.log
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS) 2>&1 | tee $(LOG_DIR)/early.log
 
 check-floorplan: $(CLONE_DB)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(BUILD_DIR)/floorplan/floorplan.def \
