@@ -479,6 +479,12 @@ MILD = Channel(compression=0.12, rotation=0.25,
                output_fir=(0.5, 0.2 - 0.1j, -0.12j, 0.06, 0.03 + 0.02j, -0.02))
 
 
+# A saturating amplifier between the two filters, so that the output FIR
+# alone cannot absorb the input FIR.
+BENT = Channel(input_fir=(0.8, 0.3 + 0.2j, -0.18j, 0.1), compression=0.0, rotation=0.7,
+               output_fir=(1.0, 0.2j, -0.1), saturation=700.0)
+
+
 # CASES
 
 def case_workload():
@@ -623,21 +629,58 @@ def sweep_epoch(case):
     return len(case.epochs()) - 1
 
 
+def in_flight(model):
+    return bool(model.updates) or any(job.apply for job in model.d_pending.values())
+
+
+def moved(h):
+    return sum(abs(i - (4096 if j == 0 else 0)) + abs(q) for j, (i, q) in enumerate(h))
+
+
 def case_reset_core():
-    case = Case("reset_core", 29800, 14)
+    case = Case("reset_core", 35600, 14)
     normal_start(case)
     start = case.start(0)
+    held = {}
+
+    def hold_h(name, busy):
+        def check(model):
+            assert in_flight(model) == busy, (name, busy)
+            held[name] = [model.h(j) for j in range(4)]
+        return check
 
     # Core reset alone in mid-traffic, with an access as it ends.
     low = start + 2600
     case.reset_core(low, MIN_RESET_SLOTS)
-    traffic_end = low + 2000
-    traffic(case, start - 40, traffic_end, MILD, 20)
+    traffic(case, start - 40, low + MIN_RESET_SLOTS, MILD, 20)
     case.write(0, 300, STEP, step_word(7, 7, 7))
     case.write(0, 340, DELAY, 0)
     read_coefficients(case, 0, 2000)
     access_after_reset(case, low + MIN_RESET_SLOTS, STEP, 1, 300)
     read_coefficients(case, 1, 1200)
+
+    # H AWAY FROM THE IMPULSE AT A CORE RESET
+    # A saturating path ahead of the output FIR moves h within a few thousand
+    # cycles. The first reset lands while applied anchors are still updating
+    # h, the second after a freeze has let every update finish.
+    traffic(case, low + MIN_RESET_SLOTS, case.n, BENT, 20, rms=600.0)
+    case.write(1, 600, STEP, step_word(6, 0, 5))
+    case.reset_core(case.slot(1, 3000), MIN_RESET_SLOTS)
+    case.at(1, 3002, hold_h("busy", True))
+    assert read_coefficients(case, 1, 2700) < 2980
+
+    c = read_coefficients(case, 2, 300)
+    case.write(2, c, STEP, step_word(6, 0, 5))
+    frozen = case.write(2, 3000, CONTROL, 1)
+    c = case.read(2, frozen + 8, STATUS)
+    c = read_coefficients(case, 2, c)
+    idle = c + 60
+    case.reset_core(case.slot(2, idle), MIN_RESET_SLOTS)
+    case.at(2, idle + 2, hold_h("idle", False))
+
+    # Transmit traffic goes on after the reset so that a stale h shows at out_*.
+    read_coefficients(case, 3, 300)
+    traffic_end = case.slot(3, 1500)
     quiet(case, traffic_end, case.n)
     t = even(traffic_end + 100)
 
@@ -699,6 +742,10 @@ def case_reset_core():
     c = case.read(epoch, c, DELAY)
     assert case.start(epoch) + c < case.n - 50, case.start(epoch) + c
     case.run()
+
+    for name in ("busy", "idle"):
+        assert moved(held[name]) > 400, (name, held[name])
+    case.notes.append(f"h at the busy reset {held['busy']}, at the idle reset {held['idle']}")
     return case
 
 
@@ -1020,10 +1067,7 @@ def case_input_fir():
     normal_start(case)
     start = case.start(0)
     tail = 26000
-    # A saturating amplifier between the two filters, so that the output FIR
-    # alone cannot absorb the input FIR.
-    path = Channel(input_fir=(0.8, 0.3 + 0.2j, -0.18j, 0.1), compression=0.0, rotation=0.7,
-                   output_fir=(1.0, 0.2j, -0.1), saturation=700.0)
+    path = BENT
     case.gaussian(0, tail, 600.0)
     envelope = [(start + 9000, start + 11000), (start + 19000, start + 20000)]
     for first, last in envelope:
