@@ -35,7 +35,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_C
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # SYNTHESIS
-synthesize
+synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
