@@ -25,11 +25,12 @@ if {[info exists ::env(STAGE_DEF)]} {
 read_sdc $::env(FUNC_SDC)
 
 # PARASITICS
-# A routed design brings its SPEF and a built clock tree. A placed one gets
-# estimates from the placement, and a synthesized one is timed without wires.
+# A routed design brings its SPEF. A placed one gets estimates from the
+# placement, and a synthesized one is timed without wires. Clocks stay ideal
+# in every case, because a stage's use of the period is its clock-to-output,
+# logic and wire delay, and the tree's insertion delay is no part of that.
 if {[info exists ::env(STAGE_SPEF)]} {
     read_spef $::env(STAGE_SPEF)
-    set_propagated_clock [all_clocks]
     set wires "SPEF $::env(STAGE_SPEF)"
 } elseif {[info exists ::env(STAGE_DEF)]} {
     source $::env(WIRE_RC_FILE)
