@@ -68,7 +68,7 @@ $(eval $(call stage_hash,route,ROUTE,$(CTS_DB)))
 $(eval $(call stage_hash,final,FINAL,$(ROUTE_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
 
-.PHONY: all synth floorplan scan grid place clone cts route final gds picture routed-picture early signoff check-floorplan check-slack check-route scan-shift ci clean FORCE
+.PHONY: all synth floorplan scan grid place clone cts route final gds picture routed-picture early signoff check-floorplan check-slack check-route scan-shift equivalence views check-views stages topmetal2 reset-x model-check cases-check bench ci clean FORCE
 all: gds
 
 # SYNTHESIS
@@ -174,12 +174,69 @@ check-route: $(FINAL_DB)
 scan-shift: $(CLONE_DB)
 	SCAN_DEF=$(FINAL_DEF) SCAN_LOG=$(BUILD_DIR)/clone/scan_chains.rpt SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift tools/scan_shift.sh
 
+# EQUIVALENCE
+equivalence: $(FINAL_DB)
+	@mkdir -p $(LOG_DIR)
+	tools/equivalence.sh 2>&1 | tee $(LOG_DIR)/equivalence.log
+
+# HAND-OFF VIEWS
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = slow fast
+views: $(FINAL_DB)
+	@mkdir -p $(LOG_DIR) $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
+	done
+
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --design $(DESIGN)
+
+# OWN TARGET CHECKS
+# The per-stage report times the routed layout with its slow-corner parasitics.
+stages: views
+	STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef STAGE_REPORT=$(BUILD_DIR)/final/stages.rpt \
+	    $(VIEWER_RUN) scripts/stage_report.tcl 2>&1 | tee $(LOG_DIR)/stages.log
+
+topmetal2: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --report $(BUILD_DIR)/final/topmetal2.rpt
+
+reset-x:
+	@mkdir -p $(LOG_DIR)
+	tools/reset_x.sh 2>&1 | tee $(LOG_DIR)/reset_x.log
+
+# MODEL AND CASES
+model-check:
+	python3 model/check_model.py --drift-cycles 500000
+
+# The committed cases must be what the generator writes from the model.
+cases-check:
+	rm -rf $(BUILD_DIR)/cases && mkdir -p $(BUILD_DIR)/cases
+	python3 tests/make_cases.py --out $(BUILD_DIR)/cases > /dev/null
+	diff -r tests/cases $(BUILD_DIR)/cases
+
+# BENCH, COVERAGE AND MUTANTS
+bench:
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).bench -j $(THREADS) \
+	    2>&1 | tee build/signoff/$(DESIGN).bench.log
+	@grep -q '^SIGNOFF PARTIAL' build/signoff/$(DESIGN).bench.log
+
 ci: final
+	$(MAKE) bench
+	$(MAKE) model-check
+	$(MAKE) cases-check
+	$(MAKE) reset-x
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-slack
 	$(MAKE) check-route
 	$(MAKE) scan-shift
+	$(MAKE) equivalence
+	$(MAKE) gds
+	$(MAKE) topmetal2
+	$(MAKE) views
+	$(MAKE) check-views
+	$(MAKE) stages
 
 # SIGN-OFF
 # The whole sign-off of the routed layout, about an hour on this block.
