@@ -32,6 +32,10 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+if {[info exists ::env(CORE_SIZE)] && [llength $::env(CORE_SIZE)] == 2} {
+    lassign $::env(CORE_SIZE) core_width core_height
+    set core_area [expr {$core_width * $core_height}]
+}
 set sites [expr {round($core_width / $site_width)}]
 set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
 set core_width [expr {$sites * $site_width}]

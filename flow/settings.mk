@@ -35,6 +35,10 @@ export SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
 # FLOORPLAN
 export CORE_UTILIZATION ?= 62
 export CORE_ASPECT ?= 5
+# Core outline frozen with the RTL: 62% of the core for the cells with scan
+# flops and the SRAMs, at 5:1 (run record, RTL freeze). Empty derives the
+# outline from the synthesized area instead.
+export CORE_SIZE ?= 3872.64 774.90
 export CORE_MARGIN ?= 4.8 3.78
 export SITE ?= CoreSite
 export MACRO_HALO ?= 40
