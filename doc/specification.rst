@@ -421,16 +421,21 @@ east to west on the adaptation path.
   horizontal straps that also cross the SRAMs' Metal4 supply pins, and
   TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is
   the chip's, and the block draws none.
-* The outline is set at RTL freeze from the measured area at 62% utilization
-  (standard cells and macros over the core).
+* The outline was set at RTL freeze from the measured area at 62%
+  utilization (standard cells with scan flops and the SRAMs over the core):
+  the core is 3872.64 um by 774.90 um and the die 3882.24 um by 782.46 um.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-With 1.9 mm2 of cells and 0.67 mm2 of SRAMs at 62%, the core needs about
-4.2 mm2, so a 5:1 strip is about 4.6 mm by 0.92 mm. Each row of three or four
-SRAMs with their halos is about 2.2 to 3.0 mm long, which keeps the rows in the
-west half and leaves the east end for the lanes.
+The plan allowed 1.9 mm2 of cells and 0.67 mm2 of SRAMs, which at 62% needs
+a core of about 4.2 mm2, a 5:1 strip of about 4.6 mm by 0.92 mm. At RTL freeze
+with 8 output taps the cells with scan flops measured 1.19 mm2, so the core
+is 3.0 mm2 and the strip 3.87 mm by 0.77 mm. The SRAMs stand 740 um
+apart in their rows, so the north row of three ends 2.34 mm from the west
+edge and the south row of four 3.08 mm from it. That leaves the east 1.5 mm
+of the north side and 0.8 mm of the south side free for the lanes, the
+subtractor and the receive pins, with lane 1 in the band between the rows.
 
 Each SRAM read leaves about 1.1 ns of the 6.667 ns period after its 5.3 ns
 clock-to-output at the slow corner, so every read lands in a register at the
