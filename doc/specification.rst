@@ -435,7 +435,7 @@ is 3.0 mm2 and the strip 3.87 mm by 0.77 mm. The SRAMs stand 740 um
 apart in their rows, so the north row of three ends 2.34 mm from the west
 edge and the south row of four 3.08 mm from it. That leaves the east 1.5 mm
 of the north side and 0.8 mm of the south side free for the lanes, the
-subtractor and the receive pins, with lane 1 in the band between the rows.
+subtractor and the receive pins.
 
 Each SRAM read leaves about 1.1 ns of the 6.667 ns period after its 5.3 ns
 clock-to-output at the slow corner, so every read lands in a register at the
