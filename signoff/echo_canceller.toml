@@ -40,6 +40,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains; the RTL leaves scan_in unread and ties scan_out low"
 
+# REGISTERS THE COMPARISON CANNOT PAIR
+# The cloning stage copies these high-fanout registers and their aliases, and
+# the comparison with the RTL finds no partner for them, so it starts the two
+# sides from different states and reports the lanes' products as different.
+# The equivalence proof (make equivalence) folds each copy into its source and
+# proves the final netlist equal to the RTL from any start state.
+[[retimed]]
+registers = ["u_gain_update.flight[1]", "u_gain_update.flight[2]", "u_gain_update.flight[4]", "u_gain_table.update_read", "u_gain_table.update_write", "u_output_fir.g_lane[0].u_lane.phase_ring", "u_output_fir.g_lane[1].u_lane.phase_ring"]
+reason = "copies made by register cloning have no partner in the RTL; make equivalence proves them"
+
 # UNUSED BUS BITS
 [[allow]]
 what = "unread_input"
