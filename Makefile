@@ -221,22 +221,10 @@ bench:
 	    2>&1 | tee build/signoff/$(DESIGN).bench.log
 	@grep -q '^SIGNOFF PARTIAL' build/signoff/$(DESIGN).bench.log
 
+CI_STEPS = bench model-check cases-check reset-x early check-floorplan check-slack check-route scan-shift equivalence gds topmetal2 views check-views stages
 ci: final
-	$(MAKE) bench
-	$(MAKE) model-check
-	$(MAKE) cases-check
-	$(MAKE) reset-x
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-slack
-	$(MAKE) check-route
-	$(MAKE) scan-shift
-	$(MAKE) equivalence
-	$(MAKE) gds
-	$(MAKE) topmetal2
-	$(MAKE) views
-	$(MAKE) check-views
-	$(MAKE) stages
+	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
 # The whole sign-off of the routed layout, about an hour on this block.
