@@ -10,4 +10,5 @@ run              stage reached     WNS (ns)  TNS (ns)  hold (ns)  overflow    DR
 ===============  ================  ========  ========  =========  ==========  =======  ==========
 first-synthesis  cloned placement  +0.219    0         not timed  not routed  not run  1.26
 layout-to-gds    sign-off          +0.094    0         +0.048     0           0        1.31
+rtl-freeze       sign-off (PASS)   +0.259    0         +0.040     0           0        1.31
 ===============  ================  ========  ========  =========  ==========  =======  ==========
