@@ -78,3 +78,10 @@ max = 32
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 4
+
+# OUTLINE
+# Fixed at RTL freeze: core 3872.64 x 774.90 um at 62% utilization and 5:1,
+# with the 4.8 um and 3.78 um core margins.
+[[goal]]
+figure = "die_area_um2"
+max = 3037700
