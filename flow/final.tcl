@@ -1,6 +1,6 @@
 source flow/load.tcl
 set_thread_count $::env(THREADS)
-read_stage $::env(BUILD_DIR)/route/route.odb {slow fast}
+read_stage $::env(BUILD_DIR)/eco/eco.odb {slow fast}
 read_built_timing
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/final
