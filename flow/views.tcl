@@ -1,11 +1,32 @@
 source flow/load.tcl
 set_thread_count $::env(THREADS)
 
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+# HAND-OFF CONSTRAINTS
+# Each mode's SDC is written by the timer, so the copy reads without the
+# sign-off helper. Its port budgets stand as numbers against the register
+# that the helper found nearest the mean clock arrival, here with the slow
+# corner's parasitics.
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+    set sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
+    read_stage $::env(VIEWS_DB) slow
+    set design [[ord::get_db_block] getName]
+    read_spef $views/${design}_slow.spef
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    write_sdc -no_timestamp -digits 4 $views/${design}_$mode.sdc
+    exit
+}
+
 # One corner a session: with both loaded, the fast model would take the slow
 # corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
-set views $::env(VIEWS_DIR)
-file mkdir $views
 read_stage $::env(VIEWS_DB) $corner
 set design [[ord::get_db_block] getName]
 
@@ -46,22 +67,18 @@ if {!$unit_found} { error "$spef.nominal has no capacitance unit to scale" }
 file delete $spef.nominal
 read_spef $spef
 
-# CONSTRAINTS
-# Each mode's SDC is handed off with the files that it sources, the sign-off
-# helper included, all in one folder so that the copies read alone. The
-# timing models come from a second copy without set_driving_cell, because the
-# model would count the clock port's driver into every arc.
-proc copy_constraints {sdc folder keep_drivers} {
+# MODEL CONSTRAINTS
+# The timing model comes from a copy of the functional SDC without
+# set_driving_cell, because the model would count the clock port's driver
+# into every arc. The copy stays in the build folder and is not handed off.
+proc copy_without_drivers {sdc folder} {
     file mkdir $folder
     set file [open $sdc]
     set lines {}
     foreach line [split [string trimright [read $file]] \n] {
-        if {!$keep_drivers && [regexp {^\s*set_driving_cell\s} $line]} continue
-        if {[regexp {^(\s*)source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> indent name]} {
-            copy_constraints [file join [file dirname $sdc] $name] $folder $keep_drivers
-        } elseif {[regexp {^(\s*)source\s+(/\S+)\s*$} $line -> indent helper]} {
-            file copy -force $helper $folder
-            set line "${indent}source \[file join \[file dirname \[info script\]\] [file tail $helper]\]"
+        if {[regexp {^\s*set_driving_cell\s} $line]} continue
+        if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+            copy_without_drivers [file join [file dirname $sdc] $name] $folder
         }
         lappend lines $line
     }
@@ -70,16 +87,14 @@ proc copy_constraints {sdc folder keep_drivers} {
     puts $copy [join $lines \n]
     close $copy
 }
-foreach sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
-    copy_constraints $sdc $views/constraints 1
-}
-copy_constraints $::env(FUNC_SDC) $views/model_constraints 0
+set model_constraints $::env(BUILD_DIR)/views_model/$corner
+copy_without_drivers $::env(FUNC_SDC) $model_constraints
 
 # FUNCTIONAL MODE
 # Port budgets count from the mean clock arrival, which the constraints find
 # once the tree is marked as built.
 set ::clock_tree_built 1
-read_sdc [file join $views/model_constraints [file tail $::env(FUNC_SDC)]]
+read_sdc [file join $model_constraints [file tail $::env(FUNC_SDC)]]
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
