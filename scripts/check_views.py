@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
+import hashlib
 import os
 import re
+import subprocess
 import sys
+import tempfile
 
 
 # LIBERTY
@@ -111,6 +115,13 @@ def read_def_ports(path):
     return (corners[2] - corners[0], corners[3] - corners[1]), ports
 
 
+def read_def_components(path):
+    text = open(path).read()
+    section = re.search(r"^COMPONENTS \d+ ;\s*\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    found = re.findall(r"^\s*- (\S+) (\S+)", section.group(1) if section else "", re.M)
+    return {name.replace("\\", ""): master for name, master in found}
+
+
 # NETLIST AND SPEF
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bdhoBDHO][0-9a-fA-FxXzZ_]+|\d+|[\[\]().,;:={}]")
 
@@ -183,6 +194,16 @@ def read_netlist_nets(path, design):
     return {net: (pins.get(net, 0), net in ports) for net in declared}
 
 
+def read_netlist_instances(path, design):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", open(path).read(), flags=re.S)
+    match = re.search(r"^\s*module\s+%s\b(.*?)^\s*endmodule" % re.escape(design), text, re.S | re.M)
+    if not match:
+        return None
+    keywords = {"input", "output", "inout", "wire", "assign", "module", "supply0", "supply1"}
+    found = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", match.group(1), re.M)
+    return {name.lstrip("\\"): master for master, name in found if master not in keywords}
+
+
 def read_spef_nets(path):
     names, nets, design, unit = {}, [], None, None
     with open(path) as spef:
@@ -205,6 +226,84 @@ def read_spef_nets(path):
     return design, unit, [names.get(net, net).replace("\\", "") for net in nets]
 
 
+# SDC
+# Commands that reach for files or the environment, and the sign-off
+# helper's procs, have no place in a handed-off SDC.
+FILE_COMMANDS = re.compile(r"(?:^|[;\[{])\s*(source|open|exec|glob|load|cd|file|package|read_\w+)\b", re.M)
+OUTSIDE_PATH = re.compile(r"(?:^|[\s\"{\[])((?:/|~/|\.\./)[^\s\"}\]]*)", re.M)
+HELPER = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival|env\()")
+
+
+def case_analysis(text):
+    found = {}
+    for value, port in re.findall(r"^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]}]+?)\}?\s*\]", text, re.M):
+        found[port.strip()] = value
+    return found
+
+
+def tcl_word(text):
+    if re.search(r"[{}\\\s]", text):
+        raise ValueError("cannot pass %r to the timer" % text)
+    return "{%s}" % text
+
+
+def start_sdc_read(openroad, sdc, netlist, design, lefs, liberty, folder):
+    script = os.path.join(folder, os.path.basename(sdc) + ".tcl")
+    with open(script, "w") as tcl:
+        for lef in lefs:
+            tcl.write("read_lef %s\n" % tcl_word(lef))
+        for lib in liberty:
+            tcl.write("read_liberty %s\n" % tcl_word(lib))
+        tcl.write("read_verilog %s\nlink_design %s\n" % (tcl_word(netlist), tcl_word(design)))
+        tcl.write("puts \"CHECK read_sdc\"\nread_sdc %s\n" % tcl_word(sdc))
+        tcl.write("foreach clock [all_clocks] {\n"
+                  "    puts \"CHECK clock [get_name $clock] [lmap pin [get_property $clock sources] {get_full_name $pin}]\"\n"
+                  "}\nputs \"CHECK end\"\n")
+    log = open(script + ".log", "w")
+    try:
+        process = subprocess.Popen([openroad, "-no_init", "-exit", script], stdout=log, stderr=subprocess.STDOUT,
+                                   env=dict(os.environ, QT_QPA_PLATFORM="offscreen"))
+    except OSError as error:
+        log.close()
+        return None, str(error)
+    return (process, log, script + ".log"), None
+
+
+def finish_sdc_read(started):
+    process, log, log_path = started
+    try:
+        code = process.wait(timeout=900)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        code = process.wait()
+    log.close()
+    return code, open(log_path, errors="replace").read().splitlines()
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def register_group(name):
+    name = re.sub(r"\$_.*$", "", name)
+    return re.sub(r"\[[0-9]+\]$", "", name)
+
+
+def liberty_header(path, key):
+    with open(path, errors="replace") as lib:
+        for line in lib:
+            match = re.match(r"\s*%s\s*:\s*\"?([-\d.eE+]+)\"?\s*;" % key, line)
+            if match:
+                return float(match.group(1))
+            if re.match(r"\s*cell\s*\(", line):
+                break
+    return None
+
+
 # CHECKS
 class Report:
     def __init__(self):
@@ -225,51 +324,95 @@ def listed(names, count=5):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Reads the hand-off views back and holds them to the routed DEF.")
+    parser = argparse.ArgumentParser(description="Reads the hand-off views back and holds them to the routed layout.")
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--gds", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--constraints", nargs="+", required=True, help="the project SDC of each mode, in the order of --modes")
+    parser.add_argument("--clone-table", required=True)
+    parser.add_argument("--fill-cells", nargs="+", required=True)
+    parser.add_argument("--clocks", nargs="+", required=True, help="CLOCK:PORT for each clock every mode must define")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--slow-liberty", nargs="+", required=True)
+    parser.add_argument("--fast-liberty", nargs="+", required=True)
+    parser.add_argument("--openroad", default="openroad")
     args = parser.parse_args()
+    if len(args.constraints) != len(args.modes):
+        parser.error("give one --constraints file for each mode")
     report = Report()
     design = args.design
+    kit_liberty = {"slow": args.slow_liberty, "fast": args.fast_liberty}
 
     # FILES
-    files = {"lef": "%s.lef" % design, "netlist": "%s.v" % design}
+    files = {"gds": "%s.gds" % design, "lef": "%s.lef" % design, "netlist": "%s.v" % design,
+             "stages": "%s_stages.rpt" % design, "clones": "%s_clones.txt" % design, "manifest": "manifest.sha256"}
     for corner in args.corners:
         files["lib " + corner] = "%s_%s.lib" % (design, corner)
         files["spef " + corner] = "%s_%s.spef" % (design, corner)
-    for mode in ("func", "shift"):
-        files["sdc " + mode] = os.path.join("constraints", "%s.sdc" % mode)
+    for mode in args.modes:
+        files["sdc " + mode] = "%s_%s.sdc" % (design, mode)
+    if not report.check(os.path.isdir(args.views), "views folder present (%s)" % args.views):
+        print("%d faults" % report.faults)
+        return 1
     paths = {key: os.path.join(args.views, name) for key, name in files.items()}
     present = {key: os.path.isfile(path) and os.path.getsize(path) > 0 for key, path in paths.items()}
     for key, path in paths.items():
-        report.check(present[key], "%s present (%s)" % (key, path))
-    if not report.check(os.path.isfile(args.def_path), "routed DEF present (%s)" % args.def_path):
-        return 1
+        report.check(present[key], "%s present and not empty (%s)" % (key, path))
+    extra = set(os.listdir(args.views)) - set(files.values())
+    report.check(not extra, "views folder holds only the hand-off files%s" % (": also " + listed(extra) if extra else ""))
+    for path in (args.def_path, args.gds, args.clone_table):
+        if not report.check(os.path.isfile(path), "layout file present (%s)" % path):
+            print("%d faults" % report.faults)
+            return 1
     die, ports = read_def_ports(args.def_path)
+    components = read_def_components(args.def_path)
     signal_ports = {name: direction.lower() for name, (direction, use) in ports.items() if use not in ("POWER", "GROUND")}
 
+    # Each SDC is read by the timer in the background while the rest is checked.
+    work = tempfile.TemporaryDirectory(prefix="check_views.")
+    reads = {}
+    for mode in args.modes:
+        if present["sdc " + mode] and present["netlist"]:
+            reads[mode] = start_sdc_read(args.openroad, os.path.abspath(paths["sdc " + mode]), os.path.abspath(paths["netlist"]),
+                                         design, args.lef, args.slow_liberty, work.name)
+
+    # MANIFEST
+    if present["manifest"]:
+        recorded = {}
+        for line in open(paths["manifest"]):
+            match = re.match(r"([0-9a-f]{64}) [ *](\S+)\s*$", line)
+            if report.check(match is not None, "manifest line reads as a checksum and a name: %s" % line.strip()):
+                recorded[match.group(2)] = match.group(1)
+        unlisted = [name for key, name in files.items() if key != "manifest" and name not in recorded]
+        report.check(not unlisted, "manifest lists every hand-off file%s" % (": not " + listed(unlisted) if unlisted else ""))
+        changed = [name for name in recorded if not os.path.isfile(os.path.join(args.views, name))
+                   or sha256(os.path.join(args.views, name)) != recorded[name]]
+        report.check(not changed, "every file as the manifest records it%s" % (": not so for " + listed(changed) if changed else ""))
+
+    # GDS
+    if present["gds"]:
+        report.check(sha256(paths["gds"]) == sha256(args.gds), "GDS equal to the final GDS (%s)" % args.gds)
+
     # CONSTRAINTS
-    # Every file that a handed-off SDC sources must lie beside it.
-    for mode in ("func", "shift"):
+    for mode, project_sdc in zip(args.modes, args.constraints):
         if not present["sdc " + mode]:
             continue
-        folder = os.path.dirname(paths["sdc " + mode])
-        pending, seen = [paths["sdc " + mode]], set()
-        while pending:
-            sdc = pending.pop()
-            seen.add(sdc)
-            for line in open(sdc):
-                source = re.match(r"\s*source\s+(.*?)\s*$", line)
-                if not source:
-                    continue
-                local = re.search(r"\[file join \[file dirname \[info script\]\] (\S+?)\]", source.group(1))
-                target = os.path.join(folder, local.group(1)) if local else source.group(1)
-                if report.check(local is not None and os.path.isfile(target),
-                                "%s sources %s from its own folder" % (os.path.basename(sdc), os.path.basename(target))):
-                    if target.endswith(".sdc") and target not in seen:
-                        pending.append(target)
+        name = files["sdc " + mode]
+        text = open(paths["sdc " + mode]).read()
+        commands = sorted(set(FILE_COMMANDS.findall(text)))
+        report.check(not commands, "%s runs no command that reads files%s" % (name, ": uses " + listed(commands) if commands else ""))
+        outside = sorted(set(OUTSIDE_PATH.findall(text)))
+        report.check(not outside, "%s names no path outside the folder%s" % (name, ": names " + listed(outside) if outside else ""))
+        helpers = sorted(set(HELPER.findall(text)))
+        report.check(not helpers, "%s calls nothing of the sign-off helper%s" % (name, ": calls " + listed(helpers) if helpers else ""))
+        wanted = case_analysis(open(project_sdc).read())
+        found = case_analysis(text)
+        report.check(found == wanted, "%s holds the case analysis of %s (%s)%s" % (
+            name, project_sdc, ", ".join("%s=%s" % item for item in sorted(wanted.items())),
+            "" if found == wanted else ": has %s" % (", ".join("%s=%s" % item for item in sorted(found.items())) or "none")))
 
     # ABSTRACT
     if present["lef"]:
@@ -290,7 +433,17 @@ def main():
     for corner in args.corners:
         if not present["lib " + corner]:
             continue
-        cells = [cell for cell in read_liberty(paths["lib " + corner]).find("cell") if cell.name == design]
+        library = read_liberty(paths["lib " + corner])
+        libraries = [group.name for group in library.children if group.kind == "library"]
+        report.check(libraries == ["%s_%s" % (design, corner)], "%s Liberty is library %s_%s (has %s)" % (
+            corner, design, corner, listed(libraries)))
+        if corner in kit_liberty:
+            for key, unit in (("nom_voltage", "V"), ("nom_temperature", "C")):
+                wanted = liberty_header(kit_liberty[corner][0], key)
+                found = liberty_header(paths["lib " + corner], key)
+                report.check(wanted is not None and found == wanted, "%s Liberty %s %s %s, as the kit's %s" % (
+                    corner, key, found, unit, os.path.basename(kit_liberty[corner][0])))
+        cells = [cell for cell in library.find("cell") if cell.name == design]
         if not report.check(len(cells) == 1, "%s Liberty has one cell %s" % (corner, design)):
             continue
         pins = liberty_pins(cells[0])
@@ -312,17 +465,34 @@ def main():
             report.check(not slower, "fast clock-to-output below slow on every output (worst %.3f ns fast, %.3f ns slow)%s" % (
                 worst["fast"], worst["slow"], ": not so for " + listed(slower) if slower else ""))
 
-    # PARASITICS
+    # NETLIST
     nets = read_netlist_nets(paths["netlist"], design) if present["netlist"] else None
     if present["netlist"]:
-        report.check(nets is not None, "netlist has module %s" % design)
+        instances = read_netlist_instances(paths["netlist"], design) or {}
+        report.check(nets is not None and instances, "netlist has module %s with instances" % design)
+        fill = {name for name, master in instances.items() if any(fnmatch.fnmatchcase(master, cell) for cell in args.fill_cells)}
+        report.check(not fill, "netlist has no fill cell (%s)%s" % (" ".join(args.fill_cells), ": has " + listed(fill) if fill else ""))
+        placed = {name: master for name, master in components.items()
+                  if not any(fnmatch.fnmatchcase(master, cell) for cell in args.fill_cells)}
+        report.check(set(instances) == set(placed),
+                     "netlist instances (%d) against DEF instances without fill (%d)%s" % (len(instances), len(placed),
+                     "" if set(instances) == set(placed) else ": only in netlist %s; only in DEF %s" % (
+                         listed(set(instances) - set(placed)), listed(set(placed) - set(instances)))))
+        swapped = [name for name in set(instances) & set(placed) if instances[name] != placed[name]]
+        report.check(not swapped, "netlist cells as in the DEF%s" % (": not so for " + listed(swapped) if swapped else ""))
+
+    # PARASITICS
     # A port's net has metal at its pin even where nothing inside reads it.
     connected = {net for net, (count, port) in (nets or {}).items() if count >= 2 or port}
+    units = {}
     for corner in args.corners:
         if not present["spef " + corner] or nets is None:
             continue
         spef_design, unit, spef_nets = read_spef_nets(paths["spef " + corner])
-        report.check(spef_design == design, "%s SPEF is of design %s (unit %s)" % (corner, design, unit))
+        report.check(spef_design == design, "%s SPEF is of design %s" % (corner, design))
+        match = re.match(r"([\d.eE+-]+)\s+PF$", unit or "")
+        if report.check(match is not None, "%s SPEF capacitance unit in pF (%s)" % (corner, unit)):
+            units[corner] = float(match.group(1))
         names = set(spef_nets)
         report.check(len(names) == len(spef_nets), "%s SPEF names each net once" % corner)
         report.check(names == connected,
@@ -330,9 +500,81 @@ def main():
                      "" if names == connected else ": only in SPEF %s; only in netlist %s" % (
                          listed(names - connected), listed(connected - names))))
 
+    # The corners' capacitance is scaled through the unit, so the slow one
+    # must carry the larger.
+    if "slow" in units and "fast" in units:
+        report.check(units["slow"] > units["fast"], "slow SPEF holds more capacitance than the fast one (unit %.3g pF against %.3g pF)" % (
+            units["slow"], units["fast"]))
+
+    # STAGE REPORT
+    groups = {register_group(name) for name in components}
+    if present["stages"]:
+        text = open(paths["stages"]).read()
+        spef = re.search(r"wires: SPEF (\S+)", text)
+        slow_spef = paths.get("spef slow", "")
+        report.check(spef is not None and os.path.basename(spef.group(1)) == os.path.basename(slow_spef)
+                     and os.path.realpath(os.path.dirname(spef.group(1))) == os.path.realpath(args.views),
+                     "stage report timed with this folder's slow SPEF (names %s)" % (spef.group(1) if spef else "no SPEF"))
+        summary = re.search(r"^(\d+) stages, (\d+) failing, (\d+) errors$", text, re.M)
+        report.check(summary is not None, "stage report complete%s" % (" (%s)" % summary.group(0) if summary else ": no closing count"))
+        named = set()
+        for start, end in re.findall(r"^\d+ .*?(\S+) -> (\S+)$", text, re.M):
+            named.update((start, end))
+        unknown = {name for name in named if name.split(":")[0] not in groups and name.split(":")[0] not in components}
+        report.check(named and not unknown, "stage report names %d groups, all in the routed DEF%s" % (
+            len(named), ": not so for " + listed(unknown) if unknown else ""))
+
+    # CLONE TABLE
+    if present["clones"]:
+        table = open(paths["clones"]).read()
+        report.check(table == open(args.clone_table).read(), "clone table equal to this build's (%s)" % args.clone_table)
+        rows = [line.split() for line in table.splitlines()[1:] if line.strip()]
+        lost = []
+        for row in rows:
+            register = row[0].replace("\\", "")
+            copies = int(row[2]) if len(row) > 2 and row[2].isdigit() else -1
+            names = [register] + ["%s_clone%d" % (register, index) for index in range(copies)]
+            if copies < 0 or any(name not in components for name in names) or "%s_clone%d" % (register, copies) in components:
+                lost.append(register)
+        report.check(rows and not lost, "clone table's %d registers and their copies as in the routed DEF%s" % (
+            len(rows), ": not so for " + listed(lost) if lost else ""))
+
+    # STAND-ALONE READ
+    for mode in args.modes:
+        if mode not in reads:
+            continue
+        name = files["sdc " + mode]
+        started, error = reads[mode]
+        if started is None:
+            report.check(False, "%s read by %s: %s" % (name, args.openroad, error))
+            continue
+        code, lines = finish_sdc_read(started)
+        if "CHECK read_sdc" not in lines:
+            report.check(False, "%s read by %s: the netlist did not load (exit %d): %s" % (
+                name, args.openroad, code, " | ".join(lines[-3:])))
+            continue
+        after = lines[lines.index("CHECK read_sdc") + 1:]
+        complaints = [line for line in after if re.search(r"\b(error|warning)\b", line, re.I)]
+        report.check(code == 0 and "CHECK end" in after and not complaints, "%s reads alone in a fresh %s (exit %d)%s" % (
+            name, args.openroad, code, ": " + " | ".join(complaints[:3]) if complaints else ""))
+        clocks = {}
+        for line in after:
+            words = line.split()
+            if words[:2] == ["CHECK", "clock"] and len(words) > 2:
+                clocks[words[2]] = " ".join(words[3:])
+        for wanted in args.clocks:
+            clock, port = wanted.split(":")
+            report.check(clocks.get(clock) == port, "%s defines %s on port %s%s" % (
+                name, clock, port, "" if clocks.get(clock, port) == port else ": it is on %s" % (clocks[clock] or "nothing")))
+    work.cleanup()
+
     print("%d faults" % report.faults)
     return 1 if report.faults else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print("FAIL  the view check could not run: %s: %s" % (type(error).__name__, error))
+        sys.exit(2)
