@@ -81,6 +81,38 @@ foreach inst [$block getInsts] {
 }
 puts "Cloning: [llength $candidates] registers have more than $limit sinks"
 
+# CHAIN SINKS
+# A sink whose gate leads within a few gates to the data input of another
+# cloned register stays on the source register. The sign-off comparison with
+# the RTL found no partner for registers of a shift chain or phase ring whose
+# links ran through copies.
+set cloned_registers [dict create]
+foreach candidate $candidates { dict set cloned_registers [[lindex $candidate 0] getName] 1 }
+
+proc feeds_cloned_register {inst depth source} {
+    set net [output_net $inst]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        if {[string match sg13g2_sdf* [[$sink getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D" && [$sink getName] ne $source && [dict exists $::cloned_registers [$sink getName]]} { return 1 }
+        } elseif {$depth > 0 && [feeds_cloned_register $sink [expr {$depth - 1}] $source]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc is_chain_sink {sink source} {
+    set iterm [lindex $sink 0]
+    set inst [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        return [expr {[[$iterm getMTerm] getName] eq "D" && [$inst getName] ne $source && [dict exists $::cloned_registers [$inst getName]]}]
+    }
+    feeds_cloned_register $inst 2 $source
+}
+
 # CLONES
 # The buffer and inverter tree goes, the sinks are split into groups of nearby
 # pins along the strip, and each group beyond the one nearest the register gets
@@ -141,6 +173,17 @@ foreach candidate $candidates {
         if {$cell_net ne "NULL" && [llength [$cell_net getITerms]] == 0} { odb::dbNet_destroy $cell_net }
     }
 
+    set chain_sinks [lmap sink $sinks { expr {[is_chain_sink $sink $name] ? $sink : [continue]} }]
+    set sinks [lmap sink $sinks { expr {[is_chain_sink $sink $name] ? [continue] : $sink} }]
+    if {[llength $chain_sinks]} {
+        puts "Cloning: [llength $chain_sinks] sinks of $name lead to cloned registers and stay on it"
+    }
+
+    if {![llength $sinks]} {
+        attach $inst $chain_sinks $name
+        lappend clones [list $inst [llength $chain_sinks] [lindex $candidate 3] {}]
+        continue
+    }
     set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
     set by_x [lsort -integer -index 2 [lmap sink $sinks { list {*}$sink [lindex [[[lindex $sink 0] getInst] getLocation] 0] }]]
     set size [expr {double([llength $by_x]) / $groups}]
@@ -167,7 +210,7 @@ foreach candidate $candidates {
     for {set group 0} {$group < $groups} {incr group} {
         set part [lindex $parts $group]
         if {$group == $nearest} {
-            attach $inst $part $name
+            attach $inst [concat $part $chain_sinks] $name
             continue
         }
         set copy_name "${name}_clone[llength $copies]"
@@ -182,7 +225,7 @@ foreach candidate $candidates {
         attach $copy $part $copy_name
         lappend copies $copy
     }
-    lappend clones [list $inst [llength $sinks] [lindex $candidate 3] $copies]
+    lappend clones [list $inst [expr {[llength $sinks] + [llength $chain_sinks]}] [lindex $candidate 3] $copies]
 }
 
 # SCAN CHAINS
