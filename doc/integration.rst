@@ -10,118 +10,261 @@ interface specification.
 Clocks
 ------
 
-* ``clk`` is the 150 MHz core clock. ``s_axi_aclk`` must be ``clk`` divided by
-  two from the same source, with each rising edge within 100 ps of a rising
-  edge of ``clk`` at the block's pins, at every corner. The block's timing
-  adds those 100 ps to the uncertainty between the two clocks in both
-  directions, and the paths between them are ordinary timed paths.
-* In scan shift both clocks run at 25 MHz.
-* ``clk`` enters on the north edge east of the north SRAM row, ``s_axi_aclk``
-  on the west edge. The block's own trees start at these pins.
+==============  ================  ===================  ===========
+clock           port              functional mode      shift mode
+==============  ================  ===================  ===========
+``core_clk``    ``clk``           6.667 ns (150 MHz)   40 ns
+``axi_clk``     ``s_axi_aclk``    13.334 ns            40 ns
+==============  ================  ===================  ===========
+
+``s_axi_aclk`` must be ``clk`` divided by two from the same source, and each
+of its rising edges must reach its pin within 100 ps of a rising edge of
+``clk`` at the ``clk`` pin, at every corner (specification, Clocks). Paths
+between the two clocks are ordinary timed paths with no synchronizer, so the
+chip must meet this figure. The constraints (``constraints/common.sdc``, read
+by both modes) add the 100 ps to the uncertainty of every crossing in both
+directions, which gives 0.3 ns for setup and 0.15 ns for hold between
+``core_clk`` and ``axi_clk``, against 0.2 ns and 0.05 ns within one clock.
+Cell and net delays carry 5% on-chip variation.
+
+The block's own trees start at the two pins. Their insertion delay, the mean
+arrival at the registers in the sign-off run of the frozen layout (run
+record: RTL freeze and the frozen outline), is:
+
+==============  ==========  ==========  ==========
+clock           slow (ns)   typical     fast
+==============  ==========  ==========  ==========
+``core_clk``    1.683       1.074       0.734
+``axi_clk``     1.683       1.052       0.708
+==============  ==========  ==========  ==========
+
+The same run gives 0.104 ns of skew inside the block.
 
 Resets
 ------
 
-* ``rst_n`` and ``s_axi_aresetn`` are active low, sampled by synchronizers in
-  the block, and must each be held low for at least four ``s_axi_aclk``
-  periods with both clocks running.
-* After ``rst_n`` the block needs 256 cycles of ``memory_init`` before the
-  AXI side accepts a transfer and transmit samples are taken. ``STATUS``
-  shows ``init_done``.
-* The AXI outputs fall within three ``s_axi_aclk`` edges of the AXI reset's
-  assertion, so the master must not sample them during its own reset.
+Both resets are active low and are asserted and released through
+synchronizers in the block, so every register changes on an edge of its own
+clock. Both clocks must run during reset.
+
+===================  ==========  ============  ================================
+port                 domain      synchronizer  minimum low time
+===================  ==========  ============  ================================
+``rst_n``            core        3 stages      4 ``s_axi_aclk`` periods
+``s_axi_aresetn``    AXI         2 stages      4 ``s_axi_aclk`` periods
+===================  ==========  ============  ================================
+
+The low time is counted in consecutive rising edges of ``s_axi_aclk``, which
+is twice as many edges of ``clk`` (specification, Resets). A shorter pulse
+may leave the synchronizers or the AXI side's view of the core reset
+uncleared.
+
+If R is the first rising edge of ``clk`` that samples ``rst_n`` high, the
+core's cycle 0 starts at edge R + 2. The block then runs ``memory_init`` for
+256 cycles, in which it takes no transmit sample and the AXI side accepts no
+transfer. ``init_done`` in ``STATUS`` is set from cycle 256. The AXI side
+sees the core reset one cycle before the core does, and its outputs go low
+within three ``s_axi_aclk`` edges of the AXI reset's assertion, so the master
+must not sample them during its own reset.
 
 Port timing
 -----------
 
-The block is timed against these outside delays, counted from the mean clock
-arrival at the block's registers. Every port is driven by the equivalent of
-``sg13g2_buf_4`` and loaded with 20 fF.
+The block is timed against the outside delays below. Each is the largest
+delay that the chip may spend outside the block, counted from the clock's
+mean arrival at the block's registers, not from the clock pin. The least
+outside delay is 0 ns on every port, so the block meets hold even when the
+chip adds no delay outside.
+The budgets are those of ``constraints/func.sdc`` and
+``constraints/shift.sdc``, and sign-off compares them with the locked limits.
 
-=============================  ==========  ============  ============
-ports                          clock       input (ns)    output (ns)
-=============================  ==========  ============  ============
-``tx_*``, ``rx_*``, ``rst_n``  ``clk``     2.7
-``out_*``                      ``clk``                   3.0
-``s_axi_*``                    axi         6.7           6.7
-``scan_*`` (functional mode)   by chain    2.7           3.0
-every port (shift mode)        both        10.0          10.0
-=============================  ==========  ============  ============
+=========  =============================================  ============  ==========  ===========
+mode       ports                                          clock         input (ns)  output (ns)
+=========  =============================================  ============  ==========  ===========
+func       ``tx_*``, ``rx_*``                             ``core_clk``  2.7
+func       ``rst_n``                                      ``core_clk``  2.7
+func       ``out_*``                                      ``core_clk``              3.0
+func       ``s_axi_*``                                    ``axi_clk``   6.7         6.7
+func       ``scan_en``, ``scan_mode``, ``scan_in[6:0]``,  ``core_clk``  2.7         3.0
+           ``scan_out[6:0]``
+func       ``scan_in[7]``, ``scan_out[7]``                ``axi_clk``   2.7         3.0
+shift      ``tx_*``, ``rx_*``, ``rst_n``, ``out_*``,      ``core_clk``  10.0        10.0
+           ``scan_en``, ``scan_mode``, chains 0 to 6
+shift      ``s_axi_*``, chain 7                           ``axi_clk``   10.0        10.0
+=========  =============================================  ============  ==========  ===========
+
+Every input is driven by the equivalent of ``sg13g2_buf_4`` and every output
+is loaded with 20 fF. In the functional mode ``scan_en`` and ``scan_mode``
+are held low by case analysis, and in the shift mode high.
+
+The Liberty views time the block from its clock pins, with the insertion
+delay inside their arcs. At the slow corner, for example, ``out_i[0]``
+follows ``clk`` by about 2.5 ns with no load and ``tx_i[0]`` needs about
+1 ns of hold, both mostly the insertion delay given under Clocks.
 
 Pins
 ----
 
-* Transmit pins: the north edge, in the 150 um window west of the north SRAM
-  row.
-* Receive and cancelled-sample pins: the south edge, at the east end.
-* AXI4-Lite and scan pins: the west edge.
-* ``clk`` and ``rst_n``: the north edge, east of the north SRAM row.
+The die is 3882.24 um by 782.46 um with its origin at the lower left corner.
+The north SRAM row spans x = 150.24 to 2339.15 um and the south row x =
+150.24 to 3082.19 um, both with a 40 um halo. Signal pins are placed on the
+die edge in four groups, each spread evenly over its window in the
+dictionary order of the port names. The figures below are read from the
+routed DEF of ``build/frz`` and are pin centres.
+
+=======================  ====  ======  ======  =========================  =========================
+group                    pins  edge    layer   window (um)                pins placed (um)
+=======================  ====  ======  ======  =========================  =========================
+``tx_*``                 25    north   Metal2  x = 10 to 110.24           x = 12.00 to 108.00
+``clk``, ``rst_n``       2     north   Metal2  x = 2379.15 to 2399.15     x = 2384.16 and 2394.24
+``rx_*``, ``out_*``      54    south   Metal2  x = 3382.24 to 3882.24     x = 3386.88 to 3877.44
+``s_axi_*``, ``scan_*``  126   west    Metal3  y = 180.75 to 598.82       y = 182.28 to 597.24
+=======================  ====  ======  ======  =========================  =========================
+
+The windows follow from the layout settings:
+
+* The transmit window runs from 10 um to the north row's west end less its
+  halo. The row starts at ``MACRO_WEST_OFFSET`` (150 um, on the nearest
+  site). The floorplan check also requires every transmit pin to lie within
+  ``TRANSMIT_WINDOW`` (150 um) of the west edge.
+* ``clk`` and ``rst_n`` take the 20 um just east of the north row's halo.
+* The receive window is the east ``RECEIVE_WINDOW`` (500 um) of the south
+  edge. It must also start east of the south row's halo, which ends at x =
+  3122.19 um.
+* The west window lies between the halos of the two rows, so no pin faces an
+  SRAM. ``s_axi_aclk`` is the lowest pin on it.
+
+Every pin is 0.2 um wide and 0.72 um deep. The LEF abstract obstructs Metal1
+to TopMetal1 over the whole outline, so the chip reaches each pin from
+outside the edge it sits on.
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps (VDD and VSS). It
-draws no TopMetal2, which is the chip's. The block's IR-drop figures assume
-the chip's TopMetal2 straps cross the TopMetal1 straps every 100 um in both
-directions and feed the grid only at those crossings. Signals use Metal1 to
-Metal5.
+The block's supply pins are its vertical TopMetal1 straps, 4 um wide, which
+run over nearly the whole height of the die. Each net has a strap every
+50 um, and the two nets interleave.
+
+=======  ======  ==============================
+net      straps  strap centres (um)
+=======  ======  ==============================
+VDD      77      x = 42.3 to 3842.3
+VSS      78      x = 17.3 to 3867.3
+=======  ======  ==============================
+
+Below them the grid has horizontal Metal5 straps and Metal1 rails. Signals
+use Metal1 to Metal5.
+
+TopMetal2
+~~~~~~~~~
+
+TopMetal2 is the chip's, and the block keeps out of it entirely. Its GDS
+holds no TopMetal2 shape on any datatype, and its LEF abstract obstructs
+Metal1 to TopMetal1 but not TopMetal2. The chip may therefore run TopMetal2
+anywhere over the block, and it reaches the supply pins through TopVia2
+where its straps cross them. ``make topmetal2`` checks the block's GDS with
+``scripts/check_topmetal2.py`` and fails on any TopMetal2 shape. Given a
+chip GDS and ``--allow-drawn``, the same script checks the kit's rule
+TM2.bR, which asks for 5 um of space beside a TopMetal2 line wider than 5 um
+over a run of more than 50 um.
+
+Feed points and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The IR figure assumes that the chip's horizontal TopMetal2 straps are 100 um
+apart for each net, the two nets half a pitch apart, and that they feed the
+block only where they cross the block's own straps of the same net, taking
+every second strap (100 um apart). ``scripts/ir_sources.py`` writes these
+points from the routed DEF into ``[power]`` of the sign-off configuration,
+and must be run again after any change of the outline or the grid.
+
+=======  ===================================  ============================  ======
+net      TopMetal1 straps fed (x, um)         TopMetal2 straps (y, um)      points
+=======  ===================================  ============================  ======
+VDD      42.3 to 3842.3, 39 straps            25 to 725, 8 straps           312
+VSS      17.3 to 3817.3, 39 straps            75 to 775, 8 straps           312
+=======  ===================================  ============================  ======
+
+The analysis is static, with ideal supplies at the feed points and the
+power of the sign-off workload, 174.2 mW at the typical corner. The
+specification allows 3% on each rail. The table gives the drop at the
+assumed pitch and with fewer feeds, on the frozen layout (``build/frz``).
+
+=========  ===============  =================  =================
+pitch      points per net   VDD drop           VSS drop
+=========  ===============  =================  =================
+100 um     312              0.055% (0.66 mV)   0.061% (0.74 mV)
+200 um     80               0.091% (1.10 mV)   0.089% (1.06 mV)
+400 um     20               0.304% (3.64 mV)   0.261% (3.13 mV)
+=========  ===============  =================  =================
+
+The 100 um row is the whole sign-off run of the frozen layout (run record:
+RTL freeze and the frozen outline), which reports the worse rail. The other
+rows come from the IR check alone on a scratch copy of the sign-off
+configuration whose feed points were written with ``--pitch 200`` or
+``--pitch 400`` (run record: IR drop against the chip's feed pitch)::
+
+    python3 scripts/ir_sources.py build/frz/final/final.def --pitch 200
+    signoff run pitch-200.toml -D build=build/frz --only ir --out build/signoff/h-ir-200 -j 4
+
+Even at 400 um the drop stays far below the limit. The drop of the chip's own
+TopMetal2 grid and supply comes on top of these figures.
 
 Scan
 ----
 
-Eight chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the
-``clk`` registers, chain 7 the ``s_axi_aclk`` registers, so no chain changes
-clock. In shift mode ``scan_mode`` and ``scan_en`` are high. ``scan_mode``
-enables every clock gate and takes both resets straight from their ports.
+The block is full scan. Every flip-flop is a scan flop on one of eight
+chains, chain n running from ``scan_in[n]`` to ``scan_out[n]``. The lengths
+are those that the stitching after the cloning stage reported in
+``build/frz``. On the routed netlist of the same run, ``make scan-shift``
+shifted a pattern through every chain at these lengths and found no flop off
+a chain.
+
+=========  ==================  =======
+chain      clock               flops
+=========  ==================  =======
+0, 1, 2    ``clk``             753
+3          ``clk``             754
+4, 5       ``clk``             753
+6          ``clk``             754
+7          ``s_axi_aclk``      76
+total                          5,349
+=========  ==================  =======
+
+No chain changes clock. To shift, the tester holds ``scan_mode`` and
+``scan_en`` high and runs both clocks at the shift period. ``scan_mode``
+opens every clock gate and takes both resets straight from their ports,
+without the synchronizers. In the functional mode both are held low. Only the
+resets and the shift path are specified with ``scan_mode`` high.
 
 Hand-off views
 --------------
 
-The hand-off is the GDS, the LEF, Liberty at the slow and fast corners, the
-netlist, the SPEF and the SDC of each mode, all written from the routed
-database. The README's table of results says which of them the latest run
-produced. Figures that rest on the SRAMs' Liberty are estimates from the
-kit's model of the macro.
+``make views`` writes every hand-off file from one routed database into the
+build folder's ``views/``, and ``make check-views`` checks the folder. Both
+run in CI.
 
-Later changes
--------------
+=========================  ======================================================
+view                       what the check compares
+=========================  ======================================================
+GDS                        present; the TopMetal2 check and sign-off's DRC and
+                           LVS run on the same layout
+LEF abstract               size equal to the die, pins and directions equal to
+                           the routed DEF's
+Liberty, slow and fast     one cell with the DEF's signal pins and directions,
+                           clock-to-output arcs, every output faster at the fast
+                           corner
+gate netlist without fill  has the design's module, read again for the SPEF
+SPEF, slow and fast        of the design, naming each connected net of the
+                           netlist exactly once
+SDC, one per mode          written from the timer, with everything it sources
+                           beside it, so that each reads alone
+per-stage report           present, from the routed layout with the slow SPEF
+clone table                present, listing the registers that were cloned
+=========================  ======================================================
 
-The signed-off layout is frozen. A later functional or metal-only change
-will be made on its routed database rather than by running the flow again
-from the RTL, so that everything the change does not need keeps its cells and
-wires. None of this is built yet.
-
-Each change will get a folder of its own under ``eco/``, holding:
-
-* for a functional change, a patch of the RTL. Make applies it to a copy of
-  the RTL in the build folder and synthesizes that copy, so the committed RTL
-  stays as it was frozen.
-* a script that edits the frozen database
-* its own sign-off configuration
-
-A functional change copies the fan-in cones of the changed registers from the
-new synthesis netlist into the database (register names match, gate and net
-names do not) and removes the gates left driving nothing. A metal-only change
-only rewires cells that are already placed, tie cells included, because the
-layout holds no spare cells. Both then route the touched nets as the ECO stage
-does: unchanged cells are locked, the wires of every net whose pins changed or
-moved are removed, and global routing runs incrementally before detailed
-routing. The ECO stage and the final stage then run on the result as in a
-normal build.
-
-The configuration includes the block's limits unchanged, and its design
-description lists the patched copy of the RTL. For a functional change the
-new synthesis netlist is its ``synth`` file. A ``[frozen]`` table compares the
-final layout with the signed-off DEF:
-
-==========  ==============================================  =========================
-change      ``keep``                                        ``except``, ``layers``
-==========  ==============================================  =========================
-functional  ``ports``, ``pins``, ``pin_order``,             removed gates and added
-            ``outline``, ``placement``, ``clock_tree``      registers, with the reason
-metal-only  ``ports``, ``pins``, ``pin_order``,             the metal and via layers
-            ``outline``, ``base_layers``, ``clock_tree``    that the change rewires
-==========  ==============================================  =========================
-
-The check records the cells added, removed, resized and moved and the nets
-rerouted, which the change's run record then quotes.
+The Liberty views are timing models of the functional mode, so ``scan_en``
+and ``scan_mode`` carry no arcs in them. The SPEF capacitance is the nominal
+extraction scaled by 1.12 at the slow corner and 0.88 at the fast corner,
+the spread of the kit's other rule sets. Figures that rest on the SRAMs'
+Liberty are estimates from the kit's model of the macro.
