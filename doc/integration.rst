@@ -268,3 +268,46 @@ and ``scan_mode`` carry no arcs in them. The SPEF capacitance is the nominal
 extraction scaled by 1.12 at the slow corner and 0.88 at the fast corner,
 the spread of the kit's other rule sets. Figures that rest on the SRAMs'
 Liberty are estimates from the kit's model of the macro.
+
+Later changes
+-------------
+
+The signed-off layout is frozen. A later functional or metal-only change
+will be made on its routed database rather than by running the flow again
+from the RTL, so that everything the change does not need keeps its cells and
+wires. None of this is built yet.
+
+Each change will get a folder of its own under ``eco/``, holding:
+
+* for a functional change, a patch of the RTL. Make applies it to a copy of
+  the RTL in the build folder and synthesizes that copy, so the committed RTL
+  stays as it was frozen.
+* a script that edits the frozen database
+* its own sign-off configuration
+
+A functional change copies the fan-in cones of the changed registers from the
+new synthesis netlist into the database (register names match, gate and net
+names do not) and removes the gates left driving nothing. A metal-only change
+only rewires cells that are already placed, tie cells included, because the
+layout holds no spare cells. Both then route the touched nets as the ECO stage
+does: unchanged cells are locked, the wires of every net whose pins changed or
+moved are removed, and global routing runs incrementally before detailed
+routing. The ECO stage and the final stage then run on the result as in a
+normal build.
+
+The configuration includes the block's limits unchanged, and its design
+description lists the patched copy of the RTL. For a functional change the
+new synthesis netlist is its ``synth`` file. A ``[frozen]`` table compares the
+final layout with the signed-off DEF:
+
+==========  ==============================================  =========================
+change      ``keep``                                        ``except``, ``layers``
+==========  ==============================================  =========================
+functional  ``ports``, ``pins``, ``pin_order``,             removed gates and added
+            ``outline``, ``placement``, ``clock_tree``      registers, with the reason
+metal-only  ``ports``, ``pins``, ``pin_order``,             the metal and via layers
+            ``outline``, ``base_layers``, ``clock_tree``    that the change rewires
+==========  ==============================================  =========================
+
+The check records the cells added, removed, resized and moved and the nets
+rerouted, which the change's run record then quotes.
