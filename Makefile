@@ -15,6 +15,7 @@ CLONE_DB = $(BUILD_DIR)/clone/clone.odb
 PLACED_DEF = $(BUILD_DIR)/clone/clone.def
 CTS_DB = $(BUILD_DIR)/cts/cts.odb
 ROUTE_DB = $(BUILD_DIR)/route/route.odb
+ECO_DB = $(BUILD_DIR)/eco/eco.odb
 FINAL_DB = $(BUILD_DIR)/final/final.odb
 FINAL_DEF = $(BUILD_DIR)/final/final.def
 FINAL_GDS = $(BUILD_DIR)/final/final.gds
@@ -44,7 +45,9 @@ CTS_INPUTS = $(CLONE_DB) flow/cts.tcl flow/load.tcl $(FUNC_SDC) constraints/comm
 CTS_SETTINGS = FAST_LIB_FILES MACRO_FAST_LIB_FILES MAX_FANOUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_MAX_SKEW CTS_SMALL_BUFFER CLOCK_DELAY_BUFFER CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_GATE_CELL ROUTE_SETUP_MARGIN HOLD_MARGIN MACRO_HOLD_UNCERTAINTY
 ROUTE_INPUTS = $(CTS_DB) flow/route.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
 ROUTE_SETTINGS = ROUTE_SETUP_MARGIN HOLD_MARGIN MACRO_HOLD_UNCERTAINTY ROUTING_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN DETAILED_ROUTE_ITERATIONS
-FINAL_INPUTS = $(ROUTE_DB) flow/final.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
+ECO_INPUTS = $(ROUTE_DB) flow/eco.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN MACRO_HOLD_UNCERTAINTY RCX_RULES TECH_LEF DETAILED_ROUTE_ITERATIONS
+FINAL_INPUTS = $(ECO_DB) flow/final.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
 FINAL_SETTINGS = FILL_CELLS RCX_RULES MACRO_HOLD_UNCERTAINTY
 GDS_INPUTS = $(FINAL_DEF) flow/gds.py
 GDS_SETTINGS = CELL_GDS MACRO_GDS LAYER_MAP
@@ -65,10 +68,11 @@ $(eval $(call stage_hash,place,PLACE,$(GRID_DB)))
 $(eval $(call stage_hash,clone,CLONE,$(PLACE_DB)))
 $(eval $(call stage_hash,cts,CTS,$(CLONE_DB)))
 $(eval $(call stage_hash,route,ROUTE,$(CTS_DB)))
-$(eval $(call stage_hash,final,FINAL,$(ROUTE_DB)))
+$(eval $(call stage_hash,eco,ECO,$(ROUTE_DB)))
+$(eval $(call stage_hash,final,FINAL,$(ECO_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
 
-.PHONY: all synth floorplan scan grid place clone cts route final gds picture routed-picture early signoff check-floorplan check-slack check-route scan-shift equivalence views check-views stages topmetal2 reset-x model-check cases-check bench ci clean FORCE
+.PHONY: all synth floorplan scan grid place clone cts route final gds picture routed-picture early signoff check-floorplan check-slack check-route check-clones scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x model-check cases-check bench ci clean FORCE
 all: gds
 
 # SYNTHESIS
@@ -113,8 +117,14 @@ $(ROUTE_DB): $(HASH_DIR)/route.sha $(CTS_DB)
 	@mkdir -p $(LOG_DIR) $(@D)
 	$(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(LOG_DIR)/route.log
 
+.PHONY: eco eco-test
+eco: $(ECO_DB)
+$(ECO_DB): $(HASH_DIR)/eco.sha $(ROUTE_DB)
+	@mkdir -p $(LOG_DIR) $(@D)
+	$(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
+
 final: $(FINAL_DB)
-$(FINAL_DB): $(HASH_DIR)/final.sha $(ROUTE_DB)
+$(FINAL_DB): $(HASH_DIR)/final.sha $(ECO_DB)
 	@mkdir -p $(LOG_DIR) $(@D)
 	$(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
 
@@ -171,6 +181,23 @@ check-route: $(FINAL_DB)
 	          exit bad }' $(BUILD_DIR)/final/route_checks.rpt
 	@$(MAKE) --no-print-directory check-slack SLACK_REPORT=$(BUILD_DIR)/final/timing.rpt
 
+# The ECO stage on a copy of the routed database, in a folder of its own, with
+# a hold margin that routing did not reach, so that it has misses to repair.
+ECO_TEST_DIR = $(BUILD_DIR)/eco_test
+ECO_TEST_HOLD_MARGIN = 0.15
+eco-test: $(ROUTE_DB)
+	@mkdir -p $(LOG_DIR)
+	rm -rf $(ECO_TEST_DIR) && mkdir -p $(ECO_TEST_DIR)/route
+	cp $(ROUTE_DB) $(BUILD_DIR)/route/route.def $(ECO_TEST_DIR)/route/
+	BUILD_DIR=$(ECO_TEST_DIR) ECO_HOLD_MARGIN=$(ECO_TEST_HOLD_MARGIN) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco_test.log \
+	    || { echo "eco-test: FAIL, the ECO stage did not finish"; exit 1; }
+	python3 tests/eco_check.py $(ECO_TEST_DIR)/eco/eco_changes.rpt --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_TEST_HOLD_MARGIN)
+
+# Every register of the clone table must be in the routed DEF with exactly its
+# listed copies, and no other copy may be there.
+check-clones: $(FINAL_DB)
+	python3 scripts/check_clones.py --table $(BUILD_DIR)/clone/clone_report.txt --def $(FINAL_DEF)
+
 scan-shift: $(CLONE_DB)
 	SCAN_DEF=$(FINAL_DEF) SCAN_LOG=$(BUILD_DIR)/clone/scan_chains.rpt SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift tools/scan_shift.sh
 
@@ -182,23 +209,62 @@ equivalence: $(FINAL_DB)
 # HAND-OFF VIEWS
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow fast
-views: $(FINAL_DB)
-	@mkdir -p $(LOG_DIR) $(VIEWS_DIR)
+VIEW_MODES = func shift
+# The folder is written afresh from one routed database, and its manifest
+# holds the checksum of every file in it.
+views: $(FINAL_GDS)
+	@mkdir -p $(LOG_DIR)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$$mode.log || exit 1; \
+	done
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/clone/clone_report.txt $(VIEWS_DIR)/$(DESIGN)_clones.txt
+	$(MAKE) --no-print-directory stages
+	cd $(VIEWS_DIR) && sha256sum * > manifest.sha256
 
 check-views:
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --design $(DESIGN)
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS) --design $(DESIGN) \
+	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --constraints $(FUNC_SDC) $(SHIFT_SDC) \
+	    --clone-table $(BUILD_DIR)/clone/clone_report.txt --fill-cells $(FILL_CELLS) \
+	    --clocks core_clk:$(CORE_CLOCK_PORT) axi_clk:$(AXI_CLOCK_PORT) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --slow-liberty $(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES) \
+	    --fast-liberty $(FAST_LIB_FILES) $(MACRO_FAST_LIB_FILES) --openroad $(VIEWER) \
+	    2>&1 | tee $(LOG_DIR)/check_views.log
 
 # OWN TARGET CHECKS
-# The per-stage report times the routed layout with its slow-corner parasitics.
-stages: views
-	STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef STAGE_REPORT=$(BUILD_DIR)/final/stages.rpt \
+# The per-stage report times the routed layout with its slow-corner
+# parasitics and is handed off with the views, which run it.
+stages:
+	@test -s $(VIEWS_DIR)/$(DESIGN)_slow.spef || { echo "stages: no slow SPEF in $(VIEWS_DIR), run make views first"; exit 1; }
+	@mkdir -p $(LOG_DIR)
+	STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef STAGE_REPORT=$(VIEWS_DIR)/$(DESIGN)_stages.rpt \
 	    $(VIEWER_RUN) scripts/stage_report.tcl 2>&1 | tee $(LOG_DIR)/stages.log
 
 topmetal2: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --report $(BUILD_DIR)/final/topmetal2.rpt
+
+# A kit inverter whose input has a long Metal2 line and no diode must make the
+# strict antenna deck report an Ant.b marker and exit 1.
+ANTENNA_CASE_DIR = $(BUILD_DIR)/antenna_case
+antenna-case:
+	rm -rf $(ANTENNA_CASE_DIR) && mkdir -p $(ANTENNA_CASE_DIR)
+	$(PYTHON_EXE) tests/make_antenna_case.py $(ANTENNA_CASE_DIR)
+	@python3 scripts/strict_antenna.py $(ANTENNA_CASE_DIR)/antenna_case.gds --top antenna_case \
+	    --work $(ANTENNA_CASE_DIR)/deck --summary $(ANTENNA_CASE_DIR)/summary.txt > $(ANTENNA_CASE_DIR)/strict_antenna.log 2>&1; \
+	status=$$?; \
+	test $$status -eq 1 || { tail -n 20 $(ANTENNA_CASE_DIR)/strict_antenna.log; echo "antenna-case: FAIL, the strict deck exited $$status, not 1"; exit 1; }; \
+	grep '^Ant\.b_' $(ANTENNA_CASE_DIR)/summary.txt || { echo "antenna-case: FAIL, no Ant.b rule in $(ANTENNA_CASE_DIR)/summary.txt"; exit 1; }; \
+	echo "antenna-case: pass"
+
+# The strict reading of the whole block's GDS, outside CI: about half an hour.
+strict-antenna: $(FINAL_GDS)
+	python3 scripts/strict_antenna.py $(FINAL_GDS) --top $(DESIGN) --work $(BUILD_DIR)/strict_antenna \
+	    --summary $(BUILD_DIR)/strict_antenna/summary.txt 2>&1 | tee $(LOG_DIR)/strict_antenna.log
 
 reset-x:
 	@mkdir -p $(LOG_DIR)
@@ -221,16 +287,32 @@ bench:
 	    2>&1 | tee build/signoff/$(DESIGN).bench.log
 	@grep -q '^SIGNOFF PARTIAL' build/signoff/$(DESIGN).bench.log
 
-CI_STEPS = bench model-check cases-check reset-x early check-floorplan check-slack check-route scan-shift equivalence gds topmetal2 views check-views stages
+CI_STEPS = bench model-check cases-check reset-x early check-floorplan check-slack check-route check-clones eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages
 ci: final
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# The whole sign-off of the routed layout, about an hour on this block.
+# The whole sign-off of the routed layout (about an hour on this block), then
+# every own check of the same build. Only a SIGNOFF PASS verdict counts, and
+# any own check that fails or cannot run fails the target.
+OWN_CHECKS = check-floorplan check-route check-clones eco-test scan-shift reset-x equivalence topmetal2 antenna-case views check-views stages model-check cases-check
 signoff: $(FINAL_GDS)
 	@mkdir -p $(LOG_DIR)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $(LOG_DIR)/signoff.log
+	@passed=""; failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $(LOG_DIR)/signoff.log; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(LOG_DIR)/signoff.log | tail -n 1); \
+	if [ "$$verdict" = "SIGNOFF PASS" ]; then passed="sign-off"; else failed="sign-off ($${verdict:-no verdict})"; fi; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check > $(LOG_DIR)/own_$$check.log 2>&1; then \
+	        passed="$$passed $$check"; tail -n 2 $(LOG_DIR)/own_$$check.log; \
+	    else \
+	        failed="$$failed $$check"; tail -n 20 $(LOG_DIR)/own_$$check.log; \
+	    fi; \
+	done; \
+	echo "signoff: passed: $${passed:-none}; failed: $${failed:-none}"; \
+	test -z "$$failed"
 
 clean:
 	rm -rf $(BUILD_DIR)/*
