@@ -185,11 +185,13 @@ check-route: $(FINAL_DB)
 # a hold margin that routing did not reach, so that it has misses to repair.
 ECO_TEST_DIR = $(BUILD_DIR)/eco_test
 ECO_TEST_HOLD_MARGIN = 0.15
+# Setup is repaired with room for the wires of the hold buffers.
+ECO_TEST_SETUP_MARGIN = 0.05
 eco-test: $(ROUTE_DB)
 	@mkdir -p $(LOG_DIR)
 	rm -rf $(ECO_TEST_DIR) && mkdir -p $(ECO_TEST_DIR)/route
 	cp $(ROUTE_DB) $(BUILD_DIR)/route/route.def $(ECO_TEST_DIR)/route/
-	BUILD_DIR=$(ECO_TEST_DIR) ECO_HOLD_MARGIN=$(ECO_TEST_HOLD_MARGIN) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco_test.log \
+	BUILD_DIR=$(ECO_TEST_DIR) ECO_HOLD_MARGIN=$(ECO_TEST_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_TEST_SETUP_MARGIN) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco_test.log \
 	    || { echo "eco-test: FAIL, the ECO stage did not finish"; exit 1; }
 	python3 tests/eco_check.py $(ECO_TEST_DIR)/eco/eco_changes.rpt --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_TEST_HOLD_MARGIN)
 

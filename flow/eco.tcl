@@ -151,7 +151,12 @@ set pins_before [net_pins]
 global_route -start_incremental
 if {$limit_miss} { repair_design }
 if {$setup_miss} { repair_timing -setup -setup_margin $setup_margin }
-if {$hold_miss} { repair_timing -hold -hold_margin $hold_margin }
+# Hold buffers can take back the setup slack of a tight path, so setup is
+# guarded during the hold repair and repaired once more after it.
+if {$hold_miss} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin
+}
 
 # LEGALIZE
 # Cells that kept their size and place are locked, so that only new and
