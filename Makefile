@@ -295,16 +295,25 @@ ci: final
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SIGN-OFF
-# The whole sign-off of the routed layout (about an hour on this block), then
+# The whole sign-off of the routed layout (about 20 minutes on this block), then
 # every own check of the same build. Only a SIGNOFF PASS verdict counts, and
 # any own check that fails or cannot run fails the target.
-OWN_CHECKS = check-floorplan check-route check-clones eco-test scan-shift reset-x equivalence topmetal2 antenna-case views check-views stages model-check cases-check
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+# The views come first, since faults of the sign-off configuration damage them.
+OWN_CHECKS = check-floorplan check-route check-clones eco-test scan-shift reset-x equivalence topmetal2 antenna-case check-views stages model-check cases-check
 signoff: $(FINAL_GDS)
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $(LOG_DIR)/signoff.log; \
+	echo "== views"; \
+	if $(MAKE) --no-print-directory views > $(LOG_DIR)/own_views.log 2>&1; then \
+	    passed="views"; tail -n 2 $(LOG_DIR)/own_views.log; \
+	else \
+	    failed="views"; tail -n 20 $(LOG_DIR)/own_views.log; \
+	fi; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff.log; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(LOG_DIR)/signoff.log | tail -n 1); \
-	if [ "$$verdict" = "SIGNOFF PASS" ]; then passed="sign-off"; else failed="sign-off ($${verdict:-no verdict})"; fi; \
+	if [ "$$verdict" = "SIGNOFF PASS" ]; then passed="sign-off $$passed"; else failed="sign-off ($${verdict:-no verdict}) $$failed"; fi; \
 	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
 	    if $(MAKE) --no-print-directory $$check > $(LOG_DIR)/own_$$check.log 2>&1; then \

@@ -110,7 +110,8 @@ The north SRAM row spans x = 150.24 to 2339.15 um and the south row x =
 150.24 to 3082.19 um, both with a 40 um halo. Signal pins are placed on the
 die edge in four groups, each spread evenly over its window in the
 dictionary order of the port names. The figures below are read from the
-routed DEF of ``build/frz`` and are pin centres.
+routed DEF and are pin centres. The floorplan and the pins are the same in
+the layout of the RTL freeze and in the release.
 
 =======================  ====  ======  ======  =========================  =========================
 group                    pins  edge    layer   window (um)                pins placed (um)
@@ -186,9 +187,11 @@ VSS      17.3 to 3817.3, 39 straps            75 to 775, 8 straps           312
 =======  ===================================  ============================  ======
 
 The analysis is static, with ideal supplies at the feed points and the
-power of the sign-off workload, 174.2 mW at the typical corner. The
-specification allows 3% on each rail. The table gives the drop at the
-assumed pitch and with fewer feeds, on the frozen layout (``build/frz``).
+power of the sign-off workload. The specification allows 3% on each rail. On
+the released layout, at the assumed pitch, the whole sign-off run reads
+0.053% on VDD and 0.082% on VSS at 175.6 mW (run record: release 1.0). The
+table shows what fewer feeds do. It was measured on the layout of the RTL
+freeze (174.2 mW), whose grid and outline the release keeps.
 
 =========  ===============  =================  =================
 pitch      points per net   VDD drop           VSS drop
@@ -198,11 +201,11 @@ pitch      points per net   VDD drop           VSS drop
 400 um     20               0.304% (3.64 mV)   0.261% (3.13 mV)
 =========  ===============  =================  =================
 
-The 100 um row is the whole sign-off run of the frozen layout (run record:
-RTL freeze and the frozen outline), which reports the worse rail. The other
-rows come from the IR check alone on a scratch copy of the sign-off
-configuration whose feed points were written with ``--pitch 200`` or
-``--pitch 400`` (run record: IR drop against the chip's feed pitch)::
+The 100 um row is the whole sign-off run of that layout (run record: RTL
+freeze and the frozen outline). The other rows come from the IR check alone
+on a scratch copy of the sign-off configuration whose feed points were
+written with ``--pitch 200`` or ``--pitch 400`` (run record: IR drop against
+the chip's feed pitch)::
 
     python3 scripts/ir_sources.py build/frz/final/final.def --pitch 200
     signoff run pitch-200.toml -D build=build/frz --only ir --out build/signoff/h-ir-200 -j 4
@@ -215,20 +218,18 @@ Scan
 
 The block is full scan. Every flip-flop is a scan flop on one of eight
 chains, chain n running from ``scan_in[n]`` to ``scan_out[n]``. The lengths
-are those that the stitching after the cloning stage reported in
-``build/frz``. On the routed netlist of the same run, ``make scan-shift``
-shifted a pattern through every chain at these lengths and found no flop off
-a chain.
+are those of the released layout, as the stitching after the cloning stage
+reports them (``clone/scan_chains.rpt`` of the build). ``make scan-shift``
+shifts a pattern through every chain of the routed netlist at these lengths.
 
 =========  ==================  =======
 chain      clock               flops
 =========  ==================  =======
-0, 1, 2    ``clk``             753
-3          ``clk``             754
-4, 5       ``clk``             753
-6          ``clk``             754
+0, 1, 3    ``clk``             752
+5          ``clk``             752
+2, 4, 6    ``clk``             753
 7          ``s_axi_aclk``      76
-total                          5,349
+total                          5,343
 =========  ==================  =======
 
 No chain changes clock. To shift, the tester holds ``scan_mode`` and
@@ -241,33 +242,44 @@ Hand-off views
 --------------
 
 ``make views`` writes every hand-off file from one routed database into the
-build folder's ``views/``, and ``make check-views`` checks the folder. Both
-run in CI.
+build folder's ``views/``, together with ``manifest.sha256``, and
+``make check-views`` checks the folder. Both run in CI and in
+``make signoff``. Each corner's timing view comes from a session of its own,
+so the fast model never takes the slow corner's clock-to-output.
 
-=========================  ======================================================
-view                       what the check compares
-=========================  ======================================================
-GDS                        present; the TopMetal2 check and sign-off's DRC and
-                           LVS run on the same layout
-LEF abstract               size equal to the die, pins and directions equal to
-                           the routed DEF's
-Liberty, slow and fast     one cell with the DEF's signal pins and directions,
-                           clock-to-output arcs, every output faster at the fast
-                           corner
-gate netlist without fill  has the design's module, read again for the SPEF
-SPEF, slow and fast        of the design, naming each connected net of the
-                           netlist exactly once
-SDC, one per mode          written from the timer, with everything it sources
-                           beside it, so that each reads alone
-per-stage report           present, from the routed layout with the slow SPEF
-clone table                present, listing the registers that were cloned
-=========================  ======================================================
+=============================  ======================================================
+view                           what the check compares
+=============================  ======================================================
+``echo_canceller.gds``         equal to the final GDS, which the TopMetal2 check and
+                               sign-off's DRC and LVS read
+``echo_canceller.lef``         size equal to the die, pins and directions equal to
+                               the routed DEF's
+``echo_canceller_slow.lib``,   one cell with the DEF's signal pins, library name,
+``echo_canceller_fast.lib``    voltage and temperature of its own corner, every
+                               output faster at the fast corner
+``echo_canceller.v``           no fill cell, instances and cell types equal to the
+                               routed DEF's without fill
+``echo_canceller_slow.spef``,  of the design, each connected net once, the slow
+``echo_canceller_fast.spef``   capacitance above the fast
+``echo_canceller_func.sdc``,   written by the timer after the project's constraints,
+``echo_canceller_shift.sdc``   so port delays stand as numbers; no sourced file,
+                               outside path or sign-off helper; each read alone by a
+                               fresh OpenROAD with the netlist, with both clocks on
+                               their ports and its mode's case analysis
+``echo_canceller_stages.rpt``  the per-stage report of this layout with the slow
+                               SPEF of the folder, complete
+``echo_canceller_clones.txt``  equal to the build's clone table, every register and
+                               copy present in the routed DEF
+=============================  ======================================================
 
-The Liberty views are timing models of the functional mode, so ``scan_en``
-and ``scan_mode`` carry no arcs in them. The SPEF capacitance is the nominal
-extraction scaled by 1.12 at the slow corner and 0.88 at the fast corner,
-the spread of the kit's other rule sets. Figures that rest on the SRAMs'
-Liberty are estimates from the kit's model of the macro.
+Each file must match its line of the manifest. The Liberty views are timing
+models of the functional mode, so ``scan_en`` and ``scan_mode`` carry no arcs
+in them. The written SDCs keep the timer's ``-reference_pin`` on one internal
+register's clock pin for the port budgets, so they need the netlist to be
+read. The SPEF capacitance is the nominal extraction scaled by 1.12 at the
+slow corner and 0.88 at the fast corner, the spread of the kit's other rule
+sets. Figures that rest on the SRAMs' Liberty are estimates from the kit's
+model of the macro.
 
 Later changes
 -------------

@@ -71,6 +71,24 @@ The two moved cells (a tie cell and an earlier hold buffer) were shifted by
 one site, 0.48 um, by the hold repair itself to make room. Every other cell
 that kept its size kept its place.
 
+The released layout
+-------------------
+
+After the cloning stage kept chain links on their source registers (run
+record: pairing the cloned registers with the RTL), the routed layout read
+-0.055 ns of setup at the slow corner on the stage's extraction, and the stage
+made its first change in a normal build. It resized 8 cells and rerouted 20
+nets, and setup read +0.003 ns after it. Sign-off reads +0.124 ns on that
+layout (run record: release 1.0).
+
+On that routed layout the test's hold repair first cost setup: with the setup
+repair at a margin of 0.0 ns the stage ended at -0.015 ns after rerouting the
+hold buffers, and ``eco-test`` failed. The stage now guards setup during the
+hold repair and repairs setup once more after it, and the test repairs setup
+with 0.05 ns of room for the new wires::
+
+    eco-test: PASS, 1466 cells added, 267 resized, 4 moved, 3132 nets rerouted, hold +0.166 ns, setup +0.035 ns
+
 Notes
 -----
 
