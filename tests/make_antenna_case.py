@@ -82,10 +82,11 @@ def main():
         os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"))
     args = parser.parse_args()
 
-    # Refuse the source tree because the case holds a copy of a kit cell.
+    # The case holds a copy of a kit cell, so it goes only into a build folder.
     out = pathlib.Path(args.out).resolve()
-    if out == ROOT or ROOT in out.parents:
-        sys.exit(f"{out} is inside the repository, give a build folder")
+    build = ROOT / "build"
+    if (out == ROOT or ROOT in out.parents) and not (out == build or build in out.parents):
+        sys.exit(f"{out} is inside the repository but outside build/, give a build folder")
     out.mkdir(parents=True, exist_ok=True)
 
     cases = [("antenna_case.gds", args.line_length), ("antenna_clean.gds", 0.0)]
