@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Worst setup and hold paths of a sign-off run, each with its class."""
 import argparse
 import glob
 import os
@@ -62,7 +61,7 @@ def classify(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Worst setup and hold paths of a sign-off run, each with its class.")
     parser.add_argument("timing", help="the timing folder of a sign-off run")
     parser.add_argument("--count", type=int, default=5)
     args = parser.parse_args()

@@ -1,24 +1,13 @@
 #!/usr/bin/env python3
-"""Strict antenna reading of a block's GDS.
-
-The kit's antenna deck grants a gate the diode limits as soon as a diode
-anywhere on its net is found, even where that diode joins the net only on a
-higher metal than the one being judged. This script writes a run-time copy of
-the deck (into the build folder, never into the repository) in which a diode
-counts for a layer only if it is already joined at that layer, and in which
-every other ratio is judged against the limits without a diode. It then runs
-the copy on the GDS and summarises the markers by rule.
-
-Exit status: 0 when the run ended and found no marker, 1 when it found
-markers, 2 when the deck could not be rewritten or the run or its report is
-missing or unreadable.
-"""
 import argparse
 import os
 import subprocess
 import sys
 import xml.etree.ElementTree as ET
 
+# The kit's deck grants a gate the limits with a diode as soon as a diode lies
+# anywhere on its net, even one joined only on a higher metal. The run-time
+# copy counts a diode for a layer only once it is joined at that layer.
 DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
 
 
@@ -68,8 +57,11 @@ def summarise(report):
     return counts, boxes
 
 
+# EXIT STATUS
+# 0 for no marker, 1 for markers, 2 when the deck could not be rewritten or run
+# or its report is missing or unreadable.
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Strict antenna reading of a GDS with a run-time copy of the kit's deck.")
     parser.add_argument("gds")
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True, help="folder for the deck copy and the report")
