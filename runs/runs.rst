@@ -2,13 +2,21 @@ Runs
 ====
 
 One row for each recorded run, newest last. Slack is at the worst corner and
-area is the standard cells' without fill. Overflow counts the global-route
+area is the standard cells' without fill. Slack is sign-off's where the run
+had a sign-off timing check, and the router's own reading otherwise
+(clone-pairing, and eco-test's table). Overflow counts the global-route
 edges over their tracks, not over the adjusted capacity.
 
-===============  ================  ========  ========  =========  ==========  =======  ==========
-run              stage reached     WNS (ns)  TNS (ns)  hold (ns)  overflow    DRC      area (mm2)
-===============  ================  ========  ========  =========  ==========  =======  ==========
-first-synthesis  cloned placement  +0.219    0         not timed  not routed  not run  1.26
-layout-to-gds    sign-off          +0.094    0         +0.048     0           0        1.31
-rtl-freeze       sign-off (PASS)   +0.259    0         +0.040     0           0        1.31
-===============  ================  ========  ========  =========  ==========  =======  ==========
+================  ================  =========  =========  =========  ==========  =======  ==========
+run               stage reached     WNS (ns)   TNS (ns)   hold (ns)  overflow    DRC      area (mm2)
+================  ================  =========  =========  =========  ==========  =======  ==========
+first-synthesis   cloned placement  +0.219     0          not timed  not routed  not run  1.26
+layout-to-gds     sign-off          +0.094     0          +0.048     0           0        1.31
+rtl-freeze        sign-off (PASS)   +0.259     0          +0.040     0           0        1.31
+clone-pairing     RTL comparison    +0.111     0          +0.036     0           not run  1.30
+eco-stage         ECO test          +0.116     0          +0.165     0           not run  1.31
+ir-feeds          IR check only     +0.259     0          +0.040     0           not run  1.31
+own-check-faults  faults only       not timed  not timed  not timed  0           not run  1.30
+antenna-strict    strict antennas   +0.124     0          +0.058     0           0        1.30
+release-1.0       sign-off (PASS)   +0.124     0          +0.058     0           0        1.30
+================  ================  =========  =========  =========  ==========  =======  ==========
