@@ -263,10 +263,31 @@ taps are taken from 3 down to 0.
 Delay lines and offsets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Four two-port SRAMs hold the regressor history. Each is written on port A
-every cycle at address ``c mod 256`` and read on port B at a fixed offset
+Four two-port SRAMs hold the regressor history. A line is written on port A
+at address ``c mod 256`` in cycle c and read on port B at a fixed offset o
 behind it. A word written in cycle w and read in cycle ``w + o`` is in the
 read register two cycles later.
+
+The ``xd`` line is written and read in every cycle, because the input FIR
+update reads four consecutive words for each anchor. The ``u``, magnitude and
+``v`` lines are each read for one word a period, so their other words never
+reach the data path. These lines are written only in the phase ``(r - o) mod
+4`` and read only in the phase r given below, and their read registers hold
+their word between reads behind a clock gate. Each port of these macros is
+then idle in three cycles of four.
+
+=================  ============  ==============================  ==========
+line               read phase r  word used                       write phase
+=================  ============  ==============================  ==========
+``xd``             every cycle   ``tp + 8`` to ``tp + 11``       every cycle
+``u``              0             ``u(p)`` at ``tp``              3
+magnitude          0             ``mag(p)`` at ``tp``            1
+``v``              1             anchor load at the end of       3
+                                 phase 3
+=================  ============  ==============================  ==========
+
+The phases follow from the offsets in the table below, which are 1 and 3
+modulo 4 for ``u`` and magnitude at every lane count L.
 
 =================  ===========  ================  ==============  ==========
 line               written      value             read offset     T = 16
@@ -317,7 +338,7 @@ Memory initialization
 
 After a core reset the block runs ``memory_init`` in cycles 0 to 255. In cycle
 c it writes unity into entry ``c`` of both table banks on port B and zero into
-address c of the bulk delay and the four lines on port A. During it:
+address c of the bulk delay and the four lines on port A, in every phase. During it:
 
 * no transmit sample is accepted and the estimate is zero, so ``out_*`` carries
   ``sat14(4 r)`` with its ``rx_valid``;
@@ -396,7 +417,11 @@ registers behind them load in every cycle and adaptation is not defined. Only
 the resets, which then act and release without the synchronizer delay, and
 the shift path are specified in scan mode. The clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper) stop the lanes' update and backpropagation registers, the output
-coefficients, the table update and the input FIR update while frozen.
+coefficients, the table update and the input FIR update while frozen. Each
+input FIR coefficient ``h_j`` and each output coefficient has a gate that is
+open only in its update cycle, and the read registers of the ``u``, magnitude
+and ``v`` lines are clocked only in the cycle after their read and during
+reset and ``memory_init``.
 
 Floorplan
 ---------

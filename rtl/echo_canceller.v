@@ -593,6 +593,7 @@ module echo_canceller #(
     ) u_xd_history (
         .clk(clk),
         .reset_n(reset_n),
+        .scan_mode(scan_mode),
         .init_active(init_active),
         .cycle_address(cycle_address),
         .write_data({xd_line_q, xd_line_i}),
@@ -610,10 +611,13 @@ module echo_canceller #(
 
     delay_line #(
         .WIDTH(30),
-        .OFFSET(4 * LANES + 17)
+        .OFFSET(4 * LANES + 17),
+        .EVERY_CYCLE(0),
+        .READ_PHASE(0)
     ) u_u_history (
         .clk(clk),
         .reset_n(reset_n),
+        .scan_mode(scan_mode),
         .init_active(init_active),
         .cycle_address(cycle_address),
         .write_data({u_q, u_i}),
@@ -631,10 +635,13 @@ module echo_canceller #(
 
     delay_line #(
         .WIDTH(14),
-        .OFFSET(4 * LANES + 11)
+        .OFFSET(4 * LANES + 11),
+        .EVERY_CYCLE(0),
+        .READ_PHASE(0)
     ) u_magnitude_history (
         .clk(clk),
         .reset_n(reset_n),
+        .scan_mode(scan_mode),
         .init_active(init_active),
         .cycle_address(cycle_address),
         .write_data(magnitude),
@@ -652,10 +659,13 @@ module echo_canceller #(
 
     delay_line #(
         .WIDTH(32),
-        .OFFSET(2)
+        .OFFSET(2),
+        .EVERY_CYCLE(0),
+        .READ_PHASE(1)
     ) u_v_history (
         .clk(clk),
         .reset_n(reset_n),
+        .scan_mode(scan_mode),
         .init_active(init_active),
         .cycle_address(cycle_address),
         .write_data({v_q, v_i}),

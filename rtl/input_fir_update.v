@@ -225,25 +225,34 @@ module input_fir_update #(
     wire signed [13:0] next_i = (sum_i > 22'sd8191) ? 14'sh1fff : ((sum_i < -22'sd8192) ? 14'sh2000 : sum_i[13:0]);
     wire signed [13:0] next_q = (sum_q > 22'sd8191) ? 14'sh1fff : ((sum_q < -22'sd8192) ? 14'sh2000 : sum_q[13:0]);
 
-    integer tap;
+    // Each tap has a gate of its own, open in its update cycle only, so the
+    // coefficients hold three cycles in four while anchors are in flight. As
+    // with the shared gate, reset passes through it.
+    genvar tap;
+    generate
+        for (tap = 0; tap < 4; tap = tap + 1) begin : g_coefficient
+            localparam signed [13:0] RESET_I = (tap == 0) ? 14'sd4096 : 14'sd0;
 
-    always @(posedge update_clk) begin
-        if (!reset_n) begin
-            h_i[0] <= 14'sd4096;
-            h_q[0] <= 14'sd0;
-            for (tap = 1; tap < 4; tap = tap + 1) begin
-                h_i[tap] <= 14'sd0;
-                h_q[tap] <= 14'sd0;
-            end
-        end else begin
-            for (tap = 0; tap < 4; tap = tap + 1) begin
-                if (tap_update[3 - tap]) begin
+            wire tap_clk;
+
+            clock_gate u_tap_gate (
+                .clk(clk),
+                .enable(tap_update[3 - tap] | ~reset_n),
+                .test_enable(scan_mode),
+                .gated_clk(tap_clk)
+            );
+
+            always @(posedge tap_clk) begin
+                if (!reset_n) begin
+                    h_i[tap] <= RESET_I;
+                    h_q[tap] <= 14'sd0;
+                end else begin
                     h_i[tap] <= next_i;
                     h_q[tap] <= next_q;
                 end
             end
         end
-    end
+    endgenerate
 
     assign h_i_bus = {h_i[3], h_i[2], h_i[1], h_i[0]};
     assign h_q_bus = {h_q[3], h_q[2], h_q[1], h_q[0]};
