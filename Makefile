@@ -72,7 +72,7 @@ $(eval $(call stage_hash,eco,ECO,$(ROUTE_DB)))
 $(eval $(call stage_hash,final,FINAL,$(ECO_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
 
-.PHONY: all synth floorplan scan grid place clone cts route final gds picture routed-picture early signoff check-floorplan check-slack check-route check-clones scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x model-check cases-check bench ci clean FORCE
+.PHONY: all synth floorplan scan grid place clone cts route final gds picture routed-picture early signoff check-floorplan check-slack check-route check-clones scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check model-check cases-check bench ci clean FORCE
 all: gds
 
 # SYNTHESIS
@@ -272,6 +272,12 @@ reset-x:
 	@mkdir -p $(LOG_DIR)
 	tools/reset_x.sh 2>&1 | tee $(LOG_DIR)/reset_x.log
 
+# The sparse delay lines and the coefficient gates act only in their own
+# cycles. The ports cannot show it, so the enables are watched in the RTL.
+access-check:
+	@mkdir -p $(LOG_DIR)
+	ACCESS_DIR=$(BUILD_DIR)/access tools/access_check.sh 2>&1 | tee $(LOG_DIR)/access.log
+
 # MODEL AND CASES
 model-check:
 	python3 model/check_model.py --drift-cycles 500000
@@ -289,7 +295,7 @@ bench:
 	    2>&1 | tee build/signoff/$(DESIGN).bench.log
 	@grep -q '^SIGNOFF PARTIAL' build/signoff/$(DESIGN).bench.log
 
-CI_STEPS = bench model-check cases-check reset-x early check-floorplan check-slack check-route check-clones eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages
+CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages
 ci: final
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -301,7 +307,7 @@ ci: final
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 # The views come first, since faults of the sign-off configuration damage them.
-OWN_CHECKS = check-floorplan check-route check-clones eco-test scan-shift reset-x equivalence topmetal2 antenna-case check-views stages model-check cases-check
+OWN_CHECKS = check-floorplan check-route check-clones eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages model-check cases-check
 signoff: $(FINAL_GDS)
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \

@@ -149,3 +149,54 @@ second reading of the plan. Bench runs are named by their ``+test`` argument.
        acceptance.
      - Bench run ``reset_axi``: the AXI reset in every cycle of a write, with
        the configuration read back.
+
+Power changes
+-------------
+
+The changes of the power recovery (sparse ``u``, magnitude and ``v`` lines,
+and a clock gate for each input FIR coefficient) were reviewed from the
+requirements, the specification and the change alone. The review ran the
+release 1.0 RTL and the changed RTL in lockstep in the simulator, with the
+same random traffic, bus transfers, freezes, bulk delay changes and resets
+at random cycles, for about 24 million cycles at seven values of
+``OUT_TAPS`` (8 to 20). Every port, the input FIR coefficients and both
+table banks matched in functional mode. That comparison was a review run and
+is not part of the repository. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - In scan mode the coefficient gates are held open, and the input FIR
+       coefficients load in every cycle where the shared gate of release 1.0
+       loaded them only in their update cycle. Leaving scan mode without a
+       core reset kept an input FIR far from its reset value.
+     - low
+     - The specification (Modes) requires a core reset after scan mode,
+       which shift and capture need in any case.
+     - Scan behaviour outside the shift path is not specified, so no test
+       compares it. The review's directed run showed the difference.
+   * - 18
+     - A sparse line written or read in every cycle, or a coefficient gate
+       held open, is correct at the ports and only costs power. Neither the
+       bit-exact bench nor the lockstep comparison sees it, and such mutants
+       survive.
+     - medium
+     - An access check watches the enables in the RTL.
+     - ``make access-check``: every port of the three lines only in its
+       phase, each read register clocked only after a read, each
+       coefficient gate only in its update cycle. A line written in every
+       cycle fails it (a fault of the sign-off configuration).
+   * - 19
+     - The specification did not say how long a sparse line's word stays in
+       its read register, and its idle ports ignored ``memory_init``.
+     - low
+     - Specification, Delay lines and offsets.
+     - Documents only.
+

@@ -273,8 +273,9 @@ update reads four consecutive words for each anchor. The ``u``, magnitude and
 ``v`` lines are each read for one word a period, so their other words never
 reach the data path. These lines are written only in the phase ``(r - o) mod
 4`` and read only in the phase r given below, and their read registers hold
-their word between reads behind a clock gate. Each port of these macros is
-then idle in three cycles of four.
+their word between reads behind a clock gate, so each word is in the register
+from cycle ``r + 2`` to ``r + 5``. Outside ``memory_init`` each port of these
+macros is idle in three cycles of four.
 
 =================  ============  ==============================  ==========
 line               read phase r  word used                       write phase
@@ -415,7 +416,9 @@ chains, and the ``axi_clk`` registers are on chains of their own, so no chain
 changes clock. With ``scan_mode`` high every clock gate is open, so the
 registers behind them load in every cycle and adaptation is not defined. Only
 the resets, which then act and release without the synchronizer delay, and
-the shift path are specified in scan mode. The clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate``
+the shift path are specified in scan mode. Leaving scan mode needs a core
+reset, because shift and capture overwrite every register, and the input FIR
+coefficients then load in every cycle while their gates are held open. The clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper) stop the lanes' update and backpropagation registers, the output
 coefficients, the table update and the input FIR update while frozen. Each
 input FIR coefficient ``h_j`` and each output coefficient has a gate that is
