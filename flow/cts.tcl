@@ -104,6 +104,78 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 write_timing_summary $reports
 report_design_area
 
+# CLOCK TREE BY LEVEL
+# Level 0 is driven by the clock port. Clock gates count as a level, like the
+# buffers, and a level's load is the capacitance of the nets that its cells
+# drive, wires and pins together.
+proc clock_tree_levels {port report} {
+    set scene [sta::cmd_scene]
+    set frontier [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set level 0
+    puts $report "Clock port $port"
+    puts $report [format "%5s %6s %6s %8s %9s %9s %15s  %s" level cells sinks fanout "load fF" "max fF" "arrival ns" cells]
+    while {[llength $frontier]} {
+        set next {}
+        set masters [dict create]
+        set loads {}
+        set fanouts {}
+        set arrivals {}
+        set sinks 0
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
+                    incr sinks
+                    continue
+                }
+                dict incr masters $master
+                foreach output [$inst getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    set output_net [$output getNet]
+                    lappend next $output_net
+                    lappend loads [expr {[[sta::find_net [$output_net getName]] capacitance $scene max] * 1e15}]
+                    lappend fanouts [llength [lmap load [$output_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]]
+                    lappend arrivals [get_property [get_pins "[$inst getName]/[[$output getMTerm] getName]"] arrival_max_rise]
+                }
+            }
+        }
+        set count [llength $loads]
+        if {$count} {
+            puts $report [format "%5d %6d %6d %8.2f %9.1f %9.1f %7.3f-%-7.3f  %s" $level $count $sinks \
+                [expr {[tcl::mathop::+ {*}$fanouts] / double($count)}] \
+                [expr {[tcl::mathop::+ {*}$loads] / $count}] [tcl::mathfunc::max {*}$loads] \
+                [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [lsort -stride 2 -index 0 $masters]]
+        } else {
+            puts $report [format "%5d %6d %6d" $level 0 $sinks]
+        }
+        set frontier $next
+        incr level
+    }
+}
+
+set report [open $reports/clock_tree.rpt w]
+puts $report "Arrivals at the slow corner, loads from placement estimates."
+foreach port [list $::env(CORE_CLOCK_PORT) $::env(AXI_CLOCK_PORT)] {
+    clock_tree_levels $port $report
+    puts $report ""
+}
+close $report
+
+# POWER
+# A reading for comparing clock trees, not a sign-off figure: slow corner,
+# placement estimates, clocks toggling at their own period and data inputs
+# at 0.1 of a core_clk period. Scan enable and the resets are held still.
+set_power_activity -input -activity 0.1
+set_power_activity -input_ports [get_ports [list $::env(SCAN_ENABLE_PORT) {*}$::env(SCAN_SYNCHRONIZER_INPUTS)]] -activity 0
+set report [open $reports/power.rpt w]
+puts $report "Activity: clocks at their period, data inputs 0.1 per core_clk period, $::env(SCAN_ENABLE_PORT) and $::env(SCAN_SYNCHRONIZER_INPUTS) still."
+puts $report "Corner: slow, wires from placement estimates. For comparing clock trees only."
+close $report
+report_power -corner slow -digits 4 >> $reports/power.rpt
+report_power -corner slow -digits 4
+
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop, so its port must drive a buffer tree and
 # no net of that tree may exceed the fanout limit.
