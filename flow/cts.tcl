@@ -8,11 +8,14 @@ set block [ord::get_db_block]
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the clock nets too, so leaf clusters
 # hold at most eight sinks. The SRAM clock pins are sinks like the flops.
-# Strong buffers far apart keep the core_clk tree across the strip to about
-# ten levels, which halves the latency and with it what the on-chip
-# variation derates take from every path.
+# A strong root and buffers far apart carry core_clk across the strip in
+# few levels, which keeps the latency and with it what the on-chip
+# variation derates take from every path. Each level is sized to its load,
+# and a leaf drives a few flops over a short wire, so it gets a small buffer.
 clock_tree_synthesis \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_buffer $::env(CTS_LEAF_BUFFERS) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
