@@ -390,6 +390,10 @@ proc add_port_buffer {bterm} {
     }
     $buffer setLocation {*}[[[lindex $pins 0] getInst] getLocation]
     $buffer setPlacementStatus PLACED
+
+    # Setup repair removes a buffer that only adds delay, and sign-off wants
+    # every port buffered, so the buffer is kept out of its reach.
+    $buffer setDoNotTouch 1
     puts "Scan port [$bterm getName]: buffer added"
 }
 
