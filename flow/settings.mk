@@ -86,10 +86,15 @@ export PORT_BUFFER ?= sg13g2_buf_4
 # The kit's Liberty limits fanout to 8, clock nets included.
 export MAX_FANOUT ?= 8
 export CTS_CLUSTER_SIZE ?= 8
-export CTS_CLUSTER_DIAMETER ?= 60
+# Eight neighbouring flops lie within 50 um of each other at the 90th
+# percentile, yet a 60 um limit left the leaves at 4.4 sinks on average.
+# At 100 um they carry 5.5, and 953 leaf buffers serve the 5,281 sinks.
+export CTS_CLUSTER_DIAMETER ?= 100
 export CTS_BUF_DISTANCE ?= 600
+# buf_16 is kept for the roots, at the clock port and behind each clock
+# gate. buf_8 serves the trunk below them, and the leaves get buf_2 or buf_4.
 export CTS_ROOT_BUFFER ?= sg13g2_buf_16
-export CTS_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_LEAF_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4
 export CTS_MAX_SKEW ?= 0.15
 export CTS_SMALL_BUFFER ?= sg13g2_buf_4
