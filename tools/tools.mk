@@ -17,5 +17,9 @@ SIMULATOR = poppy
 # EQUIVALENCE
 EQUIVALENCE = eqcheck
 
+# The router's tree builder spends skew on setup unless it is bounded, with an
+# option of its own that OpenROAD's command lacks.
+export CTS_TOOL_OPTIONS = -max_skew 0.15
+
 # The router's own settings, sourced by every layout stage after its database.
 export LAYOUT_SETUP = tools/layout_setup.tcl
