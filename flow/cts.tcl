@@ -19,7 +19,7 @@ clock_tree_synthesis \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    {*}$::env(CTS_TOOL_OPTIONS)
 
 # SMALL CLOCK NETS
 # The tree builder can leave a gated clock of a few registers without a

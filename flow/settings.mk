@@ -96,7 +96,6 @@ export CTS_BUF_DISTANCE ?= 600
 export CTS_ROOT_BUFFER ?= sg13g2_buf_16
 export CTS_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_LEAF_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4
-export CTS_MAX_SKEW ?= 0.15
 export CTS_SMALL_BUFFER ?= sg13g2_buf_4
 export CLOCK_DELAY_BUFFER ?= sg13g2_buf_2
 export CLOCK_DELAY_LIMIT ?= 60
