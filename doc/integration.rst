@@ -28,17 +28,21 @@ directions, which gives 0.3 ns for setup and 0.15 ns for hold between
 Cell and net delays carry 5% on-chip variation.
 
 The block's own trees start at the two pins. Their insertion delay, the mean
-arrival at the registers in the sign-off run of the frozen layout (run
-record: RTL freeze and the frozen outline), is:
+arrival at the registers in the sign-off run of release 1.1 (run record:
+release 1.1), is:
 
 ==============  ==========  ==========  ==========
 clock           slow (ns)   typical     fast
 ==============  ==========  ==========  ==========
-``core_clk``    1.683       1.074       0.734
-``axi_clk``     1.683       1.052       0.708
+``core_clk``    1.739       1.090       0.722
+``axi_clk``     1.726       1.077       0.726
 ==============  ==========  ==========  ==========
 
-The same run gives 0.104 ns of skew inside the block.
+The same run gives 0.169 ns of skew inside the block, and the registers at
+the ports arrive within 0.066 ns of the mean in the functional mode. The
+leaves of the release 1.1 tree are small buffers (specification, Clock tree),
+so the skew is about twice that of release 1.0 (0.086 ns) at the same
+latency.
 
 Resets
 ------
@@ -74,7 +78,9 @@ The block is timed against the outside delays below. Each is the largest
 delay that the chip may spend outside the block, counted from the clock's
 mean arrival at the block's registers, not from the clock pin. The least
 outside delay is 0 ns on every port, so the block meets hold even when the
-chip adds no delay outside.
+chip adds no delay outside. In release 1.1 the closest port is
+``scan_in[7]``, into the first stage of the AXI reset synchronizer, with
+0.097 ns of hold at the fast corner.
 The budgets are those of ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, and sign-off compares them with the locked limits.
 
@@ -156,6 +162,11 @@ VSS      78      x = 17.3 to 3867.3
 Below them the grid has horizontal Metal5 straps and Metal1 rails. Signals
 use Metal1 to Metal5.
 
+At the typical corner, in the functional mode and on the testbench's
+sustained workload, the block draws 138.6 mW in release 1.1 (175.6 mW in
+release 1.0). The SRAMs take 26.3 mW of it, the flops 49.9 mW and the clock
+tree 13.7 mW (run record: power recovery).
+
 TopMetal2
 ~~~~~~~~~
 
@@ -189,26 +200,25 @@ VSS      17.3 to 3817.3, 39 straps            75 to 775, 8 straps           312
 The analysis is static, with ideal supplies at the feed points and the
 power of the sign-off workload. The specification allows 3% on each rail. On
 the released layout, at the assumed pitch, the whole sign-off run reads
-0.053% on VDD and 0.082% on VSS at 175.6 mW (run record: release 1.0). The
-table shows what fewer feeds do. It was measured on the layout of the RTL
-freeze (174.2 mW), whose grid and outline the release keeps.
+0.066% on VDD and 0.062% on VSS at 138.6 mW (run record: release 1.1). The
+table shows what fewer feeds do on the same layout.
 
 =========  ===============  =================  =================
 pitch      points per net   VDD drop           VSS drop
 =========  ===============  =================  =================
-100 um     312              0.055% (0.66 mV)   0.061% (0.74 mV)
-200 um     80               0.091% (1.10 mV)   0.089% (1.06 mV)
-400 um     20               0.304% (3.64 mV)   0.261% (3.13 mV)
+100 um     312              0.066% (0.79 mV)   0.062% (0.74 mV)
+200 um     80               0.086% (1.03 mV)   0.080% (0.96 mV)
+400 um     20               0.293% (3.52 mV)   0.227% (2.73 mV)
 =========  ===============  =================  =================
 
-The 100 um row is the whole sign-off run of that layout (run record: RTL
-freeze and the frozen outline). The other rows come from the IR check alone
-on a scratch copy of the sign-off configuration whose feed points were
-written with ``--pitch 200`` or ``--pitch 400`` (run record: IR drop against
-the chip's feed pitch)::
+The 100 um row is the whole sign-off run of release 1.1. The other rows come
+from the IR check alone on the same layout, with a scratch copy of the
+sign-off configuration whose feed points were written with ``--pitch 200`` or
+``--pitch 400``, as in the run record on IR drop against the chip's feed
+pitch (run record: power recovery)::
 
-    python3 scripts/ir_sources.py build/frz/final/final.def --pitch 200
-    signoff run pitch-200.toml -D build=build/frz --only ir --out build/signoff/h-ir-200 -j 4
+    python3 scripts/ir_sources.py build/echo_canceller/final/final.def --pitch 200
+    signoff run pitch-200.toml --only ir --out build/signoff/h-ir-200 -j 4
 
 Even at 400 um the drop stays far below the limit. The drop of the chip's own
 TopMetal2 grid and supply comes on top of these figures.
@@ -225,11 +235,11 @@ shifts a pattern through every chain of the routed netlist at these lengths.
 =========  ==================  =======
 chain      clock               flops
 =========  ==================  =======
-0, 1, 3    ``clk``             752
-5          ``clk``             752
-2, 4, 6    ``clk``             753
+0, 1, 2    ``clk``             756
+4, 5       ``clk``             756
+3, 6       ``clk``             757
 7          ``s_axi_aclk``      76
-total                          5,343
+total                          5,370
 =========  ==================  =======
 
 No chain changes clock. To shift, the tester holds ``scan_mode`` and

@@ -6,7 +6,9 @@ node. It models the echo path as a Wiener-Hammerstein chain, a linear input
 FIR, a memoryless complex gain that depends on the signal envelope and a linear
 output FIR, and subtracts its estimate from the receive stream at one complex
 sample per 150 MHz clock. All three parts adapt by delayed LMS. The chip
-carries four copies, one per band segment.
+carries four copies, one per band segment, so each may draw at most 160 mW
+at the typical corner (1.2 V, 25 C) in the functional mode, on the
+testbench's sustained workload.
 
 The block is one level, ``echo_canceller``, in IHP SG13G2 with seven two-port
 256x32 SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``). Ports, registers and the
@@ -375,6 +377,36 @@ Skew between the two clock ports
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 Uncertainty is 200 ps for setup and 50 ps for hold, with 5% on-chip variation.
+
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` tree spans the 3.9 mm strip and reaches about 5,300 register
+and SRAM clock pins. Its latency is what the on-chip variation derate takes
+from every path, so the trunk must cross the strip in few levels. Its power is
+set by the leaves, which are most of its cells, so each level is sized to the
+load that it drives.
+
+=========================  ==================  ===================================
+level                      cell                load
+=========================  ==================  ===================================
+root at ``clk``            ``sg13g2_buf_16``   the trunk, about 60 fF
+trunk, about 8 levels      ``sg13g2_buf_8``    two to eight cells and their wire
+root behind a clock gate   ``sg13g2_buf_16``   the gate's branch
+leaf                       ``sg13g2_buf_2``    up to 8 sinks within 100 um,
+                           or ``_4``           20 to 50 fF
+=========================  ==================  ===================================
+
+A leaf holds at most eight sinks, the kit's fanout limit. Eight neighbouring
+flops lie within 50 um of each other in nine clusters of ten, so a cluster of
+up to 100 um keeps the leaves near eight sinks, and a leaf load of 20 to
+50 fF needs no cell stronger than ``buf_4``. A ``buf_8`` at every leaf gave the
+same latency at 1.8 times the tree's power. The expected figures, which the
+release 1.1 sign-off confirmed, are a mean latency of 1.74 ns at the slow
+corner (1.09 ns typical, 0.72 ns fast), skew within 0.17 ns, a clock slew of
+at most 60 ps at the typical corner, and 13.8 mW of the block's power at the
+typical corner. ``axi_clk`` has its own small tree, delayed at its port until
+its mean latency matches ``core_clk``'s.
 
 Resets
 ------

@@ -19,4 +19,6 @@ ir-feeds          IR check only     +0.259     0          +0.040     0          
 own-check-faults  faults only       not timed  not timed  not timed  0           not run  1.30
 antenna-strict    strict antennas   +0.124     0          +0.058     0           0        1.30
 release-1.0       sign-off (PASS)   +0.124     0          +0.058     0           0        1.30
+power-recovery    sign-off checks   +0.191     0          +0.097     0           not run  1.28
+release-1.1       sign-off (OPEN)   +0.191     0          +0.097     0           0        1.28
 ================  ================  =========  =========  =========  ==========  =======  ==========
