@@ -173,11 +173,20 @@ sources on a scratch copy of the layout, the differences moved to
 equivalence``) passed on the release 1.1 layout, on the layout with the
 earlier tree and on the released RTL with the new tree, and the gate-level
 bench of the sign-off passed on the first two. Neither was run on the layout
-with a tree like release 1.0's. We could not find the cause on our side,
-and listed the item as pending with a reason that starts with ``tool:``, so
-the proof stands in. Release 1.0 passed the same check, and its layout
-shares these copies, so the pass or failure appears to depend on the
-layout in a way we did not pin down.
+with a tree like release 1.0's. The clearest case is the released RTL with only the new clock tree. Its
+synthesized netlist is byte for byte that of release 1.0, and the sign-off's
+own ``equiv`` check proves every register of its layout equal to that
+netlist, as it does for release 1.0's layout::
+
+    PASS  equiv        6 of 6 items passed, 42 s
+
+Both layouts are thus proved equal to one netlist and compared with one RTL,
+yet release 1.0's passes the random runs and the new one does not. The
+fan-in registers of ``gain_i`` and of its clock gate's enable are the same on
+both, while the cells between them differ where the router rebuilt logic in
+its timing repair. We therefore listed the item as pending with a reason
+that starts with ``tool:``, and the equivalence proof stands in. We did not
+find which step of the random runs depends on the structure.
 
 Not run
 -------
