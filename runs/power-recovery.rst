@@ -83,7 +83,7 @@ macro                   accesses that remain                       release 1.0  
 ``u_line_xd``           write and read every cycle, four reads     9.00 mW      9.00 mW
                         for each anchor
 ``u_bulk_delay``        write every cycle, so the history is       5.17 mW      5.17 mW
-                        there when ``D`` changes; no read at D = 0
+                        there when ``D`` changes, no read at 0
 ``u_gain_even``         forward read every cycle, update read and  4.93 mW      4.93 mW
                         write once a period
 ``u_gain_odd``          as the even bank                           4.94 mW      4.94 mW
