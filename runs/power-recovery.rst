@@ -185,8 +185,21 @@ yet release 1.0's passes the random runs and the new one does not. The
 fan-in registers of ``gain_i`` and of its clock gate's enable are the same on
 both, while the cells between them differ where the router rebuilt logic in
 its timing repair. We therefore listed the item as pending with a reason
-that starts with ``tool:``, and the equivalence proof stands in. We did not
-find which step of the random runs depends on the structure.
+that starts with ``tool:``, and the equivalence proof stands in.
+
+The copies of the cloned registers are involved. On a scratch copy of the
+release 1.1 layout with the loads of every copy moved to its source (1,970
+loads, so the copies drop out), the comparison passed in full::
+
+    PASS  rtl          7 of 7 items passed, 293 s
+    random 0 differences from the RTL in 64 random runs of 20000 cycles
+
+A copy shares its source's data input and clock, so the two hold the same
+value from the first clock edge after any start, and only a start state in
+which they differ can show a difference in cycle 0. That scratch layout
+fails timing and is not a candidate. We did not find why the random runs
+start some copies apart from their sources on these layouts and not on
+release 1.0's.
 
 Not run
 -------
