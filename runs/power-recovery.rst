@@ -197,7 +197,8 @@ loads, so the copies drop out), the comparison passed in full::
 A copy shares its source's data input and clock, so the two hold the same
 value from the first clock edge after any start, and only a start state in
 which they differ can show a difference in cycle 0. That scratch layout
-fails timing and is not a candidate. We did not find why the random runs
+was not timed and is not a candidate, since it drops the copies that every
+register of over 32 sinks must have. We did not find why the random runs
 start some copies apart from their sources on these layouts and not on
 release 1.0's.
 
