@@ -206,8 +206,8 @@ Not run
 -------
 
 The kit's extra DRC rules and density rules, as in release 1.0. The strict
-antenna reading (``make strict-antenna``, half an hour) was not repeated on
-the new layout. The mutants run uses the fixed testbench, so the mutants
+antenna reading found 0 markers on the release 1.1 layout (run record:
+release 1.1). The mutants run uses the fixed testbench, so the mutants
 that survive only because an access or gate is enabled more often than
 needed (numbers 99 and 104 of the sign-off run) are listed, not answered by
 a better bench. ``make access-check`` fails on both changes.

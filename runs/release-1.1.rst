@@ -94,5 +94,8 @@ Not run
 -------
 
 The kit's extra DRC rules and density rules, as in release 1.0 (the release
-run leaves them out at this size). The strict antenna reading was not
-repeated on this layout.
+run leaves them out at this size). The strict antenna reading (``make
+strict-antenna`` in the same clean build, 24 minutes) found 0 markers in
+this layout's GDS::
+
+    strict antenna reading of build/echo_canceller/final/final.gds: 0 markers
