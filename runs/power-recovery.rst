@@ -194,9 +194,10 @@ loads, so the copies drop out), the comparison passed in full::
     PASS  rtl          7 of 7 items passed, 293 s
     random 0 differences from the RTL in 64 random runs of 20000 cycles
 
-A copy shares its source's data input and clock, so the two hold the same
-value from the first clock edge after any start, and only a start state in
-which they differ can show a difference in cycle 0. That scratch layout
+A copy takes its source's data (the same net, or a buffered copy of it) on
+the same clock, so the two hold the same value from the first edge that
+loads them, and only a start state in which they differ can show a
+difference in cycle 0. That scratch layout
 was not timed and is not a candidate, since it drops the copies that every
 register of over 32 sinks must have. We did not find why the random runs
 start some copies apart from their sources on these layouts and not on
