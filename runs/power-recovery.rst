@@ -199,9 +199,10 @@ the same clock, so the two hold the same value from the first edge that
 loads them, and only a start state in which they differ can show a
 difference in cycle 0. That scratch layout
 was not timed and is not a candidate, since it drops the copies that every
-register of over 32 sinks must have. We did not find why the random runs
-start some copies apart from their sources on these layouts and not on
-release 1.0's.
+register of over 32 sinks must have. The run record of the RTL
+comparison's random runs narrows this down to 20 copies in the gain update,
+and shows the same differences on release 1.0's layout under other seeds of
+the comparison.
 
 Not run
 -------

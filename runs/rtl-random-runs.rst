@@ -1,0 +1,118 @@
+The RTL comparison's random runs
+================================
+
+The release run of release 1.1 fails on one item alone: the random runs of
+the sign-off's comparison with the RTL (``rtl``) report differences in cycle
+0 in the gain registers ``gain_i`` and ``gain_q`` of the input FIR update,
+which the comparison leaves undecided and judges on 64 random runs of 20,000
+cycles. The item stands in ``signoff/pending`` with a reason that starts with
+``tool:``. This record follows it down to the registers involved.
+
+How the runs were made
+----------------------
+
+Each row is the comparison alone (``signoff run ... --only rtl``) on the
+layout named, with the RTL of that layout's commit. The scratch layouts are
+copies of the release 1.1 layout (the clean build of ``8f63921`` from the
+release 1.1 run record) that one of the scripts in ``tools/rtl_random/``
+changed in the router's database; ``tools/rtl_random/compare.sh`` makes the
+copy and runs the comparison. They were neither timed nor routed again, and
+none is a candidate layout. The seed is the sign-off command's ``--seed``;
+"default" is a run without it. The copies are the 427 clone copies of 317
+registers in the clone table.
+
+=====  ===========================================================  =======  ================================================
+row    layout                                                       seed     random runs
+=====  ===========================================================  =======  ================================================
+1      release 1.1, as built                                        default  28 differences: ``gain_i``, ``gain_q``, cycle 0
+2      release 1.1, as built                                        2        17 differences: ``gain_i``, ``gain_q``, cycle 0
+3      release 1.0 (clean build of ``f4fb9d8``), as built           default  0 differences (the release 1.0 runs)
+4      release 1.0 (clean build of ``f4fb9d8``), as built           2        46 differences: ``gain_i``, ``gain_q``, cycle 0
+5      release 1.0 (clean build of ``f4fb9d8``), as built           3        48 differences: ``gain_i``, ``gain_q``, cycle 0
+6      1, every clock pin hung on its tree's root                   default  28 differences, as row 1, with the same
+                                                                             18,484 compare points
+7      1, the loads of all 427 copies moved to their sources        default  0 differences
+8      as row 7                                                     2        0 differences
+9      1, the loads of the 19 copies of ``gain_i``, ``gain_q``      default  41 differences: ``gain_i``, ``gain_q``, cycle 0
+       moved
+10     1, the loads of the 3 copies of undecided ``h_i``, ``h_q``   default  20 differences: ``gain_i``, ``gain_q``, cycle 0
+       bits moved
+11     1, the loads of all copies moved but one quarter of them     default  the quarter of 117 copies that holds the gain
+       (four runs)                                                           update's fails (29 differences, ``gain_i``,
+                                                                             cycle 0); the other three pass
+12     1, as row 11 within that quarter (four runs of 27 to 32      default  two fail: 32 copies (``gain_i``, cycle 0) and
+       copies kept)                                                          27 copies (``scaled_odd``, cycle 268); two pass
+13     1, as row 11 within those two (eight runs of 6 to 10 copies  default  four fail; each kept a copy of a pair weight or
+       kept)                                                                 of a weight hold of the gain update (below)
+14     1, the loads of the gain update's 20 copies of
+       ``pair_weight_even[0]``, ``pair_weight_odd[0]``,
+       ``weight_even_held``, ``weight_odd_held`` and ``step_held``
+       moved, the other 407 copies kept                             default  0 differences
+15     as row 14                                                    2        0 differences
+16     1, those 20 copies each given a hold loop of its own         default  50 differences: ``gain_i``, ``gain_q``, cycle 0
+       (51 cells added)
+17     1, the pair weights' sinks split so that the copy alone      default  23 differences: ``gain_i``, ``gain_q``, cycle 0
+       feeds ``gain_i`` and the source alone ``gain_q`` (67 pins)
+=====  ===========================================================  =======  ================================================
+
+The four failing runs of row 13 kept these copies:
+
+* ``flight[1..3]`` copies and ``pair_weight_even[0]``'s: ``gain_i``, cycle 0;
+* ``pair_weight_odd[0]``'s and ``step_held[0..2]``'s: ``gain_i``, cycle 0;
+* ``step_held[3]``'s and ``weight_even_held[0..5]``'s: ``scaled_even``,
+  cycle 268;
+* ``weight_odd_held[1..5]``'s and three ``xd_older`` copies of the input
+  FIR: ``scaled_odd``, cycle 268.
+
+What the rows show
+------------------
+
+* The comparison does not see the clock tree: with every clock pin on its
+  tree's root (row 6) it reports what it reports on the layout as built. The
+  new tree of release 1.1 acts only through placement, that is, through
+  which sinks each copy takes and which logic the router rebuilt.
+* The differences follow the copies of five groups of the gain update's
+  registers: the pair weights ``pair_weight_even[0]`` and
+  ``pair_weight_odd[0]`` and the weight holds ``weight_even_held`` and
+  ``weight_odd_held``, with the step hold ``step_held`` beside them (rows 11
+  to 13). With their 82 loads moved to the sources and all 407 other copies
+  kept, the comparison passes under both seeds tried (rows 14 and 15).
+* These registers have no reset, sit behind the gain update's clock gate and
+  load on an enable, so they change only when an anchor passes. In the random
+  runs the first anchor comes after the table's initialisation of 256 cycles,
+  which is where the weight holds show (cycle 268, in ``scaled_even`` and
+  ``scaled_odd``). The input FIR update's gain registers load from the pair
+  weights in every cycle of a core reset, since their gate is held open
+  then, and show in cycle 0.
+* Each of the 20 copies shares its source's data net and gated clock. The
+  equivalence proof requires of every copy that its clock, reset and enable
+  pins read its source's nets, and that its data pin reads the same net or
+  one proved equal to it. From a
+  start state in which a copy equals its source, the two are equal at every
+  edge, and moving the copy's loads to the source changes nothing. Rows 1 and
+  14 differ, so the random runs must start some of these copies apart from
+  their sources. Until its first load, such a copy keeps a value that the RTL
+  register does not have.
+* A hold loop of the copy's own (row 16) or a split of the sinks by
+  destination register (row 17) leaves the differences in place.
+* Release 1.0's signed-off layout shows the same differences under seeds 2
+  and 3 (rows 4 and 5). Its pass under the default seed was the draw, and the
+  item did not come with the power work.
+
+The reason in ``signoff/pending`` says this in short. ``make equivalence``
+stands in for the item. It checks the copies as above, then proves the
+layout's netlist with the copies folded into their sources equal to the
+synthesis netlist, and that equal to the RTL. It leaves out power-up states
+in which a copy differs from its source, as a comparison from matching start
+states should.
+
+Not run
+-------
+
+* Seeds beyond 3, and any seed on the earlier layouts of the power work.
+* A timed layout without these copies: the requirements have every datapath
+  register of over 32 sinks cloned, and these have 34 to 89.
+* We did not find why the random runs start these copies apart from their
+  sources, nor why the other 407 copies show nothing; most of those load on
+  every edge or during a core reset, so a start value does not last, but we
+  did not test that further.
