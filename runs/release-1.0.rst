@@ -141,7 +141,10 @@ Not run or not judged
 * The SRAMs' insides, which DRC and LVS take as black boxes.
 * 1,851 of 18,397 points of the comparison with the RTL rest on 64 random
   runs of 20,000 cycles (multiplier cones and SRAM data inputs). The
-  project's equivalence proof covers them.
+  project's equivalence proof covers them. Those runs pass under the sign-off
+  command's default draw; drawn with ``--seed 2`` or ``--seed 3`` on this
+  layout they report differences in the input FIR update's gain registers in
+  cycle 0 (run record: the RTL comparison's random runs).
 * The strict antenna reading is not part of ``make signoff`` (half an hour).
   It ran on this layout before the release runs, with 0 markers (run record:
   antennas, strict reading).
