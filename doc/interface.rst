@@ -65,12 +65,14 @@ write changes.
 =========  ============  ======  ===========  ===================================
 offset     register      access  reset        fields
 =========  ============  ======  ===========  ===================================
-0x000      ID            R       0x5EC101nn   31:16 identification 0x5EC1, 15:8
-                                              revision 1, 7:0 ``OUT_TAPS``
+0x000      ID            R       0x5EC102nn   31:16 identification 0x5EC1, 15:8
+                                              revision 2, 7:0 ``OUT_TAPS``
 0x004      CONTROL       RW      0            0 ``freeze``
 0x008      STATUS        R                    0 ``init_done``, 1 ``frozen``
 0x00C      DELAY         RW      0            7:0 bulk delay D
 0x010      STEP          RW      0x00060006   3:0 SW, 11:8 SG, 19:16 SH
+0x014      CLIP_COUNT    R, W    0            15:0 clipped samples ``K``,
+                                              a write clears
 0x100      H0 to H3      R       see below    15:0 I, 31:16 Q, sign extended
 0x200      W0 to W(T-1)  R       0            15:0 I, 31:16 Q, sign extended
 0x800      G0 to G511    R       0x00004000   15:0 I, 31:16 Q
@@ -80,11 +82,20 @@ offset     register      access  reset        fields
 freeze state of the current lane period. Every other address, ``W`` beyond
 ``OUT_TAPS - 1`` included, is unmapped.
 
+``CLIP_COUNT`` counts the cancelled samples (``out_valid`` high, from the end
+of memory initialization) whose subtraction result before saturation lay
+outside the 14-bit range in I or in Q (specification, Clip count). It holds at
+0xFFFF, and bits 31:16 read as zero. A write that strobes byte 0 or byte 1
+clears it, whatever its data; a write that strobes neither changes nothing.
+Both answer OKAY. A core reset clears it; an AXI reset leaves it as it is.
+Revision 1 of the block, which the ID register names, has no CLIP_COUNT, and
+its offset 0x014 is unmapped.
+
 Responses
 ~~~~~~~~~
 
-* OKAY for a read of any register above and for a write to CONTROL, DELAY or
-  STEP.
+* OKAY for a read of any register above and for a write to CONTROL, DELAY,
+  STEP or CLIP_COUNT.
 * SLVERR for a write to a read-only register, for any access to an unmapped
   address (a read then returns zero data), and for a transfer that a core reset
   interrupts.
@@ -120,6 +131,22 @@ Write and read in one cycle
     The write is taken first, so the read returns the value after the write.
     A read and a write can never meet at one register in one core cycle.
 
+Clear and clipped sample in one cycle
+    A write to CLIP_COUNT whose handshake completes at the edge that ends core
+    cycle c clears the count in cycle ``c + 5``, so the count held in cycle
+    ``c + 6`` is 1 if the sample at ``out_*`` in cycle ``c + 5`` clipped with
+    ``out_valid`` high, and 0 otherwise. No clipped sample is lost: those at
+    the outputs up to cycle ``c + 4`` were counted before the clear, and those
+    from cycle ``c + 5`` on count after it. At 0xFFFF a clear still acts.
+
+Read and clear
+    A read and a clear never act in one core cycle, because the slave handles
+    one transfer at a time. A read that the slave accepts after a clear's
+    response returns the count since the clear; a read that it accepts before
+    returns the count as held in its cycle ``c + 2``, and the clear that
+    follows it is not affected by it. A write and a read presented at the same
+    edge are taken write first, as for every register.
+
 Configuration changes mid-stream
     A DELAY write switches the bulk-delay read address in the cycle it takes
     effect. A STEP write applies to lane updates from the lane cycle in which
@@ -146,7 +173,9 @@ Coefficient readback against update
     read during adaptation returns a value that the model gives for that cycle.
 
 Core reset during a transfer
-    The AXI side sees the core reset one cycle before the core does. It stops
+    The AXI side sees the core reset one cycle before the core does. The core
+    reset clears the clip count in its first cycle in the core, and a sample
+    that clipped before the reset is not counted. It stops
     accepting, answers any accepted transfer that has no response yet with
     SLVERR (reads with zero data), and leaves a response that is already valid
     at the port unchanged until its handshake. No read is left without a
@@ -155,7 +184,9 @@ Core reset during a transfer
 AXI reset during a transfer
     The interface returns to idle and drops any held transfer and response.
     A write that was accepted less than two edges before the synchronized
-    reset appears does not change the configuration. The slave's outputs go
+    reset appears does not change the configuration. A clear that is dropped
+    this way leaves the clip count counting, and an AXI reset alone never
+    changes the count. The slave's outputs go
     low within three ``s_axi_aclk`` edges of the reset's assertion, so the
     master must not sample them during its own reset.
 

@@ -134,6 +134,26 @@ presented at ``rx_*`` to the cycle in which its cancelled sample is at
 state changes them, and every cycle carries one sample, so the throughput is
 one sample per cycle.
 
+Clip count
+~~~~~~~~~~
+
+The subtraction clips in cycle ``s >= 256`` when ``4 * r(s) - y(s)`` of I or
+of Q lies outside -8192 to 8191, the range of ``sat14``. The clip count
+``K`` is a 16-bit register of the core clock domain:
+
+    ``K(c + 1) = clip(c)`` if a clear acts in cycle c, else
+    ``K(c + 1) = min(65535, K(c) + clip(c))``,
+
+where ``clip(c)`` is 1 when ``out_valid`` is high in cycle c and the sample
+at ``out_*`` in cycle c clipped, that is when ``rx_valid`` of cycle ``c - 2``
+was high and the subtraction of cycle ``c - 1 >= 256`` clipped. Samples before
+the end of memory initialization are not cancelled and never count. ``K`` is
+zero after a core reset, holds at 65535, and is read and cleared through the
+CLIP_COUNT register (interface, Registers). A clear acts in the cycle before
+the one in which a write changes a register, so a clipped sample at the
+outputs in that cycle is the first one counted after the clear and ``K``
+then reads 1, not 0. An AXI reset does not change ``K``.
+
 The forward stages are placed from logic depth at the slow corner, and the
 numbers above are the unit boundaries.
 
@@ -448,7 +468,8 @@ chains, and the ``axi_clk`` registers are on chains of their own, so no chain
 changes clock. With ``scan_mode`` high every clock gate is open, so the
 registers behind them load in every cycle and adaptation is not defined. Only
 the resets, which then act and release without the synchronizer delay, and
-the shift path are specified in scan mode. Leaving scan mode needs a core
+the shift path are specified in scan mode, and the clip count is undefined
+after it. Leaving scan mode needs a core
 reset, because shift and capture overwrite every register, and the input FIR
 coefficients then load in every cycle while their gates are held open. The clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper) stop the lanes' update and backpropagation registers, the output

@@ -11,7 +11,8 @@ module canceller_output (
     output reg         out_valid,
     output reg  [13:0] out_i,
     output reg  [13:0] out_q,
-    output reg         error_valid
+    output reg         error_valid,
+    output reg         clipped           // the sample now at out_i, out_q clipped
 );
 
     // RECEIVE PORT
@@ -55,6 +56,11 @@ module canceller_output (
     wire [13:0] result_i = init_done ? cancelled_i : {receive_i, 2'b00};
     wire [13:0] result_q = init_done ? cancelled_q : {receive_q, 2'b00};
 
+    // CLIPPING
+    // A cancelled sample clips when I or Q of the difference lies outside the
+    // 14-bit range. Samples before the end of memory initialization are not
+    // cancelled and never count.
+
     // OUTPUT REGISTERS
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -62,11 +68,13 @@ module canceller_output (
             out_i <= 14'd0;
             out_q <= 14'd0;
             error_valid <= 1'b0;
+            clipped <= 1'b0;
         end else begin
             out_valid <= receive_valid;
             out_i <= result_i;
             out_q <= result_q;
             error_valid <= receive_valid & init_done;
+            clipped <= receive_valid & init_done & ~(fits_i & fits_q);
         end
     end
 

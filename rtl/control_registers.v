@@ -18,6 +18,7 @@ module control_registers #(
     output reg  [31:0] read_data,
     input  wire        init_done,
     input  wire        frozen,
+    input  wire        clipped,
     output reg         freeze,
     output reg  [7:0]  bulk_delay,
     output wire [11:0] step,              // {SH, SG, SW}
@@ -40,19 +41,21 @@ module control_registers #(
     reg        read_request_seen;
     reg  [3:0] read_stage;              // bit k is high in cycle c + 2 + k
     reg [31:0] register_value;
+    reg [15:0] clip_count;
 
     // ADDRESS DECODE
     wire config_space = (address[9:3] == 7'd0);
     wire select_control = config_space & (address[2:0] == 3'd1);
     wire select_delay = config_space & (address[2:0] == 3'd3);
     wire select_step = config_space & (address[2:0] == 3'd4);
-    wire select_register = config_space & (address[2:0] <= 3'd4);
+    wire select_clip = config_space & (address[2:0] == 3'd5);
+    wire select_register = config_space & (address[2:0] <= 3'd5);
     wire select_h = (address[9:2] == 8'h10);
     wire select_w = (address[9:5] == 5'b00100) & ({3'd0, address[4:0]} < TAP_COUNT);
     wire select_table = address[9];
 
     always @(posedge clk) begin
-        write_error <= ~(select_control | select_delay | select_step);
+        write_error <= ~(select_control | select_delay | select_step | select_clip);
         read_error <= ~(select_register | select_h | select_w | select_table);
     end
 
@@ -97,6 +100,22 @@ module control_registers #(
 
     assign step = {step_input, step_table, step_output};
 
+    // CLIP COUNT
+    // Counts the cancelled samples that clipped, holding at 0xFFFF. A write
+    // that strobes byte 0 or 1 clears it whatever its data, and a clipped
+    // sample at the outputs in the write's cycle counts after the clear.
+    wire clip_clear = write_enable & select_clip & (write_strobe[0] | write_strobe[1]);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            clip_count <= 16'd0;
+        end else if (clip_clear) begin
+            clip_count <= {15'd0, clipped};
+        end else if (clipped & ~&clip_count) begin
+            clip_count <= clip_count + 16'd1;
+        end
+    end
+
     // READ SEQUENCE
     // The request is held for one bus clock period from cycle c + 1, so its
     // first core cycle starts the sequence and registers are taken in c + 2.
@@ -118,11 +137,12 @@ module control_registers #(
 
     always @(*) begin
         case (address[2:0])
-            3'd0: register_value = {16'h5EC1, 8'd1, TAP_COUNT};
+            3'd0: register_value = {16'h5EC1, 8'd2, TAP_COUNT};
             3'd1: register_value = {31'd0, freeze};
             3'd2: register_value = {30'd0, frozen, init_done};
             3'd3: register_value = {24'd0, bulk_delay};
             3'd4: register_value = {12'd0, step_input, 4'd0, step_table, 4'd0, step_output};
+            3'd5: register_value = {16'd0, clip_count};
             default: register_value = 32'd0;
         endcase
     end

@@ -144,6 +144,7 @@ module echo_canceller #(
     wire [8:0]  table_read_index;
     wire [31:0] table_read_data;
     wire        table_read_done;
+    wire        output_clipped;     // the output sample clipped
 
     // W passes a lane register and the output FIR's own, H one register
     control_registers #(
@@ -163,6 +164,7 @@ module echo_canceller #(
         .read_data(bus_read_data),
         .init_done(init_done),
         .frozen(frozen),
+        .clipped(output_clipped),
         .freeze(freeze),
         .bulk_delay(bulk_delay),
         .step(step),
@@ -579,7 +581,8 @@ module echo_canceller #(
         .out_valid(out_valid),
         .out_i(out_i),
         .out_q(out_q),
-        .error_valid(error_valid)
+        .error_valid(error_valid),
+        .clipped(output_clipped)
     );
 
     // REGRESSOR HISTORY
