@@ -173,13 +173,11 @@ Coefficient readback against update
     read during adaptation returns a value that the model gives for that cycle.
 
 Core reset during a transfer
-    The AXI side sees the core reset one cycle before the core does. The core
-    reset clears the clip count in its first cycle in the core, and a sample
-    that clipped before the reset is not counted. It stops
+    The AXI side sees the core reset one cycle before the core does. It stops
     accepting, answers any accepted transfer that has no response yet with
     SLVERR (reads with zero data), and leaves a response that is already valid
     at the port unchanged until its handshake. No read is left without a
-    response.
+    response. The reset clears the clip count in its first cycle in the core.
 
 AXI reset during a transfer
     The interface returns to idle and drops any held transfer and response.

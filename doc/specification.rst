@@ -134,6 +134,24 @@ presented at ``rx_*`` to the cycle in which its cancelled sample is at
 state changes them, and every cycle carries one sample, so the throughput is
 one sample per cycle.
 
+The forward stages are placed from logic depth at the slow corner, and the
+numbers above are the unit boundaries.
+
+=======================  ==================  ====================
+unit                     output register     stages after input
+=======================  ==================  ====================
+transmit port            ``m - 19``          1
+bulk delay               ``m - 17``          2 (SRAM read)
+input FIR                ``m - 15``          2
+magnitude                ``m - 9``           6
+table read               ``m - 7``           2 (SRAM read)
+interpolation            ``m - 5``           2
+gain multiply            ``m - 3``           2
+broadcast                ``m - 2``           1
+output FIR               ``m``               2
+subtractor               ``m + 1``           1 (output register)
+=======================  ==================  ====================
+
 Clip count
 ~~~~~~~~~~
 
@@ -153,24 +171,6 @@ CLIP_COUNT register (interface, Registers). A clear acts in the cycle before
 the one in which a write changes a register, so a clipped sample at the
 outputs in that cycle is the first one counted after the clear and ``K``
 then reads 1, not 0. An AXI reset does not change ``K``.
-
-The forward stages are placed from logic depth at the slow corner, and the
-numbers above are the unit boundaries.
-
-=======================  ==================  ====================
-unit                     output register     stages after input
-=======================  ==================  ====================
-transmit port            ``m - 19``          1
-bulk delay               ``m - 17``          2 (SRAM read)
-input FIR                ``m - 15``          2
-magnitude                ``m - 9``           6
-table read               ``m - 7``           2 (SRAM read)
-interpolation            ``m - 5``           2
-gain multiply            ``m - 3``           2
-broadcast                ``m - 2``           1
-output FIR               ``m``               2
-subtractor               ``m + 1``           1 (output register)
-=======================  ==================  ====================
 
 Adaptation
 ----------
@@ -468,9 +468,9 @@ chains, and the ``axi_clk`` registers are on chains of their own, so no chain
 changes clock. With ``scan_mode`` high every clock gate is open, so the
 registers behind them load in every cycle and adaptation is not defined. Only
 the resets, which then act and release without the synchronizer delay, and
-the shift path are specified in scan mode, and the clip count is undefined
-after it. Leaving scan mode needs a core
-reset, because shift and capture overwrite every register, and the input FIR
+the shift path are specified in scan mode. Leaving scan mode needs a core
+reset, because shift and capture overwrite every register (the clip count
+included), and the input FIR
 coefficients then load in every cycle while their gates are held open. The clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper) stop the lanes' update and backpropagation registers, the output
 coefficients, the table update and the input FIR update while frozen. Each
