@@ -5,9 +5,9 @@ import sys
 import time
 from multiprocessing import Pool
 
-from echo_model import (EchoModel, CONTROL, DELAY, STEP, GAIN_UNITY, H_UNITY,
+from echo_model import (EchoModel, CONTROL, DELAY, STEP, CLIP_COUNT, GAIN_UNITY, H_UNITY,
                         round_shift, saturate)
-from echo_path import Stimulus, EchoPath, CANCELLER_LAG
+from echo_path import Stimulus, EchoPath, CANCELLER_LAG, clamp12
 
 STEPS = (6, 0, 6)
 WINDOW = 8192
@@ -418,7 +418,7 @@ def check_registers(model_class=EchoModel):
 
     for taps in (8, 16, 20):
         model = model_class(taps)
-        expect("ID", model.read_register(0x000), (0x5EC10100 | taps, "OKAY"))
+        expect("ID", model.read_register(0x000), (0x5EC10200 | taps, "OKAY"))
         expect("CONTROL", model.read_register(0x004), (0, "OKAY"))
         expect("DELAY", model.read_register(0x00C), (0, "OKAY"))
         expect("STEP", model.read_register(0x010), (0x00060006, "OKAY"))
@@ -428,7 +428,8 @@ def check_registers(model_class=EchoModel):
         expect("W beyond OUT_TAPS", model.read_register(0x200 + 4 * taps), (0, "SLVERR"))
         expect("G0", model.read_register(0x800), (0x00004000, "OKAY"))
         expect("G511", model.read_register(0xFFC), (0x00004000, "OKAY"))
-        expect("unmapped read", model.read_register(0x014), (0, "SLVERR"))
+        expect("CLIP_COUNT", model.read_register(0x014), (0, "OKAY"))
+        expect("unmapped read", model.read_register(0x018), (0, "SLVERR"))
         expect("STATUS in memory_init", model.read_register(0x008), (0, "OKAY"))
 
     model = model_class(16)
@@ -437,6 +438,9 @@ def check_registers(model_class=EchoModel):
     expect("write H1", model.write_register(0x104, 0x1234), "SLVERR")
     expect("write G7", model.write_register(0x81C, 0), "SLVERR")
     expect("write unmapped", model.write_register(0x020, 1), "SLVERR")
+    expect("write unmapped 0x018", model.write_register(0x018, 1), "SLVERR")
+    expect("write CLIP_COUNT", model.write_register(0x014, 0), "OKAY")
+    expect("write CLIP_COUNT without bytes 0 and 1", model.write_register(0x014, 0, strobe=0xC), "OKAY")
     expect("H1 after write", model.read_register(0x104), (0, "OKAY"))
     expect("G7 after write", model.read_register(0x81C), (0x00004000, "OKAY"))
     expect("write STEP", model.write_register(0x010, 0xFFFFFFFF), "OKAY")
@@ -466,6 +470,147 @@ def check_registers(model_class=EchoModel):
     return not failures, lines
 
 
+# CLIP COUNT
+
+class Negated:
+    """Receive samples negated from cycle first on, so that a settled estimate clips."""
+
+    def __init__(self, stimulus, first, invalid_every=0):
+        self.stimulus = stimulus
+        self.first = first
+        self.invalid_every = invalid_every
+        self.cycle = 0
+
+    def next(self):
+        tx_valid, tx_i, tx_q, rx_valid, rx_i, rx_q = self.stimulus.next()
+        c = self.cycle
+        self.cycle += 1
+        if c >= self.first:
+            rx_i = clamp12(-rx_i)
+            rx_q = clamp12(-rx_q)
+            if self.invalid_every and c % self.invalid_every == 0:
+                rx_valid = 0
+        return tx_valid, tx_i, tx_q, rx_valid, rx_i, rx_q
+
+
+def clip_run(cycles, stimulus, writes, freeze_at):
+    """Clip flags from the subtraction in the trace, and CLIP_COUNT read before each cycle."""
+    subtraction = {}
+
+    def collect(record):
+        if record["kind"] == "cycle":
+            subtraction[record["cycle"]] = (record["S"], record["r"])
+
+    model = EchoModel(16, trace=collect)
+    rx_valid = []
+    counts = []
+    responses = []
+    for cycle in range(cycles):
+        if cycle == 300:
+            model.write_register(STEP, step_word(STEPS))
+        if cycle == freeze_at:
+            model.write_register(CONTROL, 1)
+        for value, strobe in writes.get(cycle, ()):
+            responses.append(model.write_register(CLIP_COUNT, value, strobe))
+        counts.append(model.read_register(CLIP_COUNT)[0])
+        inputs = stimulus.next()
+        rx_valid.append(inputs[3])
+        model.step(*inputs)
+
+    # clip(c): out_valid in c, which is rx_valid of c - 2, and the subtraction
+    # of c - 1 outside 14 bits
+    clip = [0] * cycles
+    for c in range(2, cycles):
+        (s_i, s_q), (r_i, r_q) = subtraction[c - 1]
+        if c - 1 < 256 or not rx_valid[c - 2]:
+            continue
+        raw = (4 * r_i - round_shift(s_i, 13), 4 * r_q - round_shift(s_q, 13))
+        clip[c] = any(not -8192 <= part <= 8191 for part in raw)
+    return clip, counts, responses, model
+
+
+def check_clip(cycles=14000, seed=16, first=7000, hold_cycles=70000):
+    lines = []
+    failures = []
+
+    def stimulus():
+        return Negated(Stimulus(seed=seed, full_scale=True), first, invalid_every=5)
+
+    # The clip flags do not depend on clears, so a first run picks the clears.
+    clip, counts, _, _ = clip_run(cycles, stimulus(), {}, first - 100)
+    lines.append("%d clipped samples in %d cycles, %d of them after the receive stream is negated"
+                 % (sum(clip), cycles, sum(clip[first:])))
+    if sum(clip[first:]) < (cycles - first) // 2:
+        failures.append("the negated stream clips too rarely")
+
+    # A write held from cycle w clears in cycle w - 1, so the sample of w - 1
+    # is counted after the clear.
+    wanted = {"clipped in the clear's cycle": lambda w: clip[w - 1] == 1,
+              "clipped only the cycle before": lambda w: clip[w - 1] == 0 and clip[w - 2] == 1,
+              "no clip around the clear": lambda w: clip[w - 1] == 0 and clip[w - 2] == 0}
+    writes = {}
+    expected_clear = {}
+    w = first + 200
+    for name, test in wanted.items():
+        for strobe, value in ((0x1, 0), (0x2, 0xFFFFFFFF), (0xF, 0x1234)):
+            while not test(w):
+                w += 1
+            writes[w] = [(value, strobe)]
+            expected_clear[w] = name
+            w += 60
+    for strobe in (0x0, 0x4, 0x8, 0xC):
+        writes[w] = [(0, strobe)]
+        w += 60
+    assert w < cycles
+
+    clip, counts, responses, model = clip_run(cycles, stimulus(), writes, first - 100)
+    expected = 0
+    wrong = 0
+    for c in range(cycles):
+        if c in writes and writes[c][0][1] & 0x3:
+            expected = clip[c - 1]
+        if counts[c] != expected:
+            wrong += 1
+            if wrong <= 4:
+                failures.append("cycle %d: CLIP_COUNT %d, expected %d" % (c, counts[c], expected))
+        expected = min(0xFFFF, expected + clip[c])
+    after = {name: sorted(set(counts[w] for w in writes if expected_clear.get(w) == name))
+             for name in wanted}
+    lines.append("count right after the clear: " + ", ".join(
+        "%s %s" % item for item in after.items()))
+    if after != {"clipped in the clear's cycle": [1], "clipped only the cycle before": [0],
+                 "no clip around the clear": [0]}:
+        failures.append("count after the clear is not clip of the clear's cycle")
+    if set(responses) != {"OKAY"}:
+        failures.append("CLIP_COUNT writes answered %s" % sorted(set(responses)))
+    kept = [counts[w] - counts[w - 1] - clip[w - 1] for w in writes if not writes[w][0][1] & 0x3]
+    lines.append("writes strobing neither byte 0 nor byte 1: count changes %s" % kept)
+    if any(kept):
+        failures.append("a write without byte 0 or 1 changed the count")
+
+    # Core reset
+    model.reset()
+    if model.read_register(CLIP_COUNT) != (0, "OKAY"):
+        failures.append("core reset leaves the count at %d" % model.read_register(CLIP_COUNT)[0])
+
+    # Hold at 0xFFFF, over a run that clips in nearly every cycle, then a clear
+    clear_at = hold_cycles - 200
+    clip, counts, _, _ = clip_run(hold_cycles, Negated(Stimulus(seed=seed, full_scale=True), first),
+                                  {clear_at: [(0, 0x1)]}, first - 100)
+    full = counts.index(0xFFFF) if 0xFFFF in counts else None
+    lines.append("count reaches 0xFFFF in cycle %s with %d clipped samples, holds %s, "
+                 "clear at 0xFFFF gives %d" % (
+                     full, sum(clip[:full]) if full else sum(clip),
+                     full is not None and set(counts[full:clear_at]) == {0xFFFF},
+                     counts[clear_at]))
+    if (full is None or sum(clip[:full]) != 0xFFFF or set(counts[full:clear_at]) != {0xFFFF}
+            or counts[clear_at] != clip[clear_at - 1]
+            or counts[-1] != clip[clear_at - 1] + sum(clip[clear_at:-1])):
+        failures.append("count does not stop at 0xFFFF or does not clear there")
+
+    return not failures, failures + lines
+
+
 CHECKS = {
     "registers": check_registers,
     "adaptation": check_adaptation,
@@ -473,6 +618,7 @@ CHECKS = {
     "freeze": check_freeze,
     "drift": check_drift,
     "formulas": check_formulas,
+    "clip": check_clip,
 }
 
 

@@ -13,13 +13,15 @@ CONTROL = 0x004
 STATUS = 0x008
 DELAY = 0x00C
 STEP = 0x010
+CLIP_COUNT = 0x014
 H_BASE = 0x100
 W_BASE = 0x200
 G_BASE = 0x800
 
-ID_VALUE = 0x5EC10100
+ID_VALUE = 0x5EC10200
 STEP_RESET = 0x00060006
 WRITE_FIELDS = {CONTROL: 0x00000001, DELAY: 0x000000FF, STEP: 0x000F0F0F}
+CLIP_LIMIT = 0xFFFF
 
 OKAY = "OKAY"
 SLVERR = "SLVERR"
@@ -93,6 +95,11 @@ class EchoModel:
         self.delay = 0
         self.step_sizes = STEP_RESET
 
+        # clip count K(c), and clip() of cycles c - 1 and c
+        self.clip_count = 0
+        self.clip_before = 0
+        self.clip = 0
+
         # coefficients and table
         self.h_i = [H_UNITY, 0, 0, 0]
         self.h_q = [0, 0, 0, 0]
@@ -161,6 +168,13 @@ class EchoModel:
     def write_register(self, offset, value, strobe=0xF):
         """Configuration write held from the cycle about to be stepped."""
         address = offset & 0xFFC
+
+        # The clear acts in the cycle before, so a sample clipped there counts.
+        if address == CLIP_COUNT:
+            if strobe & 0x3:
+                self.clip_count = self.clip_before
+            return OKAY
+
         fields = WRITE_FIELDS.get(address)
         if fields is None:
             return SLVERR
@@ -190,6 +204,8 @@ class EchoModel:
             return self.delay, OKAY
         if address == STEP:
             return self.step_sizes, OKAY
+        if address == CLIP_COUNT:
+            return self.clip_count, OKAY
         if H_BASE <= address < H_BASE + 16:
             j = (address - H_BASE) >> 2
             return register_word(self.h_i[j], self.h_q[j]), OKAY
@@ -214,7 +230,7 @@ class EchoModel:
             self._table_write(c)
 
         self._forward(c, running)
-        e, ee = self._subtract(c, running)
+        e, ee, clipped = self._subtract(c, running)
         self._lanes(c, phase)
         self._adapt(c, phase)
 
@@ -241,6 +257,9 @@ class EchoModel:
             self.x = (0, 0)
         self.r = (signed12(rx_i), signed12(rx_q))
         self.out = (self.rx_valid_last, e[0], e[1])
+        self.clip_count = min(CLIP_LIMIT, self.clip_count + self.clip)
+        self.clip_before = self.clip
+        self.clip = 1 if clipped and self.rx_valid_last else 0
         self.rx_valid_last = 1 if rx_valid else 0
         self.cycle = c + 1
         return self.out
@@ -334,10 +353,12 @@ class EchoModel:
         else:
             yi = yq = 0
         ri, rq = self.r
-        e = (saturate(4 * ri - yi, 14), saturate(4 * rq - yq, 14))
+        raw = (4 * ri - yi, 4 * rq - yq)
+        e = (saturate(raw[0], 14), saturate(raw[1], 14))
+        clipped = running and e != raw
         ee = e if self.rx_valid_last and running else (0, 0)
         self.ee[c & 3] = ee
-        return e, ee
+        return e, ee, clipped
 
     # OUTPUT FIR UPDATE AND BACKPROPAGATION
 
