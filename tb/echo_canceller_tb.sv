@@ -2,7 +2,7 @@
 
 module echo_canceller_tb;
 
-    localparam int SLOT_DEPTH = 40000;
+    localparam int SLOT_DEPTH = 100000;
     localparam int OP_DEPTH = 400;
     localparam int REPORT_LIMIT = 12;
     localparam int WAIT_LIMIT = 2000;  // slots that a transfer may wait at one step
