@@ -10,7 +10,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from echo_model import EchoModel, toward  # noqa: E402
+from echo_model import EchoModel, round_shift, toward  # noqa: E402
 
 COMMAND = "python3 tests/make_cases.py"
 OUT_TAPS = 8
@@ -24,6 +24,7 @@ CONTROL = 0x004
 STATUS = 0x008
 DELAY = 0x00C
 STEP = 0x010
+CLIP_COUNT = 0x014
 H_BASE = 0x100
 W_BASE = 0x200
 G_BASE = 0x800
@@ -154,6 +155,7 @@ class Case:
         self.residual_db = 0
         self.notes = []
         self.free = 0
+        self.steered = []
 
     # RESETS
 
@@ -223,10 +225,10 @@ class Case:
         x = magnitude * np.exp(2j * np.pi * self.rng.random(n))
         self.put_tx(first, x, valid)
 
-    def full_scale(self, first, last, valid=1.0):
+    def full_scale(self, first, last, valid=1.0, rng=None):
         n = last - first
         corners = np.array([2047 + 2047j, -2048 + 2047j, 2047 - 2048j, -2048 - 2048j])
-        self.put_tx(first, corners[self.rng.integers(0, 4, n)], valid)
+        self.put_tx(first, corners[(rng or self.rng).integers(0, 4, n)], valid)
 
     def put_tx(self, first, x, valid):
         x = np.clip(np.round(x.real), -2048, 2047) + 1j * np.clip(np.round(x.imag), -2048, 2047)
@@ -345,6 +347,9 @@ class Case:
                 self.expected[t + 1] = out
         assert not self.events, f"{self.name}: events outside every epoch {sorted(self.events)[:4]}"
         self.closed_edges(epochs)
+        missed = [(epoch, cycle, want) for epoch, cycle, want, clipped in self.steered
+                  if want in (True, "hidden") and not clipped or want is False and clipped]
+        assert not missed, f"{self.name}: receive samples that do not clip as planned {missed[:4]}"
 
     def step_model(self, model, t):
         tx = self.tx[t]
@@ -475,6 +480,116 @@ def even(slot):
     return slot + slot % 2
 
 
+# CLIPPED SAMPLES
+
+def clips(r, y):
+    return any(not -8192 <= 4 * part - estimate <= 8191 for part, estimate in zip(r, y))
+
+
+def receive_for(y, clip, r):
+    """Receive sample near r whose subtraction from the rounded estimate y clips or not."""
+    r = list(r)
+    for n in range(2):
+        if clip and y[n] > 0:
+            r[n] = -2048
+        elif clip and y[n] < -3:
+            r[n] = 2047
+        elif not clip and not -8192 <= 4 * r[n] - y[n] <= 8191:
+            r[n] = max(-2048, min(2047, (y[n] + 2) >> 2))
+    return tuple(r)
+
+
+def steer(case, epoch, first, last, wanted):
+    """Receive samples of cycles first to last - 1, chosen from the model's estimate.
+
+    wanted(c) says what clip(c) must be, two cycles after the sample: True or
+    False, "hidden" for a clipping sample with rx_valid low, "try" for a clip
+    where the estimate allows one, None to leave the sample alone.
+    """
+    start = case.start(epoch)
+    for c in range(first, last):
+        want = wanted(c + 2)
+        if want is None:
+            continue
+        t = start + c
+        case.rx_valid[t] = 0 if want == "hidden" else 1
+
+        def choose(model, t=t, s=c + 1, want=want):
+            slot = s & 31
+            y = (round_shift(model.sum_i[slot], 13), round_shift(model.sum_q[slot], 13))
+            if s < INIT_CYCLES:
+                y = (0, 0)
+            r = receive_for(y, want is not False, (int(case.rx[t].real), int(case.rx[t].imag)))
+            case.rx[t] = complex(*r)
+            case.steered.append((epoch, s + 1, want, clips(r, y)))
+        case.at(epoch, c, choose)
+
+
+def clip_pattern(first, last, hidden=0.0, idle=0.0, want="try"):
+    """Clip targets for cycles first to last - 1, with some samples hidden or left unclipped."""
+    draw = np.random.default_rng(first).random(last - first)
+    plan = {}
+    for c, value in zip(range(first, last), draw):
+        plan[c] = "hidden" if value < hidden else False if value < hidden + idle else want
+    return plan
+
+
+def stale_estimate(case, epoch, sample):
+    """Full-scale receive samples in the first cycles after a core reset.
+
+    The output FIR's partial sums are not reset, so sums from before the
+    reset can still reach the subtractor in these cycles, and a sample of
+    either sign clips against them. The model's estimate is zero there and
+    these samples must not count.
+    """
+    start = case.start(epoch)
+    case.rx_valid[start:start + 6] = 1
+
+    def replace(model):
+        case.rx[start:start + 6] = sample
+    case.at(epoch, 0, replace)
+
+
+def first_accept(start, reset_end=None):
+    """Handshake edge of a transfer held from before, at the first edge the slave accepts.
+
+    After a core reset the slave takes it at the first s_axi_aclk edge of a
+    cycle from 256 on. After an AXI reset that ends in slot reset_end, the
+    two synchronizer stages release the slave two edges later, and it
+    accepts at the third.
+    """
+    if reset_end is None:
+        seen = start + INIT_CYCLES + 1
+        return seen + seen % 2 + 2
+    return reset_end + 8
+
+
+def clip_access(case, slot, epoch, handshake, read_first=False):
+    """CLIP_COUNT read and clear presented together, with their handshakes known.
+
+    Presented at one edge, the clear goes first and the read follows after its
+    response, six edges later. With read_first the clear is presented after
+    the read's handshake and follows it in the same way.
+    """
+    start = case.start(epoch)
+    read = case.raw("read", slot, CLIP_COUNT)
+    write = case.raw("write", slot, CLIP_COUNT, 0x0000FFFF, 0x3)
+    if read_first:
+        read.handshake = handshake
+        write.slot = handshake + 2
+        write.handshake = handshake + 12
+    else:
+        write.handshake = handshake
+        read.handshake = handshake + 12
+        read.after_write = True
+    write.b_timing = True
+    model_value(case, read, epoch, read.handshake - start + 1)
+    case.at(epoch, write.handshake - start + 5,
+            lambda model: model.write_register(CLIP_COUNT, write.data, write.strobe))
+    case.free = max(case.free, max(read.handshake, write.handshake) + SPACING)
+    return max(read.handshake, write.handshake) - start
+
+
 MILD = Channel(compression=0.12, rotation=0.25,
                output_fir=(0.5, 0.2 - 0.1j, -0.12j, 0.06, 0.03 + 0.02j, -0.02))
 
@@ -540,7 +655,7 @@ def case_latency():
 
 
 def case_registers():
-    case = Case("registers", 2200, 13)
+    case = Case("registers", 2900, 13)
     normal_start(case)
     start = case.start(0)
     traffic(case, start - 40, case.n, MILD, 20, tx_valid=0.7, rx_valid=0.6)
@@ -554,15 +669,15 @@ def case_registers():
     case.free = start + 300
 
     c = 300
-    for address in (ID, CONTROL, STATUS, DELAY, STEP, ID | 1, STEP | 3):
+    for address in (ID, CONTROL, STATUS, DELAY, STEP, CLIP_COUNT, ID | 1, STEP | 3):
         c = case.read(0, c, address)
     c = read_coefficients(case, 0, c, gains=(0, 1, 2, 255, 256, 510, 511))
 
     # Unmapped reads, and writes to read-only or unmapped addresses.
-    for address in (0x014, 0x018, 0x0FC, 0x110, 0x1FC, W_BASE + 4 * OUT_TAPS, 0x7FC):
+    for address in (0x018, 0x01C, 0x0FC, 0x110, 0x1FC, W_BASE + 4 * OUT_TAPS, 0x7FC):
         c = case.read(0, c, address)
     for address in (ID, STATUS, H_BASE, H_BASE + 12, W_BASE, W_BASE + 60, G_BASE, 0xFFC,
-                    0x014, W_BASE + 4 * OUT_TAPS, 0x7FC):
+                    0x018, W_BASE + 4 * OUT_TAPS, 0x7FC):
         c = case.write(0, c, address, 0xA5A5A5A5)
     c = case.read(0, c, ID)
     c = case.read(0, c, H_BASE)
@@ -619,6 +734,44 @@ def case_registers():
     case.free = write.handshake + SPACING + 8
     c = case.read(0, 0, DELAY)
     c = case.write(0, c, DELAY, 0)
+
+    # CLIP COUNT
+    # Receive samples are chosen from the estimate, so that each cancelled
+    # sample clips or not as planned. Some clipping samples have rx_valid low
+    # and must not count.
+    plan = {}
+    first = c
+    count_end = c + 140
+    plan.update(clip_pattern(c, count_end, hidden=0.15, idle=0.25, want=True))
+    while c < count_end - 20:
+        c = case.read(0, c + 4, CLIP_COUNT)
+
+    # A clear meeting a sample clipped in its own cycle c + 5, in c + 4 only,
+    # in both and in neither. No sample clips until the read, so the count
+    # read is what the clear left.
+    for at_4, at_5, value, strobe in ((False, True, 0x00000000, 0x1), (True, False, 0xFFFFFFFF, 0x2),
+                                      (True, True, 0x00000000, 0xF), (False, False, 0x5A5A5A5A, 0x3)):
+        held = case.write(0, c, CLIP_COUNT, value, strobe)
+        plan.update({x: True for x in range(c + 4, held - 2)})
+        plan[held - 2] = at_4
+        plan[held - 1] = at_5
+        c = case.read(0, held, CLIP_COUNT)
+        plan.update({x: False for x in range(held, c + 4)})
+
+    # Writes strobing neither byte 0 nor byte 1 leave it counting, and bits
+    # 1:0 of the address are ignored.
+    counting = c
+    for address, value, strobe in ((CLIP_COUNT, 0, 0x4), (CLIP_COUNT, 0xFFFFFFFF, 0x8),
+                                   (CLIP_COUNT | 2, 0, 0xC), (CLIP_COUNT, 0, 0x0), (CLIP_COUNT | 3, 0, 0x1)):
+        held = case.write(0, c, address, value, strobe)
+        c = case.read(0, held, CLIP_COUNT | 1)
+
+    # Clear and read presented at one edge: the read follows the clear's
+    # response and counts from the clear.
+    slot = even(max(start + c, case.free))
+    c = clip_access(case, slot, 0, slot + 4)
+    plan.update(clip_pattern(counting, c + 4, hidden=0.1, idle=0.2, want=True))
+    steer(case, 0, first - 2, c + 2, plan.get)
     assert start + c < case.n - 100
     case.run()
     assert case.model.table(450) == (16384, 0)
@@ -649,14 +802,32 @@ def case_reset_core():
             held[name] = [model.h(j) for j in range(4)]
         return check
 
-    # Core reset alone in mid-traffic, with an access as it ends.
+    # Core reset alone in mid-traffic, with the clip count running. The first
+    # transfer accepted after it reads CLIP_COUNT, then comes a read and a
+    # read-only write, and a clear and a read once samples clip again.
     low = start + 2600
     case.reset_core(low, MIN_RESET_SLOTS)
     traffic(case, start - 40, low + MIN_RESET_SLOTS, MILD, 20)
     case.write(0, 300, STEP, step_word(7, 7, 7))
     case.write(0, 340, DELAY, 0)
-    read_coefficients(case, 0, 2000)
-    access_after_reset(case, low + MIN_RESET_SLOTS, STEP, 1, 300)
+    c = read_coefficients(case, 0, 2000)
+    case.read(0, c + 150, CLIP_COUNT)
+
+    # The last samples before the reset clip, and must not count after it.
+    last = case.epochs()[0][1] - start
+    plan = clip_pattern(2252, last + 3, idle=0.2)
+    plan.update({cycle: True for cycle in range(last - 2, last + 3)})
+    steer(case, 0, 2250, last + 1, plan.get)
+
+    read = case.raw("read", even(low + MIN_RESET_SLOTS), CLIP_COUNT)
+    read.handshake = first_accept(case.start(1))
+    model_value(case, read, 1, read.handshake - case.start(1) + 1)
+    stale_estimate(case, 1, 2047 - 2048j)
+    access_after_reset(case, read.handshake + 2, STEP, 1, 300)
+    slot = even(case.start(1) + 340)
+    c = clip_access(case, slot, 1, slot + 4)
+    c = case.read(1, c + 40, CLIP_COUNT)
+    steer(case, 1, 250, c + 4, clip_pattern(252, c + 6, idle=0.2).get)
     read_coefficients(case, 1, 1200)
 
     # H AWAY FROM THE IMPULSE AT A CORE RESET
@@ -669,6 +840,11 @@ def case_reset_core():
     case.at(1, 3002, hold_h("busy", True))
     assert read_coefficients(case, 1, 2700) < 2980
 
+    read = case.raw("read", even(case.slot(1, 3000) + MIN_RESET_SLOTS), CLIP_COUNT)
+    read.handshake = first_accept(case.start(2))
+    model_value(case, read, 2, read.handshake - case.start(2) + 1)
+    stale_estimate(case, 2, -2048 + 2047j)
+    case.free = read.handshake + SPACING
     c = read_coefficients(case, 2, 300)
     case.write(2, c, STEP, step_word(6, 0, 5))
     frozen = case.write(2, 3000, CONTROL, 1)
@@ -765,14 +941,46 @@ def case_reset_axi():
     access_after_reset(case, low + MIN_RESET_SLOTS, STEP, 0, 1600)
     read_coefficients(case, 0, 1700)
 
-    # AXI reset while a read is pending in mid-traffic.
+    # AXI reset alone with the clip count running, which it must neither clear
+    # nor stop. A clear and a read are the first transfers accepted after it.
+    c = case.read(0, 2000, CLIP_COUNT)
+    low = even(start + 2100)
+    case.reset_axi(low, MIN_RESET_SLOTS)
+    end = low + MIN_RESET_SLOTS
+    c = clip_access(case, end, 0, first_accept(start, end))
+    steer(case, 0, 1900, c + 4, clip_pattern(1902, c + 6, idle=0.2).get)
+
+    # AXI reset while a read is pending in mid-traffic. A read of CLIP_COUNT
+    # is the first transfer accepted after it.
     slot = even(start + 2600)
     read = case.raw("read", slot, W_BASE + 4)
     read.unchecked = True
     read.abort_hold = 2
     case.reset_axi(slot + 2, MIN_RESET_SLOTS)
+    end = slot + 2 + MIN_RESET_SLOTS
+    read = case.raw("read", end, CLIP_COUNT)
+    read.handshake = first_accept(start, end)
+    model_value(case, read, 0, read.handshake - start + 1)
+    steer(case, 0, 2500, read.handshake - start + 4, clip_pattern(2502, read.handshake - start + 6, idle=0.2).get)
     case.free = slot + 40
-    read_coefficients(case, 0, 2700)
+    c = read_coefficients(case, 0, 2700)
+
+    # AXI reset in each AXI cycle of a clear. At offsets 0 and 1 the clear is
+    # dropped and the count goes on, at 2 and 3 it acts.
+    t = even(start + c + 20)
+    first = t - start
+    for offset in range(4):
+        write = case.raw("write", t, CLIP_COUNT, 0, 0x1)
+        write.unchecked = True
+        write.abort_hold = 2
+        case.reset_axi(t + 2 * offset, MIN_RESET_SLOTS)
+        if offset >= 2:
+            case.at(0, t + 4 - start + 5, lambda model: model.write_register(CLIP_COUNT, 0, 0x1))
+        case.free = t + 2 * offset + MIN_RESET_SLOTS + 12
+        c = case.read(0, 0, CLIP_COUNT)
+        t = even(start + c + 20)
+    steer(case, 0, first - 40, c + 4, clip_pattern(first - 38, c + 6, idle=0.2).get)
+    assert t < traffic_end
 
     # AXI reset in each AXI cycle of a write. Its valids are still held when
     # the reset comes at offsets 0 and 1, so the write must be dropped.
@@ -952,35 +1160,56 @@ def case_delay():
 
 
 def case_fullscale():
-    case = Case("fullscale", 19000, 18)
+    main_end = 19000
+    case = Case("fullscale", main_end + 66200, 18)
     normal_start(case)
     start = case.start(0)
     strong = Channel(compression=0.3, rotation=0.4, output_fir=(0.45, 0.12 - 0.08j, 0.04j))
-    traffic(case, start - 40, case.n, strong, 19, rms=500.0)
+    traffic(case, start - 40, main_end, strong, 19, rms=500.0)
 
     # The reset table step diverges at full scale, so a smaller one is set
     # until the end, where the reset step drives the table, v and h into
     # saturation.
     case.write(0, 290, STEP, step_word(6, 6, 6))
-    for burst in range(start + 300, case.n, 600):
-        case.full_scale(burst, min(burst + 150, case.n))
+    for burst in range(start + 300, main_end, 600):
+        case.full_scale(burst, min(burst + 150, main_end))
 
         # Runs of zero samples inside a burst give k = 0 forward reads in the
         # cycles in which k = 511 updates are written.
-        for gap in range(burst + 40, min(burst + 150, case.n), 23):
+        for gap in range(burst + 40, min(burst + 150, main_end), 23):
             case.tx[gap:gap + 6] = 0
 
     # Invalid samples in the second half, with garbage on invalid receive slots.
     half = start + 9000
-    case.tx_valid[half:] = case.rng.random(case.n - half) < 0.85
-    case.rx_valid[half:] = case.rng.random(case.n - half) < 0.8
-    case.rx_garbage[half:] = True
+    case.tx_valid[half:main_end] = case.rng.random(main_end - half) < 0.85
+    case.rx_valid[half:main_end] = case.rng.random(main_end - half) < 0.8
+    case.rx_garbage[half:main_end] = True
     read_coefficients(case, 0, 8000, gains=(0, 511))
     c = read_coefficients(case, 0, 13000, gains=(0, 1, 255, 256, 509, 510, 511))
     converged = {}
     case.at(0, c + 20, lambda model: converged.update(g0=model.table(0), g511=model.table(511)))
     c = case.write(0, c + 40, STEP, STEP_RESET)
-    c = read_coefficients(case, 0, case.n - start - 800, gains=(0, 1, 509, 510, 511))
+    c = read_coefficients(case, 0, main_end - start - 800, gains=(0, 1, 509, 510, 511))
+
+    # HOLD AT 0xFFFF
+    # Adaptation is frozen and the samples are chosen to clip wherever the
+    # estimate allows, so the count runs from a clear to 0xFFFF, must hold
+    # there, and a clear at 0xFFFF still acts. The stretch has its own draw
+    # and starts after the last garbage slot, which leaves the samples before
+    # it as they were.
+    case.full_scale(main_end, case.n, rng=np.random.default_rng(1800))
+    natural = case.read(0, c, CLIP_COUNT)
+    c = case.write(0, natural, CONTROL, 1)
+    cleared = case.write(0, max(c, main_end - start) + 20, CLIP_COUNT, 0, 0x3)
+
+    # The clear leaves 1, so 0xFFFF is held from 0xFFFE cycles later.
+    full = cleared + 0xFFFE
+    reads = [case.read(0, full - 6, CLIP_COUNT)]
+    for gap in (0, 100, 300):
+        reads.append(case.read(0, reads[-1] + gap, CLIP_COUNT))
+    again = case.write(0, reads[-1] + 20, CLIP_COUNT, 0, 0x1)
+    c = case.read(0, again + 20, CLIP_COUNT)
+    steer(case, 0, cleared - 12, c + 4, lambda cycle: "try")
     assert start + c < case.n - 40
     case.run()
 
@@ -989,6 +1218,10 @@ def case_fullscale():
                                 / residual_power(case, start + 12000, start + 13000))
     case.notes.append(f"G511 {converged['g511']}, residual falls by {reduction:.1f} dB")
     assert reduction > 10, reduction
+    counts = [op.rdata for op in sorted(case.ops, key=lambda op: op.slot)
+              if op.address == CLIP_COUNT and op.kind == "read"]
+    case.notes.append("CLIP_COUNT reads " + " ".join(f"{count:04x}" for count in counts))
+    assert 0xFFF0 < counts[1] < counts[2] == counts[3] == counts[4] == 0xFFFF and counts[5] < 0x40
     return case
 
 
