@@ -56,11 +56,6 @@ module canceller_output (
     wire [13:0] result_i = init_done ? cancelled_i : {receive_i, 2'b00};
     wire [13:0] result_q = init_done ? cancelled_q : {receive_q, 2'b00};
 
-    // CLIPPING
-    // A cancelled sample clips when I or Q of the difference lies outside the
-    // 14-bit range. Samples before the end of memory initialization are not
-    // cancelled and never count.
-
     // OUTPUT REGISTERS
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -74,6 +69,8 @@ module canceller_output (
             out_i <= result_i;
             out_q <= result_q;
             error_valid <= receive_valid & init_done;
+            // Samples before the end of memory initialization are not
+            // cancelled, so they never count as clipped.
             clipped <= receive_valid & init_done & ~(fits_i & fits_q);
         end
     end
