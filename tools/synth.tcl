@@ -35,7 +35,12 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_C
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# A change made on a released layout is built as the released netlist was,
+# from that run's choices, so that the unchanged logic comes out the same.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} { set like [list -like $::env(SYNTH_LIKE)] }
+synthesize -stages $out_dir/stages {*}$like
+report_choices > $out_dir/choices.txt
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
