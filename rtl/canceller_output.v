@@ -12,7 +12,7 @@ module canceller_output (
     output reg  [13:0] out_i,
     output reg  [13:0] out_q,
     output reg         error_valid,
-    output reg         clipped           // the sample now at out_i, out_q clipped
+    output wire        clipped           // the sample now at out_i, out_q clipped
 );
 
     // RECEIVE PORT
@@ -57,22 +57,31 @@ module canceller_output (
     wire [13:0] result_q = init_done ? cancelled_q : {receive_q, 2'b00};
 
     // OUTPUT REGISTERS
+    reg clipped_i;
+    reg clipped_q;
+
     always @(posedge clk) begin
         if (!reset_n) begin
             out_valid <= 1'b0;
             out_i <= 14'd0;
             out_q <= 14'd0;
             error_valid <= 1'b0;
-            clipped <= 1'b0;
+            clipped_i <= 1'b0;
+            clipped_q <= 1'b0;
         end else begin
             out_valid <= receive_valid;
             out_i <= result_i;
             out_q <= result_q;
             error_valid <= receive_valid & init_done;
-            // Samples before the end of memory initialization are not
-            // cancelled, so they never count as clipped.
-            clipped <= receive_valid & init_done & ~(fits_i & fits_q);
+            clipped_i <= ~fits_i;
+            clipped_q <= ~fits_q;
         end
     end
+
+    // I and Q are flagged apart, and the valid and initialization terms come
+    // from error_valid, so that each flop behind a subtraction waits on
+    // nothing from afar. Samples before the end of memory initialization are
+    // not cancelled and never count as clipped.
+    assign clipped = (clipped_i | clipped_q) & error_valid;
 
 endmodule
