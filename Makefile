@@ -12,7 +12,6 @@ SCAN_DB = $(BUILD_DIR)/scan/scan.odb
 GRID_DB = $(BUILD_DIR)/grid/grid.odb
 PLACE_DB = $(BUILD_DIR)/place/place.odb
 CLONE_DB = $(BUILD_DIR)/clone/clone.odb
-PLACED_DEF = $(BUILD_DIR)/clone/clone.def
 CTS_DB = $(BUILD_DIR)/cts/cts.odb
 ROUTE_DB = $(BUILD_DIR)/route/route.odb
 ECO_DB = $(BUILD_DIR)/eco/eco.odb
@@ -20,10 +19,31 @@ FINAL_DB = $(BUILD_DIR)/final/final.odb
 FINAL_DEF = $(BUILD_DIR)/final/final.def
 FINAL_GDS = $(BUILD_DIR)/final/final.gds
 PICTURE = $(BUILD_DIR)/picture/placed.png
+
+# FUNCTIONAL ECO
+# With ECO_CHANGE set, the routed layout is the released one with the change
+# made on it. The released layout is rebuilt in BASE_DIR from the RTL as it
+# was, which the change's patch gives back when applied in reverse, and the
+# change edits its final database. The change's stage copies the released
+# placed and floorplan DEFs, which the floorplan check and the early sign-off
+# then read.
+ifneq ($(ECO_CHANGE),)
+BASE_DIR ?= build/$(DESIGN).base
+BASE_RTL_DIR = $(BASE_DIR)/rtl
+BASE_RTL_FILES = $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(RTL_FILES))
+BASE_FINAL_DB = $(BASE_DIR)/final/final.odb
+PLACED_STAGE = $(ROUTE_DB)
+SIGNOFF_CONFIG = $(ECO_CHANGE)/$(DESIGN).toml
+SLACK_REPORT ?= $(BUILD_DIR)/final/timing.rpt
+else
+PLACED_STAGE = $(CLONE_DB)
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SLACK_REPORT ?= $(BUILD_DIR)/clone/timing.rpt
+endif
+PLACED_DEF = $(BUILD_DIR)/clone/clone.def
 ROUTED_PICTURE = $(BUILD_DIR)/picture/routed.png
 EARLY_DIR = build/signoff/$(DESIGN).early
 SIGNOFF_DIR = build/signoff/$(DESIGN)
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 STREAM_RUN = klayout -zz
 
 # STAGE INPUTS
@@ -31,6 +51,10 @@ STREAM_RUN = klayout -zz
 # settings change: each hash file is rewritten only when it differs.
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc $(SYNTHESIS_SCRIPT)
 SYNTH_SETTINGS = DESIGN THREADS SLOW_LIB_FILES MACRO_SLOW_LIB_FILES TECH_LEF CELL_LEF MACRO_LEF SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_BLACKBOXES
+ifneq ($(ECO_CHANGE),)
+export SYNTH_LIKE = $(BASE_DIR)/synth/choices.txt
+SYNTH_INPUTS += $(SYNTH_LIKE)
+endif
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/load.tcl
 FLOORPLAN_SETTINGS = SITE CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN MACRO_HALO MACRO_WEST_OFFSET MACRO_SPACING MACRO_NORTH_ROW MACRO_SOUTH_ROW TRANSMIT_PINS TRANSMIT_WINDOW CLOCK_PINS RECEIVE_PINS RECEIVE_WINDOW WEST_PINS PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SCAN_INPUTS = $(FLOORPLAN_DB) flow/scan.tcl flow/load.tcl
@@ -45,6 +69,11 @@ CTS_INPUTS = $(CLONE_DB) flow/cts.tcl flow/load.tcl $(FUNC_SDC) constraints/comm
 CTS_SETTINGS = FAST_LIB_FILES MACRO_FAST_LIB_FILES MAX_FANOUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFERS CTS_TOOL_OPTIONS CTS_SMALL_BUFFER CLOCK_DELAY_BUFFER CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_GATE_CELL ROUTE_SETUP_MARGIN HOLD_MARGIN MACRO_HOLD_UNCERTAINTY
 ROUTE_INPUTS = $(CTS_DB) flow/route.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
 ROUTE_SETTINGS = ROUTE_SETUP_MARGIN HOLD_MARGIN MACRO_HOLD_UNCERTAINTY ROUTING_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN DETAILED_ROUTE_ITERATIONS
+ifneq ($(ECO_CHANGE),)
+ROUTE_INPUTS = $(BASE_FINAL_DB) $(BASE_DIR)/final/final.v $(BASE_DIR)/clone/clone_report.txt $(BASE_DIR)/clone/scan_chains.rpt $(BASE_DIR)/clone/clone.def $(BASE_DIR)/scan/scan.def \
+    $(SYNTH_NETLIST) scripts/eco_cones.py $(ECO_CHANGE)/eco.tcl $(ECO_CHANGE)/registers.txt flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
+ROUTE_SETTINGS = ECO_CHANGE ECO_BUFFER BASE_DIR PLACE_DENSITY ROUTE_SETUP_MARGIN CELL_LEF MACRO_LEF SLOW_LIB_FILES FAST_LIB_FILES MACRO_SLOW_LIB_FILES MACRO_FAST_LIB_FILES FILL_CELLS SCAN_ENABLE_PORT CORE_CLOCK_PORT AXI_CLOCK_PORT MAX_FANOUT CLONE_SINK_LIMIT CLOCK_GATE_CELL DETAILED_ROUTE_ITERATIONS
+endif
 ECO_INPUTS = $(ROUTE_DB) flow/eco.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
 ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN MACRO_HOLD_UNCERTAINTY RCX_RULES TECH_LEF DETAILED_ROUTE_ITERATIONS
 FINAL_INPUTS = $(ECO_DB) flow/final.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
@@ -60,14 +89,14 @@ $(HASH_DIR)/$(1).sha: FORCE $(3)
 endef
 # The previous stage's result is hashed once it is rebuilt, or the next call
 # would see new content and run the stage a second time.
-$(eval $(call stage_hash,synth,SYNTH,))
+$(eval $(call stage_hash,synth,SYNTH,$(if $(ECO_CHANGE),base)))
 $(eval $(call stage_hash,floorplan,FLOORPLAN,$(SYNTH_NETLIST)))
 $(eval $(call stage_hash,scan,SCAN,$(FLOORPLAN_DB)))
 $(eval $(call stage_hash,grid,GRID,$(SCAN_DB)))
 $(eval $(call stage_hash,place,PLACE,$(GRID_DB)))
 $(eval $(call stage_hash,clone,CLONE,$(PLACE_DB)))
 $(eval $(call stage_hash,cts,CTS,$(CLONE_DB)))
-$(eval $(call stage_hash,route,ROUTE,$(CTS_DB)))
+$(eval $(call stage_hash,route,ROUTE,$(if $(ECO_CHANGE),base $(SYNTH_NETLIST),$(CTS_DB))))
 $(eval $(call stage_hash,eco,ECO,$(ROUTE_DB)))
 $(eval $(call stage_hash,final,FINAL,$(ECO_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
@@ -113,9 +142,38 @@ $(CTS_DB): $(HASH_DIR)/cts.sha $(CLONE_DB)
 	$(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
 
 route: $(ROUTE_DB)
+ifeq ($(ECO_CHANGE),)
 $(ROUTE_DB): $(HASH_DIR)/route.sha $(CTS_DB)
 	@mkdir -p $(LOG_DIR) $(@D)
 	$(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(LOG_DIR)/route.log
+else
+# The change's cones come from the new synthesis netlist, and its script
+# edits the released final database into this build's routed one.
+$(ROUTE_DB): $(HASH_DIR)/route.sha $(SYNTH_NETLIST)
+	@mkdir -p $(LOG_DIR) $(@D)
+	python3 scripts/eco_cones.py --synth $(SYNTH_NETLIST) --layout $(BASE_DIR)/final/final.v \
+	    --registers $(ECO_CHANGE)/registers.txt --lef $(CELL_LEF) $(MACRO_LEF) \
+	    --liberty $(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES) --out $(@D)/cones.txt 2>&1 | tee $(LOG_DIR)/cones.log
+	BASE_DIR=$(BASE_DIR) ECO_CONES=$(@D)/cones.txt $(LAYOUT_RUN) $(ECO_CHANGE)/eco.tcl 2>&1 | tee $(LOG_DIR)/route.log
+	@test -s $@
+	mkdir -p $(BUILD_DIR)/scan && cp $(BASE_DIR)/scan/scan.def $(BUILD_DIR)/scan/scan.def
+	cp $(BASE_DIR)/clone/clone.def $(PLACED_DEF)
+
+# The released RTL is the change's patch applied in reverse, and must hash as
+# the released files did.
+.PHONY: base base-rtl
+base-rtl: $(BASE_RTL_DIR)/rtl.sha256
+$(BASE_RTL_DIR)/rtl.sha256: $(RTL_FILES) $(ECO_CHANGE)/change.patch $(ECO_CHANGE)/base_rtl.sha256
+	rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)
+	cp $(RTL_FILES) $(BASE_RTL_DIR)/
+	patch -R -s -p2 -d $(BASE_RTL_DIR) < $(ECO_CHANGE)/change.patch
+	cd $(BASE_RTL_DIR) && sha256sum -c --quiet $(abspath $(ECO_CHANGE)/base_rtl.sha256)
+	cd $(BASE_RTL_DIR) && sha256sum $(notdir $(RTL_FILES)) > $(@F)
+
+base: $(BASE_RTL_DIR)/rtl.sha256
+	$(MAKE) --no-print-directory BUILD_DIR=$(BASE_DIR) SYNTH_DIR=$(BASE_DIR)/synth SYNTH_NETLIST=$(BASE_DIR)/synth/synth.v \
+	    RTL_FILES="$(BASE_RTL_FILES)" ECO_CHANGE= SYNTH_LIKE= final
+endif
 
 .PHONY: eco eco-test
 eco: $(ECO_DB)
@@ -137,7 +195,7 @@ $(FINAL_GDS): $(HASH_DIR)/gds.sha $(FINAL_DB)
 
 # PICTURE
 picture: $(PICTURE)
-$(PICTURE): $(CLONE_DB) flow/picture.tcl
+$(PICTURE): $(PLACED_STAGE) flow/picture.tcl
 	@mkdir -p $(LOG_DIR) $(@D)
 	PICTURE=$@ PLACED_DEF=$(PLACED_DEF) $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
 	@test -s $@
@@ -149,16 +207,15 @@ $(ROUTED_PICTURE): $(FINAL_DB) flow/picture.tcl
 	@test -s $@
 
 # CHECKS
-early: $(CLONE_DB)
+early: $(PLACED_STAGE)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS) 2>&1 | tee $(LOG_DIR)/early.log
 
-check-floorplan: $(CLONE_DB)
+check-floorplan: $(PLACED_STAGE)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(BUILD_DIR)/scan/scan.def \
 	    2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 # Negative slack fails unless signoff/pending lists the slack check.
-SLACK_REPORT ?= $(BUILD_DIR)/clone/timing.rpt
-check-slack: $(CLONE_DB)
+check-slack: $(if $(ECO_CHANGE),$(FINAL_DB),$(CLONE_DB))
 	@slack=$$(awk '/worst slack max/ { print $$4 }' $(SLACK_REPORT)); \
 	test -n "$$slack" || { echo "no worst slack in $(SLACK_REPORT)"; exit 1; }; \
 	hold=$$(awk '/worst slack min/ { print $$4 }' $(SLACK_REPORT)); \
@@ -200,7 +257,7 @@ eco-test: $(ROUTE_DB)
 check-clones: $(FINAL_DB)
 	python3 scripts/check_clones.py --table $(BUILD_DIR)/clone/clone_report.txt --def $(FINAL_DEF)
 
-scan-shift: $(CLONE_DB)
+scan-shift: $(if $(ECO_CHANGE),$(FINAL_DB),$(CLONE_DB))
 	SCAN_DEF=$(FINAL_DEF) SCAN_LOG=$(BUILD_DIR)/clone/scan_chains.rpt SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift tools/scan_shift.sh
 
 # EQUIVALENCE

@@ -117,6 +117,13 @@ export ANTENNA_MARGIN ?= 10
 export DETAILED_ROUTE_ITERATIONS ?= 64
 
 # ECO
+# The functional change that the routed layout carries, made on the released
+# layout. Empty builds the RTL as it stands through every stage.
+export ECO_CHANGE ?= eco/clip_count
+# A released net that gains loads of the change drives them through this
+# buffer, whose input adds little to the released paths.
+export ECO_BUFFER ?= sg13g2_buf_2
+
 # The stage times extracted wires, where no estimate error is left to cover,
 # so it repairs against the placement's setup margin and zero hold. HOLD_MARGIN
 # is met on estimates, and the routed layout reads +0.026 ns at the fast corner

@@ -1,102 +1,11 @@
-include = "signoff/echo_canceller.limits.toml"
-design = "design.json"
-
-# axi_clk is divided from core_clk's source and phase aligned with it, and
-# the constraints time every transfer between them as an ordinary path.
-related_clocks = [["core_clk", "axi_clk"]]
-
-# The flow's build folder, which 'make signoff' passes on.
-[vars]
-build = "build/echo_canceller"
-
-[files]
-synth = "$build/synth/synth.v"
-def = "$build/final/final.def"
-gds = "$build/final/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# The core reset enters a synchronizer like any core-domain input, so it gets
-# the stream inputs' budget.
-[[timing.port]]
-name = ["rst_n"]
-modes = ["func"]
-input_ns = [0.0, 2.7]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps in scan flops and stitches the chains; the RTL leaves scan_in unread and ties scan_out low"
-
-# UNUSED BUS BITS
-[[allow]]
-what = "unread_input"
-names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
-reason = "bits 1:0 of an address are ignored (interface, Registers)"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
-reason = "no writable register has a bit in 12 to 15 or 20 to 31 (CONTROL, DELAY, STEP), so those data bits and the strobe of byte 3 change nothing"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always low"
-
-# RESETS
-# Both resets pass synchronizers of their own clock in the functional mode.
-# Scan mode bypasses them, and the shift mode needs no entry, since its
-# search only follows the scan chains.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "core reset, asserted and released through three core_clk stages"
-
-[[crossing]]
-scheme = "reset"
-from = ["s_axi_aresetn"]
-modes = ["func"]
-reason = "AXI reset, asserted and released through two axi_clk stages"
-
-# POWER
-# Feed points where the chip's TopMetal2 straps, 100 um apart both ways,
-# cross the block's TopMetal1 straps. Regenerate them from the final DEF with
-# scripts/ir_sources.py after any change of the outline or the grid.
-# POWER
-# Typical corner, functional mode, the testbench's sustained workload.
-[[goal]]
-figure = "power_mw"
-max = 160
-
-[power]
-sources.VDD = [["TopMetal1", 42.300, 25.000], ["TopMetal1", 42.300, 125.000], ["TopMetal1", 42.300, 225.000], ["TopMetal1", 42.300, 325.000], ["TopMetal1", 42.300, 425.000], ["TopMetal1", 42.300, 525.000], ["TopMetal1", 42.300, 625.000], ["TopMetal1", 42.300, 725.000], ["TopMetal1", 142.300, 25.000], ["TopMetal1", 142.300, 125.000], ["TopMetal1", 142.300, 225.000], ["TopMetal1", 142.300, 325.000], ["TopMetal1", 142.300, 425.000], ["TopMetal1", 142.300, 525.000], ["TopMetal1", 142.300, 625.000], ["TopMetal1", 142.300, 725.000], ["TopMetal1", 242.300, 25.000], ["TopMetal1", 242.300, 125.000], ["TopMetal1", 242.300, 225.000], ["TopMetal1", 242.300, 325.000], ["TopMetal1", 242.300, 425.000], ["TopMetal1", 242.300, 525.000], ["TopMetal1", 242.300, 625.000], ["TopMetal1", 242.300, 725.000], ["TopMetal1", 342.300, 25.000], ["TopMetal1", 342.300, 125.000], ["TopMetal1", 342.300, 225.000], ["TopMetal1", 342.300, 325.000], ["TopMetal1", 342.300, 425.000], ["TopMetal1", 342.300, 525.000], ["TopMetal1", 342.300, 625.000], ["TopMetal1", 342.300, 725.000], ["TopMetal1", 442.300, 25.000], ["TopMetal1", 442.300, 125.000], ["TopMetal1", 442.300, 225.000], ["TopMetal1", 442.300, 325.000], ["TopMetal1", 442.300, 425.000], ["TopMetal1", 442.300, 525.000], ["TopMetal1", 442.300, 625.000], ["TopMetal1", 442.300, 725.000], ["TopMetal1", 542.300, 25.000], ["TopMetal1", 542.300, 125.000], ["TopMetal1", 542.300, 225.000], ["TopMetal1", 542.300, 325.000], ["TopMetal1", 542.300, 425.000], ["TopMetal1", 542.300, 525.000], ["TopMetal1", 542.300, 625.000], ["TopMetal1", 542.300, 725.000], ["TopMetal1", 642.300, 25.000], ["TopMetal1", 642.300, 125.000], ["TopMetal1", 642.300, 225.000], ["TopMetal1", 642.300, 325.000], ["TopMetal1", 642.300, 425.000], ["TopMetal1", 642.300, 525.000], ["TopMetal1", 642.300, 625.000], ["TopMetal1", 642.300, 725.000], ["TopMetal1", 742.300, 25.000], ["TopMetal1", 742.300, 125.000], ["TopMetal1", 742.300, 225.000], ["TopMetal1", 742.300, 325.000], ["TopMetal1", 742.300, 425.000], ["TopMetal1", 742.300, 525.000], ["TopMetal1", 742.300, 625.000], ["TopMetal1", 742.300, 725.000], ["TopMetal1", 842.300, 25.000], ["TopMetal1", 842.300, 125.000], ["TopMetal1", 842.300, 225.000], ["TopMetal1", 842.300, 325.000], ["TopMetal1", 842.300, 425.000], ["TopMetal1", 842.300, 525.000], ["TopMetal1", 842.300, 625.000], ["TopMetal1", 842.300, 725.000], ["TopMetal1", 942.300, 25.000], ["TopMetal1", 942.300, 125.000], ["TopMetal1", 942.300, 225.000], ["TopMetal1", 942.300, 325.000], ["TopMetal1", 942.300, 425.000], ["TopMetal1", 942.300, 525.000], ["TopMetal1", 942.300, 625.000], ["TopMetal1", 942.300, 725.000], ["TopMetal1", 1042.300, 25.000], ["TopMetal1", 1042.300, 125.000], ["TopMetal1", 1042.300, 225.000], ["TopMetal1", 1042.300, 325.000], ["TopMetal1", 1042.300, 425.000], ["TopMetal1", 1042.300, 525.000], ["TopMetal1", 1042.300, 625.000], ["TopMetal1", 1042.300, 725.000], ["TopMetal1", 1142.300, 25.000], ["TopMetal1", 1142.300, 125.000], ["TopMetal1", 1142.300, 225.000], ["TopMetal1", 1142.300, 325.000], ["TopMetal1", 1142.300, 425.000], ["TopMetal1", 1142.300, 525.000], ["TopMetal1", 1142.300, 625.000], ["TopMetal1", 1142.300, 725.000], ["TopMetal1", 1242.300, 25.000], ["TopMetal1", 1242.300, 125.000], ["TopMetal1", 1242.300, 225.000], ["TopMetal1", 1242.300, 325.000], ["TopMetal1", 1242.300, 425.000], ["TopMetal1", 1242.300, 525.000], ["TopMetal1", 1242.300, 625.000], ["TopMetal1", 1242.300, 725.000], ["TopMetal1", 1342.300, 25.000], ["TopMetal1", 1342.300, 125.000], ["TopMetal1", 1342.300, 225.000], ["TopMetal1", 1342.300, 325.000], ["TopMetal1", 1342.300, 425.000], ["TopMetal1", 1342.300, 525.000], ["TopMetal1", 1342.300, 625.000], ["TopMetal1", 1342.300, 725.000], ["TopMetal1", 1442.300, 25.000], ["TopMetal1", 1442.300, 125.000], ["TopMetal1", 1442.300, 225.000], ["TopMetal1", 1442.300, 325.000], ["TopMetal1", 1442.300, 425.000], ["TopMetal1", 1442.300, 525.000], ["TopMetal1", 1442.300, 625.000], ["TopMetal1", 1442.300, 725.000], ["TopMetal1", 1542.300, 25.000], ["TopMetal1", 1542.300, 125.000], ["TopMetal1", 1542.300, 225.000], ["TopMetal1", 1542.300, 325.000], ["TopMetal1", 1542.300, 425.000], ["TopMetal1", 1542.300, 525.000], ["TopMetal1", 1542.300, 625.000], ["TopMetal1", 1542.300, 725.000], ["TopMetal1", 1642.300, 25.000], ["TopMetal1", 1642.300, 125.000], ["TopMetal1", 1642.300, 225.000], ["TopMetal1", 1642.300, 325.000], ["TopMetal1", 1642.300, 425.000], ["TopMetal1", 1642.300, 525.000], ["TopMetal1", 1642.300, 625.000], ["TopMetal1", 1642.300, 725.000], ["TopMetal1", 1742.300, 25.000], ["TopMetal1", 1742.300, 125.000], ["TopMetal1", 1742.300, 225.000], ["TopMetal1", 1742.300, 325.000], ["TopMetal1", 1742.300, 425.000], ["TopMetal1", 1742.300, 525.000], ["TopMetal1", 1742.300, 625.000], ["TopMetal1", 1742.300, 725.000], ["TopMetal1", 1842.300, 25.000], ["TopMetal1", 1842.300, 125.000], ["TopMetal1", 1842.300, 225.000], ["TopMetal1", 1842.300, 325.000], ["TopMetal1", 1842.300, 425.000], ["TopMetal1", 1842.300, 525.000], ["TopMetal1", 1842.300, 625.000], ["TopMetal1", 1842.300, 725.000], ["TopMetal1", 1942.300, 25.000], ["TopMetal1", 1942.300, 125.000], ["TopMetal1", 1942.300, 225.000], ["TopMetal1", 1942.300, 325.000], ["TopMetal1", 1942.300, 425.000], ["TopMetal1", 1942.300, 525.000], ["TopMetal1", 1942.300, 625.000], ["TopMetal1", 1942.300, 725.000], ["TopMetal1", 2042.300, 25.000], ["TopMetal1", 2042.300, 125.000], ["TopMetal1", 2042.300, 225.000], ["TopMetal1", 2042.300, 325.000], ["TopMetal1", 2042.300, 425.000], ["TopMetal1", 2042.300, 525.000], ["TopMetal1", 2042.300, 625.000], ["TopMetal1", 2042.300, 725.000], ["TopMetal1", 2142.300, 25.000], ["TopMetal1", 2142.300, 125.000], ["TopMetal1", 2142.300, 225.000], ["TopMetal1", 2142.300, 325.000], ["TopMetal1", 2142.300, 425.000], ["TopMetal1", 2142.300, 525.000], ["TopMetal1", 2142.300, 625.000], ["TopMetal1", 2142.300, 725.000], ["TopMetal1", 2242.300, 25.000], ["TopMetal1", 2242.300, 125.000], ["TopMetal1", 2242.300, 225.000], ["TopMetal1", 2242.300, 325.000], ["TopMetal1", 2242.300, 425.000], ["TopMetal1", 2242.300, 525.000], ["TopMetal1", 2242.300, 625.000], ["TopMetal1", 2242.300, 725.000], ["TopMetal1", 2342.300, 25.000], ["TopMetal1", 2342.300, 125.000], ["TopMetal1", 2342.300, 225.000], ["TopMetal1", 2342.300, 325.000], ["TopMetal1", 2342.300, 425.000], ["TopMetal1", 2342.300, 525.000], ["TopMetal1", 2342.300, 625.000], ["TopMetal1", 2342.300, 725.000], ["TopMetal1", 2442.300, 25.000], ["TopMetal1", 2442.300, 125.000], ["TopMetal1", 2442.300, 225.000], ["TopMetal1", 2442.300, 325.000], ["TopMetal1", 2442.300, 425.000], ["TopMetal1", 2442.300, 525.000], ["TopMetal1", 2442.300, 625.000], ["TopMetal1", 2442.300, 725.000], ["TopMetal1", 2542.300, 25.000], ["TopMetal1", 2542.300, 125.000], ["TopMetal1", 2542.300, 225.000], ["TopMetal1", 2542.300, 325.000], ["TopMetal1", 2542.300, 425.000], ["TopMetal1", 2542.300, 525.000], ["TopMetal1", 2542.300, 625.000], ["TopMetal1", 2542.300, 725.000], ["TopMetal1", 2642.300, 25.000], ["TopMetal1", 2642.300, 125.000], ["TopMetal1", 2642.300, 225.000], ["TopMetal1", 2642.300, 325.000], ["TopMetal1", 2642.300, 425.000], ["TopMetal1", 2642.300, 525.000], ["TopMetal1", 2642.300, 625.000], ["TopMetal1", 2642.300, 725.000], ["TopMetal1", 2742.300, 25.000], ["TopMetal1", 2742.300, 125.000], ["TopMetal1", 2742.300, 225.000], ["TopMetal1", 2742.300, 325.000], ["TopMetal1", 2742.300, 425.000], ["TopMetal1", 2742.300, 525.000], ["TopMetal1", 2742.300, 625.000], ["TopMetal1", 2742.300, 725.000], ["TopMetal1", 2842.300, 25.000], ["TopMetal1", 2842.300, 125.000], ["TopMetal1", 2842.300, 225.000], ["TopMetal1", 2842.300, 325.000], ["TopMetal1", 2842.300, 425.000], ["TopMetal1", 2842.300, 525.000], ["TopMetal1", 2842.300, 625.000], ["TopMetal1", 2842.300, 725.000], ["TopMetal1", 2942.300, 25.000], ["TopMetal1", 2942.300, 125.000], ["TopMetal1", 2942.300, 225.000], ["TopMetal1", 2942.300, 325.000], ["TopMetal1", 2942.300, 425.000], ["TopMetal1", 2942.300, 525.000], ["TopMetal1", 2942.300, 625.000], ["TopMetal1", 2942.300, 725.000], ["TopMetal1", 3042.300, 25.000], ["TopMetal1", 3042.300, 125.000], ["TopMetal1", 3042.300, 225.000], ["TopMetal1", 3042.300, 325.000], ["TopMetal1", 3042.300, 425.000], ["TopMetal1", 3042.300, 525.000], ["TopMetal1", 3042.300, 625.000], ["TopMetal1", 3042.300, 725.000], ["TopMetal1", 3142.300, 25.000], ["TopMetal1", 3142.300, 125.000], ["TopMetal1", 3142.300, 225.000], ["TopMetal1", 3142.300, 325.000], ["TopMetal1", 3142.300, 425.000], ["TopMetal1", 3142.300, 525.000], ["TopMetal1", 3142.300, 625.000], ["TopMetal1", 3142.300, 725.000], ["TopMetal1", 3242.300, 25.000], ["TopMetal1", 3242.300, 125.000], ["TopMetal1", 3242.300, 225.000], ["TopMetal1", 3242.300, 325.000], ["TopMetal1", 3242.300, 425.000], ["TopMetal1", 3242.300, 525.000], ["TopMetal1", 3242.300, 625.000], ["TopMetal1", 3242.300, 725.000], ["TopMetal1", 3342.300, 25.000], ["TopMetal1", 3342.300, 125.000], ["TopMetal1", 3342.300, 225.000], ["TopMetal1", 3342.300, 325.000], ["TopMetal1", 3342.300, 425.000], ["TopMetal1", 3342.300, 525.000], ["TopMetal1", 3342.300, 625.000], ["TopMetal1", 3342.300, 725.000], ["TopMetal1", 3442.300, 25.000], ["TopMetal1", 3442.300, 125.000], ["TopMetal1", 3442.300, 225.000], ["TopMetal1", 3442.300, 325.000], ["TopMetal1", 3442.300, 425.000], ["TopMetal1", 3442.300, 525.000], ["TopMetal1", 3442.300, 625.000], ["TopMetal1", 3442.300, 725.000], ["TopMetal1", 3542.300, 25.000], ["TopMetal1", 3542.300, 125.000], ["TopMetal1", 3542.300, 225.000], ["TopMetal1", 3542.300, 325.000], ["TopMetal1", 3542.300, 425.000], ["TopMetal1", 3542.300, 525.000], ["TopMetal1", 3542.300, 625.000], ["TopMetal1", 3542.300, 725.000], ["TopMetal1", 3642.300, 25.000], ["TopMetal1", 3642.300, 125.000], ["TopMetal1", 3642.300, 225.000], ["TopMetal1", 3642.300, 325.000], ["TopMetal1", 3642.300, 425.000], ["TopMetal1", 3642.300, 525.000], ["TopMetal1", 3642.300, 625.000], ["TopMetal1", 3642.300, 725.000], ["TopMetal1", 3742.300, 25.000], ["TopMetal1", 3742.300, 125.000], ["TopMetal1", 3742.300, 225.000], ["TopMetal1", 3742.300, 325.000], ["TopMetal1", 3742.300, 425.000], ["TopMetal1", 3742.300, 525.000], ["TopMetal1", 3742.300, 625.000], ["TopMetal1", 3742.300, 725.000], ["TopMetal1", 3842.300, 25.000], ["TopMetal1", 3842.300, 125.000], ["TopMetal1", 3842.300, 225.000], ["TopMetal1", 3842.300, 325.000], ["TopMetal1", 3842.300, 425.000], ["TopMetal1", 3842.300, 525.000], ["TopMetal1", 3842.300, 625.000], ["TopMetal1", 3842.300, 725.000]]
-sources.VSS = [["TopMetal1", 17.300, 75.000], ["TopMetal1", 17.300, 175.000], ["TopMetal1", 17.300, 275.000], ["TopMetal1", 17.300, 375.000], ["TopMetal1", 17.300, 475.000], ["TopMetal1", 17.300, 575.000], ["TopMetal1", 17.300, 675.000], ["TopMetal1", 17.300, 775.000], ["TopMetal1", 117.300, 75.000], ["TopMetal1", 117.300, 175.000], ["TopMetal1", 117.300, 275.000], ["TopMetal1", 117.300, 375.000], ["TopMetal1", 117.300, 475.000], ["TopMetal1", 117.300, 575.000], ["TopMetal1", 117.300, 675.000], ["TopMetal1", 117.300, 775.000], ["TopMetal1", 217.300, 75.000], ["TopMetal1", 217.300, 175.000], ["TopMetal1", 217.300, 275.000], ["TopMetal1", 217.300, 375.000], ["TopMetal1", 217.300, 475.000], ["TopMetal1", 217.300, 575.000], ["TopMetal1", 217.300, 675.000], ["TopMetal1", 217.300, 775.000], ["TopMetal1", 317.300, 75.000], ["TopMetal1", 317.300, 175.000], ["TopMetal1", 317.300, 275.000], ["TopMetal1", 317.300, 375.000], ["TopMetal1", 317.300, 475.000], ["TopMetal1", 317.300, 575.000], ["TopMetal1", 317.300, 675.000], ["TopMetal1", 317.300, 775.000], ["TopMetal1", 417.300, 75.000], ["TopMetal1", 417.300, 175.000], ["TopMetal1", 417.300, 275.000], ["TopMetal1", 417.300, 375.000], ["TopMetal1", 417.300, 475.000], ["TopMetal1", 417.300, 575.000], ["TopMetal1", 417.300, 675.000], ["TopMetal1", 417.300, 775.000], ["TopMetal1", 517.300, 75.000], ["TopMetal1", 517.300, 175.000], ["TopMetal1", 517.300, 275.000], ["TopMetal1", 517.300, 375.000], ["TopMetal1", 517.300, 475.000], ["TopMetal1", 517.300, 575.000], ["TopMetal1", 517.300, 675.000], ["TopMetal1", 517.300, 775.000], ["TopMetal1", 617.300, 75.000], ["TopMetal1", 617.300, 175.000], ["TopMetal1", 617.300, 275.000], ["TopMetal1", 617.300, 375.000], ["TopMetal1", 617.300, 475.000], ["TopMetal1", 617.300, 575.000], ["TopMetal1", 617.300, 675.000], ["TopMetal1", 617.300, 775.000], ["TopMetal1", 717.300, 75.000], ["TopMetal1", 717.300, 175.000], ["TopMetal1", 717.300, 275.000], ["TopMetal1", 717.300, 375.000], ["TopMetal1", 717.300, 475.000], ["TopMetal1", 717.300, 575.000], ["TopMetal1", 717.300, 675.000], ["TopMetal1", 717.300, 775.000], ["TopMetal1", 817.300, 75.000], ["TopMetal1", 817.300, 175.000], ["TopMetal1", 817.300, 275.000], ["TopMetal1", 817.300, 375.000], ["TopMetal1", 817.300, 475.000], ["TopMetal1", 817.300, 575.000], ["TopMetal1", 817.300, 675.000], ["TopMetal1", 817.300, 775.000], ["TopMetal1", 917.300, 75.000], ["TopMetal1", 917.300, 175.000], ["TopMetal1", 917.300, 275.000], ["TopMetal1", 917.300, 375.000], ["TopMetal1", 917.300, 475.000], ["TopMetal1", 917.300, 575.000], ["TopMetal1", 917.300, 675.000], ["TopMetal1", 917.300, 775.000], ["TopMetal1", 1017.300, 75.000], ["TopMetal1", 1017.300, 175.000], ["TopMetal1", 1017.300, 275.000], ["TopMetal1", 1017.300, 375.000], ["TopMetal1", 1017.300, 475.000], ["TopMetal1", 1017.300, 575.000], ["TopMetal1", 1017.300, 675.000], ["TopMetal1", 1017.300, 775.000], ["TopMetal1", 1117.300, 75.000], ["TopMetal1", 1117.300, 175.000], ["TopMetal1", 1117.300, 275.000], ["TopMetal1", 1117.300, 375.000], ["TopMetal1", 1117.300, 475.000], ["TopMetal1", 1117.300, 575.000], ["TopMetal1", 1117.300, 675.000], ["TopMetal1", 1117.300, 775.000], ["TopMetal1", 1217.300, 75.000], ["TopMetal1", 1217.300, 175.000], ["TopMetal1", 1217.300, 275.000], ["TopMetal1", 1217.300, 375.000], ["TopMetal1", 1217.300, 475.000], ["TopMetal1", 1217.300, 575.000], ["TopMetal1", 1217.300, 675.000], ["TopMetal1", 1217.300, 775.000], ["TopMetal1", 1317.300, 75.000], ["TopMetal1", 1317.300, 175.000], ["TopMetal1", 1317.300, 275.000], ["TopMetal1", 1317.300, 375.000], ["TopMetal1", 1317.300, 475.000], ["TopMetal1", 1317.300, 575.000], ["TopMetal1", 1317.300, 675.000], ["TopMetal1", 1317.300, 775.000], ["TopMetal1", 1417.300, 75.000], ["TopMetal1", 1417.300, 175.000], ["TopMetal1", 1417.300, 275.000], ["TopMetal1", 1417.300, 375.000], ["TopMetal1", 1417.300, 475.000], ["TopMetal1", 1417.300, 575.000], ["TopMetal1", 1417.300, 675.000], ["TopMetal1", 1417.300, 775.000], ["TopMetal1", 1517.300, 75.000], ["TopMetal1", 1517.300, 175.000], ["TopMetal1", 1517.300, 275.000], ["TopMetal1", 1517.300, 375.000], ["TopMetal1", 1517.300, 475.000], ["TopMetal1", 1517.300, 575.000], ["TopMetal1", 1517.300, 675.000], ["TopMetal1", 1517.300, 775.000], ["TopMetal1", 1617.300, 75.000], ["TopMetal1", 1617.300, 175.000], ["TopMetal1", 1617.300, 275.000], ["TopMetal1", 1617.300, 375.000], ["TopMetal1", 1617.300, 475.000], ["TopMetal1", 1617.300, 575.000], ["TopMetal1", 1617.300, 675.000], ["TopMetal1", 1617.300, 775.000], ["TopMetal1", 1717.300, 75.000], ["TopMetal1", 1717.300, 175.000], ["TopMetal1", 1717.300, 275.000], ["TopMetal1", 1717.300, 375.000], ["TopMetal1", 1717.300, 475.000], ["TopMetal1", 1717.300, 575.000], ["TopMetal1", 1717.300, 675.000], ["TopMetal1", 1717.300, 775.000], ["TopMetal1", 1817.300, 75.000], ["TopMetal1", 1817.300, 175.000], ["TopMetal1", 1817.300, 275.000], ["TopMetal1", 1817.300, 375.000], ["TopMetal1", 1817.300, 475.000], ["TopMetal1", 1817.300, 575.000], ["TopMetal1", 1817.300, 675.000], ["TopMetal1", 1817.300, 775.000], ["TopMetal1", 1917.300, 75.000], ["TopMetal1", 1917.300, 175.000], ["TopMetal1", 1917.300, 275.000], ["TopMetal1", 1917.300, 375.000], ["TopMetal1", 1917.300, 475.000], ["TopMetal1", 1917.300, 575.000], ["TopMetal1", 1917.300, 675.000], ["TopMetal1", 1917.300, 775.000], ["TopMetal1", 2017.300, 75.000], ["TopMetal1", 2017.300, 175.000], ["TopMetal1", 2017.300, 275.000], ["TopMetal1", 2017.300, 375.000], ["TopMetal1", 2017.300, 475.000], ["TopMetal1", 2017.300, 575.000], ["TopMetal1", 2017.300, 675.000], ["TopMetal1", 2017.300, 775.000], ["TopMetal1", 2117.300, 75.000], ["TopMetal1", 2117.300, 175.000], ["TopMetal1", 2117.300, 275.000], ["TopMetal1", 2117.300, 375.000], ["TopMetal1", 2117.300, 475.000], ["TopMetal1", 2117.300, 575.000], ["TopMetal1", 2117.300, 675.000], ["TopMetal1", 2117.300, 775.000], ["TopMetal1", 2217.300, 75.000], ["TopMetal1", 2217.300, 175.000], ["TopMetal1", 2217.300, 275.000], ["TopMetal1", 2217.300, 375.000], ["TopMetal1", 2217.300, 475.000], ["TopMetal1", 2217.300, 575.000], ["TopMetal1", 2217.300, 675.000], ["TopMetal1", 2217.300, 775.000], ["TopMetal1", 2317.300, 75.000], ["TopMetal1", 2317.300, 175.000], ["TopMetal1", 2317.300, 275.000], ["TopMetal1", 2317.300, 375.000], ["TopMetal1", 2317.300, 475.000], ["TopMetal1", 2317.300, 575.000], ["TopMetal1", 2317.300, 675.000], ["TopMetal1", 2317.300, 775.000], ["TopMetal1", 2417.300, 75.000], ["TopMetal1", 2417.300, 175.000], ["TopMetal1", 2417.300, 275.000], ["TopMetal1", 2417.300, 375.000], ["TopMetal1", 2417.300, 475.000], ["TopMetal1", 2417.300, 575.000], ["TopMetal1", 2417.300, 675.000], ["TopMetal1", 2417.300, 775.000], ["TopMetal1", 2517.300, 75.000], ["TopMetal1", 2517.300, 175.000], ["TopMetal1", 2517.300, 275.000], ["TopMetal1", 2517.300, 375.000], ["TopMetal1", 2517.300, 475.000], ["TopMetal1", 2517.300, 575.000], ["TopMetal1", 2517.300, 675.000], ["TopMetal1", 2517.300, 775.000], ["TopMetal1", 2617.300, 75.000], ["TopMetal1", 2617.300, 175.000], ["TopMetal1", 2617.300, 275.000], ["TopMetal1", 2617.300, 375.000], ["TopMetal1", 2617.300, 475.000], ["TopMetal1", 2617.300, 575.000], ["TopMetal1", 2617.300, 675.000], ["TopMetal1", 2617.300, 775.000], ["TopMetal1", 2717.300, 75.000], ["TopMetal1", 2717.300, 175.000], ["TopMetal1", 2717.300, 275.000], ["TopMetal1", 2717.300, 375.000], ["TopMetal1", 2717.300, 475.000], ["TopMetal1", 2717.300, 575.000], ["TopMetal1", 2717.300, 675.000], ["TopMetal1", 2717.300, 775.000], ["TopMetal1", 2817.300, 75.000], ["TopMetal1", 2817.300, 175.000], ["TopMetal1", 2817.300, 275.000], ["TopMetal1", 2817.300, 375.000], ["TopMetal1", 2817.300, 475.000], ["TopMetal1", 2817.300, 575.000], ["TopMetal1", 2817.300, 675.000], ["TopMetal1", 2817.300, 775.000], ["TopMetal1", 2917.300, 75.000], ["TopMetal1", 2917.300, 175.000], ["TopMetal1", 2917.300, 275.000], ["TopMetal1", 2917.300, 375.000], ["TopMetal1", 2917.300, 475.000], ["TopMetal1", 2917.300, 575.000], ["TopMetal1", 2917.300, 675.000], ["TopMetal1", 2917.300, 775.000], ["TopMetal1", 3017.300, 75.000], ["TopMetal1", 3017.300, 175.000], ["TopMetal1", 3017.300, 275.000], ["TopMetal1", 3017.300, 375.000], ["TopMetal1", 3017.300, 475.000], ["TopMetal1", 3017.300, 575.000], ["TopMetal1", 3017.300, 675.000], ["TopMetal1", 3017.300, 775.000], ["TopMetal1", 3117.300, 75.000], ["TopMetal1", 3117.300, 175.000], ["TopMetal1", 3117.300, 275.000], ["TopMetal1", 3117.300, 375.000], ["TopMetal1", 3117.300, 475.000], ["TopMetal1", 3117.300, 575.000], ["TopMetal1", 3117.300, 675.000], ["TopMetal1", 3117.300, 775.000], ["TopMetal1", 3217.300, 75.000], ["TopMetal1", 3217.300, 175.000], ["TopMetal1", 3217.300, 275.000], ["TopMetal1", 3217.300, 375.000], ["TopMetal1", 3217.300, 475.000], ["TopMetal1", 3217.300, 575.000], ["TopMetal1", 3217.300, 675.000], ["TopMetal1", 3217.300, 775.000], ["TopMetal1", 3317.300, 75.000], ["TopMetal1", 3317.300, 175.000], ["TopMetal1", 3317.300, 275.000], ["TopMetal1", 3317.300, 375.000], ["TopMetal1", 3317.300, 475.000], ["TopMetal1", 3317.300, 575.000], ["TopMetal1", 3317.300, 675.000], ["TopMetal1", 3317.300, 775.000], ["TopMetal1", 3417.300, 75.000], ["TopMetal1", 3417.300, 175.000], ["TopMetal1", 3417.300, 275.000], ["TopMetal1", 3417.300, 375.000], ["TopMetal1", 3417.300, 475.000], ["TopMetal1", 3417.300, 575.000], ["TopMetal1", 3417.300, 675.000], ["TopMetal1", 3417.300, 775.000], ["TopMetal1", 3517.300, 75.000], ["TopMetal1", 3517.300, 175.000], ["TopMetal1", 3517.300, 275.000], ["TopMetal1", 3517.300, 375.000], ["TopMetal1", 3517.300, 475.000], ["TopMetal1", 3517.300, 575.000], ["TopMetal1", 3517.300, 675.000], ["TopMetal1", 3517.300, 775.000], ["TopMetal1", 3617.300, 75.000], ["TopMetal1", 3617.300, 175.000], ["TopMetal1", 3617.300, 275.000], ["TopMetal1", 3617.300, 375.000], ["TopMetal1", 3617.300, 475.000], ["TopMetal1", 3617.300, 575.000], ["TopMetal1", 3617.300, 675.000], ["TopMetal1", 3617.300, 775.000], ["TopMetal1", 3717.300, 75.000], ["TopMetal1", 3717.300, 175.000], ["TopMetal1", 3717.300, 275.000], ["TopMetal1", 3717.300, 375.000], ["TopMetal1", 3717.300, 475.000], ["TopMetal1", 3717.300, 575.000], ["TopMetal1", 3717.300, 675.000], ["TopMetal1", 3717.300, 775.000], ["TopMetal1", 3817.300, 75.000], ["TopMetal1", 3817.300, 175.000], ["TopMetal1", 3817.300, 275.000], ["TopMetal1", 3817.300, 375.000], ["TopMetal1", 3817.300, 475.000], ["TopMetal1", 3817.300, 575.000], ["TopMetal1", 3817.300, 675.000], ["TopMetal1", 3817.300, 775.000]]
-
-# DECKS
-# Over 10,000 cells the extra rules may be left out, as at a release.
-[decks]
-extra_rules = false
+include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml"]
 
 # FAULTS
 
 [[fault]]
 name = "views_slow_spef"
 build = "bash tests/faults/views_slow_spef.sh $build/views"
-command = "make check-views BUILD_DIR=$build"
+command = "make check-views BUILD_DIR=$build ECO_CHANGE="
 says = "FAIL  slow SPEF holds more capacitance than the fast one"
 needs = ["$build/views/*", "$build/final/final.def", "$build/final/final.gds", "$build/clone/clone_report.txt"]
 
@@ -107,19 +16,19 @@ needs = ["$build/views/*", "$build/final/final.def", "$build/final/final.gds", "
 [[fault]]
 name = "scan_chains_crossed"
 build = "python3 tests/faults/damage_def.py $build/final/final.def --swap-scan u_axi_slave. u_canceller_output."
-command = "make -o $build/clone/clone.odb scan-shift BUILD_DIR=$build"
+command = "make -o $build/clone/clone.odb scan-shift BUILD_DIR=$build ECO_CHANGE="
 says = "scan_shift: FAIL"
 
 # A sparse line written in every cycle is correct at the ports and only costs
 # power, so the bench cannot see it and the access check must.
 [[fault]]
 patch = "tests/faults/sparse_write_every_cycle.patch"
-command = "make access-check BUILD_DIR=$build"
+command = "make access-check BUILD_DIR=$build ECO_CHANGE="
 says = "access: FAIL"
 
 [[fault]]
 patch = "tests/faults/reset_receive_valid.patch"
-command = "make reset-x BUILD_DIR=$build"
+command = "make reset-x BUILD_DIR=$build ECO_CHANGE="
 says = "reset_x core: FAIL"
 
 # A SPEF read in femtofarads makes the wires too fast, and the stage report
@@ -127,63 +36,63 @@ says = "reset_x core: FAIL"
 [[fault]]
 name = "stages_spef_femtofarads"
 build = '''sed -i 's/^\(\*C_UNIT [0-9.]*\) PF$/\1 FF/' $build/views/echo_canceller_slow.spef && grep -q '^\*C_UNIT [0-9.]* FF$' $build/views/echo_canceller_slow.spef'''
-command = "make stages BUILD_DIR=$build"
+command = "make stages BUILD_DIR=$build ECO_CHANGE="
 says = "FAIL"
 needs = ["$build/views/echo_canceller_slow.spef", "$build/final/final.def"]
 
 [[fault]]
 name = "clone_table_copies"
 build = '''awk '!done && NF == 5 && $1 != "register" { $3 += 1; done = 1 } 1' $build/clone/clone_report.txt > $build/clone/damaged.txt && mv $build/clone/damaged.txt $build/clone/clone_report.txt'''
-command = "make -o $build/final/final.odb check-clones BUILD_DIR=$build"
+command = "make -o $build/final/final.odb check-clones BUILD_DIR=$build ECO_CHANGE="
 says = "check_clones: FAIL"
 needs = ["$build/final/final.def"]
 
 [[fault]]
 name = "clone_copy_removed"
 build = "python3 tests/faults/damage_def.py $build/final/final.def --remove-first '.*_clone0'"
-command = "make -o $build/final/final.odb check-clones BUILD_DIR=$build"
+command = "make -o $build/final/final.odb check-clones BUILD_DIR=$build ECO_CHANGE="
 says = "check_clones: FAIL"
 needs = ["$build/final/final.def"]
 
 [[fault]]
 name = "floorplan_macro_flipped"
 build = "python3 tests/faults/damage_def.py $build/clone/clone.def --flip u_bulk_delay.u_macro"
-command = "make -o $build/clone/clone.odb check-floorplan BUILD_DIR=$build"
+command = "make -o $build/clone/clone.odb check-floorplan BUILD_DIR=$build ECO_CHANGE="
 says = "u_bulk_delay in the north row is FS"
 needs = ["$build/clone/clone.def", "$build/scan/scan.def"]
 
 [[fault]]
 patch = "tests/faults/model_truncated_u.patch"
-command = "make model-check BUILD_DIR=$build"
+command = "make model-check BUILD_DIR=$build ECO_CHANGE="
 says = "FAIL formulas"
 
 [[fault]]
 patch = "tests/faults/model_id_version.patch"
-command = "make cases-check BUILD_DIR=$build"
+command = "make cases-check BUILD_DIR=$build ECO_CHANGE="
 says = "diff -r tests/cases/"
 
 [[fault]]
 name = "topmetal2_strap"
 build = "python3 tests/faults/draw_topmetal2.py $build/final/final.gds"
-command = "make -o $build/final/final.gds topmetal2 BUILD_DIR=$build"
+command = "make -o $build/final/final.gds topmetal2 BUILD_DIR=$build ECO_CHANGE="
 says = "FAIL: TM2.bR"
 needs = ["$build/final/final.gds"]
 
 [[fault]]
 name = "route_report_antenna"
 build = "sed -i 's/^antenna violations 0$/antenna violations 1/' $build/final/route_checks.rpt && grep -q '^antenna violations 1$' $build/final/route_checks.rpt"
-command = "make -o $build/final/final.odb check-route BUILD_DIR=$build MAKEFLAGS='-o $build/clone/clone.odb'"
+command = "make -o $build/final/final.odb check-route BUILD_DIR=$build MAKEFLAGS='-o $build/clone/clone.odb' ECO_CHANGE="
 says = "antenna violations: 1"
 
 [[fault]]
 name = "route_report_no_count"
 build = "sed -i '/^unrouted nets /d' $build/final/route_checks.rpt"
-command = "make -o $build/final/final.odb check-route BUILD_DIR=$build MAKEFLAGS='-o $build/clone/clone.odb'"
+command = "make -o $build/final/final.odb check-route BUILD_DIR=$build MAKEFLAGS='-o $build/clone/clone.odb' ECO_CHANGE="
 says = "no count of unrouted nets"
 
 [[fault]]
 name = "equivalence_gate_changed"
 build = "python3 tests/faults/damage_def.py $build/final/final.def --master sg13g2_nand2_1 sg13g2_nor2_1"
-command = "make -o $build/final/final.odb equivalence BUILD_DIR=$build THREADS=4"
+command = "make -o $build/final/final.odb equivalence BUILD_DIR=$build THREADS=4 ECO_CHANGE="
 says = "equivalence: FAIL, the synthesis netlist and final differ"
 needs = ["$build/final/final.def", "$build/synth/synth.v", "$build/synth/stages/*"]

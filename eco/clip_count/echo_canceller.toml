@@ -1,0 +1,109 @@
+include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml"]
+
+# The released layout, which make rebuilds from the RTL as it was released.
+[vars]
+base = "build/echo_canceller.base"
+
+# CHANGE
+[frozen]
+start = "$base/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = ""
+
+# FAULTS
+
+[[fault]]
+name = "views_slow_spef"
+build = "bash tests/faults/views_slow_spef.sh $build/views"
+command = "make check-views BUILD_DIR=$build"
+says = "FAIL  slow SPEF holds more capacitance than the fast one"
+needs = ["$build/views/*", "$build/final/final.def", "$build/final/final.gds", "$build/clone/clone_report.txt"]
+
+# OWN CHECKS
+# The copies lack the stage databases (over 1 MB), so each command names with
+# -o the database that its target waits for, and make hashes no stage.
+# check-route calls check-slack in a sub-make, which gets its -o by MAKEFLAGS.
+[[fault]]
+name = "scan_chains_crossed"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --swap-scan u_axi_slave. u_canceller_output."
+command = "make -o $build/final/final.odb scan-shift BUILD_DIR=$build"
+says = "scan_shift: FAIL"
+
+# A sparse line written in every cycle is correct at the ports and only costs
+# power, so the bench cannot see it and the access check must.
+[[fault]]
+patch = "tests/faults/sparse_write_every_cycle.patch"
+command = "make access-check BUILD_DIR=$build"
+says = "access: FAIL"
+
+[[fault]]
+patch = "tests/faults/reset_receive_valid.patch"
+command = "make reset-x BUILD_DIR=$build"
+says = "reset_x core: FAIL"
+
+# A SPEF read in femtofarads makes the wires too fast, and the stage report
+# finds a stage that no longer fills half the period.
+[[fault]]
+name = "stages_spef_femtofarads"
+build = '''sed -i 's/^\(\*C_UNIT [0-9.]*\) PF$/\1 FF/' $build/views/echo_canceller_slow.spef && grep -q '^\*C_UNIT [0-9.]* FF$' $build/views/echo_canceller_slow.spef'''
+command = "make stages BUILD_DIR=$build"
+says = "FAIL"
+needs = ["$build/views/echo_canceller_slow.spef", "$build/final/final.def"]
+
+[[fault]]
+name = "clone_table_copies"
+build = '''awk '!done && NF == 5 && $1 != "register" { $3 += 1; done = 1 } 1' $build/clone/clone_report.txt > $build/clone/damaged.txt && mv $build/clone/damaged.txt $build/clone/clone_report.txt'''
+command = "make -o $build/final/final.odb check-clones BUILD_DIR=$build"
+says = "check_clones: FAIL"
+needs = ["$build/final/final.def"]
+
+[[fault]]
+name = "clone_copy_removed"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --remove-first '.*_clone0'"
+command = "make -o $build/final/final.odb check-clones BUILD_DIR=$build"
+says = "check_clones: FAIL"
+needs = ["$build/final/final.def"]
+
+[[fault]]
+name = "floorplan_macro_flipped"
+build = "python3 tests/faults/damage_def.py $build/clone/clone.def --flip u_bulk_delay.u_macro"
+command = "make -o $build/route/route.odb check-floorplan BUILD_DIR=$build"
+says = "u_bulk_delay in the north row is FS"
+needs = ["$build/clone/clone.def", "$build/scan/scan.def"]
+
+[[fault]]
+patch = "tests/faults/model_truncated_u.patch"
+command = "make model-check BUILD_DIR=$build"
+says = "FAIL formulas"
+
+[[fault]]
+patch = "tests/faults/model_id_version.patch"
+command = "make cases-check BUILD_DIR=$build"
+says = "diff -r tests/cases/"
+
+[[fault]]
+name = "topmetal2_strap"
+build = "python3 tests/faults/draw_topmetal2.py $build/final/final.gds"
+command = "make -o $build/final/final.gds topmetal2 BUILD_DIR=$build"
+says = "FAIL: TM2.bR"
+needs = ["$build/final/final.gds"]
+
+[[fault]]
+name = "route_report_antenna"
+build = "sed -i 's/^antenna violations 0$/antenna violations 1/' $build/final/route_checks.rpt && grep -q '^antenna violations 1$' $build/final/route_checks.rpt"
+command = "make -o $build/final/final.odb check-route BUILD_DIR=$build MAKEFLAGS='-o $build/final/final.odb'"
+says = "antenna violations: 1"
+
+[[fault]]
+name = "route_report_no_count"
+build = "sed -i '/^unrouted nets /d' $build/final/route_checks.rpt"
+command = "make -o $build/final/final.odb check-route BUILD_DIR=$build MAKEFLAGS='-o $build/final/final.odb'"
+says = "no count of unrouted nets"
+
+[[fault]]
+name = "equivalence_gate_changed"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --master sg13g2_nand2_1 sg13g2_nor2_1"
+command = "make -o $build/final/final.odb equivalence BUILD_DIR=$build THREADS=4"
+says = "equivalence: FAIL, the synthesis netlist and final differ"
+needs = ["$build/final/final.def", "$build/synth/synth.v", "$build/synth/stages/*"]
