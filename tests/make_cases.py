@@ -486,6 +486,60 @@ def clips(r, y):
     return any(not -8192 <= 4 * part - estimate <= 8191 for part, estimate in zip(r, y))
 
 
+def estimate(model, s):
+    """Rounded estimate y(s), complete once the model has stepped cycle s - 2."""
+    if s < INIT_CYCLES:
+        return (0, 0)
+    slot = s & 31
+    return (round_shift(model.sum_i[slot], 13), round_shift(model.sum_q[slot], 13))
+
+
+def exact_difference(y, part, difference):
+    """Receive sample giving exactly difference in one part and a small one in the other, or None."""
+    r = [max(-2048, min(2047, (estimate + 2) >> 2)) for estimate in y]
+    if (difference + y[part]) % 4:
+        return None
+    r[part] = (difference + y[part]) // 4
+    other = 1 - part
+    if not -2048 <= r[part] <= 2047 or not -8192 <= 4 * r[other] - y[other] <= 8191:
+        return None
+    return tuple(r)
+
+
+def boundary(case, epoch, first, last, target=None, search_end=None, placed=None):
+    """Receive samples of cycles first to last - 1 that count no clip, but for one target.
+
+    The target (part, difference) goes to the first cycle before search_end
+    whose estimate allows the difference exactly, because 4 r steps by 4.
+    Its clip cycle, part, difference and estimate are added to placed.
+    """
+    start = case.start(epoch)
+    found = []
+    for c in range(first, last):
+        t = start + c
+
+        # rx_valid is set here rather than before the run, so that the draw
+        # of garbage for invalid slots stays as it was.
+        def choose(model, t=t, c=c, s=c + 1):
+            y = estimate(model, s)
+            r = None
+            if target is not None and not found and c < search_end:
+                r = exact_difference(y, *target)
+            if r is not None:
+                case.rx_valid[t] = 1
+                found.append(s + 1)
+                want = not -8192 <= target[1] <= 8191
+                placed.append((s + 1, target[0], target[1], y[target[0]]))
+            elif case.rx_valid[t]:
+                r = receive_for(y, False, (int(case.rx[t].real), int(case.rx[t].imag)))
+                want = False
+            else:
+                return
+            case.rx[t] = complex(*r)
+            case.steered.append((epoch, s + 1, want, clips(r, y)))
+        case.at(epoch, c, choose)
+
+
 def receive_for(y, clip, r):
     """Receive sample near r whose subtraction from the rounded estimate y clips or not."""
     r = list(r)
@@ -515,10 +569,7 @@ def steer(case, epoch, first, last, wanted):
         case.rx_valid[t] = 0 if want == "hidden" else 1
 
         def choose(model, t=t, s=c + 1, want=want):
-            slot = s & 31
-            y = (round_shift(model.sum_i[slot], 13), round_shift(model.sum_q[slot], 13))
-            if s < INIT_CYCLES:
-                y = (0, 0)
+            y = estimate(model, s)
             r = receive_for(y, want is not False, (int(case.rx[t].real), int(case.rx[t].imag)))
             case.rx[t] = complex(*r)
             case.steered.append((epoch, s + 1, want, clips(r, y)))
@@ -772,9 +823,32 @@ def case_registers():
     c = clip_access(case, slot, 0, slot + 4)
     plan.update(clip_pattern(counting, c + 4, hidden=0.1, idle=0.2, want=True))
     steer(case, 0, first - 2, c + 2, plan.get)
+
+    # Samples at the limits of the 14-bit range and one step outside, in I
+    # and in Q apart, each followed by a read. After the clear only these
+    # can count, so the reads step 0, 0, 1, 1 and so on.
+    c += 2
+    cleared = case.write(0, c, CLIP_COUNT, 0, 0x3)
+    boundary(case, 0, c, cleared)
+    c = cleared
+    placed = []
+    edge_reads = []
+    for part in (0, 1):
+        for difference in (8191, 8192, -8192, -8193):
+            search_end = c + 40
+            read = case.read(0, search_end + 2, CLIP_COUNT)
+            boundary(case, 0, c, read, (part, difference), search_end, placed)
+            edge_reads.append(case.ops[-1])
+            c = read
     assert start + c < case.n - 100
     case.run()
     assert case.model.table(450) == (16384, 0)
+
+    assert len(placed) == 8, placed
+    assert [op.rdata for op in edge_reads] == [0, 1, 1, 2, 2, 3, 3, 4], [op.rdata for op in edge_reads]
+    for (cycle, part, difference, y), op in zip(placed, edge_reads):
+        case.notes.append(f"{'IQ'[part]} {difference:+d} at cycle {cycle} (y {y}), read {op.rdata}"
+                          f" at cycle {op.handshake - start + 1}")
     return case
 
 
