@@ -19,6 +19,9 @@ threads=${THREADS:-8}
 [ "$threads" -gt 8 ] && threads=8
 budget=${EQUIVALENCE_BUDGET:-1800}
 stages=${EQUIVALENCE_STAGES:-$SYNTH_DIR/stages}
+# A layout made by a functional change implements the released netlist with
+# the change's cones, which the layout step is proved against instead.
+layout_netlist=${EQUIVALENCE_LAYOUT_NETLIST:-$SYNTH_NETLIST}
 
 # LAYOUT
 # The latest stage of the flow is taken unless a DEF is named.
@@ -46,7 +49,7 @@ for job in rtl layout copies; do
 done
 echo "equivalence: $layout against the RTL in $work"
 
-for input in $RTL_FILES $SLOW_LIB_FILES $MACRO_SLOW_LIB_FILES "$SYNTH_NETLIST"; do
+for input in $RTL_FILES $SLOW_LIB_FILES $MACRO_SLOW_LIB_FILES "$SYNTH_NETLIST" "$layout_netlist"; do
     [ -s "$input" ] || fail "missing $input"
 done
 [ -s "$stages/hints.lec" ] || fail "no synthesis stages in $stages (synthesize -stages)"
@@ -57,7 +60,8 @@ cp "$layout" "$work/layout/inputs/layout.def" || fail "cannot copy $layout"
 # The RTL ties the scan outputs to zero, so they come off every netlist.
 python3 "$here/ports.py" "$SYNTH_NETLIST" "$work/rtl/inputs/synth.v" --remove-output scan_out \
     || fail "cannot take scan_out off $SYNTH_NETLIST"
-cp "$work/rtl/inputs/synth.v" "$work/layout/inputs/synth.v"
+python3 "$here/ports.py" "$layout_netlist" "$work/layout/inputs/synth.v" --remove-output scan_out \
+    || fail "cannot take scan_out off $layout_netlist"
 
 # LAYOUT NETLIST
 netlists=$work/layout/inputs
