@@ -33,6 +33,9 @@ BASE_RTL_DIR = $(BASE_DIR)/rtl
 BASE_RTL_FILES = $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(RTL_FILES))
 BASE_FINAL_DB = $(BASE_DIR)/final/final.odb
 PLACED_STAGE = $(ROUTE_DB)
+# The released synthesis netlist with the change's cones, which the layout
+# now implements.
+ECO_NETLIST = $(BUILD_DIR)/route/synth.v
 SIGNOFF_CONFIG = $(ECO_CHANGE)/$(DESIGN).toml
 SLACK_REPORT ?= $(BUILD_DIR)/final/timing.rpt
 else
@@ -71,7 +74,7 @@ ROUTE_INPUTS = $(CTS_DB) flow/route.tcl flow/load.tcl $(FUNC_SDC) constraints/co
 ROUTE_SETTINGS = ROUTE_SETUP_MARGIN HOLD_MARGIN MACRO_HOLD_UNCERTAINTY ROUTING_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN DETAILED_ROUTE_ITERATIONS
 ifneq ($(ECO_CHANGE),)
 ROUTE_INPUTS = $(BASE_FINAL_DB) $(BASE_DIR)/final/final.v $(BASE_DIR)/clone/clone_report.txt $(BASE_DIR)/clone/scan_chains.rpt $(BASE_DIR)/clone/clone.def $(BASE_DIR)/scan/scan.def \
-    $(SYNTH_NETLIST) scripts/eco_cones.py $(ECO_CHANGE)/eco.tcl $(ECO_CHANGE)/registers.txt flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
+    $(SYNTH_NETLIST) $(BASE_DIR)/synth/synth.v scripts/eco_cones.py scripts/eco_netlist.py $(ECO_CHANGE)/eco.tcl $(ECO_CHANGE)/registers.txt flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
 ROUTE_SETTINGS = ECO_CHANGE ECO_BUFFER BASE_DIR PLACE_DENSITY ROUTE_SETUP_MARGIN CELL_LEF MACRO_LEF SLOW_LIB_FILES FAST_LIB_FILES MACRO_SLOW_LIB_FILES MACRO_FAST_LIB_FILES FILL_CELLS SCAN_ENABLE_PORT CORE_CLOCK_PORT AXI_CLOCK_PORT MAX_FANOUT CLONE_SINK_LIMIT CLOCK_GATE_CELL DETAILED_ROUTE_ITERATIONS
 endif
 ECO_INPUTS = $(ROUTE_DB) flow/eco.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
@@ -154,6 +157,8 @@ $(ROUTE_DB): $(HASH_DIR)/route.sha $(SYNTH_NETLIST)
 	python3 scripts/eco_cones.py --synth $(SYNTH_NETLIST) --layout $(BASE_DIR)/final/final.v \
 	    --registers $(ECO_CHANGE)/registers.txt --lef $(CELL_LEF) $(MACRO_LEF) \
 	    --liberty $(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES) --out $(@D)/cones.txt 2>&1 | tee $(LOG_DIR)/cones.log
+	python3 scripts/eco_netlist.py --netlist $(BASE_DIR)/synth/synth.v --cones $(@D)/cones.txt \
+	    --lef $(CELL_LEF) $(MACRO_LEF) --liberty $(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES) --out $(ECO_NETLIST) 2>&1 | tee $(LOG_DIR)/eco_netlist.log
 	BASE_DIR=$(BASE_DIR) ECO_CONES=$(@D)/cones.txt $(LAYOUT_RUN) $(ECO_CHANGE)/eco.tcl 2>&1 | tee $(LOG_DIR)/route.log
 	@test -s $@
 	mkdir -p $(BUILD_DIR)/scan && cp $(BASE_DIR)/scan/scan.def $(BUILD_DIR)/scan/scan.def
@@ -263,7 +268,7 @@ scan-shift: $(if $(ECO_CHANGE),$(FINAL_DB),$(CLONE_DB))
 # EQUIVALENCE
 equivalence: $(FINAL_DB)
 	@mkdir -p $(LOG_DIR)
-	tools/equivalence.sh 2>&1 | tee $(LOG_DIR)/equivalence.log
+	$(if $(ECO_CHANGE),EQUIVALENCE_LAYOUT_NETLIST=$(ECO_NETLIST)) tools/equivalence.sh 2>&1 | tee $(LOG_DIR)/equivalence.log
 
 # HAND-OFF VIEWS
 VIEWS_DIR = $(BUILD_DIR)/views

@@ -200,3 +200,92 @@ is not part of the repository. Its findings follow.
      - Specification, Delay lines and offsets.
      - Documents only.
 
+
+Clip count
+----------
+
+The clip count and the ID revision 2 were reviewed from the requirements,
+the specification and the RTL change alone, by a reviewer with no part in
+the change, who worked the count's limit, a clear against an increment, the
+strobes, each reset alone, scan mode and the read path between the clocks
+through the text and the RTL. Where a case holds, the row says so and names
+the test that pins it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A clear that acts in two core cycles would lose a clipped sample at
+       the outputs in cycle ``c + 5``, so the count would read 0 where the
+       interface says 1. The review could not see the write enable.
+     - holds
+     - The clear is qualified by the write enable, which is high in the
+       first core cycle of the commit only.
+     - Bench run ``registers``: clears meeting a clip in ``c + 5`` only
+       (reads 1), in ``c + 4`` only (0), in both (1) and in neither (0).
+   * - 21
+     - The change came with no model or bench of the count, and the bench
+       still expected revision 1.
+     - high
+     - The model gains the count, the clear and revision 2, with a check of
+       its own; the cases exercise every rule of the count.
+     - ``make model-check`` (the clip check fails on a model that clears to
+       zero, has no hold, ignores ``out_valid`` or clears on any strobe),
+       ``make cases-check`` and the bench runs below.
+   * - 22
+     - The text called the count undefined after scan mode while the core
+       reset that leaving scan mode needs clears it.
+     - low
+     - Specification, Modes: the reset after scan mode clears the count.
+     - Documents only; the reset itself is covered by ``reset_core``.
+   * - 23
+     - The range that counts as a clip was not pinned at its limits, so a
+       flag off by one at 8191, 8192, -8192 or -8193 would pass.
+     - medium
+     - None needed in the RTL.
+     - Bench run ``registers``: samples whose difference is exactly 8191,
+       8192, -8192 and -8193 in I and then in Q, each followed by a read
+       (0, 1, 1, 2, 2, 3, 3, 4). Flags off by one at each limit, tried by
+       hand, fail the read after their sample.
+   * - 24
+     - The clip count section sat between the latency text and the stage
+       table that text introduces, and a sentence of the core reset case
+       took the core reset as its subject.
+     - low
+     - Specification, Clip count, and interface, Core reset during a
+       transfer.
+     - Documents only.
+   * - 25
+     - The edge at which an AXI reset starts to drop a clear is not named at
+       the ports.
+     - low
+     - The interface keeps the rule for every write (accepted less than two
+       edges before the synchronized reset appears) and adds that a dropped
+       clear leaves the count counting.
+     - Bench run ``reset_axi``: an AXI reset at offsets 0 to 3 of a clear,
+       dropped at 0 and 1, acting at 2 and 3.
+   * - 26
+     - The clip flag crosses the 3.9 mm strip into a 16-bit increment in
+       one cycle.
+     - medium
+     - I and Q are flagged at their own subtractions, and the valid terms
+       come from ``error_valid``, so each flag waits on nothing from afar;
+       the count takes the whole next cycle.
+     - Sign-off ``slack`` on the ECO layout (run record: clip count ECO).
+   * - 27
+     - The count at 0xFFFE and 0xFFFF, a clear at 0xFFFF, the strobes,
+       reserved bits, 0x018 and 0x01C, a read and a clear at one edge, each
+       reset alone with a clear in flight, samples with ``out_valid`` low and
+       before ``init_done``, and ID revision 2.
+     - holds
+     - None needed.
+     - Bench runs ``fullscale`` (65,535 clips to the hold, then a clear
+       there), ``registers`` (strobes, one edge, revision, responses),
+       ``reset_core`` and ``reset_axi`` (each reset alone in traffic and an
+       access in the first accepting cycle after it).

@@ -94,6 +94,11 @@ def read_netlist(path):
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*(%s)?\s*\)" % IDENTIFIER, connections):
             if net:
                 pins[pin] = clean(net)
+        # A bus pin takes a concatenation, most significant bit first.
+        for pin, bits in re.findall(r"\.(\w+)\s*\(\s*\{(.*?)\}\s*\)", connections, re.S):
+            nets = re.findall(IDENTIFIER + r"|1'b[01]", bits + " ")
+            for index, net in enumerate(reversed(nets)):
+                pins["%s[%d]" % (pin, index)] = clean(net)
         cells[clean(name)] = (master, pins)
     return ports, aliases, cells
 

@@ -8,11 +8,6 @@ related_clocks = [["core_clk", "axi_clk"]]
 [vars]
 build = "build/echo_canceller"
 
-[files]
-synth = "$build/synth/synth.v"
-def = "$build/final/final.def"
-gds = "$build/final/final.gds"
-
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]

@@ -1,5 +1,10 @@
 include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml"]
 
+[files]
+synth = "$build/synth/synth.v"
+def = "$build/final/final.def"
+gds = "$build/final/final.gds"
+
 # FAULTS
 
 [[fault]]
