@@ -235,7 +235,7 @@ says = "no count of unrouted nets"
 name = "equivalence_gate_changed"
 build = "python3 tests/faults/damage_def.py $build/final/final.def --master sg13g2_nand2_1 sg13g2_nor2_1"
 command = "make -o $build/final/final.odb equivalence BUILD_DIR=$build THREADS=4"
-says = "equivalence: FAIL, the synthesis netlist and final differ"
+says = "equivalence: FAIL, the change's netlist and final differ"
 needs = ["$build/final/final.def", "$build/synth/synth.v", "$build/synth/stages/*", "$build/route/synth.v"]
 
 # The released RTL must come back from the change's patch exactly.
