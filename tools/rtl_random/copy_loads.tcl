@@ -4,9 +4,15 @@
 #   OUT_DEF   DEF to write
 #   PATTERN   regular expression: move the copies of sources whose names match
 #   KEEP      or a file of copy names, one a line: move every other copy
+#   UNLOCK    1: first clears do-not-touch on every cell, as a layout made by
+#             a functional change marks all its released cells
 # Loads on cells marked do-not-touch (the scan port buffers) stay where they are.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
+if {[info exists ::env(UNLOCK)] && $::env(UNLOCK)} {
+    foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+    foreach net [$block getNets] { $net setDoNotTouch 0 }
+}
 
 set keep [dict create]
 if {[info exists ::env(KEEP)]} {
