@@ -395,3 +395,14 @@ signoff: $(FINAL_GDS)
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+# The worst paths into and out of each register that the change added, on the
+# hand-off views at both corners.
+.PHONY: new-register-paths
+NEW_REGISTERS ?= u_canceller_output.clipped_* u_control_registers.clip_count*
+new-register-paths:
+	@test -s $(VIEWS_DIR)/$(DESIGN).v || { echo "new-register-paths: no views in $(VIEWS_DIR), run make views first"; exit 1; }
+	PATHS_LIBERTY="$(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES)" PATHS_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) PATHS_REGISTERS="$(NEW_REGISTERS)" \
+	    PATHS_REPORT=$(BUILD_DIR)/final/new_registers_slow.rpt sta -no_init -no_splash -exit scripts/new_register_paths.tcl 2>&1 | tail -n 1
+	PATHS_LIBERTY="$(FAST_LIB_FILES) $(MACRO_FAST_LIB_FILES)" PATHS_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) PATHS_REGISTERS="$(NEW_REGISTERS)" \
+	    PATHS_REPORT=$(BUILD_DIR)/final/new_registers_fast.rpt sta -no_init -no_splash -exit scripts/new_register_paths.tcl 2>&1 | tail -n 1

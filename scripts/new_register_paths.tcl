@@ -1,0 +1,28 @@
+# NEW REGISTER PATHS
+# Times the hand-off netlist at one corner with that corner's SPEF and reports
+# the worst setup and hold path into and out of each register of a change.
+foreach lib $::env(PATHS_LIBERTY) { read_liberty $lib }
+read_verilog $::env(VIEWS_DIR)/$::env(DESIGN).v
+link_design $::env(DESIGN)
+read_sdc $::env(VIEWS_DIR)/$::env(DESIGN)_func.sdc
+read_spef $::env(VIEWS_DIR)/$::env(DESIGN)_$::env(PATHS_CORNER).spef
+
+set registers {}
+foreach pattern $::env(PATHS_REGISTERS) {
+    set found [get_cells -quiet $pattern]
+    if {![llength $found]} { puts "new_register_paths: FAIL, $pattern matches no cell"; exit 1 }
+    lappend registers {*}$found
+}
+set report [open $::env(PATHS_REPORT) w]
+puts $report [format "%-52s %9s %9s %9s %9s" register "setup in" "setup out" "hold in" "hold out"]
+foreach register $registers {
+    set name [get_full_name $register]
+    set figures {}
+    foreach {kind direction} {max to max from min to min from} {
+        set paths [find_timing_paths -path_delay $kind -$direction $register -group_path_count 1]
+        lappend figures [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    puts $report [format "%-52s %9s %9s %9s %9s" $name {*}$figures]
+}
+close $report
+puts "new_register_paths: [llength $registers] registers in $::env(PATHS_REPORT)"
