@@ -53,7 +53,15 @@ row    layout                                                       seed     ran
        (51 cells added)
 17     1, the pair weights' sinks split so that the copy alone      default  23 differences: ``gain_i``, ``gain_q``, cycle 0
        feeds ``gain_i`` and the source alone ``gain_q`` (67 pins)
+18     release 1.2 (the clip count ECO), as built                   default  35 differences: ``gain_i`` first, cycle 0
+19     18, the loads of the gain update's 20 copies moved, as row   default  0 differences
+       14 (82 loads, ``UNLOCK=1``)
+20     as row 19                                                    2        0 differences
 =====  ===========================================================  =======  ================================================
+
+Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
+marked do-not-touch; ``UNLOCK=1`` clears that on the scratch copy before the
+loads move.
 
 The four failing runs of row 13 kept these copies:
 
