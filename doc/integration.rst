@@ -28,21 +28,28 @@ directions, which gives 0.3 ns for setup and 0.15 ns for hold between
 Cell and net delays carry 5% on-chip variation.
 
 The block's own trees start at the two pins. Their insertion delay, the mean
-arrival at the registers in the sign-off run of release 1.1 (run record:
-release 1.1), is:
+arrival at the registers in the sign-off run of release 1.2 (run record:
+release 1.2), is:
 
 ==============  ==========  ==========  ==========
 clock           slow (ns)   typical     fast
 ==============  ==========  ==========  ==========
-``core_clk``    1.739       1.090       0.722
+``core_clk``    1.740       1.091       0.723
 ``axi_clk``     1.726       1.077       0.726
 ==============  ==========  ==========  ==========
 
-The same run gives 0.169 ns of skew inside the block, and the registers at
-the ports arrive within 0.066 ns of the mean in the functional mode. The
-leaves of the release 1.1 tree are small buffers (specification, Clock tree),
-so the skew is about twice that of release 1.0 (0.086 ns) at the same
-latency.
+The same run gives 0.175 ns of skew inside the block (0.169 ns in release
+1.1, whose tree the ECO kept), and the registers at the ports arrive within
+0.095 ns of the mean in the functional mode. The leaves of the tree are
+small buffers (specification, Clock tree), so the skew is about twice that
+of release 1.0 (0.086 ns) at the same latency.
+
+For a chip-level path into or out of the block, the Liberty views already
+hold each port register's own arrival, so the skew inside the block costs a
+chip path only the spread of the port registers about the mean. That spread
+is the 0.095 ns above, which the block's port budgets were met with; a chip
+path that is timed against the mean latency alone should keep that much of
+its setup and hold margin for it.
 
 Resets
 ------
@@ -78,9 +85,9 @@ The block is timed against the outside delays below. Each is the largest
 delay that the chip may spend outside the block, counted from the clock's
 mean arrival at the block's registers, not from the clock pin. The least
 outside delay is 0 ns on every port, so the block meets hold even when the
-chip adds no delay outside. In release 1.1 the closest port is
+chip adds no delay outside. In release 1.2 the closest port is
 ``scan_in[7]``, into the first stage of the AXI reset synchronizer, with
-0.097 ns of hold at the fast corner.
+0.098 ns of hold at the fast corner.
 The budgets are those of ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, and sign-off compares them with the locked limits.
 
@@ -163,9 +170,9 @@ Below them the grid has horizontal Metal5 straps and Metal1 rails. Signals
 use Metal1 to Metal5.
 
 At the typical corner, in the functional mode and on the testbench's
-sustained workload, the block draws 138.6 mW in release 1.1 (175.6 mW in
-release 1.0). The SRAMs take 26.3 mW of it, the flops 49.9 mW and the clock
-tree 13.7 mW (run record: power recovery).
+sustained workload, the block draws 139.3 mW in release 1.2 (138.6 mW in
+release 1.1, 175.6 mW in release 1.0). The SRAMs take 26.3 mW of it, the
+flops 50.0 mW and the clock tree 14.0 mW (run record: release 1.2).
 
 TopMetal2
 ~~~~~~~~~
@@ -199,9 +206,10 @@ VSS      17.3 to 3817.3, 39 straps            75 to 775, 8 straps           312
 
 The analysis is static, with ideal supplies at the feed points and the
 power of the sign-off workload. The specification allows 3% on each rail. On
-the released layout, at the assumed pitch, the whole sign-off run reads
-0.066% on VDD and 0.062% on VSS at 138.6 mW (run record: release 1.1). The
-table shows what fewer feeds do on the same layout.
+the release 1.2 layout, at the assumed pitch, the whole sign-off run reads
+0.066% on VDD and 0.062% on VSS at 139.3 mW (run record: release 1.2). The
+table shows what fewer feeds do on the release 1.1 layout, whose grid the
+ECO kept.
 
 =========  ===============  =================  =================
 pitch      points per net   VDD drop           VSS drop
@@ -211,7 +219,8 @@ pitch      points per net   VDD drop           VSS drop
 400 um     20               0.293% (3.52 mV)   0.227% (2.73 mV)
 =========  ===============  =================  =================
 
-The 100 um row is the whole sign-off run of release 1.1. The other rows come
+The 100 um row is the whole sign-off run of release 1.1, which read the same
+figures as release 1.2. The other rows come
 from the IR check alone on the same layout, with a scratch copy of the
 sign-off configuration whose feed points were written with ``--pitch 200`` or
 ``--pitch 400``, as in the run record on IR drop against the chip's feed
@@ -229,18 +238,23 @@ Scan
 The block is full scan. Every flip-flop is a scan flop on one of eight
 chains, chain n running from ``scan_in[n]`` to ``scan_out[n]``. The lengths
 are those of the released layout, as the stitching after the cloning stage
-reports them (``clone/scan_chains.rpt`` of the build). ``make scan-shift``
+and the ECO's own stitching report them (``clone/scan_chains.rpt`` of the
+build). ``make scan-shift``
 shifts a pattern through every chain of the routed netlist at these lengths.
 
 =========  ==================  =======
 chain      clock               flops
 =========  ==================  =======
 0, 1, 2    ``clk``             756
-4, 5       ``clk``             756
+5          ``clk``             756
 3, 6       ``clk``             757
+4          ``clk``             774
 7          ``s_axi_aclk``      76
-total                          5,370
+total                          5,388
 =========  ==================  =======
+
+Release 1.2 put the clip count's 18 flops on chain 4, the core chain nearest
+to them, so chain 4 is 18 flops longer than in release 1.1.
 
 No chain changes clock. To shift, the tester holds ``scan_mode`` and
 ``scan_en`` high and runs both clocks at the shift period. ``scan_mode``
@@ -294,33 +308,37 @@ model of the macro.
 Later changes
 -------------
 
-The signed-off layout is frozen. A later functional or metal-only change
-will be made on its routed database rather than by running the flow again
-from the RTL, so that everything the change does not need keeps its cells and
-wires. None of this is built yet.
+A released layout is not laid out again for a later change. The change is
+made on its routed database, so that everything the change does not need
+keeps its cells and wires. Each change has a folder under ``eco/`` holding
+the RTL patch against the released commit (written by
+``scripts/eco_patch.sh`` with the checksums of the released RTL), the list
+of registers whose next state changes, the script that edits the database
+and its own sign-off configuration. ``rtl/`` holds the changed RTL, and make
+gets the released RTL back by applying the patch in reverse.
 
-Each change will get a folder of its own under ``eco/``, holding:
+For a functional change the steps are those of the clip count, release 1.2
+(run record: clip count ECO):
 
-* for a functional change, a patch of the RTL. Make applies it to a copy of
-  the RTL in the build folder and synthesizes that copy, so the committed RTL
-  stays as it was frozen.
-* a script that edits the frozen database
-* its own sign-off configuration
+* synthesis of the changed RTL with the released run's operator choices;
+* the new registers and the fan-in cones of the changed ones, taken from
+  that netlist (``scripts/eco_cones.py``) down to registers, ports, SRAM
+  pins and nets that also feed an unchanged register;
+* the same edit made in the released synthesis netlist
+  (``scripts/eco_netlist.py``), the netlist the new layout implements;
+* the edit of the released final database, with released nets isolated
+  behind a buffer, new cells placed, sized and buffered with every released
+  cell and net held, new flops on the nearest chain and leaf, and only the
+  touched nets routed again;
+* the ECO stage and the final stage as in a normal build, with the released
+  cells fixed and kept.
 
-A functional change copies the fan-in cones of the changed registers from the
-new synthesis netlist into the database (register names match, gate and net
-names do not) and removes the gates left driving nothing. A metal-only change
-only rewires cells that are already placed, tie cells included, because the
-layout holds no spare cells. Both then route the touched nets as the ECO stage
-does: unchanged cells are locked, the wires of every net whose pins changed or
-moved are removed, and global routing runs incrementally before detailed
-routing. The ECO stage and the final stage then run on the result as in a
-normal build.
+A metal-only change would only rewire cells already placed, tie cells
+included, because the layout holds no spare cells.
 
-The configuration includes the block's limits unchanged, and its design
-description lists the patched copy of the RTL. For a functional change the
-new synthesis netlist is its ``synth`` file. A ``[frozen]`` table compares the
-final layout with the signed-off DEF:
+The configuration includes the block's limits unchanged. Its synthesis
+netlist is the released one with the change's cones, and a ``[frozen]``
+table compares the final layout with the released DEF:
 
 ==========  ==============================================  =========================
 change      ``keep``                                        ``except``, ``layers``
@@ -332,4 +350,4 @@ metal-only  ``ports``, ``pins``, ``pin_order``,             the metal and via la
 ==========  ==============================================  =========================
 
 The check records the cells added, removed, resized and moved and the nets
-rerouted, which the change's run record then quotes.
+rerouted, which the change's run record quotes.

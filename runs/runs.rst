@@ -5,7 +5,9 @@ One row for each recorded run, newest last. Slack is at the worst corner and
 area is the standard cells' without fill. Slack is sign-off's where the run
 had a sign-off timing check, and the router's own reading otherwise
 (clone-pairing, and eco-test's table). The rtl-random-runs row gives the
-release 1.1 layout's figures; its scratch copies were not timed. Overflow
+release 1.1 layout's figures; its scratch copies were not timed, and its
+rows for release 1.2 were added later. The clip-count-eco row is the
+working build of the ECO. Overflow
 counts the global-route edges over their tracks, not over the adjusted
 capacity.
 
@@ -24,4 +26,5 @@ release-1.0       sign-off (PASS)   +0.124     0          +0.058     0          
 power-recovery    sign-off checks   +0.191     0          +0.097     0           not run  1.28
 release-1.1       sign-off (OPEN)   +0.191     0          +0.097     0           0        1.28
 rtl-random-runs   RTL comparison    +0.191     0          +0.097     0           not run  1.28
+clip-count-eco    sign-off (OPEN)   +0.176     0          +0.097     0           0        1.29
 ================  ================  =========  =========  =========  ==========  =======  ==========
