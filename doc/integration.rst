@@ -5,7 +5,9 @@ Integration notes
 as a 5:1 strip between the transmit front end to the north and the receive
 front end to the south. This note lists what the chip must provide and what
 the block's views assume. The port list and the register map are in the
-interface specification.
+interface specification. Release 1.2 adds CLIP_COUNT at 0x014, where earlier
+releases answer SLVERR, and reads revision 2 in the ID register; software
+can tell the two apart by that field.
 
 Clocks
 ------
