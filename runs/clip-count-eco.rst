@@ -121,7 +121,12 @@ Verdict
     PASS  faults       15 of 15 items passed, 134 s
     SIGNOFF OPEN echo_canceller (not signed off): 30 passed; open: rtl; not applicable: rebuilt, levels, record
 
-Every own check passed in the same run. The random runs of ``rtl`` report
+Every own check passed in the same run. The strict antenna reading of the
+ECO layout's GDS (``make strict-antenna``, 23 minutes) found 0 markers::
+
+    strict antenna reading of build/echo_canceller/final/final.gds: 0 markers
+
+ The random runs of ``rtl`` report
 35 differences, the first in ``gain_i`` of the input FIR update in cycle 0,
 as on release 1.1. With the loads of the gain update's 20 copies moved to
 their sources on a scratch copy of this layout
