@@ -127,10 +127,11 @@ ECO layout's GDS (``make strict-antenna``, 23 minutes) found 0 markers::
     strict antenna reading of build/echo_canceller/final/final.gds: 0 markers
 
 The random runs of ``rtl`` report 35 differences, the first in ``gain_i`` of
-the input FIR update in cycle 0, as on release 1.1. With the loads of the gain update's 20 copies moved to
-their sources on a scratch copy of this layout
-(``tools/rtl_random/compare.sh`` with ``copy_loads.tcl``, ``UNLOCK=1``), the
-comparison passes; that row is in the run record of the RTL comparison's
+the input FIR update in cycle 0, as on release 1.1. With the loads of the
+gain update's 20 copies moved to their sources on a scratch copy of this
+layout (``tools/rtl_random/compare.sh`` with ``copy_loads.tcl`` and
+``UNLOCK=1``), the comparison passes under the default draw and with
+``--seed 2``; those rows are in the run record of the RTL comparison's
 random runs.
 
 What was not run or is weak
