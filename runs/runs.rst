@@ -7,7 +7,8 @@ had a sign-off timing check, and the router's own reading otherwise
 (clone-pairing, and eco-test's table). The rtl-random-runs row gives the
 release 1.1 layout's figures; its scratch copies were not timed, and its
 rows for release 1.2 were added later. The clip-count-eco row is the
-working build of the ECO. Overflow
+working build of the ECO, and release-1.2 its clean build, with the same
+layout. Overflow
 counts the global-route edges over their tracks, not over the adjusted
 capacity.
 
@@ -27,4 +28,5 @@ power-recovery    sign-off checks   +0.191     0          +0.097     0          
 release-1.1       sign-off (OPEN)   +0.191     0          +0.097     0           0        1.28
 rtl-random-runs   RTL comparison    +0.191     0          +0.097     0           not run  1.28
 clip-count-eco    sign-off (OPEN)   +0.176     0          +0.097     0           0        1.29
+release-1.2       sign-off (OPEN)   +0.176     0          +0.097     0           0        1.29
 ================  ================  =========  =========  =========  ==========  =======  ==========
