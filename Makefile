@@ -10,6 +10,7 @@ LOG_DIR = $(BUILD_DIR)/logs
 FLOORPLAN_DB = $(BUILD_DIR)/floorplan/floorplan.odb
 SCAN_DB = $(BUILD_DIR)/scan/scan.odb
 GRID_DB = $(BUILD_DIR)/grid/grid.odb
+SPARES_DB = $(BUILD_DIR)/spares/spares.odb
 PLACE_DB = $(BUILD_DIR)/place/place.odb
 CLONE_DB = $(BUILD_DIR)/clone/clone.odb
 CTS_DB = $(BUILD_DIR)/cts/cts.odb
@@ -64,10 +65,12 @@ SCAN_INPUTS = $(FLOORPLAN_DB) flow/scan.tcl flow/load.tcl
 SCAN_SETTINGS = SCAN_ENABLE_PORT
 GRID_INPUTS = $(SCAN_DB) flow/power_grid.tcl flow/load.tcl
 GRID_SETTINGS = RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH MACRO_STRAP_M5_WIDTH MACRO_STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH MACRO_HALO
-PLACE_INPUTS = $(GRID_DB) flow/place.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc
-PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN DONT_USE_CELLS WIRE_RC_FILE
-CLONE_INPUTS = $(PLACE_DB) flow/clone.tcl flow/load.tcl
-CLONE_SETTINGS = CLONE_SINK_LIMIT PORT_BUFFER SETUP_MARGIN SCAN_SYNCHRONIZER_INPUTS SCAN_CHAINS SCAN_AXI_CHAINS CORE_CLOCK_PORT AXI_CLOCK_PORT
+SPARES_INPUTS = $(GRID_DB) flow/spares.tcl flow/load.tcl
+SPARES_SETTINGS = SPARE_PREFIX SPARE_DISTANCE SPARE_ROW_A SPARE_ROW_B SPARE_TIE SPARE_AREA_LIMIT TIE_FANOUT
+PLACE_INPUTS = $(SPARES_DB) flow/place.tcl flow/ties.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc
+PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN DONT_USE_CELLS WIRE_RC_FILE SPARE_PREFIX TIE_FANOUT TIE_DISTANCE
+CLONE_INPUTS = $(PLACE_DB) flow/clone.tcl flow/ties.tcl flow/load.tcl
+CLONE_SETTINGS = SPARE_PREFIX TIE_FANOUT TIE_DISTANCE CLONE_SINK_LIMIT PORT_BUFFER SETUP_MARGIN SCAN_SYNCHRONIZER_INPUTS SCAN_CHAINS SCAN_AXI_CHAINS CORE_CLOCK_PORT AXI_CLOCK_PORT
 CTS_INPUTS = $(CLONE_DB) flow/cts.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
 CTS_SETTINGS = FAST_LIB_FILES MACRO_FAST_LIB_FILES MAX_FANOUT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFERS CTS_TOOL_OPTIONS CTS_SMALL_BUFFER CLOCK_DELAY_BUFFER CLOCK_DELAY_LIMIT CLOCK_BALANCE_TOLERANCE CLOCK_GATE_CELL ROUTE_SETUP_MARGIN HOLD_MARGIN MACRO_HOLD_UNCERTAINTY
 ROUTE_INPUTS = $(CTS_DB) flow/route.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
@@ -96,7 +99,8 @@ $(eval $(call stage_hash,synth,SYNTH,$(if $(ECO_CHANGE),base)))
 $(eval $(call stage_hash,floorplan,FLOORPLAN,$(SYNTH_NETLIST)))
 $(eval $(call stage_hash,scan,SCAN,$(FLOORPLAN_DB)))
 $(eval $(call stage_hash,grid,GRID,$(SCAN_DB)))
-$(eval $(call stage_hash,place,PLACE,$(GRID_DB)))
+$(eval $(call stage_hash,spares,SPARES,$(GRID_DB)))
+$(eval $(call stage_hash,place,PLACE,$(SPARES_DB)))
 $(eval $(call stage_hash,clone,CLONE,$(PLACE_DB)))
 $(eval $(call stage_hash,cts,CTS,$(CLONE_DB)))
 $(eval $(call stage_hash,route,ROUTE,$(if $(ECO_CHANGE),base $(SYNTH_NETLIST),$(CTS_DB))))
@@ -104,7 +108,7 @@ $(eval $(call stage_hash,eco,ECO,$(ROUTE_DB)))
 $(eval $(call stage_hash,final,FINAL,$(ECO_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
 
-.PHONY: all synth floorplan scan grid place clone cts route final gds picture routed-picture early signoff check-floorplan check-slack check-route check-clones scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check model-check cases-check bench ci clean FORCE
+.PHONY: all synth floorplan scan grid spares place clone cts route final gds picture routed-picture early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check model-check cases-check bench ci clean FORCE
 all: gds
 
 # SYNTHESIS
@@ -129,8 +133,13 @@ $(GRID_DB): $(HASH_DIR)/grid.sha $(SCAN_DB)
 	@mkdir -p $(LOG_DIR) $(@D)
 	$(LAYOUT_RUN) flow/power_grid.tcl 2>&1 | tee $(LOG_DIR)/grid.log
 
+spares: $(SPARES_DB)
+$(SPARES_DB): $(HASH_DIR)/spares.sha $(GRID_DB)
+	@mkdir -p $(LOG_DIR) $(@D)
+	$(LAYOUT_RUN) flow/spares.tcl 2>&1 | tee $(LOG_DIR)/spares.log
+
 place: $(PLACE_DB)
-$(PLACE_DB): $(HASH_DIR)/place.sha $(GRID_DB)
+$(PLACE_DB): $(HASH_DIR)/place.sha $(SPARES_DB)
 	@mkdir -p $(LOG_DIR) $(@D)
 	$(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log
 
@@ -262,6 +271,13 @@ eco-test: $(ROUTE_DB)
 check-clones: $(FINAL_DB)
 	python3 scripts/check_clones.py --table $(BUILD_DIR)/clone/clone_report.txt --def $(FINAL_DEF)
 
+# Spare islands within reach of every row, spare inputs on their ties, and
+# tie cells near their pins with no buffer behind them.
+check-spares: $(FINAL_DB)
+	python3 scripts/check_spares.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+	    --prefix $(SPARE_PREFIX) --distance $(SPARE_DISTANCE) --cells $(SPARE_ROW_A) $(SPARE_ROW_B) \
+	    --tie-fanout $(TIE_FANOUT) --tie-distance $(TIE_DISTANCE) 2>&1 | tee $(LOG_DIR)/check_spares.log
+
 scan-shift: $(if $(ECO_CHANGE),$(FINAL_DB),$(CLONE_DB))
 	SCAN_DEF=$(FINAL_DEF) SCAN_LOG=$(BUILD_DIR)/clone/scan_chains.rpt SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift tools/scan_shift.sh
 
@@ -357,10 +373,33 @@ bench:
 	    2>&1 | tee build/signoff/$(DESIGN).bench.log
 	@grep -q '^SIGNOFF PARTIAL' build/signoff/$(DESIGN).bench.log
 
-CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages
+CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages
 ci: final
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# EARLIER RELEASES
+# Each release is rebuilt from its own commit with that commit's flow, in a
+# folder of its own and with only the kit's settings passed on. Release 1.1's
+# final DEF is the start of the sign-off's frozen check, which keeps the
+# block's outline and pins as released.
+RELEASE_DIR = build/releases
+RELEASE_COMMIT_1.1 = 8f63921
+RELEASE_COMMIT_1.2 = b7fc26f
+RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
+FROZEN_START = $(RELEASE_DIR)/1.1/build/$(DESIGN)/final/final.def
+.PHONY: release-1.1 release-1.2
+release-1.1: $(FROZEN_START)
+	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.1 gds
+release-1.2: $(RELEASE_DIR)/1.2/Makefile
+	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.2 gds
+$(RELEASE_DIR)/%/Makefile:
+	rm -rf $(RELEASE_DIR)/$* && mkdir -p $(RELEASE_DIR)/$*
+	git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASE_DIR)/$*
+$(FROZEN_START): $(RELEASE_DIR)/1.1/Makefile
+	@mkdir -p $(LOG_DIR)
+	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.1 final 2>&1 | tee $(LOG_DIR)/release_1.1.log
+	@test -s $@
 
 # SIGN-OFF
 # The whole sign-off of the routed layout (about 20 minutes on this block), then
@@ -369,8 +408,8 @@ ci: final
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 # The views come first, since faults of the sign-off configuration damage them.
-OWN_CHECKS = check-floorplan check-route check-clones eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages model-check cases-check
-signoff: $(FINAL_GDS)
+OWN_CHECKS = check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages model-check cases-check
+signoff: $(FINAL_GDS) $(if $(ECO_CHANGE),,$(FROZEN_START))
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \
 	echo "== views"; \

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/ties.tcl
 set_thread_count $::env(THREADS)
 read_stage $::env(BUILD_DIR)/place/place.odb
 read_timing
@@ -6,6 +7,9 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set limit $::env(CLONE_SINK_LIMIT)
+
+# Copies share their sources' reset ties until the ties are grouped again.
+tie_release
 
 # SINKS
 # A register's sinks are the pins that its value reaches through buffers and
@@ -297,6 +301,7 @@ set domains [dict create $::env(CORE_CLOCK_PORT) {} $::env(AXI_CLOCK_PORT) {}]
 set first_stages {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} continue
     set port [clock_port [$inst findITerm CLK]]
     if {![dict exists $domains $port]} { error "scan flop [$inst getName] is clocked from '$port'" }
     dict lappend domains $port $inst
@@ -400,6 +405,9 @@ proc add_port_buffer {bterm} {
 foreach bterm [$block getBTerms] {
     if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} { add_port_buffer $bterm }
 }
+
+# Copies took their sources' reset ties, so the ties are grouped again.
+tie_constants
 global_connect
 
 # REPAIR
@@ -409,6 +417,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
+tie_repair
 check_placement
 
 # REPORTS
@@ -438,6 +447,7 @@ set summary [open $reports/timing.rpt w]
 puts $summary [string trim $slack]
 close $summary
 report_design_area
+report_ties $reports/ties.rpt
 
 global_connect
 check_supplies

@@ -1,6 +1,7 @@
 source flow/load.tcl
+source flow/ties.tcl
 set_thread_count $::env(THREADS)
-read_stage $::env(BUILD_DIR)/grid/grid.odb
+read_stage $::env(BUILD_DIR)/spares/spares.odb
 read_timing
 set block [ord::get_db_block]
 
@@ -14,6 +15,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # DESIGN REPAIR
 estimate_parasitics -placement
 buffer_ports
+tie_constants
 repair_design
 
 # DETAILED PLACEMENT
@@ -25,6 +27,7 @@ check_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
+tie_repair
 check_placement
 
 # REPORTS
@@ -36,6 +39,7 @@ report_checks -path_delay max -group_path_count 20 -format end > $reports/worst_
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/worst_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_design_area
+report_ties $reports/ties.rpt
 
 global_connect
 check_supplies

@@ -74,6 +74,23 @@ export MACRO_STRAP_M5_PITCH ?= 20.0
 export STRAP_TM1_WIDTH ?= 4.0
 export STRAP_TM1_PITCH ?= 50.0
 
+# SPARE CELLS
+# Islands of two rows over the standard-cell area, none farther than
+# SPARE_DISTANCE (Manhattan) from any point of a row (specification, Spare
+# cells). Their inputs are held low by tie cells of their own.
+export SPARE_PREFIX ?= spare_
+export SPARE_DISTANCE ?= 150
+export SPARE_ROW_A ?= sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_4 sg13g2_inv_1
+export SPARE_ROW_B ?= sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_or2_1 sg13g2_xnor2_1 sg13g2_a22oi_1 sg13g2_o21ai_1 sg13g2_buf_2 sg13g2_inv_1
+export SPARE_TIE ?= sg13g2_tielo
+export SPARE_AREA_LIMIT ?= 2
+
+# TIE CELLS
+# Each constant input pin is held by a tie cell within TIE_DISTANCE
+# (Manhattan) that holds at most TIE_FANOUT pins.
+export TIE_FANOUT ?= 8
+export TIE_DISTANCE ?= 80
+
 # PLACEMENT
 export PLACE_DENSITY ?= 0.70
 export SETUP_MARGIN ?= 0.0
@@ -119,7 +136,7 @@ export DETAILED_ROUTE_ITERATIONS ?= 64
 # ECO
 # The functional change that the routed layout carries, made on the released
 # layout. Empty builds the RTL as it stands through every stage.
-export ECO_CHANGE ?= eco/clip_count
+export ECO_CHANGE ?=
 # A released net that gains loads of the change drives them through this
 # buffer, whose input adds little to the released paths.
 export ECO_BUFFER ?= sg13g2_buf_2

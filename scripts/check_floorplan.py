@@ -276,7 +276,9 @@ def chains(design, cells, report):
     expected = int(setting("SCAN_CHAINS"))
     axi = {int(c) for c in setting("SCAN_AXI_CHAINS").split()}
     synchronizer_inputs = set(setting("SCAN_SYNCHRONIZER_INPUTS").split())
-    flops = {name for name, c in comps.items() if c["master"].startswith("sg13g2_sdf")}
+    # Spare flops are held in reset with their clocks tied off, on no chain.
+    spare = setting("SPARE_PREFIX")
+    flops = {name for name, c in comps.items() if c["master"].startswith("sg13g2_sdf") and not name.startswith(spare)}
     on_chain = set()
     complete = 0
     for index in range(expected):

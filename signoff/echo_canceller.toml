@@ -5,6 +5,13 @@ synth = "$build/synth/synth.v"
 def = "$build/final/final.def"
 gds = "$build/final/final.gds"
 
+# The chip's abstract of the block stays as released: release 1.1's ports,
+# pin shapes and order, and outline, which release 1.2 kept.
+[frozen]
+start = "build/releases/1.1/build/echo_canceller/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new base-layer layout of the released function, under the chip's LEF and pin plan"
+
 # FAULTS
 
 [[fault]]
