@@ -41,6 +41,8 @@ if [ $? -ne 0 ] || [ ! -s "$out/netlist.v" ]; then
     exit 2
 fi
 flops=$(grep -c -E '^ *sg13g2_sdf[a-z0-9_]+ ' "$out/netlist.v")
+# Spare flops are held in reset with their clocks tied off, on no chain.
+spares=$(grep -c -E "^ *sg13g2_sdf[a-z0-9_]+ ${SPARE_PREFIX:?}" "$out/netlist.v")
 plain=$(grep -c -E '^ *sg13g2_df[a-z0-9_]+ ' "$out/netlist.v")
 
 # CELL MODELS
@@ -68,9 +70,9 @@ if [ $code -ne 0 ] || ! grep -q '^scan_shift: PASS' "$out/shift.log"; then
 fi
 
 # COVERAGE
-echo "scan_shift: $flops scan flops in the netlist, $chained on chains, $plain without scan"
-if [ "$flops" -ne "$chained" ] || [ "$plain" -ne 0 ]; then
-    echo "scan_shift: FAIL, $((flops - chained)) scan flops and $plain plain flops are on no chain"
+echo "scan_shift: $flops scan flops in the netlist, $spares of them spares, $chained on chains, $plain without scan"
+if [ "$((flops - spares))" -ne "$chained" ] || [ "$plain" -ne 0 ]; then
+    echo "scan_shift: FAIL, $((flops - spares - chained)) scan flops and $plain plain flops are on no chain"
     status=1
 fi
 exit $status

@@ -29,6 +29,10 @@ proc source_net {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
+        # Tie cells are grouped by place, so a copy may hold its constant from another one.
+        if {$driver ne "" && [[$driver getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            return [list [[$driver getMaster] getName] 0]
+        }
         if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} break
         set inverted [expr {$inverted ^ ($kind eq "inv")}]
         set net [[$driver findITerm A] getNet]
