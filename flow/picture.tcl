@@ -7,6 +7,11 @@ read_def $::env(PLACED_DEF)
 # Cells, macros and pins, and on a routed layout the signal and clock wires
 # below Metal5. The supply grid would cover everything else.
 set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
+
+# Spare islands stand out on the placed picture.
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) ne ""} {
+    select -type Inst -name "$::env(PICTURE_SPARES)*" -highlight 0
+}
 save_image -width 1200 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

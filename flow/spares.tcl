@@ -95,25 +95,29 @@ proc island_site {x y} {
 }
 
 # Points along the middle of every row, a site group apart, stand for the
-# standard-cell area.
+# standard-cell area. They are held to the reach less half a step and half a
+# row, so that every point of the row between them is covered too.
 set step 9.6
+set reach_sampled [expr {$reach - $step / 2 - $row_height / 2}]
 set samples {}
 foreach row $rows {
     lassign $row x0 y0 x1 y1
-    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {set x [expr {$x + $step}]} {
-        lappend samples [list $x [expr {($y0 + $y1) / 2}]]
+    set y [expr {($y0 + $y1) / 2}]
+    for {set x $x0} {$x < $x1} {set x [expr {$x + $step}]} {
+        lappend samples [list $x $y]
     }
-    lappend samples [list [expr {$x1 - 0.01}] [expr {($y0 + $y1) / 2}]]
+    lappend samples [list $x1 $y]
 }
 
-proc uncovered {islands} {
+proc uncovered {islands {samples {}}} {
+    if {![llength $samples]} { set samples $::samples }
     set left {}
-    foreach sample $::samples {
+    foreach sample $samples {
         lassign $sample x y
         set near 0
         foreach island $islands {
             lassign $island - - cx cy
-            if {abs($cx - $x) + abs($cy - $y) <= $::reach} { set near 1; break }
+            if {abs($cx - $x) + abs($cy - $y) <= $::reach_sampled} { set near 1; break }
         }
         if {!$near} { lappend left $sample }
     }
@@ -125,18 +129,18 @@ proc uncovered {islands} {
 # with i + j even. Each point takes the nearest free row pair unless a macro
 # keeps it far from one.
 set islands {}
-set columns [expr {int(ceil(($core_x1 - $core_x0) / $reach))}]
-set lines [expr {int(ceil(($core_y1 - $core_y0) / $reach))}]
-set offset_x [expr {(($core_x1 - $core_x0) - ($columns - 1) * $reach) / 2}]
-set offset_y [expr {(($core_y1 - $core_y0) - ($lines - 1) * $reach) / 2}]
+set columns [expr {int(ceil(($core_x1 - $core_x0) / $reach_sampled))}]
+set lines [expr {int(ceil(($core_y1 - $core_y0) / $reach_sampled))}]
+set offset_x [expr {(($core_x1 - $core_x0) - ($columns - 1) * $reach_sampled) / 2}]
+set offset_y [expr {(($core_y1 - $core_y0) - ($lines - 1) * $reach_sampled) / 2}]
 for {set j 0} {$j < $lines} {incr j} {
     for {set i [expr {$j % 2}]} {$i < $columns} {incr i 2} {
-        set x [expr {$core_x0 + $offset_x + $i * $reach}]
-        set y [expr {$core_y0 + $offset_y + $j * $reach}]
+        set x [expr {$core_x0 + $offset_x + $i * $reach_sampled}]
+        set y [expr {$core_y0 + $offset_y + $j * $reach_sampled}]
         set site [island_site $x $y]
         if {$site eq ""} continue
         lassign $site - - cx cy
-        if {abs($cx - $x) + abs($cy - $y) > $reach / 4} continue
+        if {abs($cx - $x) + abs($cy - $y) > $reach_sampled / 4} continue
         lappend islands $site
         lassign $site left row_y
         lappend taken [list $left $row_y [expr {$left + $island_width}] [expr {$row_y + 2 * $row_height}]]
@@ -154,7 +158,7 @@ while {[llength $left_over]} {
     set v {}
     foreach sample $left_over {
         lassign $sample sx sy
-        if {abs($sx - $x) + abs($sy - $y) > $reach} continue
+        if {abs($sx - $x) + abs($sy - $y) > $reach_sampled} continue
         lappend u [expr {$sx + $sy}]
         lappend v [expr {$sx - $sy}]
     }
@@ -163,16 +167,16 @@ while {[llength $left_over]} {
     set site [island_site [expr {($cu + $cv) / 2}] [expr {($cu - $cv) / 2}]]
     if {$site ne ""} {
         lassign $site - - cx cy
-        if {abs($cx - $x) + abs($cy - $y) > $reach} { set site "" }
+        if {abs($cx - $x) + abs($cy - $y) > $reach_sampled} { set site "" }
     }
     if {$site eq ""} { set site [island_site $x $y] }
     if {$site eq ""} { error "no room for a spare island near ($x, $y)" }
     lassign $site left row_y cx cy
-    if {abs($cx - $x) + abs($cy - $y) > $reach} { error "the nearest room for a spare island is over $reach um from ($x, $y)" }
+    if {abs($cx - $x) + abs($cy - $y) > $reach_sampled} { error "the nearest room for a spare island is over $reach_sampled um from ($x, $y)" }
     lappend islands $site
     lappend taken [list $left $row_y [expr {$left + $island_width}] [expr {$row_y + 2 * $row_height}]]
     incr added
-    set left_over [uncovered $islands]
+    set left_over [uncovered [list $site] $left_over]
 }
 
 # An island that covers no point that the others leave uncovered goes.
@@ -183,11 +187,11 @@ for {set index 0} {$index < [llength $islands]} {incr index} {
     set needed 0
     foreach sample $samples {
         lassign $sample x y
-        if {abs($cx - $x) + abs($cy - $y) > $reach} continue
+        if {abs($cx - $x) + abs($cy - $y) > $reach_sampled} continue
         set near 0
         foreach island $others {
             lassign $island - - ox oy
-            if {abs($ox - $x) + abs($oy - $y) <= $reach} { set near 1; break }
+            if {abs($ox - $x) + abs($oy - $y) <= $reach_sampled} { set near 1; break }
         }
         if {!$near} { set needed 1; break }
     }

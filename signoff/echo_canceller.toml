@@ -108,3 +108,39 @@ build = "python3 tests/faults/damage_def.py $build/final/final.def --master sg13
 command = "make -o $build/final/final.odb equivalence BUILD_DIR=$build THREADS=4 ECO_CHANGE="
 says = "equivalence: FAIL, the synthesis netlist and final differ"
 needs = ["$build/final/final.def", "$build/synth/synth.v", "$build/synth/stages/*"]
+
+# SPARE AND TIE CELLS
+[[fault]]
+name = "spares_island_moved"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --move 'spare_000_.*' 1500 0"
+command = "make -o $build/final/final.odb check-spares BUILD_DIR=$build ECO_CHANGE="
+says = "FAIL  coverage"
+needs = ["$build/final/final.def"]
+
+[[fault]]
+name = "spares_input_on_function_net"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --reconnect spare_000_01 A rx_valid"
+command = "make -o $build/final/final.odb check-spares BUILD_DIR=$build ECO_CHANGE="
+says = "spare_000_01 A is on net rx_valid"
+needs = ["$build/final/final.def"]
+
+[[fault]]
+name = "spares_input_dropped"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --disconnect spare_000_01 A"
+command = "make -o $build/final/final.odb check-spares BUILD_DIR=$build ECO_CHANGE="
+says = "spare_000_01 A is on no net"
+needs = ["$build/final/final.def"]
+
+[[fault]]
+name = "ties_buffered"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --buffer-tie tie_high_00000"
+command = "make -o $build/final/final.odb check-spares BUILD_DIR=$build ECO_CHANGE="
+says = "tie_high_00000_damage_buffer (sg13g2_buf_1) sits on constant net"
+needs = ["$build/final/final.def"]
+
+[[fault]]
+name = "ties_moved_far"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --move tie_high_00000 200 0"
+command = "make -o $build/final/final.odb check-spares BUILD_DIR=$build ECO_CHANGE="
+says = "FAIL  tie cells"
+needs = ["$build/final/final.def"]
