@@ -108,7 +108,7 @@ $(eval $(call stage_hash,eco,ECO,$(ROUTE_DB)))
 $(eval $(call stage_hash,final,FINAL,$(ECO_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
 
-.PHONY: all synth floorplan scan grid spares place clone cts route final gds picture routed-picture early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check model-check cases-check bench ci clean FORCE
+.PHONY: all synth floorplan scan grid spares place clone cts route final gds picture routed-picture spares-picture early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check model-check cases-check bench ci clean FORCE
 all: gds
 
 # SYNTHESIS
@@ -219,6 +219,14 @@ $(ROUTED_PICTURE): $(FINAL_DB) flow/picture.tcl
 	@mkdir -p $(LOG_DIR) $(@D)
 	PICTURE=$@ PLACED_DEF=$(FINAL_DEF) PICTURE_WIRES=1 $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/routed_picture.log
 	@test -s $@
+
+# The spare islands and their reach over the rows and macros of the final layout.
+SPARES_PICTURE = $(BUILD_DIR)/picture/spares.png
+spares-picture: $(SPARES_PICTURE)
+$(SPARES_PICTURE): $(FINAL_DB) scripts/spares_picture.py
+	@mkdir -p $(@D)
+	python3 scripts/spares_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+	    --prefix $(SPARE_PREFIX) --distance $(SPARE_DISTANCE) --out $@
 
 # CHECKS
 early: $(PLACED_STAGE)

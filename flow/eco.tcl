@@ -133,6 +133,10 @@ proc write_table {before after changes result {listed {}}} {
 if {!$setup_miss && !$hold_miss && !$limit_miss} {
     file copy -force $routed/route.odb $reports/eco.odb
     file copy -force $routed/route.def $reports/eco.def
+    # The copies keep the routed stage's time, which would leave them older
+    # than this stage's own hash and make every later call run it again.
+    file mtime $reports/eco.odb [clock seconds]
+    file mtime $reports/eco.def [clock seconds]
     set changes [dict create "cells added" 0 "cells removed" 0 "cells resized" 0 "cells moved" 0 "nets rerouted" 0 \
         "router violations" 0 "antenna violations" 0]
     write_table $before $before $changes "no change"
