@@ -228,6 +228,14 @@ $(SPARES_PICTURE): $(FINAL_DB) scripts/spares_picture.py
 	python3 scripts/spares_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
 	    --prefix $(SPARE_PREFIX) --distance $(SPARE_DISTANCE) --out $@
 
+# The share of setup endpoints with less slack than a spare fix may cost, at
+# the slow corner with the sign-off's parasitics.
+ENDPOINT_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+.PHONY: endpoint-slack
+endpoint-slack: $(FINAL_DB)
+	@test -s $(ENDPOINT_SPEF) || { echo "endpoint-slack: no $(ENDPOINT_SPEF), run make signoff first"; exit 1; }
+	ENDPOINT_SPEF=$(ENDPOINT_SPEF) ENDPOINT_LIMITS="0.333 0.667" $(LAYOUT_RUN) scripts/endpoint_slack.tcl 2>&1 | grep '^endpoint_slack'
+
 # CHECKS
 early: $(PLACED_STAGE)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $(PLACED_DEF) --out $(EARLY_DIR) -j $(THREADS) 2>&1 | tee $(LOG_DIR)/early.log

@@ -7,7 +7,9 @@ front end to the south. This note lists what the chip must provide and what
 the block's views assume. The port list and the register map are in the
 interface specification. Release 1.2 adds CLIP_COUNT at 0x014, where earlier
 releases answer SLVERR, and reads revision 2 in the ID register; software
-can tell the two apart by that field.
+can tell the two apart by that field. Release 1.3 has release 1.2's function
+in a new layout with spare cells and tie cells, under release 1.1's outline,
+ports and pin shapes, so the chip's LEF and pin plan do not move.
 
 Clocks
 ------
@@ -30,26 +32,26 @@ directions, which gives 0.3 ns for setup and 0.15 ns for hold between
 Cell and net delays carry 5% on-chip variation.
 
 The block's own trees start at the two pins. Their insertion delay, the mean
-arrival at the registers in the sign-off run of release 1.2 (run record:
-release 1.2), is:
+arrival at the registers in the sign-off run of release 1.3 (run record:
+release 1.3), is:
 
 ==============  ==========  ==========  ==========
 clock           slow (ns)   typical     fast
 ==============  ==========  ==========  ==========
-``core_clk``    1.740       1.091       0.723
-``axi_clk``     1.726       1.077       0.726
+``core_clk``    1.782       1.110       0.732
+``axi_clk``     1.828       1.145       0.775
 ==============  ==========  ==========  ==========
 
-The same run gives 0.175 ns of skew inside the block (0.169 ns in release
-1.1, whose tree the ECO kept), and the registers at the ports arrive within
-0.095 ns of the mean in the functional mode. The leaves of the tree are
-small buffers (specification, Clock tree), so the skew is about twice that
-of release 1.0 (0.086 ns) at the same latency.
+The same run gives 0.142 ns of skew inside the block (0.175 ns in release
+1.2), and the registers at the ports arrive within 0.068 ns of the mean in
+the functional mode. The leaves of the tree are small buffers
+(specification, Clock tree), so the skew is above release 1.0's (0.086 ns)
+at the same latency.
 
 For a chip-level path into or out of the block, the Liberty views already
 hold each port register's own arrival, so the skew inside the block costs a
 chip path only the spread of the port registers about the mean. That spread
-is the 0.095 ns above, which the block's port budgets were met with; a chip
+is the 0.068 ns above, which the block's port budgets were met with; a chip
 path that is timed against the mean latency alone should keep that much of
 its setup and hold margin for it.
 
@@ -87,9 +89,9 @@ The block is timed against the outside delays below. Each is the largest
 delay that the chip may spend outside the block, counted from the clock's
 mean arrival at the block's registers, not from the clock pin. The least
 outside delay is 0 ns on every port, so the block meets hold even when the
-chip adds no delay outside. In release 1.2 the closest port is
-``scan_in[7]``, into the first stage of the AXI reset synchronizer, with
-0.098 ns of hold at the fast corner.
+chip adds no delay outside. In release 1.3 the closest port is
+``s_axi_aresetn``, into the first stage of the AXI reset synchronizer, with
+0.079 ns of hold at the fast corner.
 The budgets are those of ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, and sign-off compares them with the locked limits.
 
@@ -126,7 +128,8 @@ The north SRAM row spans x = 150.24 to 2339.15 um and the south row x =
 die edge in four groups, each spread evenly over its window in the
 dictionary order of the port names. The figures below are read from the
 routed DEF and are pin centres. The floorplan and the pins are the same in
-the layout of the RTL freeze and in the release.
+the layout of the RTL freeze and in every release, which the sign-off's
+frozen check of release 1.3 confirms against release 1.1.
 
 =======================  ====  ======  ======  =========================  =========================
 group                    pins  edge    layer   window (um)                pins placed (um)
@@ -172,9 +175,10 @@ Below them the grid has horizontal Metal5 straps and Metal1 rails. Signals
 use Metal1 to Metal5.
 
 At the typical corner, in the functional mode and on the testbench's
-sustained workload, the block draws 139.3 mW in release 1.2 (138.6 mW in
-release 1.1, 175.6 mW in release 1.0). The SRAMs take 26.3 mW of it, the
-flops 50.0 mW and the clock tree 14.0 mW (run record: release 1.2).
+sustained workload, the block draws 140.5 mW in release 1.3 (139.3 mW in
+release 1.2, 138.6 mW in release 1.1, 175.6 mW in release 1.0). The SRAMs
+take 26.3 mW of it, the flops 50.3 mW and the clock tree 14.8 mW, and
+leakage 0.02 mW (run record: release 1.3).
 
 TopMetal2
 ~~~~~~~~~
@@ -208,10 +212,10 @@ VSS      17.3 to 3817.3, 39 straps            75 to 775, 8 straps           312
 
 The analysis is static, with ideal supplies at the feed points and the
 power of the sign-off workload. The specification allows 3% on each rail. On
-the release 1.2 layout, at the assumed pitch, the whole sign-off run reads
-0.066% on VDD and 0.062% on VSS at 139.3 mW (run record: release 1.2). The
-table shows what fewer feeds do on the release 1.1 layout, whose grid the
-ECO kept.
+the release 1.3 layout, at the assumed pitch, the whole sign-off run reads
+0.053% on VDD and 0.091% on VSS at 140.5 mW (run record: release 1.3). The
+table shows what fewer feeds do on the release 1.1 layout, whose grid
+releases 1.2 and 1.3 keep.
 
 =========  ===============  =================  =================
 pitch      points per net   VDD drop           VSS drop
@@ -237,26 +241,24 @@ TopMetal2 grid and supply comes on top of these figures.
 Scan
 ----
 
-The block is full scan. Every flip-flop is a scan flop on one of eight
-chains, chain n running from ``scan_in[n]`` to ``scan_out[n]``. The lengths
-are those of the released layout, as the stitching after the cloning stage
-and the ECO's own stitching report them (``clone/scan_chains.rpt`` of the
-build). ``make scan-shift``
-shifts a pattern through every chain of the routed netlist at these lengths.
+The block is full scan. Every flip-flop of the function is a scan flop on
+one of eight chains, chain n running from ``scan_in[n]`` to ``scan_out[n]``.
+The lengths are those of release 1.3, as the stitching after the cloning
+stage reports them (``clone/scan_chains.rpt`` of the build). ``make
+scan-shift`` shifts a pattern through every chain of the routed netlist at
+these lengths. The 180 spare flops are on no chain (section Spare cells).
 
 =========  ==================  =======
 chain      clock               flops
 =========  ==================  =======
-0, 1, 2    ``clk``             756
-5          ``clk``             756
-3, 6       ``clk``             757
-4          ``clk``             774
+0 to 5     ``clk``             757
+6          ``clk``             758
 7          ``s_axi_aclk``      76
-total                          5,388
+total                          5,376
 =========  ==================  =======
 
-Release 1.2 put the clip count's 18 flops on chain 4, the core chain nearest
-to them, so chain 4 is 18 flops longer than in release 1.1.
+The stitching balances the core chains again, so the clip count's flops no
+longer lengthen one of them as in release 1.2.
 
 No chain changes clock. To shift, the tester holds ``scan_mode`` and
 ``scan_en`` high and runs both clocks at the shift period. ``scan_mode``
@@ -307,6 +309,80 @@ slow corner and 0.88 at the fast corner, the spread of the kit's other rule
 sets. Figures that rest on the SRAMs' Liberty are estimates from the kit's
 model of the macro.
 
+Spare cells
+-----------
+
+The layout holds 90 islands of spare cells, 1,620 spare cells with their
+540 tie cells, 29,557 um2 in all, 1.44% of the 2.05 mm2 of standard-cell
+rows (specification, Spare cells). They are counted apart from the
+function's cells in every figure of this note. Every point of the rows lies
+within 150 um (Manhattan) of an island's centre. A script finds them by
+name: every instance whose name starts with ``spare_`` is a spare cell or a
+spare tie, and ``spare_NNN_`` selects island ``NNN``, numbered west to east.
+Each island is two rows, its positions in this order:
+
+========  ==========================================================
+row       positions and cells
+========  ==========================================================
+lower     00 ``sdfrbpq_1``, 01 ``nand2_1``, 02 ``nor2_1``, 03 ``and2_1``,
+          04 ``xor2_1``, 05 ``mux2_1``, 06 ``a21oi_1``, 07 ``buf_4``,
+          08 ``inv_1``
+upper     09 ``sdfrbpq_1``, 10 ``nand2_1``, 11 ``nor2_1``, 12 ``or2_1``,
+          13 ``xnor2_1``, 14 ``a22oi_1``, 15 ``o21ai_1``, 16 ``buf_2``,
+          17 ``inv_1``
+========  ==========================================================
+
+Every input of a spare cell is held low by one of the island's six
+``sg13g2_tielo`` cells (``spare_NNN_tieKK``, 8 inputs each at most), and
+every output is open. A spare flop's clock and reset are therefore low, so
+it loads no clock tree and holds 0. Spare cells are fixed and do-not-touch,
+and every check of the sign-off sees them: they pass the structure,
+equivalence, RTL, gate-level, timing and power checks with no entry of
+their own. The scan shift test counts the 180 spare flops apart from the
+chains.
+
+A metal-only change uses them as follows:
+
+* Take the cells from the island nearest the logic. Every row point has one
+  within 150 um, which costs a fix about 0.32 ns at the slow corner.
+* Move each used input from its tie net to the logic's net, give each used
+  output a net, and leave every unused input on its tie.
+* A new state bit is a spare flop: clock from a leaf of the core tree with
+  fewer than 8 sinks, or from the island's ``buf_4`` (or ``buf_2``) made a
+  new leaf beside a leaf of the same depth, with its input on that leaf's
+  input net; reset from the core reset net of the neighbouring flops; scan
+  enable from the ``scan_en`` tree. Put it on the nearest chain, or list it
+  as off the chains, since the scan shift test counts every flop.
+* Sign the change off with ``keep = ["ports", "pins", "pin_order",
+  "outline", "base_layers", "clock_tree"]`` and ``except`` naming the
+  flops that join the tree.
+
+It may not add, move, resize or remove a cell (fill included), leave an
+input open, or move a tie cell. Logic wider than one island's mix takes the
+next island's cells with that island's wire.
+
+Tie cells
+---------
+
+Every constant input pin is driven by a tie cell near it, at most 8 pins a
+tie and each pin within 80 um of its tie's output (specification, Tie
+cells). No buffer or inverter carries a constant. The two constant response
+bits keep their port buffers. The tie cells are named ``tie_high_NNNNN`` and
+``tie_low_NNNNN`` and are do-not-touch, so no repair merges or buffers them.
+
+=============================  ===========  ===========
+figure                         release 1.2  release 1.3
+=============================  ===========  ===========
+constant input pins            7,205        7,193
+tie cells                      1,818        1,021
+buffers and inverters on       1,106        0
+constant nets, port buffers
+aside
+farthest pin from its tie      no bound     73.3 um
+=============================  ===========  ===========
+
+The counts leave the spare islands and their ties out.
+
 Later changes
 -------------
 
@@ -335,8 +411,9 @@ For a functional change the steps are those of the clip count, release 1.2
 * the ECO stage and the final stage as in a normal build, with the released
   cells fixed and kept.
 
-A metal-only change would only rewire cells already placed, tie cells
-included, because the layout holds no spare cells.
+From release 1.3 a metal-only change takes its new logic from the spare
+islands (section Spare cells) and rewires it with the metal and via layers
+alone, so no cell is added, moved or resized.
 
 The configuration includes the block's limits unchanged. Its synthesis
 netlist is the released one with the change's cones, and a ``[frozen]``

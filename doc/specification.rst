@@ -528,3 +528,82 @@ IR drop
 Static IR drop is at most 3% of the supply on each rail. The analysis feeds
 the grid where the chip's TopMetal2 straps cross the block's TopMetal1 straps,
 at a pitch of 100 um in both directions.
+
+Tie cells
+~~~~~~~~~
+
+Every input pin that the netlist holds at a constant is driven by a tie cell
+(``sg13g2_tiehi`` or ``sg13g2_tielo``) near it. This covers the reset pins of
+the flops without a reset, the SRAMs' constant inputs (BIST, delay and
+unused port pins), the spare cells' inputs and the rest. No buffer or
+inverter stands on a constant net. The one exception is a port's own buffer,
+which every port keeps: the two response bits that are always low
+(``s_axi_bresp[0]``, ``s_axi_rresp[0]``) leave through theirs.
+
+* A tie cell holds at most 8 pins, the kit's fanout limit in Liberty.
+* Each pin lies within 80 um of its tie cell's output (Manhattan).
+
+A tie cell's output device is about the size of ``buf_1``'s (PMOS 1.155 um
+against 1.12 um, NMOS 0.88 um against 0.74 um), so it holds its net through
+about 4.4 kohm at the slow corner, which is the slope of ``buf_1``'s rise
+table. A neighbour that switches with a 0.1 ns edge alongside the whole net
+couples at most half of the net's 0.173 fF/um, so 80 um of wire moves the
+net by at most about 30% of VDD for about 0.1 ns. That stays below any
+input's switching point and far short of a reset pulse. The distance must
+also reach across the SRAMs' 40 um halo to the first row, where the ties of
+their pins stand, with room for a group of eight neighbouring pins.
+
+Spare cells
+~~~~~~~~~~~
+
+Islands of spare cells over the standard-cell area let a metal-only change
+reach new logic from any point of the block. An island holds two rows.
+
+===================  =====  ==============================================
+cell                 count  serves
+===================  =====  ==============================================
+``sg13g2_sdfrbpq_1``  2     a new state bit of the core clock, scan and reset
+``sg13g2_nand2_1``    2     two-input logic
+``sg13g2_nor2_1``     2     two-input logic
+``sg13g2_and2_1``     1     two-input logic
+``sg13g2_or2_1``      1     two-input logic
+``sg13g2_xor2_1``     1     a count or compare bit
+``sg13g2_xnor2_1``    1     a count or compare bit
+``sg13g2_mux2_1``     1     a select or a hold
+``sg13g2_a21oi_1``    1     and-or logic
+``sg13g2_o21ai_1``    1     or-and logic
+``sg13g2_a22oi_1``    1     a two-way select, as in the register read path
+``sg13g2_inv_1``      2     polarity
+``sg13g2_buf_4``      1     a clock leaf for new flops, or a data buffer
+``sg13g2_buf_2``      1     the tree's other leaf kind, or a data buffer
+``sg13g2_tielo``      6     holds the island's 43 inputs, 8 a tie
+===================  =====  ==============================================
+
+The mix follows the clip count change of release 1.2 by function. Besides
+buffers it added 512 logic cells: 40% two-input gates (nand2 66, nor2 38,
+nor2b 24, nand2b 15, xnor2 21, xor2 18, and2 17, or2 5), 30% and-or cells
+(a22oi 60, a21oi 41, o21ai 38, a21o 15, a221oi 1), 21% inverters, 8% three-
+and four-input gates, which two-input spares can build, one multiplexer,
+and 18 scan flops with reset on the core clock. Its flops also needed
+clock leaves, which the change could not add (run record: clip count ECO),
+so every island has one buffer of each leaf kind of the core clock tree (in
+release 1.2 ``buf_4`` leaves drove 4,498 sinks and ``buf_2`` leaves 890). A metal-only fix is far smaller, a few gates
+around one or two state bits, which one island covers.
+
+Spare inputs are held low by the island's own tie cells. The flops' clock
+pins are therefore low, so no spare flop loads a clock tree, and their
+reset pins are low, so they hold 0. Outputs are left open. Spare cells are
+fixed, are named ``spare_NNN_PP`` (island ``NNN`` numbered west to east,
+position ``PP``) with ties ``spare_NNN_tieKK``, and are placed from the
+floorplan's rows after the grid, before any logic.
+
+Every point of the standard-cell rows lies within 150 um (Manhattan) of an
+island's centre. A fix that puts a spare gate into a path adds the gate and
+up to 150 um of wire on each side of it. At the slow corner an X1 output
+drives 0.173 fF/um through 4.4 kohm and a gate takes 0.06 ns, so the fix
+costs about 0.06 + 2 x 4.4 kohm x (0.173 fF/um x 150 um + 3 fF) + 0.01 ns
+of wire resistance, 0.32 ns, within a twentieth of the period (0.333 ns).
+On the release 1.3 layout 171 of 16,554 setup endpoints (1%) have less
+slack than that at the slow corner (``make endpoint-slack``, run record:
+release 1.3). The islands may take at
+most 2% of the standard-cell area.

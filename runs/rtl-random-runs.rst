@@ -57,11 +57,21 @@ row    layout                                                       seed     ran
 19     18, the loads of the gain update's 20 copies moved, as row   default  0 differences
        14 (82 loads, ``UNLOCK=1``)
 20     as row 19                                                    2        0 differences
+21     release 1.3 (the new base-layer layout), as built            default  36 differences: ``gain_i`` first, cycle 0
+22     21, the loads of the gain update's 19 copies moved, as row   default  0 differences
+       14 (90 loads)
+23     as row 22                                                    2        0 differences
 =====  ===========================================================  =======  ================================================
 
 Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
 marked do-not-touch; ``UNLOCK=1`` clears that on the scratch copy before the
-loads move.
+loads move. Rows 21 to 23 are of the release 1.3 layout, whose clone table
+gives the same registers 19 copies (``weight_even_held[0]`` and
+``weight_odd_held[0]`` have none there); row 21 is the sign-off run of the
+release 1.3 record, and rows 22 and 23 were made with::
+
+    PATTERN='^u_gain_update\.(pair_weight_(even|odd)\\\[0|weight_(even|odd)_held|step_held)' \
+        tools/rtl_random/compare.sh gain tools/rtl_random/copy_loads.tcl [2]
 
 The four failing runs of row 13 kept these copies:
 
