@@ -83,12 +83,19 @@ export SPARE_DISTANCE ?= 150
 export SPARE_ROW_A ?= sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_4 sg13g2_inv_1
 export SPARE_ROW_B ?= sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_or2_1 sg13g2_xnor2_1 sg13g2_a22oi_1 sg13g2_o21ai_1 sg13g2_buf_2 sg13g2_inv_1
 export SPARE_TIE ?= sg13g2_tielo
+export SPARE_TIE_HIGH ?= sg13g2_tiehi
 export SPARE_AREA_LIMIT ?= 2
+# The count that the rows of this floorplan take, which the check holds.
+export SPARE_ISLANDS ?= 90
+# A change that uses spare cells lists them here, one a line.
+export SPARES_USED ?=
 
 # TIE CELLS
 # Each constant input pin is held by a tie cell within TIE_DISTANCE
-# (Manhattan) that holds at most TIE_FANOUT pins.
+# (Manhattan) that holds at most TIE_FANOUT pins. The flow gives a tie
+# TIE_GROUP pins at most, which leaves a slot for a later change.
 export TIE_FANOUT ?= 8
+export TIE_GROUP ?= 7
 export TIE_DISTANCE ?= 80
 
 # PLACEMENT

@@ -7,8 +7,9 @@ set prefix $::env(SPARE_PREFIX)
 set reach $::env(SPARE_DISTANCE)
 
 # ISLAND
-# Two rows of cells. Every input is held by a tie cell of the island, at most
-# TIE_FANOUT inputs each, and the ties sit at both ends of each row.
+# Two rows of cells. Every input is held low by a tie cell of the island, at
+# most TIE_GROUP inputs each, and the ties sit at both ends of each row. One
+# more tie, a high one with its output open, lets a change hold a pin high.
 set island_rows {}
 foreach row_cells [list $::env(SPARE_ROW_A) $::env(SPARE_ROW_B)] {
     set width 0.0
@@ -28,8 +29,9 @@ foreach row $island_rows {
     }
 }
 set tie_master [$db findMaster $::env(SPARE_TIE)]
-set tie_count [expr {int(ceil(double($inputs) / $::env(TIE_FANOUT)))}]
-set ties_per_row [expr {int(ceil($tie_count / 2.0))}]
+set tie_high_master [$db findMaster $::env(SPARE_TIE_HIGH)]
+set tie_count [expr {int(ceil(double($inputs) / $::env(TIE_GROUP)))}]
+set ties_per_row [expr {int(ceil(($tie_count + 1) / 2.0))}]
 set tie_width [microns [$tie_master getWidth]]
 set island_width 0.0
 foreach row $island_rows {
@@ -214,6 +216,7 @@ foreach island $islands {
     set row_objects [lrange $pair 3 4]
     set island_name [format "%s%03d" $prefix $number]
     set position 0
+    set island_ties 0
     set loads {}
     set island_cells {}
     foreach row $island_rows row_object $row_objects line {0 1} {
@@ -224,11 +227,14 @@ foreach island $islands {
         set ties_here [expr {$line ? $tie_count - $ties_per_row : $ties_per_row}]
         set half [expr {$ties_here / 2}]
         set sequence [concat [lrepeat $half TIE] $cells [lrepeat [expr {$ties_here - $half}] TIE]]
+        if {$line} { lappend sequence HIGH }
         foreach name $sequence {
-            if {$name eq "TIE"} {
-                set inst [odb::dbInst_create $block $tie_master [format "%s_tie%02d" $island_name $tie_cells]]
+            if {$name in {TIE HIGH}} {
+                set master [expr {$name eq "TIE" ? $tie_master : $tie_high_master}]
+                set inst [odb::dbInst_create $block $master [format "%s_tie%02d" $island_name $island_ties]]
+                incr island_ties
                 incr tie_cells
-                lappend ties($island_name) $inst
+                if {$name eq "TIE"} { lappend ties($island_name) $inst }
             } else {
                 set inst [odb::dbInst_create $block [$db findMaster $name] [format "%s_%02d" $island_name $position]]
                 incr position
@@ -248,20 +254,46 @@ foreach island $islands {
         }
     }
 
-    # Ties are taken in order, nearest first along the island.
-    set index 0
+    # Each input, west to east, takes the nearest tie that has room.
+    set held [dict create]
     foreach tie $ties($island_name) {
         set net [odb::dbNet_create $block "[$tie getName]_net"]
         foreach iterm [$tie getITerms] {
             if {[$iterm isOutputSignal]} { $iterm connect $net }
         }
-        foreach load [lrange $loads $index [expr {$index + $::env(TIE_FANOUT) - 1}]] { $load connect $net }
-        incr index $::env(TIE_FANOUT)
-        $net setDoNotTouch 1
+        dict set held $tie 0
     }
-    if {$index < [llength $loads]} { error "$island_name has [llength $loads] inputs for [llength $ties($island_name)] ties" }
+    set loads [lsort -integer -index 1 [lmap load $loads { list $load {*}[[$load getInst] getLocation] }]]
+    foreach entry $loads {
+        lassign $entry load x y
+        set best ""
+        set best_distance Inf
+        foreach tie $ties($island_name) {
+            if {[dict get $held $tie] >= $::env(TIE_GROUP)} continue
+            lassign [$tie getLocation] tx ty
+            set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+            if {$distance < $best_distance} {
+                set best $tie
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { error "$island_name has [llength $loads] inputs for [llength $ties($island_name)] ties" }
+        foreach iterm [$best getITerms] {
+            if {[$iterm isOutputSignal]} { $load connect [$iterm getNet] }
+        }
+        dict incr held $best
+    }
+    foreach tie $ties($island_name) {
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+        }
+    }
     foreach inst $island_cells { $inst setDoNotTouch 1 }
     incr number
+}
+
+if {$number != $::env(SPARE_ISLANDS)} {
+    error "the rows take $number spare islands, not SPARE_ISLANDS ($::env(SPARE_ISLANDS)); the floorplan has changed"
 }
 
 # AREA

@@ -2,8 +2,9 @@
 # Every input that the netlist holds at a constant gets a tie cell near it.
 # The constant trees that synthesis and repair built (one tie cell, then
 # buffers and inverters) are taken apart down to their input pins, and the
-# pins are grouped anew: at most TIE_FANOUT pins a tie, each within
-# TIE_DISTANCE of it. A port's own buffer stays, since every port keeps one.
+# pins are grouped anew: at most TIE_GROUP pins a tie, so that each keeps a
+# free slot for a later change below TIE_FANOUT, each within TIE_DISTANCE.
+# A port's own buffer stays, since every port keeps one.
 # Spare islands hold their own ties and are left alone.
 
 proc tie_pin_location {iterm} {
@@ -62,7 +63,7 @@ proc tie_row_point {x y} {
 proc tie_group {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set fanout $::env(TIE_FANOUT)
+    set fanout $::env(TIE_GROUP)
     # Legalization may move a tie by a few sites, which the groups leave room for.
     set reach [expr {$::env(TIE_DISTANCE) - 15.0}]
     set masters [dict create 1 [$db findMaster sg13g2_tiehi] 0 [$db findMaster sg13g2_tielo]]
@@ -131,10 +132,11 @@ proc tie_group {} {
     return $worst
 }
 
-# Pins that legalization left beyond TIE_DISTANCE get ties of their own, and
-# the new ties are legalized in turn.
+# Pins that legalization left within 5 um of TIE_DISTANCE or beyond get ties
+# of their own, and the new ties are legalized in turn. The 5 um are for the
+# later stages' legalization.
 proc tie_repair {} {
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {$round < 4} {incr round} {
         set ::tie_loads(0) {}
         set ::tie_loads(1) {}
         foreach inst [[ord::get_db_block] getInsts] {
@@ -147,13 +149,14 @@ proc tie_repair {} {
                 foreach load [$net getITerms] {
                     if {![$load isInputSignal]} continue
                     lassign [tie_pin_location $load] x y
-                    if {abs($x - $tx) + abs($y - $ty) <= $::env(TIE_DISTANCE)} continue
+                    if {abs($x - $tx) + abs($y - $ty) <= $::env(TIE_DISTANCE) - 5.0} continue
                     lappend ::tie_loads([expr {$master eq "sg13g2_tiehi"}]) $load
                 }
             }
         }
         set far [expr {[llength $::tie_loads(0)] + [llength $::tie_loads(1)]}]
         if {!$far} break
+        if {$round == 3} { error "$far constant pins are still beyond [expr {$::env(TIE_DISTANCE) - 5}] um of their ties" }
         foreach value {0 1} {
             foreach load $::tie_loads($value) {
                 set net [$load getNet]
@@ -164,7 +167,7 @@ proc tie_repair {} {
         }
         set before $::tie_count
         tie_group
-        puts "Ties: $far pins beyond $::env(TIE_DISTANCE) um after legalization, [expr {$::tie_count - $before}] ties added"
+        puts "Ties: $far pins beyond [expr {$::env(TIE_DISTANCE) - 5}] um after legalization, [expr {$::tie_count - $before}] ties added"
         detailed_placement
     }
 }
@@ -220,7 +223,7 @@ proc report_ties {file} {
         if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
         incr ties
         foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal]} continue
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             lassign [tie_pin_location $iterm] tx ty
             set fanout 0
             foreach load [[$iterm getNet] getITerms] {
