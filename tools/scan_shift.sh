@@ -41,8 +41,15 @@ if [ $? -ne 0 ] || [ ! -s "$out/netlist.v" ]; then
     exit 2
 fi
 flops=$(grep -c -E '^ *sg13g2_sdf[a-z0-9_]+ ' "$out/netlist.v")
-# Spare flops are held in reset with their clocks tied off, on no chain.
-spares=$(grep -c -E "^ *sg13g2_sdf[a-z0-9_]+ ${SPARE_PREFIX:?}" "$out/netlist.v")
+# Spare flops are held in reset with their clocks tied off, on no chain,
+# unless a change lists them as used.
+used=/dev/null
+if [ -n "${SPARES_USED:-}" ]; then
+    [ -s "$SPARES_USED" ] || { echo "scan_shift: cannot read the used spares in $SPARES_USED" >&2; exit 2; }
+    used=$SPARES_USED
+fi
+spares=$(grep -E "^ *sg13g2_sdf[a-z0-9_]+ ${SPARE_PREFIX:?}" "$out/netlist.v" | awk '{print $2}' \
+    | grep -v -x -F -f <(sed -e 's/#.*//' -e '/^ *$/d' "$used") | grep -c .)
 plain=$(grep -c -E '^ *sg13g2_df[a-z0-9_]+ ' "$out/netlist.v")
 
 # CELL MODELS
