@@ -103,11 +103,12 @@ def statements(lines, end):
             text = []
 
 
-def connections(lines, end, nets, uses):
-    # Only the part ahead of the first option holds the connections, so the
-    # routing of a finished layout is skipped line by line.
+def connections(lines, end, nets, uses, routed=None, wanted=None):
+    # Only the part ahead of the first option holds the connections. The
+    # routing of a finished layout is skipped line by line, except for the
+    # nets that wanted picks out by their members.
     name = None
-    reading = False
+    reading = keeping = False
     for line in lines:
         if name is None:
             stripped = line.lstrip()
@@ -125,19 +126,57 @@ def connections(lines, end, nets, uses):
             nets[name].extend(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", parts[0]))
             if len(parts) > 1:
                 reading = False
+                keeping = wanted is not None and wanted(nets[name])
+                if keeping:
+                    text = ["+" + parts[1]]
                 use = re.search(r"\bUSE\s+(\w+)", parts[1])
                 if use:
                     uses[name] = use.group(1)
-        elif "+ USE " in line:
-            use = re.search(r"\+\s*USE\s+(\w+)", line)
-            uses[name] = use.group(1)
+        else:
+            if keeping:
+                text.append(line)
+            if "+ USE " in line:
+                use = re.search(r"\+\s*USE\s+(\w+)", line)
+                uses[name] = use.group(1)
         if line.rstrip().endswith(";"):
+            if keeping:
+                routed[name] = wire_length(" ".join(text))
             name = None
+            keeping = False
 
 
-def read_def(path):
+# Sum of the segment lengths of the ROUTED and NEW paths, in database units.
+# Vias, patches (RECT) and virtual jumps add nothing. None means no routing.
+def wire_length(text):
+    total = None
+    previous = None
+    skip = virtual = False
+    for group, word in re.findall(r"\(([^)]*)\)|(\S+)", text):
+        if word:
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+                total = total or 0
+                previous = None
+            skip = word == "RECT"
+            virtual = word == "VIRTUAL"
+            continue
+        if skip:
+            skip = False
+            continue
+        values = group.split()
+        if len(values) < 2 or previous is None and "*" in values[:2]:
+            previous = None
+            continue
+        point = tuple(previous[axis] if values[axis] == "*" else int(values[axis]) for axis in (0, 1))
+        if previous is not None and not virtual:
+            total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+        previous = point
+        virtual = False
+    return total
+
+
+def read_def(path, tie_masters=()):
     layout = {"units": 1000.0, "rows": [], "components": {}, "pins": {}, "nets": {}, "uses": {},
-              "special": {}, "special_uses": {}}
+              "special": {}, "special_uses": {}, "routed": {}}
     declared = {}
     finished = False
     with open(path) as lines:
@@ -186,7 +225,9 @@ def read_def(path):
             elif key == "SPECIALNETS":
                 connections(lines, "END SPECIALNETS", layout["special"], layout["special_uses"])
             elif key == "NETS":
-                connections(lines, "END NETS", layout["nets"], layout["uses"])
+                ties = {name for name, component in layout["components"].items() if component["master"] in tie_masters}
+                connections(lines, "END NETS", layout["nets"], layout["uses"], layout["routed"],
+                            lambda members: any(instance in ties for instance, _ in members))
     if not finished:
         raise Unreadable("%s ends before END DESIGN" % path)
     for key, found in (("COMPONENTS", layout["components"]), ("NETS", layout["nets"]), ("PINS", layout["pins"])):
@@ -197,12 +238,15 @@ def read_def(path):
 
 # NETLIST VIEW
 class Design:
-    def __init__(self, layout, sites, macros, tie_high, tie_low):
+    def __init__(self, layout, sites, macros, tie_high, tie_low, antenna):
         self.layout = layout
         self.macros = macros
         self.units = layout["units"]
         self.components = layout["components"]
+        self.tie_high = tie_high
+        self.tie_low = tie_low
         self.ties = {name for name, component in self.components.items() if component["master"] in (tie_high, tie_low)}
+        self.diodes = {name for name, component in self.components.items() if component["master"] == antenna}
         # Supply nets join in with their pins named one by one, which no
         # signal input may be.
         self.members = dict(layout["nets"])
@@ -284,13 +328,14 @@ class Design:
                 found.append((instance, pin))
         return found
 
+    # Antenna diodes hang on a net for the router's sake and are no loads.
     def loads(self, net):
         found = []
         for instance, pin in self.members[net]:
             if instance == "PIN":
                 if self.layout["pins"].get(pin, {}).get("direction") == "OUTPUT":
                     found.append((instance, pin))
-            elif self.is_input(instance, pin):
+            elif instance not in self.diodes and self.is_input(instance, pin):
                 found.append((instance, pin))
         return found
 
@@ -298,22 +343,32 @@ class Design:
         for pin in self.signal_pins(instance, ("OUTPUT",)):
             if (instance, pin) in self.pin_net:
                 return self.pin_net[(instance, pin)], pin
-        return None, None
+        return None, next(self.signal_pins(instance, ("OUTPUT",)), None)
 
 
 def pin_name(connection):
     return "%s %s" % connection if connection[0] != "PIN" else "port %s" % connection[1]
 
 
+
+def input_count(macro):
+    return sum(1 for pin in macro["pins"].values() if pin["direction"] == "INPUT" and pin["use"] not in SUPPLY_USES)
+
+
 # ISLANDS
-def check_islands(design, islands, island_ties, cells, problems):
+def check_islands(design, islands, island_ties, cells, expected, used, problems):
     wanted = collections.Counter(cells)
-    spare_count = tie_count = 0
-    for number in sorted(set(islands) | set(island_ties)):
+    numbers = sorted(set(islands) | set(island_ties))
+    names = ["%03d" % index for index in range(expected)]
+    for number in sorted(set(names) - set(numbers)):
+        problems.append("island %s is missing (%s to %s expected)" % (number, names[0], names[-1]))
+    for number in sorted(set(numbers) - set(names)):
+        problems.append("island %s is beyond the %d expected" % (number, expected))
+
+    spare_count = 0
+    for number in numbers:
         members = islands.get(number, [])
-        ties = island_ties.get(number, [])
         spare_count += len(members)
-        tie_count += len(ties)
         found = collections.Counter(design.components[name]["master"] for name in members)
         if found != wanted:
             short = wanted - found
@@ -324,21 +379,56 @@ def check_islands(design, islands, island_ties, cells, problems):
             if extra:
                 text.append("has extra " + " ".join(sorted(extra.elements())))
             problems.append("island %s %s" % (number, ", ".join(text)))
-        if not ties:
-            problems.append("island %s has no tie cells" % number)
-        for name in sorted(members + ties):
+        for name in sorted(members):
             status = design.components[name]["status"]
             if status != "FIXED":
                 problems.append("%s is %s, not FIXED" % (name, status))
-        for name in ties:
-            if name not in design.ties:
-                problems.append("%s is a %s, not a tie cell" % (name, design.components[name]["master"]))
-        for name in sorted(members):
+            if name in used:
+                continue
             for pin in design.signal_pins(name, ("OUTPUT", "INOUT")):
                 if (name, pin) in design.pin_net:
                     problems.append("output %s %s drives net %s" % (name, pin, design.pin_net[(name, pin)]))
-    return "%d islands of %d cells, %d spare cells and %d spare ties" % (
-        len(set(islands) | set(island_ties)), len(cells), spare_count, tie_count)
+    return "%d islands of %d cells (%d expected), %d spare cells, %d of them in use" % (
+        len(numbers), len(cells), expected, spare_count, len(used & set(design.components)))
+
+
+# ISLAND TIES
+# Each island holds the tie-lows that its inputs need at tie_group a tie,
+# numbered from 00 within the island, and one spare tie-high.
+def check_island_ties(design, islands, island_ties, inputs, tie_group, used, problems):
+    needed = int(math.ceil(inputs / tie_group))
+    lows = highs = fullest = 0
+    for number in sorted(set(islands) | set(island_ties)):
+        ties = sorted(island_ties.get(number, []))
+        suffixes = [name.rsplit("_tie", 1)[1] for name in ties]
+        if suffixes != ["%02d" % index for index in range(len(ties))]:
+            problems.append("island %s numbers its ties %s, not 00 upwards" % (number, " ".join(suffixes) or "(none)"))
+        masters = collections.Counter(design.components[name]["master"] for name in ties)
+        lows += masters[design.tie_low]
+        highs += masters[design.tie_high]
+        if masters[design.tie_low] != needed:
+            problems.append("island %s has %d tie-lows, its %d inputs need %d" % (number, masters[design.tie_low], inputs, needed))
+        if masters[design.tie_high] != 1:
+            problems.append("island %s has %d tie-highs, not 1" % (number, masters[design.tie_high]))
+
+        for name in ties:
+            master = design.components[name]["master"]
+            status = design.components[name]["status"]
+            if status != "FIXED":
+                problems.append("%s is %s, not FIXED" % (name, status))
+            net, _ = design.output_net(name)
+            if master == design.tie_low:
+                count = len(design.loads(net)) if net else 0
+                fullest = max(fullest, count)
+                if count > tie_group:
+                    problems.append("%s holds %d pins, over %d" % (name, count, tie_group))
+            elif master == design.tie_high:
+                if net is not None and name not in used:
+                    problems.append("spare tie-high %s drives net %s" % (name, net))
+            else:
+                problems.append("%s is a %s, not a tie cell" % (name, master))
+    return "%d tie-lows and %d tie-highs, %d tie-lows an island for %d inputs at %d a tie, at most %d pins on one" % (
+        lows, highs, needed, inputs, tie_group, fullest)
 
 
 # COVERAGE
@@ -401,9 +491,12 @@ def check_coverage(design, islands, island_ties, reach, problems):
 
 
 # SPARE INPUTS
-def check_spare_inputs(design, spares, low_pins, tie_low, number_of, problems):
+# Inputs of an unused spare sit on a tie-low of their own island. A used
+# spare only needs its inputs connected, and those it leaves alone may stay
+# on the island's ties.
+def check_spare_inputs(design, spares, used, island_of, problems):
     nets = set()
-    inputs = low = 0
+    inputs = held = used_inputs = 0
     for name in sorted(spares):
         for pin in design.signal_pins(name, ("INPUT",)):
             inputs += 1
@@ -411,36 +504,41 @@ def check_spare_inputs(design, spares, low_pins, tie_low, number_of, problems):
             if net is None:
                 problems.append("%s %s is on no net" % (name, pin))
                 continue
+            if name in used:
+                used_inputs += 1
+                if net in design.supplies:
+                    problems.append("%s %s is tied to supply net %s" % (name, pin, net))
+                continue
             nets.add(net)
             drivers = design.drivers(net)
-            if pin in low_pins:
-                if len(drivers) == 1 and design.components.get(drivers[0][0], {}).get("master") == tie_low:
-                    low += 1
-                else:
-                    problems.append("%s %s is not on a tie-low net (net %s)" % (name, pin, net))
-            if len(drivers) != 1 or drivers[0][0] not in design.ties:
+            if len(drivers) != 1 or design.components.get(drivers[0][0], {}).get("master") != design.tie_low:
                 problems.append("%s %s is on net %s, driven by %s" % (
                     name, pin, net, ", ".join(pin_name(driver) for driver in drivers) or "nothing"))
-            elif number_of(drivers[0][0]) != number_of(name):
+            elif island_of(drivers[0][0]) != island_of(name):
                 problems.append("%s %s is held by %s, not by a tie of its own island" % (name, pin, drivers[0][0]))
+            else:
+                held += 1
     for name in design.ties:
-        if number_of(name) is not None:
+        if island_of(name) is not None and name not in used:
             net, _ = design.output_net(name)
             if net is not None:
                 nets.add(net)
+
     for net in sorted(nets):
         drivers = set(design.drivers(net))
         for connection in design.members[net]:
             if connection in drivers and connection[0] in design.ties:
                 continue
-            if connection[0] in spares and design.is_input(*connection):
+            if connection[0] in spares and design.is_input(*connection) or connection[0] in design.diodes:
                 continue
             problems.append("net %s of the spare inputs also holds %s" % (net, pin_name(connection)))
-    return "%d spare inputs on %d nets, %d %s pins on tie-low nets" % (inputs, len(nets), low, "/".join(low_pins))
+    return "%d spare inputs, %d on island tie-lows over %d nets, %d of used cells" % (inputs, held, len(nets), used_inputs)
 
 
 # CONSTANT NETS
-def check_constant_nets(design, spares, buffer_pattern, problems, allowed):
+# A buffer may pass a constant on only to a port, and then its output net
+# holds that port alone.
+def check_constant_nets(design, spares, used, buffer_pattern, problems, allowed):
     queue = []
     for name in sorted(design.ties):
         net, _ = design.output_net(name)
@@ -448,34 +546,41 @@ def check_constant_nets(design, spares, buffer_pattern, problems, allowed):
             queue.append(net)
     seen = set(queue)
 
-    # Spare buffers and inverters are parked on their island's tie nets with
-    # their outputs open, so they pass no constant on and are left to the
-    # island checks.
+    # Unused spare buffers and inverters are parked on their island's tie
+    # nets with their outputs open, so they pass no constant on.
+    buffers = 0
     while queue:
         net = queue.pop()
         for instance, pin in design.loads(net):
-            if instance == "PIN" or instance in spares or not buffer_pattern.fullmatch(design.components[instance]["master"]):
+            if instance == "PIN" or instance in spares and instance not in used:
                 continue
+            master = design.components[instance]["master"]
+            if not buffer_pattern.fullmatch(master):
+                continue
+            buffers += 1
             output, output_pin = design.output_net(instance)
-            ports = [name for name, member in design.members.get(output, []) if name == "PIN"] if output else []
-            if ports:
-                port_names = [member for name, member in design.members[output] if name == "PIN"]
-                allowed.append("port buffer %s (%s) on constant net %s drives port %s" % (
-                    instance, design.components[instance]["master"], net, " ".join(port_names)))
+            members = design.members.get(output, []) if output else []
+            ports = [member for name, member in members if name == "PIN"]
+            others = [member for member in members
+                      if member[0] != "PIN" and member != (instance, output_pin) and member[0] not in design.diodes]
+            if ports and not others:
+                allowed.append("port buffer %s (%s) on constant net %s drives port %s" % (instance, master, net, " ".join(ports)))
+            elif ports:
+                problems.append("port buffer %s (%s) on constant net %s drives port %s and also %s" % (
+                    instance, master, net, " ".join(ports), ", ".join(pin_name(member) for member in others)))
             else:
-                problems.append("%s (%s) sits on constant net %s" % (instance, design.components[instance]["master"], net))
+                problems.append("%s (%s) sits on constant net %s" % (instance, master, net))
             if output is not None and output not in seen:
                 seen.add(output)
                 queue.append(output)
-    return "%d constant nets, %d buffers or inverters on them, %d of them port buffers" % (
-        len(seen), len(problems) + len(allowed), len(allowed))
+    return "%d constant nets, %d buffers or inverters on them, %d of them port buffers" % (len(seen), buffers, len(allowed))
 
 
 # TIE CELLS
 def check_ties(design, fanout_limit, reach, problems):
     largest = (0, None)
     farthest = (0.0, None, None)
-    idle = 0
+    idle = bare = 0
     for name in sorted(design.ties):
         net, pin = design.output_net(name)
         if net is None:
@@ -483,6 +588,8 @@ def check_ties(design, fanout_limit, reach, problems):
             continue
         origin = design.point(name, pin)
         loads = design.loads(net)
+        if not loads:
+            bare += 1
         if len(loads) > largest[0]:
             largest = (len(loads), name)
         if len(loads) > fanout_limit:
@@ -502,8 +609,73 @@ def check_ties(design, fanout_limit, reach, problems):
     if farthest[1]:
         text += " (%s to %s)" % (farthest[1], pin_name(farthest[2]))
     if idle:
-        text += ", %d driving nothing" % idle
+        text += ", %d with the output open" % idle
+    if bare:
+        text += ", %d on a net with no pins" % bare
     return text
+
+
+# RE-TIE REACH
+# For every pin held by a function tie, another tie of the same value with a
+# free slot within reach. This is a figure for planning a change, not a limit.
+def retie_reach(design, island_of, fanout_limit, reach):
+    free = collections.defaultdict(list)
+    for name in design.ties:
+        net, pin = design.output_net(name)
+        point = design.point(name, pin) if pin else None
+        if point is None or net is not None and len(design.loads(net)) >= fanout_limit:
+            continue
+        key = (design.components[name]["master"], int(point[0] // reach), int(point[1] // reach))
+        free[key].append((name, point))
+
+    pins = stranded = 0
+    for name in sorted(design.ties):
+        net, _ = design.output_net(name)
+        if net is None or island_of(name) is not None:
+            continue
+        master = design.components[name]["master"]
+        for load in design.loads(net):
+            point = design.point(*load)
+            if point is None:
+                continue
+            pins += 1
+            column, line = int(point[0] // reach), int(point[1] // reach)
+            near = any(other != name and abs(spot[0] - point[0]) + abs(spot[1] - point[1]) <= reach + 1e-6
+                       for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                       for other, spot in free.get((master, column + dx, line + dy), ()))
+            if not near:
+                stranded += 1
+    return "re-tie reach: %d of %d function constant pins have no other tie of their value with a free slot within %g um" % (
+        stranded, pins, reach)
+
+
+# TIE WIRES
+def check_tie_wires(design, limit, report_path, problems):
+    lengths = []
+    for name in sorted(design.ties):
+        net, _ = design.output_net(name)
+        if net is None:
+            continue
+        length = design.layout["routed"].get(net)
+        if length is None and not design.loads(net):
+            continue
+        if length is None:
+            problems.append("tie net %s of %s has no routing" % (net, name))
+            continue
+        lengths.append((length / design.units, net, name))
+        if length / design.units > limit + 1e-6:
+            problems.append("tie net %s of %s is %.1f um long, over %g um" % (net, name, length / design.units, limit))
+    lengths.sort(key=lambda entry: (-entry[0], entry[1]))
+    if report_path:
+        with open(report_path, "w") as table:
+            table.write("%-28s %-22s %10s\n" % ("net", "tie", "wire um"))
+            for length, net, name in lengths:
+                table.write("%-28s %-22s %10.2f\n" % (net, name, length))
+    if not lengths:
+        problems.append("no tie net has routing")
+        return "0 routed tie nets"
+    return "%d routed tie nets, %.0f um in all, longest %s at %.1f um (limit %g um)" % (
+        len(lengths), sum(entry[0] for entry in lengths), lengths[0][1], lengths[0][0], limit)
 
 
 # SIGNAL INPUTS
@@ -543,28 +715,46 @@ def report(label, figures, problems, notes=()):
     return not problems
 
 
+def read_used(path):
+    names = []
+    with open(path) as lines:
+        for line in lines:
+            name = line.split("#", 1)[0].strip()
+            if name:
+                names.append(name)
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks the spare-cell islands and the tie cells of a layout.")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--islands", type=int, required=True, help="expected island count")
     parser.add_argument("--distance", type=float, default=150.0)
     parser.add_argument("--cells", nargs="+", required=True)
+    parser.add_argument("--used", help="spare cells taken by a change, one a line")
+    parser.add_argument("--tie-group", type=int, default=7, help="most spare inputs on one island tie-low")
     parser.add_argument("--tie-fanout", type=int, default=8)
     parser.add_argument("--tie-distance", type=float, default=80.0)
+    parser.add_argument("--tie-wire", type=float, default=250.0, help="longest routed tie net, um")
+    parser.add_argument("--tie-wire-report", help="table of every tie net's routed length")
     parser.add_argument("--tie-high", default="sg13g2_tiehi")
     parser.add_argument("--tie-low", default="sg13g2_tielo")
-    parser.add_argument("--low-pins", nargs="+", default=["CLK", "RESET_B"])
+    parser.add_argument("--antenna", default="sg13g2_antennanp")
     parser.add_argument("--buffers", default=r"sg13g2_(buf|inv|dlygate\w*)_\d+")
     args = parser.parse_args()
 
     try:
         sites, macros = read_lefs(args.lef)
-        layout = read_def(args.layout)
-        design = Design(layout, sites, macros, args.tie_high, args.tie_low)
+        layout = read_def(args.layout, (args.tie_high, args.tie_low))
+        design = Design(layout, sites, macros, args.tie_high, args.tie_low, args.antenna)
         unknown = sorted(set(args.cells) - set(macros))
         if unknown:
             raise Unreadable("spare cells missing from the LEFs: %s" % " ".join(unknown))
+        used = set(read_used(args.used)) if args.used else set()
+        if args.islands < 1 or args.tie_group < 1:
+            raise Unreadable("--islands and --tie-group must be at least 1")
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:
         print("check_spares: FAIL, cannot read the inputs: %s" % error)
         return 2
@@ -585,7 +775,7 @@ def main():
 
     spares = {name for members in islands.values() for name in members}
 
-    def number_of(name):
+    def island_of(name):
         match = spare_name.fullmatch(name) or tie_name.fullmatch(name)
         return match.group(1) if match else None
 
@@ -593,31 +783,48 @@ def main():
     if empty:
         print("check_spares: FAIL, %s holds no %s" % (os.path.basename(args.layout), " and no ".join(empty)))
         return 2
+    strangers = sorted(name for name in used if island_of(name) is None or name not in design.components)
+    if strangers:
+        print("check_spares: FAIL, %s names %d cells that are no spare cell of %s: %s" % (
+            args.used, len(strangers), os.path.basename(args.layout), " ".join(strangers[:SHOWN])))
+        return 2
 
     print("check_spares: %s, %d components, %d nets" % (args.layout, len(design.components), len(layout["nets"])))
+    if args.used:
+        print("check_spares: %d spare cells in use (%s)" % (len(used), args.used))
     results = collections.OrderedDict()
 
     problems = ["%s is named like a spare cell but fits no island" % name for name in sorted(stray)]
-    figures = check_islands(design, islands, island_ties, args.cells, problems)
+    figures = check_islands(design, islands, island_ties, args.cells, args.islands, used, problems)
     results["islands"] = report("islands", figures, problems)
+
+    problems = []
+    inputs = sum(input_count(macros[cell]) for cell in args.cells)
+    figures = check_island_ties(design, islands, island_ties, inputs, args.tie_group, used, problems)
+    results["island ties"] = report("island ties", figures, problems)
 
     problems = []
     figures = check_coverage(design, islands, island_ties, args.distance, problems)
     results["coverage"] = report("coverage", figures, problems)
 
     problems = []
-    figures = check_spare_inputs(design, spares, args.low_pins, args.tie_low, number_of, problems)
+    figures = check_spare_inputs(design, spares, used, island_of, problems)
     results["spare inputs"] = report("spare inputs", figures, problems)
 
     problems = []
     allowed = []
-    figures = check_constant_nets(design, spares, re.compile(args.buffers), problems, allowed)
+    figures = check_constant_nets(design, spares, used, re.compile(args.buffers), problems, allowed)
     results["constant nets"] = report("constant nets", figures, problems, allowed)
 
     problems = []
     figures = check_ties(design, args.tie_fanout, args.tie_distance, problems)
     figures += " (limits %d pins, %g um)" % (args.tie_fanout, args.tie_distance)
-    results["tie cells"] = report("tie cells", figures, problems)
+    reach = retie_reach(design, island_of, args.tie_fanout, args.tie_distance)
+    results["tie cells"] = report("tie cells", figures, problems, [reach])
+
+    problems = []
+    figures = check_tie_wires(design, args.tie_wire, args.tie_wire_report, problems)
+    results["tie wires"] = report("tie wires", figures, problems)
 
     problems = []
     figures = check_inputs(design, problems)
