@@ -300,7 +300,9 @@ check-clones: $(FINAL_DB)
 check-spares: $(FINAL_DB)
 	python3 scripts/check_spares.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
 	    --prefix $(SPARE_PREFIX) --distance $(SPARE_DISTANCE) --cells $(SPARE_ROW_A) $(SPARE_ROW_B) \
-	    --tie-fanout $(TIE_FANOUT) --tie-distance $(TIE_DISTANCE) 2>&1 | tee $(LOG_DIR)/check_spares.log
+	    --tie-fanout $(TIE_FANOUT) --tie-distance $(TIE_DISTANCE) --islands $(SPARE_ISLANDS) --tie-group $(TIE_GROUP) \
+	    --tie-wire $(TIE_WIRE) $(if $(SPARES_USED),--used $(SPARES_USED)) --tie-wire-report $(BUILD_DIR)/final/tie_wires.rpt \
+	    2>&1 | tee $(LOG_DIR)/check_spares.log
 
 scan-shift: $(if $(ECO_CHANGE),$(FINAL_DB),$(CLONE_DB))
 	SCAN_DEF=$(FINAL_DEF) SCAN_LOG=$(BUILD_DIR)/clone/scan_chains.rpt SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift tools/scan_shift.sh

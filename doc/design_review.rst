@@ -289,3 +289,115 @@ the test that pins it.
        there), ``registers`` (strobes, one edge, revision, responses),
        ``reset_core`` and ``reset_axi`` (each reset alone in traffic and an
        access in the first accepting cycle after it).
+
+Spare cells and tie cells
+-------------------------
+
+The tie cells and spare islands of release 1.3 were reviewed from the
+specification, the integration notes, the flow scripts, the check and a
+built layout, by a reviewer with no part in the work, who worked each
+derivation again from Liberty, probed the check with damaged copies of the
+layout and followed a metal-only change through the own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - The cost of a fix took 4.4 kohm for every spare, but ``nor2``,
+       ``xor2`` and the and-or cells pull up through 9 to 10.6 kohm, the
+       spare's input sees the slew of 150 um of wire, and an island's pins
+       lie up to 22 um from its centre. The stated 0.32 ns was 1.3 to 2
+       times too low.
+     - medium
+     - Each spare's cost is read from the slow-corner Liberty at 172 um of
+       wire each way (0.41 to 0.68 ns), and the reach is judged against the
+       worst, about a tenth of the period (specification, Spare cells).
+     - ``make spare-cost``; ``make endpoint-slack`` gives the endpoints with
+       less slack than the dearest and cheapest spare (run record: release
+       1.3).
+   * - 29
+     - The tie distance bounds how far a pin lies from its tie, not how much
+       wire the net has: 483 tie nets had over 80 um, the longest 192 um,
+       and the linear coupling estimate then passes 70% of VDD.
+     - medium
+     - The estimate is the charge-sharing bound, which does not grow with
+       length, and is called weak, since the extraction has no coupling
+       capacitance; the routed length of every tie net is held to 250 um.
+     - ``make check-spares``, tie wire part, which fails a tie net without routing.
+   * - 30
+     - Any change that used a spare failed ``make check-spares``, which
+       held every spare's inputs on its ties and its output open.
+     - high
+     - A change lists the spares that it uses in ``SPARES_USED``; the check
+       exempts them from those two rules and still counts them in their
+       island.
+     - ``make check-spares`` with a list, in the run record of release 1.3.
+   * - 31
+     - A spare flop put on a chain failed the scan shift test, which
+       counted every spare flop as off the chains.
+     - high
+     - The test expects the flops listed in ``SPARES_USED`` on a chain.
+     - ``make scan-shift SPARES_USED=...`` with one listed flop that is on
+       no chain fails (run record: release 1.3).
+   * - 32
+     - The metal-only procedure left out the new leaf buffers from the
+       frozen check's ``except``, the ``layers`` key and the fanout of the
+       branch that feeds a new leaf, and the post-route ECO stage would add
+       cells on any miss.
+     - medium
+     - The integration notes (Spare cells) name them, and a metal-only
+       change closes timing without the ECO stage's repairs.
+     - Documents only; the next metal-only change's sign-off.
+   * - 33
+     - Islands held only tie-lows and function ties were full, so 2,516
+       pins held high had no tie with a free slot within 80 um.
+     - medium
+     - Every island gains a tie-high with its output open, and function
+       ties hold 7 pins at most.
+     - ``make check-spares``, re-tie reach figure (run record: release 1.3).
+   * - 34
+     - With 143 um used for placement against a limit of 150 um, deleting
+       any of ten islands still passed the check.
+     - medium
+     - The check holds the island count (``SPARE_ISLANDS``) and numbering.
+     - Fault ``spares_island_removed``.
+   * - 35
+     - A constant pin moved onto the output net of an allowed port buffer
+       passed every check, equivalence included.
+     - medium
+     - An allowed port buffer's output net may hold its port alone.
+     - Fault ``ties_pin_on_port_buffer``.
+   * - 36
+     - The check took any tie master in an island, did not count the ties,
+       counted antenna diodes as tie loads, and had no fault for a tie over
+       its fanout.
+     - low
+     - Island tie masters and counts are checked, diodes are left out of
+       the fanout, and a tie with 9 loads is a fault.
+     - Faults ``spares_tie_high_made_low`` and ``ties_nine_loads``.
+   * - 37
+     - The documents named island ties ``tieKK`` while the code numbered
+       them across the block, and said each input took the nearest tie.
+     - low
+     - Ties are numbered within each island, and each input takes the
+       nearest tie with room.
+     - ``make check-spares``, island part.
+   * - 38
+     - ``tie_repair`` gave up after three rounds without an error, and no
+       stage after cloning repairs ties.
+     - low
+     - The flow stops when a pin stays beyond 75 um after four rounds, and
+       the 5 um left over cover the later stages' legalization.
+     - ``make check-spares``, tie part, on every build.
+   * - 39
+     - The island mix, the reach, the 2% budget, the spare flops' holds,
+       the tie figures of release 1.2 and the tie device sizes.
+     - holds
+     - None needed.
+     - ``make check-spares`` and the run record of release 1.3.

@@ -313,13 +313,13 @@ Spare cells
 -----------
 
 The layout holds 90 islands of spare cells, 1,620 spare cells with their
-540 tie cells, 29,557 um2 in all, 1.44% of the 2.05 mm2 of standard-cell
+720 tie cells, 30,863 um2 in all, 1.50% of the 2.05 mm2 of standard-cell
 rows (specification, Spare cells). They are counted apart from the
 function's cells in every figure of this note. Every point of the rows lies
 within 150 um (Manhattan) of an island's centre. A script finds them by
 name: every instance whose name starts with ``spare_`` is a spare cell or a
-spare tie, and ``spare_NNN_`` selects island ``NNN``, numbered west to east.
-Each island is two rows, its positions in this order:
+spare tie, and ``spare_NNN_`` selects island ``NNN``, numbered west to east
+from 000 to 089. Each island is two rows, its positions in this order:
 
 ========  ==========================================================
 row       positions and cells
@@ -332,30 +332,40 @@ upper     09 ``sdfrbpq_1``, 10 ``nand2_1``, 11 ``nor2_1``, 12 ``or2_1``,
           17 ``inv_1``
 ========  ==========================================================
 
-Every input of a spare cell is held low by one of the island's six
-``sg13g2_tielo`` cells (``spare_NNN_tieKK``, 8 inputs each at most), and
-every output is open. A spare flop's clock and reset are therefore low, so
-it loads no clock tree and holds 0. Spare cells are fixed and do-not-touch,
-and every check of the sign-off sees them: they pass the structure,
-equivalence, RTL, gate-level, timing and power checks with no entry of
-their own. The scan shift test counts the 180 spare flops apart from the
-chains.
+The island's ties are ``spare_NNN_tie00`` to ``tie07``: seven
+``sg13g2_tielo`` that hold its 43 inputs, 7 each at most and each input on
+the nearest one with room, and one ``sg13g2_tiehi`` at the east end of the
+upper row with its output open. Every spare output is open. A spare flop's
+clock and reset are therefore low, so it loads no clock tree and holds 0.
+Spare cells are fixed and do-not-touch, and every check of the sign-off sees
+them: they pass the structure, equivalence, RTL, gate-level, timing and
+power checks with no entry of their own. The scan shift test counts the 180
+spare flops apart from the chains.
 
 A metal-only change uses them as follows:
 
-* Take the cells from the island nearest the logic. Every row point has one
-  within 150 um, which costs a fix about 0.32 ns at the slow corner.
+* Take the cells from the island nearest the logic. One spare costs a fix
+  0.41 to 0.68 ns at the slow corner at the farthest point of the rows
+  (specification, Spare cells).
+* List every spare cell that the change uses in a file named by
+  ``SPARES_USED``. ``make check-spares`` then holds only the unused spares to
+  their ties, and the scan shift test expects each listed flop on a chain.
 * Move each used input from its tie net to the logic's net, give each used
-  output a net, and leave every unused input on its tie.
+  output a net, and leave every unused input on its tie. A pin that the
+  change holds at a constant goes to the island's ``tiehi`` or to a tie with
+  a free slot (every function tie holds 7 pins at most).
 * A new state bit is a spare flop: clock from a leaf of the core tree with
   fewer than 8 sinks, or from the island's ``buf_4`` (or ``buf_2``) made a
-  new leaf beside a leaf of the same depth, with its input on that leaf's
-  input net; reset from the core reset net of the neighbouring flops; scan
-  enable from the ``scan_en`` tree. Put it on the nearest chain, or list it
-  as off the chains, since the scan shift test counts every flop.
+  new leaf, its input on a branch net of the same depth that drives fewer
+  than 8 loads; reset from the core reset net of the neighbouring flops;
+  scan enable from the ``scan_en`` tree; on the nearest chain, with the
+  chain lengths of this note and the stitching report updated.
 * Sign the change off with ``keep = ["ports", "pins", "pin_order",
-  "outline", "base_layers", "clock_tree"]`` and ``except`` naming the
-  flops that join the tree.
+  "outline", "base_layers", "clock_tree"]``, ``layers`` naming the metal and
+  via layers that it rewires, and ``except`` naming the flops and buffers
+  that join the clock tree.
+* Close timing without the post-route ECO stage's repairs, which add cells.
+  A path that misses takes a nearer island or a faster spare instead.
 
 It may not add, move, resize or remove a cell (fill included), leave an
 input open, or move a tie cell. Logic wider than one island's mix takes the
@@ -365,20 +375,24 @@ Tie cells
 ---------
 
 Every constant input pin is driven by a tie cell near it, at most 8 pins a
-tie and each pin within 80 um of its tie's output (specification, Tie
-cells). No buffer or inverter carries a constant. The two constant response
-bits keep their port buffers. The tie cells are named ``tie_high_NNNNN`` and
+tie and each pin within 80 um of its tie's output, with at most 250 um of
+routed wire on a tie net (specification, Tie cells). The flow fills a tie
+with 7 pins at most, so every tie keeps a slot for a later change. No buffer
+or inverter carries a constant. The two constant response bits keep their
+port buffers. The tie cells are named ``tie_high_NNNNN`` and
 ``tie_low_NNNNN`` and are do-not-touch, so no repair merges or buffers them.
 
 =============================  ===========  ===========
 figure                         release 1.2  release 1.3
 =============================  ===========  ===========
 constant input pins            7,205        7,193
-tie cells                      1,818        1,021
+tie cells                      1,818        1,128
 buffers and inverters on       1,106        0
 constant nets, port buffers
 aside
-farthest pin from its tie      no bound     73.3 um
+pins a tie, at most            no bound     7
+farthest pin from its tie      no bound     71.5 um
+longest tie net                no bound     201.5 um
 =============================  ===========  ===========
 
 The counts leave the spare islands and their ties out.

@@ -540,18 +540,29 @@ inverter stands on a constant net. The one exception is a port's own buffer,
 which every port keeps: the two response bits that are always low
 (``s_axi_bresp[0]``, ``s_axi_rresp[0]``) leave through theirs.
 
-* A tie cell holds at most 8 pins, the kit's fanout limit in Liberty.
+* A tie cell holds at most 8 pins, the kit's fanout limit in Liberty. The
+  flow fills a tie with 7 at most, so that each keeps a slot for a later
+  change.
 * Each pin lies within 80 um of its tie cell's output (Manhattan).
+* A tie net has at most 250 um of routed wire.
+
+The distance is set by the SRAMs. Their constant pins (BIST, bit mask and
+delay inputs) lie on the macro's edge behind the 40 um halo, so the nearest
+tie stands at least 40 um away, and a group of seven neighbouring pins needs
+about 25 um more along the edge. 80 um leaves room for legalization.
 
 A tie cell's output device is about the size of ``buf_1``'s (PMOS 1.155 um
 against 1.12 um, NMOS 0.88 um against 0.74 um), so it holds its net through
-about 4.4 kohm at the slow corner, which is the slope of ``buf_1``'s rise
-table. A neighbour that switches with a 0.1 ns edge alongside the whole net
-couples at most half of the net's 0.173 fF/um, so 80 um of wire moves the
-net by at most about 30% of VDD for about 0.1 ns. That stays below any
-input's switching point and far short of a reset pulse. The distance must
-also reach across the SRAMs' 40 um halo to the first row, where the ties of
-their pins stand, with room for a group of eight neighbouring pins.
+about 4.4 kohm at the slow corner, the slope of ``buf_1``'s rise table. A
+neighbour that switches beside the net moves it by at most the coupled share
+of the net's capacitance, reached only when the neighbour's edge is faster
+than the net's time constant. With a neighbour along the whole net and half
+of the wire's capacitance coupled to it, that share is under one half, and
+the pins' own capacitance (2.6 to 4.8 fF on a flop) lowers it further. The
+tie restores the net within a few time constants, about 0.1 to 0.3 ns on the
+longest nets, which is far shorter than a reset pulse. This bound is weak,
+because the extraction gives no coupling capacitance to measure it with, so
+the routed length of every tie net is held as well.
 
 Spare cells
 ~~~~~~~~~~~
@@ -576,7 +587,8 @@ cell                 count  serves
 ``sg13g2_inv_1``      2     polarity
 ``sg13g2_buf_4``      1     a clock leaf for new flops, or a data buffer
 ``sg13g2_buf_2``      1     the tree's other leaf kind, or a data buffer
-``sg13g2_tielo``      6     holds the island's 43 inputs, 8 a tie
+``sg13g2_tielo``      7     holds the island's 43 inputs, 7 a tie
+``sg13g2_tiehi``      1     output open, for a pin that a change holds high
 ===================  =====  ==============================================
 
 The mix follows the clip count change of release 1.2 by function. Besides
@@ -598,12 +610,23 @@ position ``PP``) with ties ``spare_NNN_tieKK``, and are placed from the
 floorplan's rows after the grid, before any logic.
 
 Every point of the standard-cell rows lies within 150 um (Manhattan) of an
-island's centre. A fix that puts a spare gate into a path adds the gate and
-up to 150 um of wire on each side of it. At the slow corner an X1 output
-drives 0.173 fF/um through 4.4 kohm and a gate takes 0.06 ns, so the fix
-costs about 0.06 + 2 x 4.4 kohm x (0.173 fF/um x 150 um + 3 fF) + 0.01 ns
-of wire resistance, 0.32 ns, within a twentieth of the period (0.333 ns).
-On the release 1.3 layout 171 of 16,554 setup endpoints (1%) have less
-slack than that at the slow corner (``make endpoint-slack``, run record:
-release 1.3). The islands may take at
-most 2% of the standard-cell area.
+island's centre, and an island's cells lie within 22 um of its centre. A fix
+that puts a spare gate into a path therefore adds the gate and up to 172 um
+of wire on each side of it. ``scripts/spare_cost.py`` (``make spare-cost``)
+prices this from the slow-corner Liberty, with ``inv_1`` driving the wire
+to the spare, the spare driving the wire back to a 3 fF input, and the
+platform's 0.173 fF/um and 2.07 ohm/um:
+
+==============================================  ============
+spare                                           cost (ns)
+==============================================  ============
+``buf_2``, ``buf_4``, ``inv_1``                 0.41 to 0.44
+``and2``, ``or2``, ``nand2``                    0.49 to 0.53
+``nor2``, ``mux2``, ``a21oi``, ``a22oi``        0.60 to 0.63
+``xnor2``, ``xor2``, ``o21ai``                  0.63 to 0.68
+==============================================  ============
+
+The worst is about a tenth of the period (0.667 ns), which we take as the
+most that one spare may cost a fix at the farthest point. A fix near an
+island costs less, about 0.27 to 0.47 ns at 100 um. The islands may take at
+most 2% of the standard-cell rows.

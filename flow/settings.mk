@@ -97,6 +97,8 @@ export SPARES_USED ?=
 export TIE_FANOUT ?= 8
 export TIE_GROUP ?= 7
 export TIE_DISTANCE ?= 80
+# The routed wire of one tie net, which bounds what a neighbour couples.
+export TIE_WIRE ?= 250
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.70

@@ -144,3 +144,31 @@ build = "python3 tests/faults/damage_def.py $build/final/final.def --move tie_hi
 command = "make -o $build/final/final.odb check-spares BUILD_DIR=$build ECO_CHANGE="
 says = "FAIL  tie cells"
 needs = ["$build/final/final.def"]
+
+[[fault]]
+name = "spares_island_removed"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --remove 'spare_045_.*'"
+command = "make -o $build/final/final.odb check-spares BUILD_DIR=$build ECO_CHANGE="
+says = "island 045 is missing"
+needs = ["$build/final/final.def"]
+
+[[fault]]
+name = "ties_pin_on_port_buffer"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --reconnect u_line_xd.u_macro 'A_BIST_BM[0]' 's_axi_bresp[0]'"
+command = "make -o $build/final/final.odb check-spares BUILD_DIR=$build ECO_CHANGE="
+says = "drives port s_axi_bresp[0] and also u_line_xd.u_macro A_BIST_BM[0]"
+needs = ["$build/final/final.def"]
+
+[[fault]]
+name = "spares_tie_high_made_low"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --set-master spare_000_tie07 sg13g2_tielo"
+command = "make -o $build/final/final.odb check-spares BUILD_DIR=$build ECO_CHANGE="
+says = "island 000 has 0 tie-highs, not 1"
+needs = ["$build/final/final.def"]
+
+[[fault]]
+name = "ties_nine_loads"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --fill-tie tie_high_00000 9"
+command = "make -o $build/final/final.odb check-spares BUILD_DIR=$build ECO_CHANGE="
+says = "tie_high_00000 holds 9 pins, over 8"
+needs = ["$build/final/final.def"]
