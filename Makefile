@@ -108,7 +108,7 @@ $(eval $(call stage_hash,eco,ECO,$(ROUTE_DB)))
 $(eval $(call stage_hash,final,FINAL,$(ECO_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
 
-.PHONY: all synth floorplan scan grid spares place clone cts route final gds picture routed-picture spares-picture early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check model-check cases-check bench ci clean FORCE
+.PHONY: all synth floorplan scan grid spares place clone cts route final gds picture routed-picture spares-picture survivors survivors-prove early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check model-check cases-check bench ci clean FORCE
 all: gds
 
 # SYNTHESIS
@@ -382,6 +382,17 @@ access-check:
 	@mkdir -p $(LOG_DIR)
 	ACCESS_DIR=$(BUILD_DIR)/access tools/access_check.sh 2>&1 | tee $(LOG_DIR)/access.log
 
+# The two surviving mutants that the ports cannot show, each run beside the
+# block from reset on the same stimulus, every output compared every cycle.
+survivors:
+	@mkdir -p $(LOG_DIR)
+	LOCKSTEP_DIR=$(BUILD_DIR)/lockstep tools/lockstep.sh tests/survivors/mutant_22.patch tests/survivors/mutant_94.patch 2>&1 | tee $(LOG_DIR)/lockstep.log
+
+# The proof of the same two at the scope of their units, which no engine has
+# decided yet, so it fails (run record: surviving mutants).
+survivors-prove:
+	tests/survivors/prove.sh tests/survivors/mutant_22.patch tests/survivors/mutant_94.patch
+
 # MODEL AND CASES
 model-check:
 	python3 model/check_model.py --drift-cycles 500000
@@ -399,7 +410,7 @@ bench:
 	    2>&1 | tee build/signoff/$(DESIGN).bench.log
 	@grep -q '^SIGNOFF PARTIAL' build/signoff/$(DESIGN).bench.log
 
-CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages
+CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages survivors
 ci: final
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -434,7 +445,7 @@ $(FROZEN_START): $(RELEASE_DIR)/1.1/Makefile
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 # The views come first, since faults of the sign-off configuration damage them.
-OWN_CHECKS = check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages model-check cases-check
+OWN_CHECKS = check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages model-check cases-check survivors
 signoff: $(FINAL_GDS) $(if $(ECO_CHANGE),,$(FROZEN_START))
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \
