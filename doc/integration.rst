@@ -38,12 +38,12 @@ release 1.3), is:
 ==============  ==========  ==========  ==========
 clock           slow (ns)   typical     fast
 ==============  ==========  ==========  ==========
-``core_clk``    1.782       1.110       0.732
-``axi_clk``     1.828       1.145       0.775
+``core_clk``    1.828       1.135       0.740
+``axi_clk``     1.857       1.160       0.781
 ==============  ==========  ==========  ==========
 
-The same run gives 0.142 ns of skew inside the block (0.175 ns in release
-1.2), and the registers at the ports arrive within 0.068 ns of the mean in
+The same run gives 0.187 ns of skew inside the block (0.175 ns in release
+1.2), and the registers at the ports arrive within 0.112 ns of the mean in
 the functional mode. The leaves of the tree are small buffers
 (specification, Clock tree), so the skew is above release 1.0's (0.086 ns)
 at the same latency.
@@ -51,7 +51,7 @@ at the same latency.
 For a chip-level path into or out of the block, the Liberty views already
 hold each port register's own arrival, so the skew inside the block costs a
 chip path only the spread of the port registers about the mean. That spread
-is the 0.068 ns above, which the block's port budgets were met with; a chip
+is the 0.112 ns above, which the block's port budgets were met with; a chip
 path that is timed against the mean latency alone should keep that much of
 its setup and hold margin for it.
 
@@ -90,8 +90,8 @@ delay that the chip may spend outside the block, counted from the clock's
 mean arrival at the block's registers, not from the clock pin. The least
 outside delay is 0 ns on every port, so the block meets hold even when the
 chip adds no delay outside. In release 1.3 the closest port is
-``s_axi_aresetn``, into the first stage of the AXI reset synchronizer, with
-0.079 ns of hold at the fast corner.
+``scan_in[7]``, into the first stage of the AXI reset synchronizer, with
+0.106 ns of hold at the fast corner.
 The budgets are those of ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, and sign-off compares them with the locked limits.
 
@@ -175,9 +175,9 @@ Below them the grid has horizontal Metal5 straps and Metal1 rails. Signals
 use Metal1 to Metal5.
 
 At the typical corner, in the functional mode and on the testbench's
-sustained workload, the block draws 140.5 mW in release 1.3 (139.3 mW in
+sustained workload, the block draws 138.3 mW in release 1.3 (139.3 mW in
 release 1.2, 138.6 mW in release 1.1, 175.6 mW in release 1.0). The SRAMs
-take 26.3 mW of it, the flops 50.3 mW and the clock tree 14.8 mW, and
+take 26.3 mW of it, the flops 50.0 mW and the clock tree 13.0 mW, and
 leakage 0.02 mW (run record: release 1.3).
 
 TopMetal2
@@ -213,7 +213,7 @@ VSS      17.3 to 3817.3, 39 straps            75 to 775, 8 straps           312
 The analysis is static, with ideal supplies at the feed points and the
 power of the sign-off workload. The specification allows 3% on each rail. On
 the release 1.3 layout, at the assumed pitch, the whole sign-off run reads
-0.053% on VDD and 0.091% on VSS at 140.5 mW (run record: release 1.3). The
+0.054% on VDD and 0.061% on VSS at 138.3 mW (run record: release 1.3). The
 table shows what fewer feeds do on the release 1.1 layout, whose grid
 releases 1.2 and 1.3 keep.
 
@@ -251,10 +251,10 @@ these lengths. The 180 spare flops are on no chain (section Spare cells).
 =========  ==================  =======
 chain      clock               flops
 =========  ==================  =======
-0 to 5     ``clk``             757
-6          ``clk``             758
+0          ``clk``             756
+1 to 6     ``clk``             757
 7          ``s_axi_aclk``      76
-total                          5,376
+total                          5,374
 =========  ==================  =======
 
 The stitching balances the core chains again, so the clip count's flops no

@@ -628,5 +628,9 @@ spare                                           cost (ns)
 
 The worst is about a tenth of the period (0.667 ns), which we take as the
 most that one spare may cost a fix at the farthest point. A fix near an
-island costs less, about 0.27 to 0.47 ns at 100 um. The islands may take at
-most 2% of the standard-cell rows.
+island costs less, about 0.27 to 0.47 ns at 100 um. On the release 1.3
+layout 314 of 16,548 setup endpoints have less slack than the cheapest
+spare's 0.41 ns at the slow corner, and 1,301 (8%) less than the dearest's
+0.68 ns (``make endpoint-slack``, run record: release 1.3), so a fix on
+those takes a nearer island or a faster spare. The islands may take at most
+2% of the standard-cell rows.

@@ -57,9 +57,9 @@ row    layout                                                       seed     ran
 19     18, the loads of the gain update's 20 copies moved, as row   default  0 differences
        14 (82 loads, ``UNLOCK=1``)
 20     as row 19                                                    2        0 differences
-21     release 1.3 (the new base-layer layout), as built            default  36 differences: ``gain_i`` first, cycle 0
+21     release 1.3 (the new base-layer layout), as built            default  39 differences: ``gain_i`` first, cycle 0
 22     21, the loads of the gain update's 19 copies moved, as row   default  0 differences
-       14 (90 loads)
+       14 (78 loads)
 23     as row 22                                                    2        0 differences
 =====  ===========================================================  =======  ================================================
 
