@@ -570,26 +570,26 @@ Spare cells
 Islands of spare cells over the standard-cell area let a metal-only change
 reach new logic from any point of the block. An island holds two rows.
 
-===================  =====  ==============================================
-cell                 count  serves
-===================  =====  ==============================================
-``sg13g2_sdfrbpq_1``  2     a new state bit of the core clock, scan and reset
-``sg13g2_nand2_1``    2     two-input logic
-``sg13g2_nor2_1``     2     two-input logic
-``sg13g2_and2_1``     1     two-input logic
-``sg13g2_or2_1``      1     two-input logic
-``sg13g2_xor2_1``     1     a count or compare bit
-``sg13g2_xnor2_1``    1     a count or compare bit
-``sg13g2_mux2_1``     1     a select or a hold
-``sg13g2_a21oi_1``    1     and-or logic
-``sg13g2_o21ai_1``    1     or-and logic
-``sg13g2_a22oi_1``    1     a two-way select, as in the register read path
-``sg13g2_inv_1``      2     polarity
-``sg13g2_buf_4``      1     a clock leaf for new flops, or a data buffer
-``sg13g2_buf_2``      1     the tree's other leaf kind, or a data buffer
-``sg13g2_tielo``      7     holds the island's 43 inputs, 7 a tie
-``sg13g2_tiehi``      1     output open, for a pin that a change holds high
-===================  =====  ==============================================
+======================  =====  =================================================
+cell                    count  serves
+======================  =====  =================================================
+``sg13g2_sdfrbpq_1``    2      a new state bit of the core clock, scan and reset
+``sg13g2_nand2_1``      2      two-input logic
+``sg13g2_nor2_1``       2      two-input logic
+``sg13g2_and2_1``       1      two-input logic
+``sg13g2_or2_1``        1      two-input logic
+``sg13g2_xor2_1``       1      a count or compare bit
+``sg13g2_xnor2_1``      1      a count or compare bit
+``sg13g2_mux2_1``       1      a select or a hold
+``sg13g2_a21oi_1``      1      and-or logic
+``sg13g2_o21ai_1``      1      or-and logic
+``sg13g2_a22oi_1``      1      a two-way select, as in the register read path
+``sg13g2_inv_1``        2      polarity
+``sg13g2_buf_4``        1      a clock leaf for new flops, or a data buffer
+``sg13g2_buf_2``        1      the tree's other leaf kind, or a data buffer
+``sg13g2_tielo``        7      holds the island's 43 inputs, 7 a tie
+``sg13g2_tiehi``        1      output open, for a pin that a change holds high
+======================  =====  =================================================
 
 The mix follows the clip count change of release 1.2 by function. Besides
 buffers it added 512 logic cells: 40% two-input gates (nand2 66, nor2 38,

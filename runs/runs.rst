@@ -6,27 +6,30 @@ area is the standard cells' without fill. Slack is sign-off's where the run
 had a sign-off timing check, and the router's own reading otherwise
 (clone-pairing, and eco-test's table). The rtl-random-runs row gives the
 release 1.1 layout's figures; its scratch copies were not timed, and its
-rows for release 1.2 were added later. The clip-count-eco row is the
+rows for release 1.2 and 1.3 were added later. The surviving-mutants row
+simulates the RTL alone. The clip-count-eco row is the
 working build of the ECO, and release-1.2 its clean build, with the same
 layout. Overflow
 counts the global-route edges over their tracks, not over the adjusted
 capacity.
 
-================  ================  =========  =========  =========  ==========  =======  ==========
-run               stage reached     WNS (ns)   TNS (ns)   hold (ns)  overflow    DRC      area (mm2)
-================  ================  =========  =========  =========  ==========  =======  ==========
-first-synthesis   cloned placement  +0.219     0          not timed  not routed  not run  1.26
-layout-to-gds     sign-off          +0.094     0          +0.048     0           0        1.31
-rtl-freeze        sign-off (PASS)   +0.259     0          +0.040     0           0        1.31
-clone-pairing     RTL comparison    +0.111     0          +0.036     0           not run  1.30
-eco-stage         ECO test          +0.116     0          +0.165     0           not run  1.31
-ir-feeds          IR check only     +0.259     0          +0.040     0           not run  1.31
-own-check-faults  faults only       not timed  not timed  not timed  0           not run  1.30
-antenna-strict    strict antennas   +0.124     0          +0.058     0           0        1.30
-release-1.0       sign-off (PASS)   +0.124     0          +0.058     0           0        1.30
-power-recovery    sign-off checks   +0.191     0          +0.097     0           not run  1.28
-release-1.1       sign-off (OPEN)   +0.191     0          +0.097     0           0        1.28
-rtl-random-runs   RTL comparison    +0.191     0          +0.097     0           not run  1.28
-clip-count-eco    sign-off (OPEN)   +0.176     0          +0.097     0           0        1.29
-release-1.2       sign-off (OPEN)   +0.176     0          +0.097     0           0        1.29
-================  ================  =========  =========  =========  ==========  =======  ==========
+=================  ================  =========  =========  =========  ==========  =======  ==========
+run                stage reached     WNS (ns)   TNS (ns)   hold (ns)  overflow    DRC      area (mm2)
+=================  ================  =========  =========  =========  ==========  =======  ==========
+first-synthesis    cloned placement  +0.219     0          not timed  not routed  not run  1.26
+layout-to-gds      sign-off          +0.094     0          +0.048     0           0        1.31
+rtl-freeze         sign-off (PASS)   +0.259     0          +0.040     0           0        1.31
+clone-pairing      RTL comparison    +0.111     0          +0.036     0           not run  1.30
+eco-stage          ECO test          +0.116     0          +0.165     0           not run  1.31
+ir-feeds           IR check only     +0.259     0          +0.040     0           not run  1.31
+own-check-faults   faults only       not timed  not timed  not timed  0           not run  1.30
+antenna-strict     strict antennas   +0.124     0          +0.058     0           0        1.30
+release-1.0        sign-off (PASS)   +0.124     0          +0.058     0           0        1.30
+power-recovery     sign-off checks   +0.191     0          +0.097     0           not run  1.28
+release-1.1        sign-off (OPEN)   +0.191     0          +0.097     0           0        1.28
+rtl-random-runs    RTL comparison    +0.191     0          +0.097     0           not run  1.28
+clip-count-eco     sign-off (OPEN)   +0.176     0          +0.097     0           0        1.29
+release-1.2        sign-off (OPEN)   +0.176     0          +0.097     0           0        1.29
+surviving-mutants  RTL simulation    not timed  not timed  not timed  not routed  not run  not built
+release-1.3        sign-off (OPEN)   +0.147     0          +0.093     0           0        1.30
+=================  ================  =========  =========  =========  ==========  =======  ==========
