@@ -423,13 +423,16 @@ ci: final
 RELEASE_DIR = build/releases
 RELEASE_COMMIT_1.1 = 8f63921
 RELEASE_COMMIT_1.2 = b7fc26f
+RELEASE_COMMIT_1.3 = b7e8361
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
 FROZEN_START = $(RELEASE_DIR)/1.1/build/$(DESIGN)/final/final.def
-.PHONY: release-1.1 release-1.2
+.PHONY: release-1.1 release-1.2 release-1.3
 release-1.1: $(FROZEN_START)
 	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.1 gds
 release-1.2: $(RELEASE_DIR)/1.2/Makefile
 	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.2 gds
+release-1.3: $(RELEASE_DIR)/1.3/Makefile
+	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.3 gds
 $(RELEASE_DIR)/%/Makefile:
 	rm -rf $(RELEASE_DIR)/$* && mkdir -p $(RELEASE_DIR)/$*
 	git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASE_DIR)/$*
