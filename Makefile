@@ -108,7 +108,7 @@ $(eval $(call stage_hash,eco,ECO,$(ROUTE_DB)))
 $(eval $(call stage_hash,final,FINAL,$(ECO_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
 
-.PHONY: all synth floorplan scan grid spares place clone cts route final gds picture routed-picture spares-picture survivors survivors-prove early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check model-check cases-check bench ci clean FORCE
+.PHONY: all synth floorplan scan grid spares place clone cts route final gds picture routed-picture spares-picture survivors survivors-prove early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check bench-run model-check cases-check bench ci clean FORCE
 all: gds
 
 # SYNTHESIS
@@ -392,6 +392,13 @@ survivors:
 # decided yet, so it fails (run record: surviving mutants).
 survivors-prove:
 	tests/survivors/prove.sh tests/survivors/mutant_22.patch tests/survivors/mutant_94.patch
+
+# The testbench's runs on the RTL in the simulator, every run of design.json
+# or the one that BENCH_RUNS gives.
+BENCH_RUNS ?=
+bench-run:
+	@mkdir -p $(LOG_DIR)
+	BENCH_DIR=$(BUILD_DIR)/bench tools/bench.sh $(if $(BENCH_RUNS),'$(BENCH_RUNS)') 2>&1 | tee $(LOG_DIR)/bench_run.log
 
 # MODEL AND CASES
 model-check:
