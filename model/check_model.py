@@ -5,7 +5,7 @@ import sys
 import time
 from multiprocessing import Pool
 
-from echo_model import (EchoModel, CONTROL, DELAY, STEP, CLIP_COUNT, GAIN_UNITY, H_UNITY,
+from echo_model import (EchoModel, CONTROL, STATUS, DELAY, STEP, CLIP_COUNT, GAIN_UNITY, H_UNITY,
                         round_shift, saturate)
 from echo_path import Stimulus, EchoPath, CANCELLER_LAG, clamp12
 
@@ -418,7 +418,7 @@ def check_registers(model_class=EchoModel):
 
     for taps in (8, 16, 20):
         model = model_class(taps)
-        expect("ID", model.read_register(0x000), (0x5EC10200 | taps, "OKAY"))
+        expect("ID", model.read_register(0x000), (0x5EC10300 | taps, "OKAY"))
         expect("CONTROL", model.read_register(0x004), (0, "OKAY"))
         expect("DELAY", model.read_register(0x00C), (0, "OKAY"))
         expect("STEP", model.read_register(0x010), (0x00060006, "OKAY"))
@@ -494,7 +494,7 @@ class Negated:
 
 
 def clip_run(cycles, stimulus, writes, freeze_at):
-    """Clip flags from the subtraction in the trace, and CLIP_COUNT read before each cycle."""
+    """Clip flags from the trace's subtraction, and CLIP_COUNT and STATUS bit 2 read before each cycle."""
     subtraction = {}
 
     def collect(record):
@@ -504,6 +504,7 @@ def clip_run(cycles, stimulus, writes, freeze_at):
     model = EchoModel(16, trace=collect)
     rx_valid = []
     counts = []
+    flags = []
     responses = []
     for cycle in range(cycles):
         if cycle == 300:
@@ -513,6 +514,7 @@ def clip_run(cycles, stimulus, writes, freeze_at):
         for value, strobe in writes.get(cycle, ()):
             responses.append(model.write_register(CLIP_COUNT, value, strobe))
         counts.append(model.read_register(CLIP_COUNT)[0])
+        flags.append(model.read_register(STATUS)[0] >> 2 & 1)
         inputs = stimulus.next()
         rx_valid.append(inputs[3])
         model.step(*inputs)
@@ -526,7 +528,7 @@ def clip_run(cycles, stimulus, writes, freeze_at):
             continue
         raw = (4 * r_i - round_shift(s_i, 13), 4 * r_q - round_shift(s_q, 13))
         clip[c] = any(not -8192 <= part <= 8191 for part in raw)
-    return clip, counts, responses, model
+    return clip, counts, flags, responses, model
 
 
 def check_clip(cycles=14000, seed=16, first=7000, hold_cycles=70000):
@@ -537,7 +539,7 @@ def check_clip(cycles=14000, seed=16, first=7000, hold_cycles=70000):
         return Negated(Stimulus(seed=seed, full_scale=True), first, invalid_every=5)
 
     # The clip flags do not depend on clears, so a first run picks the clears.
-    clip, counts, _, _ = clip_run(cycles, stimulus(), {}, first - 100)
+    clip, counts, _, _, _ = clip_run(cycles, stimulus(), {}, first - 100)
     lines.append("%d clipped samples in %d cycles, %d of them after the receive stream is negated"
                  % (sum(clip), cycles, sum(clip[first:])))
     if sum(clip[first:]) < (cycles - first) // 2:
@@ -563,17 +565,25 @@ def check_clip(cycles=14000, seed=16, first=7000, hold_cycles=70000):
         w += 60
     assert w < cycles
 
-    clip, counts, responses, model = clip_run(cycles, stimulus(), writes, first - 100)
+    clip, counts, flags, responses, model = clip_run(cycles, stimulus(), writes, first - 100)
     expected = 0
+    expected_flag = 0
     wrong = 0
+    wrong_flag = 0
     for c in range(cycles):
         if c in writes and writes[c][0][1] & 0x3:
             expected = clip[c - 1]
+            expected_flag = clip[c - 1]
         if counts[c] != expected:
             wrong += 1
             if wrong <= 4:
                 failures.append("cycle %d: CLIP_COUNT %d, expected %d" % (c, counts[c], expected))
+        if flags[c] != expected_flag:
+            wrong_flag += 1
+            if wrong_flag <= 4:
+                failures.append("cycle %d: STATUS clipped %d, expected %d" % (c, flags[c], expected_flag))
         expected = min(0xFFFF, expected + clip[c])
+        expected_flag |= clip[c]
     after = {name: sorted(set(counts[w] for w in writes if expected_clear.get(w) == name))
              for name in wanted}
     lines.append("count right after the clear: " + ", ".join(
@@ -581,22 +591,43 @@ def check_clip(cycles=14000, seed=16, first=7000, hold_cycles=70000):
     if after != {"clipped in the clear's cycle": [1], "clipped only the cycle before": [0],
                  "no clip around the clear": [0]}:
         failures.append("count after the clear is not clip of the clear's cycle")
+    flag_after = {name: sorted(set((flags[w - 1], flags[w]) for w in writes if expected_clear.get(w) == name))
+                  for name in wanted}
+    lines.append("STATUS clipped before and after the clear: " + ", ".join(
+        "%s %s" % item for item in flag_after.items()))
+    if flag_after != {"clipped in the clear's cycle": [(1, 1)], "clipped only the cycle before": [(1, 0)],
+                      "no clip around the clear": [(1, 0)]}:
+        failures.append("clipped flag after the clear is not clip of the clear's cycle")
     if set(responses) != {"OKAY"}:
         failures.append("CLIP_COUNT writes answered %s" % sorted(set(responses)))
     kept = [counts[w] - counts[w - 1] - clip[w - 1] for w in writes if not writes[w][0][1] & 0x3]
-    lines.append("writes strobing neither byte 0 nor byte 1: count changes %s" % kept)
+    kept_flags = [(flags[w - 1], flags[w]) for w in writes if not writes[w][0][1] & 0x3]
+    lines.append("writes strobing neither byte 0 nor byte 1: count changes %s, flag before and after %s"
+                 % (kept, kept_flags))
     if any(kept):
         failures.append("a write without byte 0 or 1 changed the count")
+    if any(flag != (1, 1) for flag in kept_flags):
+        failures.append("a write without byte 0 or 1 cleared the clipped flag, or it was not set before")
+
+    # The flag is set exactly while the count is not zero.
+    apart = [c for c in range(cycles) if flags[c] != (counts[c] != 0)]
+    lines.append("cycles where the flag and a nonzero count disagree: %d" % len(apart))
+    if apart:
+        failures.append("flag and count disagree from cycle %d" % apart[0])
 
     # Core reset
+    before = model.status()
     model.reset()
     if model.read_register(CLIP_COUNT) != (0, "OKAY"):
         failures.append("core reset leaves the count at %d" % model.read_register(CLIP_COUNT)[0])
+    if not before & 4 or model.status() & 4:
+        failures.append("STATUS clipped %d before the core reset and %d after it, expected 1 and 0"
+                        % (before >> 2 & 1, model.status() >> 2 & 1))
 
     # Hold at 0xFFFF, over a run that clips in nearly every cycle, then a clear
     clear_at = hold_cycles - 200
-    clip, counts, _, _ = clip_run(hold_cycles, Negated(Stimulus(seed=seed, full_scale=True), first),
-                                  {clear_at: [(0, 0x1)]}, first - 100)
+    clip, counts, flags, _, _ = clip_run(hold_cycles, Negated(Stimulus(seed=seed, full_scale=True), first),
+                                         {clear_at: [(0, 0x1)]}, first - 100)
     full = counts.index(0xFFFF) if 0xFFFF in counts else None
     lines.append("count reaches 0xFFFF in cycle %s with %d clipped samples, holds %s, "
                  "clear at 0xFFFF gives %d" % (
@@ -607,6 +638,11 @@ def check_clip(cycles=14000, seed=16, first=7000, hold_cycles=70000):
             or counts[clear_at] != clip[clear_at - 1]
             or counts[-1] != clip[clear_at - 1] + sum(clip[clear_at:-1])):
         failures.append("count does not stop at 0xFFFF or does not clear there")
+    held = set(flags[full:clear_at]) if full is not None else set()
+    lines.append("STATUS clipped at the hold %s, after the clear at 0xFFFF %d with %d clipped in its cycle"
+                 % (sorted(held), flags[clear_at], clip[clear_at - 1]))
+    if held != {1} or flags[clear_at] != clip[clear_at - 1] or flags[-1] != (counts[-1] != 0):
+        failures.append("clipped flag not held at 0xFFFF or not cleared there")
 
     return not failures, failures + lines
 

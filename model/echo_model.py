@@ -18,7 +18,7 @@ H_BASE = 0x100
 W_BASE = 0x200
 G_BASE = 0x800
 
-ID_VALUE = 0x5EC10200
+ID_VALUE = 0x5EC10300
 STEP_RESET = 0x00060006
 WRITE_FIELDS = {CONTROL: 0x00000001, DELAY: 0x000000FF, STEP: 0x000F0F0F}
 CLIP_LIMIT = 0xFFFF
@@ -95,8 +95,9 @@ class EchoModel:
         self.delay = 0
         self.step_sizes = STEP_RESET
 
-        # clip count K(c), and clip() of cycles c - 1 and c
+        # clip count K(c) and its sticky flag, and clip() of cycles c - 1 and c
         self.clip_count = 0
+        self.clip_flag = 0
         self.clip_before = 0
         self.clip = 0
 
@@ -150,7 +151,7 @@ class EchoModel:
 
     def status(self):
         init_done = 1 if self.cycle >= INIT_CYCLES else 0
-        return init_done | self.fz[(self.cycle >> 2) & 63] << 1
+        return init_done | self.fz[(self.cycle >> 2) & 63] << 1 | self.clip_flag << 2
 
     def w(self, k):
         return self.w_i[k], self.w_q[k]
@@ -173,6 +174,7 @@ class EchoModel:
         if address == CLIP_COUNT:
             if strobe & 0x3:
                 self.clip_count = self.clip_before
+                self.clip_flag = self.clip_before
             return OKAY
 
         fields = WRITE_FIELDS.get(address)
@@ -258,6 +260,7 @@ class EchoModel:
         self.r = (signed12(rx_i), signed12(rx_q))
         self.out = (self.rx_valid_last, e[0], e[1])
         self.clip_count = min(CLIP_LIMIT, self.clip_count + self.clip)
+        self.clip_flag |= self.clip
         self.clip_before = self.clip
         self.clip = 1 if clipped and self.rx_valid_last else 0
         self.rx_valid_last = 1 if rx_valid else 0
