@@ -38,7 +38,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=registers",
+      "+test=registers +then=clipped",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_minimum +seed=1 +verilator+rand+reset+2 +verilator+seed+11",

@@ -535,42 +535,64 @@ module echo_canceller_tb;
     endtask
 
     // WATCHDOG
+    // Each case sets its own deadline when it starts.
+    realtime deadline;
+
     initial begin
+        deadline = 0;
         #1;
-        wait (slot_count > 0);
-        #((slot_count + 1000) * period_ns * 2.0);
-        $display("MISMATCH watchdog: simulation did not finish its %0d slots", slot_count);
-        conclude(1'b0);
+        forever begin
+            #(1000 * period_ns);
+            if (deadline > 0 && $realtime > deadline) begin
+                $display("MISMATCH watchdog: simulation did not finish the %0d slots of case %s",
+                         slot_count, test_name);
+                conclude(1'b0);
+            end
+        end
     end
 
     // MAIN
+    // A second case named by +then= runs after the first in the same run,
+    // from a reset of its own, and the run passes only if both do.
     initial begin
+        string first_name;
+        string next_name;
+        bit    pass;
+        bit    next_pass;
         finished = 1'b0;
-        run_case();
+        seed = 0;
+        first_name = "workload";
+        void'($value$plusargs("test=%s", first_name));
+        void'($value$plusargs("seed=%d", seed));
+        if (seed != 0)
+            first_name = $sformatf("%s_%0d", first_name, seed);
+        run_case(first_name, pass);
+        if ($value$plusargs("then=%s", next_name)) begin
+            run_case(next_name, next_pass);
+            pass &= next_pass;
+        end
+        conclude(pass);
     end
 
-    task automatic run_case();
+    task automatic run_case(string name, output bit pass);
         real reduction_db;
         int  pending;
 
+        pass = 1'b0;
         error_count = 0;
         stream_errors = 0;
         slot_count = 0;
         op_count = 0;
-        seed = 0;
-        test_name = "workload";
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("seed=%d", seed));
-        if (seed != 0)
-            test_name = $sformatf("%s_%0d", test_name, seed);
+        test_name = name;
 
-        slot_data[0] = '0;
-        op_data[0] = '0;
+        for (int t = 0; t <= SLOT_DEPTH; t++)
+            slot_data[t] = '0;
+        for (int n = 0; n <= OP_DEPTH; n++)
+            op_data[n] = '0;
         $readmemh({"tests/cases/", test_name, ".cyc"}, slot_data);
         $readmemh({"tests/cases/", test_name, ".axi"}, op_data);
         if (slot_data[0][95:64] != 32'h5EC1CA5E || op_data[0][255:224] != 32'h5EC1A71E) begin
             $display("MISMATCH case files for %s are missing or damaged", test_name);
-            conclude(1'b0);
             return;
         end
         slot_count = int'(slot_data[0][63:40]);
@@ -581,11 +603,11 @@ module echo_canceller_tb;
         if (slot_count > SLOT_DEPTH || op_count > OP_DEPTH || slot_count < 16) begin
             $display("MISMATCH case %s does not fit the bench (%0d slots, %0d transfers)",
                      test_name, slot_count, op_count);
-            conclude(1'b0);
             return;
         end
         $display("case %s: %0d slots, %0d transfers, clk period %0.3f ns",
                  test_name, slot_count, op_count, period_ns);
+        deadline = $realtime + (slot_count + 1000) * period_ns * 2.0;
 
         // Quiet start
         for (int n = 0; n <= OP_DEPTH; n++) begin
@@ -690,7 +712,7 @@ module echo_canceller_tb;
 
         if (error_count != 0)
             $display("%0d mismatches in case %s, %0d of them at out_*", error_count, test_name, stream_errors);
-        conclude(error_count == 0);
+        pass = error_count == 0;
     endtask
 
 endmodule

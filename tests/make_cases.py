@@ -615,15 +615,15 @@ def first_accept(start, reset_end=None):
     return reset_end + 8
 
 
-def clip_access(case, slot, epoch, handshake, read_first=False):
-    """CLIP_COUNT read and clear presented together, with their handshakes known.
+def clip_access(case, slot, epoch, handshake, read_first=False, address=CLIP_COUNT):
+    """Read of CLIP_COUNT, or of address, and a clear presented together, with their handshakes known.
 
     Presented at one edge, the clear goes first and the read follows after its
     response, six edges later. With read_first the clear is presented after
     the read's handshake and follows it in the same way.
     """
     start = case.start(epoch)
-    read = case.raw("read", slot, CLIP_COUNT)
+    read = case.raw("read", slot, address)
     write = case.raw("write", slot, CLIP_COUNT, 0x0000FFFF, 0x3)
     if read_first:
         read.handshake = handshake
@@ -1418,6 +1418,191 @@ def case_input_fir():
     seen = sum(1 for _, outcome in meetings if outcome == "seen at out_*")
     case.notes.append(f"{seen} of {len(meetings)} leak meetings reach out_*")
     assert seen >= 2, meetings
+    return case
+
+
+def case_clipped():
+    case = Case("clipped", 72000, 21)
+    normal_start(case)
+    start = case.start(0)
+    traffic(case, start - 40, case.n, MILD, 20)
+    plan = {}
+    status = {}
+
+    def status_read(epoch, cycle, name, wanted):
+        c = case.read(epoch, cycle, STATUS)
+        status[name] = (case.ops[-1], wanted)
+        return c
+
+    def quiet(first, last):
+        plan.update({x: False for x in range(first, last) if x not in plan})
+
+    # A first STATUS read, the ID and the count, with no clip since init_done
+    c = case.read(0, 300, ID)
+    identity = case.ops[-1]
+    c = status_read(0, c, "after init_done", 0)
+    c = case.read(0, c, CLIP_COUNT)
+
+    # SET AND HELD
+    # One clip sets the flag, and it reads set over several reads without
+    # another clip. Clips hidden by rx_valid low do not set it.
+    plan.update({x: "hidden" for x in range(c + 4, c + 40, 7)})
+    c = status_read(0, c + 60, "hidden clips only", 0)
+    plan[c + 20] = True
+    c = status_read(0, c + 30, "one clip", 1)
+    for gap in (0, 100, 300):
+        c = status_read(0, c + gap, f"held {gap}", 1)
+    c = case.read(0, c, CLIP_COUNT)
+
+    # CLEARS
+    # A strobe of byte 0 or of byte 1 clears it, and writes strobing neither
+    # leave it set.
+    held = case.write(0, c, CLIP_COUNT, 0, 0x1)
+    c = status_read(0, held, "cleared by byte 0", 0)
+    plan[c + 20] = True
+    c = status_read(0, c + 30, "set before byte 1", 1)
+    held = case.write(0, c, CLIP_COUNT, 0xFFFFFFFF, 0x2)
+    c = status_read(0, held, "cleared by byte 1", 0)
+    plan[c + 20] = True
+    c = status_read(0, c + 30, "set before strobes of neither", 1)
+    for address, value, strobe in ((CLIP_COUNT, 0, 0x4), (CLIP_COUNT, 0xFFFFFFFF, 0x8),
+                                   (CLIP_COUNT | 2, 0, 0xC), (CLIP_COUNT, 0, 0x0)):
+        held = case.write(0, c, address, value, strobe)
+        c = status_read(0, held, f"kept by strobe {strobe:x}", 1)
+    held = case.write(0, c, CLIP_COUNT, 0x5A5A5A5A, 0x3)
+    c = status_read(0, held, "cleared by strobe 3", 0)
+
+    # CLEAR AND CLIP IN ONE CYCLE
+    # The clear acts in cycle c + 5 of its handshake, one cycle before the
+    # write's c + 6, so a clip there sets the flag again and the count reads
+    # 1. A clip in c + 4 is cleared with the rest.
+    meetings = []
+    for at_4, at_5, strobe in ((False, True, 0x1), (True, False, 0x2), (True, True, 0xF), (False, False, 0x3)):
+        held = case.write(0, c + 20, CLIP_COUNT, 0, strobe)
+        plan[held - 2] = at_4
+        plan[held - 1] = at_5
+        c = status_read(0, held, f"clear meeting clips {at_4:d}{at_5:d}", int(at_5))
+        c = case.read(0, c, CLIP_COUNT)
+        meetings.append(case.ops[-1])
+
+    # STATUS READ AS THE FLAG SETS
+    # The read takes the register in cycle c + 2 of its handshake, so a clip
+    # in c + 1 (flag set from c + 2) is read, and one in c + 2 is not.
+    for clip_at, wanted in ((1, 1), (2, 0)):
+        c = status_read(0, c + 20, f"flag set in c + {clip_at + 1}", wanted)
+        plan[c + clip_at] = True
+        c = status_read(0, c, f"after set in c + {clip_at + 1}", 1)
+        c = case.write(0, c, CLIP_COUNT, 0, 0x1)
+
+    # A clear and a STATUS read presented at one edge, and the read first
+    plan[c + 20] = True
+    slot = even(max(start + c + 40, case.free))
+    c = clip_access(case, slot, 0, slot + 4, address=STATUS)
+    status["read after a clear at one edge"] = (case.ops[-2], 0)
+    plan[c + 20] = True
+    slot = even(max(start + c + 40, case.free))
+    c = clip_access(case, slot, 0, slot + 4, read_first=True, address=STATUS)
+    status["read before a clear at one edge"] = (case.ops[-2], 1)
+
+    # AXI RESETS
+    # An AXI reset alone leaves the flag as it is, and a clip while the bus
+    # side is in reset still sets it. The first read after each is STATUS.
+    plan[c + 20] = True
+    for name, clip_inside, wanted in (("set before", False, 1), ("set inside", True, 1)):
+        if not clip_inside:
+            c = status_read(0, c + 30, "set before the AXI reset", 1)
+        low = even(max(start + c + 40, case.free))
+        case.reset_axi(low, MIN_RESET_SLOTS)
+        end = low + MIN_RESET_SLOTS
+        if clip_inside:
+            plan[low - start + 4] = True
+        read = case.raw("read", end, STATUS)
+        read.handshake = first_accept(start, end)
+        model_value(case, read, 0, read.handshake - start + 1)
+        status[f"first read after an AXI reset, {name}"] = (read, wanted)
+        case.free = read.handshake + SPACING
+        c = read.handshake - start - 1
+        c = case.write(0, c, CLIP_COUNT, 0, 0x3)
+
+    # An AXI reset in each AXI cycle of a clear. At offsets 0 and 1 the clear
+    # is dropped and the flag stays set, at 2 and 3 the clear acts.
+    for offset in range(4):
+        plan[c + 20] = True
+        t = even(max(start + c + 40, case.free))
+        write = case.raw("write", t, CLIP_COUNT, 0, 0x1)
+        write.unchecked = True
+        write.abort_hold = 2
+        case.reset_axi(t + 2 * offset, MIN_RESET_SLOTS)
+        if offset >= 2:
+            case.at(0, t + 4 - start + 5, lambda model: model.write_register(CLIP_COUNT, 0, 0x1))
+        case.free = t + 2 * offset + MIN_RESET_SLOTS + 12
+        c = status_read(0, 0, f"AXI reset at offset {offset} of a clear", int(offset < 2))
+        c = case.write(0, c, CLIP_COUNT, 0, 0x3)
+
+    # CORE RESET
+    # The flag is set by clips up to the reset, and the first read accepted
+    # after it, held from the end of the reset, reads it clear.
+    plan[c + 20] = True
+    c = status_read(0, c + 30, "set before the core reset", 1)
+    low = max(start + c + 60, case.free)
+    case.reset_core(low, MIN_RESET_SLOTS)
+    last = case.epochs()[0][1] - start
+    plan.update({x: True for x in range(last - 20, last + 3)})
+    quiet(252, last + 3)
+    steer(case, 0, 250, last + 1, plan.get)
+
+    plan = {}
+    read = case.raw("read", even(low + MIN_RESET_SLOTS), STATUS)
+    read.handshake = first_accept(case.start(1))
+    model_value(case, read, 1, read.handshake - case.start(1) + 1)
+    status["first read after the core reset"] = (read, 0)
+    stale_estimate(case, 1, 2047 - 2048j)
+    case.free = read.handshake + SPACING
+    start = case.start(1)
+    c = read.handshake - start - 1
+    c = case.read(1, c, CLIP_COUNT)
+    c = case.read(1, c, ID)
+    plan[c + 20] = True
+    c = status_read(1, c + 30, "set after the core reset", 1)
+
+    # HOLD AT 0xFFFF
+    # Adaptation is frozen and the transmit samples are full scale, so the
+    # count runs to 0xFFFF and holds there while the flag stays set. A clear
+    # that finds the count at 0xFFFF with no clip in c + 4 or c + 5 clears
+    # both, and the next clip sets the flag again.
+    c = case.write(1, 1500, CONTROL, 1)
+    hold_start = start + c + 40
+    case.full_scale(hold_start, case.n)
+    cleared = case.write(1, c + 60, CLIP_COUNT, 0, 0x3)
+    hold_reads = []
+    c = case.read(1, cleared + 0xFFFF + 600, CLIP_COUNT)
+    hold_reads.append(case.ops[-1])
+    c = status_read(1, c, "at the hold", 1)
+    c = case.read(1, c + 100, CLIP_COUNT)
+    hold_reads.append(case.ops[-1])
+    held = case.write(1, c, CLIP_COUNT, 0, 0x2)
+    plan.update({x: "try" for x in range(cleared - 12, held - 2)})
+    c = status_read(1, held, "cleared at the hold", 0)
+    c = case.read(1, c, CLIP_COUNT)
+    hold_reads.append(case.ops[-1])
+    plan[c + 20] = True
+    c = status_read(1, c + 30, "set after the clear at the hold", 1)
+    c = case.read(1, c, CLIP_COUNT)
+    hold_reads.append(case.ops[-1])
+    quiet(250, c + 4)
+    steer(case, 1, 248, c + 2, plan.get)
+    assert start + c < case.n - 40, start + c
+    case.run()
+
+    assert identity.rdata == 0x5EC10300 | OUT_TAPS, hex(identity.rdata)
+    wrong = {name: op.rdata for name, (op, wanted) in status.items() if op.rdata >> 2 & 1 != wanted}
+    assert not wrong, wrong
+    counts = [op.rdata for op in meetings]
+    assert counts == [1, 0, 1, 0], counts
+    counts = [op.rdata for op in hold_reads]
+    assert counts[:2] == [0xFFFF, 0xFFFF] and counts[2:] == [0, 1], counts
+    case.notes.append(f"{len(status)} STATUS reads as planned, counts at the hold "
+                      + " ".join(f"{count:04x}" for count in counts))
     return case
 
 
