@@ -73,6 +73,13 @@ command = "make -o $build/clone/clone.odb check-floorplan BUILD_DIR=$build ECO_C
 says = "u_bulk_delay in the north row is FS"
 needs = ["$build/clone/clone.def", "$build/scan/scan.def"]
 
+# The flag's clear on a clipped sample in the clear's own cycle, which only
+# the clipped case's clear meetings reach.
+[[fault]]
+patch = "tests/faults/clipped_flag_clear_cycle.patch"
+command = "make bench-run BUILD_DIR=$build ECO_CHANGE= BENCH_RUNS='+test=registers +then=clipped'"
+says = "bench test=registers,then=clipped: FAIL"
+
 [[fault]]
 patch = "tests/faults/model_truncated_u.patch"
 command = "make model-check BUILD_DIR=$build ECO_CHANGE="
