@@ -65,10 +65,11 @@ write changes.
 =========  ============  ======  ===========  ===================================
 offset     register      access  reset        fields
 =========  ============  ======  ===========  ===================================
-0x000      ID            R       0x5EC102nn   31:16 identification 0x5EC1, 15:8
-                                              revision 2, 7:0 ``OUT_TAPS``
+0x000      ID            R       0x5EC103nn   31:16 identification 0x5EC1, 15:8
+                                              revision 3, 7:0 ``OUT_TAPS``
 0x004      CONTROL       RW      0            0 ``freeze``
-0x008      STATUS        R                    0 ``init_done``, 1 ``frozen``
+0x008      STATUS        R       0            0 ``init_done``, 1 ``frozen``,
+                                              2 ``clipped``
 0x00C      DELAY         RW      0            7:0 bulk delay D
 0x010      STEP          RW      0x00060006   3:0 SW, 11:8 SG, 19:16 SH
 0x014      CLIP_COUNT    R, W    0            15:0 clipped samples ``K``,
@@ -79,8 +80,9 @@ offset     register      access  reset        fields
 =========  ============  ======  ===========  ===================================
 
 ``H0`` resets to 0x00001000 and ``H1`` to ``H3`` to zero. ``frozen`` is the
-freeze state of the current lane period. Every other address, ``W`` beyond
-``OUT_TAPS - 1`` included, is unmapped.
+freeze state of the current lane period. STATUS is 0 from a core reset until
+``init_done`` is set in cycle 256, before any read can be accepted. Every
+other address, ``W`` beyond ``OUT_TAPS - 1`` included, is unmapped.
 
 ``CLIP_COUNT`` counts the cancelled samples (``out_valid`` high, from the end
 of memory initialization) whose subtraction result before saturation lay
@@ -90,6 +92,14 @@ clears it, whatever its data; a write that strobes neither changes nothing.
 Both answer OKAY. A core reset clears it; an AXI reset leaves it as it is.
 Revision 1 of the block, which the ID register names, has no CLIP_COUNT, and
 its offset 0x014 is unmapped.
+
+``clipped`` in STATUS is a sticky flag for the same samples. Every sample that
+CLIP_COUNT counts sets it, also while the count holds at 0xFFFF, and every
+clear of CLIP_COUNT clears it. A sample that clips in the clear's own cycle
+leaves it set, as it leaves the count at 1, so the flag is 1 exactly when
+CLIP_COUNT is not zero and software can poll STATUS alone. A core reset clears
+the flag and an AXI reset leaves it. STATUS stays read-only, so a write to it
+answers SLVERR and changes nothing. Revisions 1 and 2 read bit 2 as zero.
 
 Responses
 ~~~~~~~~~
@@ -139,6 +149,14 @@ Clear and clipped sample in one cycle
     the outputs up to cycle ``c + 4`` were counted before the clear, and those
     from cycle ``c + 5`` on count after it. At 0xFFFF a clear still acts.
 
+    The clipped flag is decided in the same cycle ``c + 5``. It holds 1 from
+    cycle ``c + 6`` if that sample clipped, and 0 otherwise, whatever it held
+    before. A sample that clipped in cycle ``c + 4`` sets it in ``c + 5``, and
+    the clear then clears it with the count. A clear that finds the count at
+    0xFFFF follows the same rule. The flag and a count of 0xFFFF never meet
+    with the flag at 0, because every sample counted since the last clear set
+    it.
+
 Read and clear
     A read and a clear never act in one core cycle, because the slave handles
     one transfer at a time. A read that the slave accepts after a clear's
@@ -146,6 +164,19 @@ Read and clear
     returns the count as held in its cycle ``c + 2``, and the clear that
     follows it is not affected by it. A write and a read presented at the same
     edge are taken write first, as for every register.
+
+    A STATUS read meets a clear in the same way. Accepted after the clear's
+    response, it returns the flag as set by the samples that clipped from the
+    clear's cycle ``c + 5`` up to its own cycle ``c + 1``. Accepted before the
+    clear, it returns the flag as held in its cycle ``c + 2``, at least five
+    cycles before the clear acts.
+
+STATUS read as the flag sets
+    A sample that clips in cycle x sets the flag from cycle ``x + 1``. A STATUS
+    read whose handshake completes at the edge that ends core cycle c takes
+    the flag in cycle ``c + 2``, so it returns 1 for a sample that clipped in
+    cycle ``c + 1`` or earlier since the last clear. A sample that clips in
+    cycle ``c + 2`` shows only at the next read.
 
 Configuration changes mid-stream
     A DELAY write switches the bulk-delay read address in the cycle it takes
@@ -177,14 +208,25 @@ Core reset during a transfer
     accepting, answers any accepted transfer that has no response yet with
     SLVERR (reads with zero data), and leaves a response that is already valid
     at the port unchanged until its handshake. No read is left without a
-    response. The reset clears the clip count in its first cycle in the core.
+    response. The reset clears the clip count and the clipped flag in its
+    first cycle in the core, whatever clear or clipped sample meets it there.
+    A clear that the reset cuts answers SLVERR like any write, whether or not
+    it had acted in its cycle ``c + 5``, and the flag is 0 after the reset
+    either way. A STATUS read that the reset cuts answers SLVERR with zero
+    data, even when it had taken the flag in its cycle ``c + 2``. No sample
+    counts during ``memory_init``, so the first STATUS read accepted after the
+    reset returns the flag set only for a sample that clipped from cycle 257
+    up to the read's cycle ``c + 1``.
 
 AXI reset during a transfer
     The interface returns to idle and drops any held transfer and response.
     A write that was accepted less than two edges before the synchronized
     reset appears does not change the configuration. A clear that is dropped
-    this way leaves the clip count counting, and an AXI reset alone never
-    changes the count. The slave's outputs go
+    this way leaves the clip count counting and the clipped flag as it is,
+    and an AXI reset alone never changes either. A clear that is not dropped
+    acts in its cycle ``c + 5`` as above. Samples that clip while the bus side
+    is in reset count and set the flag, and a STATUS read dropped by the reset
+    has no effect on it. The slave's outputs go
     low within three ``s_axi_aclk`` edges of the reset's assertion, so the
     master must not sample them during its own reset.
 
