@@ -172,6 +172,16 @@ the one in which a write changes a register, so a clipped sample at the
 outputs in that cycle is the first one counted after the clear and ``K``
 then reads 1, not 0. An AXI reset does not change ``K``.
 
+Revision 3 of the block adds the clipped flag ``F``, a register of the same
+domain that STATUS reads in bit 2:
+
+    ``F(c + 1) = clip(c)`` if a clear acts in cycle c, else
+    ``F(c + 1) = F(c) or clip(c)``.
+
+``F`` is zero after a core reset and an AXI reset does not change it. A clip
+sets it also while ``K`` holds at 65535, and the clear's own cycle decides
+it as it decides ``K``, so ``F`` is 1 exactly when ``K`` is not zero.
+
 Adaptation
 ----------
 
@@ -470,7 +480,7 @@ registers behind them load in every cycle and adaptation is not defined. Only
 the resets, which then act and release without the synchronizer delay, and
 the shift path are specified in scan mode. Leaving scan mode needs a core
 reset, because shift and capture overwrite every register (the clip count
-included), and the input FIR
+and its flag included), and the input FIR
 coefficients then load in every cycle while their gates are held open. The clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper) stop the lanes' update and backpropagation registers, the output
 coefficients, the table update and the input FIR update while frozen. Each
