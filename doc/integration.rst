@@ -6,10 +6,13 @@ as a 5:1 strip between the transmit front end to the north and the receive
 front end to the south. This note lists what the chip must provide and what
 the block's views assume. The port list and the register map are in the
 interface specification. Release 1.2 adds CLIP_COUNT at 0x014, where earlier
-releases answer SLVERR, and reads revision 2 in the ID register; software
-can tell the two apart by that field. Release 1.3 has release 1.2's function
-in a new layout with spare cells and tie cells, under release 1.1's outline,
-ports and pin shapes, so the chip's LEF and pin plan do not move.
+releases answer SLVERR, and reads revision 2 in the ID register. Release 1.3
+has release 1.2's function in a new layout with spare cells and tie cells,
+under release 1.1's outline, ports and pin shapes, so the chip's LEF and pin
+plan do not move. Revision 3 adds the sticky ``clipped`` flag in bit 2 of
+STATUS. Software tells revisions 1, 2 and 3 apart by the revision field of
+ID (bits 15:8). STATUS bit 2 reads zero before revision 3, and offset 0x014
+is unmapped in revision 1, where a read answers SLVERR with zero data.
 
 Clocks
 ------
