@@ -20,6 +20,7 @@ FINAL_DB = $(BUILD_DIR)/final/final.odb
 FINAL_DEF = $(BUILD_DIR)/final/final.def
 FINAL_GDS = $(BUILD_DIR)/final/final.gds
 PICTURE = $(BUILD_DIR)/picture/placed.png
+RELEASE_DIR = build/releases
 
 # FUNCTIONAL ECO
 # With ECO_CHANGE set, the routed layout is the released one with the change
@@ -38,6 +39,16 @@ PLACED_STAGE = $(ROUTE_DB)
 # now implements.
 ECO_NETLIST = $(BUILD_DIR)/route/synth.v
 SIGNOFF_CONFIG = $(ECO_CHANGE)/$(DESIGN).toml
+SLACK_REPORT ?= $(BUILD_DIR)/final/timing.rpt
+else ifneq ($(METAL_CHANGE),)
+# METAL-ONLY CHANGE
+# The routed layout is the release's own, rebuilt from its commit, with the
+# change wired on its spare cells. The release's placed and floorplan DEFs,
+# clone table and routed database come along for the checks that read them.
+BASE_DIR = $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE)/build/$(DESIGN)
+BASE_FINAL_GDS = $(BASE_DIR)/final/final.gds
+PLACED_STAGE = $(ECO_DB)
+SIGNOFF_CONFIG = $(METAL_CHANGE)/$(DESIGN).toml
 SLACK_REPORT ?= $(BUILD_DIR)/final/timing.rpt
 else
 PLACED_STAGE = $(CLONE_DB)
@@ -80,8 +91,14 @@ ROUTE_INPUTS = $(BASE_FINAL_DB) $(BASE_DIR)/final/final.v $(BASE_DIR)/clone/clon
     $(SYNTH_NETLIST) $(BASE_DIR)/synth/synth.v scripts/eco_cones.py scripts/eco_netlist.py $(ECO_CHANGE)/eco.tcl $(ECO_CHANGE)/registers.txt flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
 ROUTE_SETTINGS = ECO_CHANGE ECO_BUFFER BASE_DIR PLACE_DENSITY ROUTE_SETUP_MARGIN CELL_LEF MACRO_LEF SLOW_LIB_FILES FAST_LIB_FILES MACRO_SLOW_LIB_FILES MACRO_FAST_LIB_FILES FILL_CELLS SCAN_ENABLE_PORT CORE_CLOCK_PORT AXI_CLOCK_PORT MAX_FANOUT CLONE_SINK_LIMIT CLOCK_GATE_CELL DETAILED_ROUTE_ITERATIONS
 endif
+ifeq ($(METAL_CHANGE),)
 ECO_INPUTS = $(ROUTE_DB) flow/eco.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
 ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN MACRO_HOLD_UNCERTAINTY RCX_RULES TECH_LEF DETAILED_ROUTE_ITERATIONS
+else
+SPARE_PLAN_INPUTS = $(RTL_FILES) $(METAL_CHANGE)/change.patch $(METAL_CHANGE)/base_rtl.sha256 $(BASE_DIR)/final/final.def $(BASE_DIR)/final/final.v $(BASE_DIR)/clone/scan_chains.rpt $(METAL_CHANGE)/logic.txt scripts/spare_change_plan.py scripts/netlist_signals.py
+ECO_INPUTS = $(BASE_DIR)/final/final.odb $(SPARE_PLAN_INPUTS) $(METAL_CHANGE)/mapping.txt $(METAL_CHANGE)/spares_used.txt flow/spare_change.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
+ECO_SETTINGS = METAL_CHANGE METAL_CHANGE_RELEASE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PREFIX MAX_FANOUT CORE_CLOCK_PORT SCAN_ENABLE_PORT SLOW_LIB_FILES FAST_LIB_FILES MACRO_HOLD_UNCERTAINTY DETAILED_ROUTE_ITERATIONS
+endif
 FINAL_INPUTS = $(ECO_DB) flow/final.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
 FINAL_SETTINGS = FILL_CELLS RCX_RULES MACRO_HOLD_UNCERTAINTY
 GDS_INPUTS = $(FINAL_DEF) flow/gds.py
@@ -104,7 +121,7 @@ $(eval $(call stage_hash,place,PLACE,$(SPARES_DB)))
 $(eval $(call stage_hash,clone,CLONE,$(PLACE_DB)))
 $(eval $(call stage_hash,cts,CTS,$(CLONE_DB)))
 $(eval $(call stage_hash,route,ROUTE,$(if $(ECO_CHANGE),base $(SYNTH_NETLIST),$(CTS_DB))))
-$(eval $(call stage_hash,eco,ECO,$(ROUTE_DB)))
+$(eval $(call stage_hash,eco,ECO,$(if $(METAL_CHANGE),$(BASE_FINAL_GDS),$(ROUTE_DB))))
 $(eval $(call stage_hash,final,FINAL,$(ECO_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
 
@@ -189,11 +206,44 @@ base: $(BASE_RTL_DIR)/rtl.sha256
 	    RTL_FILES="$(BASE_RTL_FILES)" ECO_CHANGE= SYNTH_LIKE= final
 endif
 
-.PHONY: eco eco-test
+.PHONY: eco eco-test spare-plan
 eco: $(ECO_DB)
+ifeq ($(METAL_CHANGE),)
 $(ECO_DB): $(HASH_DIR)/eco.sha $(ROUTE_DB)
 	@mkdir -p $(LOG_DIR) $(@D)
 	$(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
+else
+# The spares are chosen again from the release's layout, and must be the
+# ones that the change's committed map names.
+SPARE_PLAN = python3 scripts/spare_change_plan.py --def $(BASE_DIR)/final/final.def --netlist $(BASE_DIR)/final/final.v \
+    --liberty $(SLOW_LIB_FILES) --change $(METAL_CHANGE)/logic.txt --prefix $(SPARE_PREFIX) --fanout $(MAX_FANOUT) \
+    --clock $(CORE_CLOCK_PORT) --scan-enable $(SCAN_ENABLE_PORT) --chains $(BASE_DIR)/clone/scan_chains.rpt
+$(ECO_DB): $(HASH_DIR)/eco.sha $(BASE_FINAL_GDS)
+	@mkdir -p $(LOG_DIR) $(@D) $(BUILD_DIR)/clone $(BUILD_DIR)/scan $(BUILD_DIR)/route
+	rm -rf $(@D)/base_rtl && mkdir -p $(@D)/base_rtl && cp $(RTL_FILES) $(@D)/base_rtl/
+	patch -R -s -p2 -d $(@D)/base_rtl < $(METAL_CHANGE)/change.patch
+	cd $(@D)/base_rtl && sha256sum -c --quiet $(abspath $(METAL_CHANGE)/base_rtl.sha256)
+	cd $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE)/rtl && sha256sum -c --quiet $(abspath $(METAL_CHANGE)/base_rtl.sha256)
+	$(SPARE_PLAN) --out $(@D)/mapping.txt --used $(@D)/spares_used.txt --chain-report $(@D)/scan_chains.rpt 2>&1 | tee $(LOG_DIR)/spare_plan.log
+	diff $(METAL_CHANGE)/mapping.txt $(@D)/mapping.txt
+	diff $(METAL_CHANGE)/spares_used.txt $(@D)/spares_used.txt
+	cp $(BASE_DIR)/clone/clone.def $(BASE_DIR)/clone/clone_report.txt $(BASE_DIR)/clone/timing.rpt $(BUILD_DIR)/clone/
+	cp $(@D)/scan_chains.rpt $(BUILD_DIR)/clone/scan_chains.rpt
+	cp $(BASE_DIR)/scan/scan.def $(BUILD_DIR)/scan/
+	cp $(BASE_DIR)/route/route.odb $(BASE_DIR)/route/route.def $(BUILD_DIR)/route/
+	SPARE_CHANGE_BASE=$(BASE_DIR)/final/final.odb SPARE_CHANGE_MAP=$(METAL_CHANGE)/mapping.txt \
+	    $(LAYOUT_RUN) flow/spare_change.tcl 2>&1 | tee $(LOG_DIR)/eco.log
+	@test -s $@
+
+# Writes the change's map and used spares from the release's layout.
+spare-plan: $(BASE_FINAL_GDS)
+	$(SPARE_PLAN) --out $(METAL_CHANGE)/mapping.txt --used $(METAL_CHANGE)/spares_used.txt --chain-report /dev/null
+
+$(BASE_FINAL_GDS): $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE)/Makefile FORCE
+	@mkdir -p $(LOG_DIR)
+	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE) gds 2>&1 | tee $(LOG_DIR)/release_$(METAL_CHANGE_RELEASE).log
+	@test -s $@
+endif
 
 final: $(FINAL_DB)
 $(FINAL_DB): $(HASH_DIR)/final.sha $(ECO_DB)
@@ -218,6 +268,17 @@ routed-picture: $(ROUTED_PICTURE)
 $(ROUTED_PICTURE): $(FINAL_DB) flow/picture.tcl
 	@mkdir -p $(LOG_DIR) $(@D)
 	PICTURE=$@ PLACED_DEF=$(FINAL_DEF) PICTURE_WIRES=1 $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/routed_picture.log
+	@test -s $@
+
+# The change's used spares and the nets that it routed, on the final layout.
+CHANGE_PICTURE = $(BUILD_DIR)/picture/change.png
+.PHONY: change-picture
+change-picture: $(CHANGE_PICTURE)
+$(CHANGE_PICTURE): $(FINAL_DB) flow/change_picture.tcl
+	@test -n "$(SPARES_USED)" || { echo "change-picture: no change uses spares"; exit 1; }
+	@mkdir -p $(LOG_DIR) $(@D)
+	PICTURE=$@ PLACED_DEF=$(FINAL_DEF) CHANGE_REPORT=$(BUILD_DIR)/eco/spare_change.rpt \
+	    $(VIEWER_RUN) flow/change_picture.tcl 2>&1 | tee $(LOG_DIR)/change_picture.log
 	@test -s $@
 
 # The spare islands and their reach over the rows and macros of the final layout.
@@ -253,7 +314,7 @@ check-floorplan: $(PLACED_STAGE)
 	    2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 # Negative slack fails unless signoff/pending lists the slack check.
-check-slack: $(if $(ECO_CHANGE),$(FINAL_DB),$(CLONE_DB))
+check-slack: $(if $(ECO_CHANGE)$(METAL_CHANGE),$(FINAL_DB),$(CLONE_DB))
 	@slack=$$(awk '/worst slack max/ { print $$4 }' $(SLACK_REPORT)); \
 	test -n "$$slack" || { echo "no worst slack in $(SLACK_REPORT)"; exit 1; }; \
 	hold=$$(awk '/worst slack min/ { print $$4 }' $(SLACK_REPORT)); \
@@ -282,7 +343,7 @@ ECO_TEST_DIR = $(BUILD_DIR)/eco_test
 ECO_TEST_HOLD_MARGIN = 0.15
 # Setup is repaired with room for the wires of the hold buffers.
 ECO_TEST_SETUP_MARGIN = 0.05
-eco-test: $(ROUTE_DB)
+eco-test: $(if $(METAL_CHANGE),$(ECO_DB),$(ROUTE_DB))
 	@mkdir -p $(LOG_DIR)
 	rm -rf $(ECO_TEST_DIR) && mkdir -p $(ECO_TEST_DIR)/route
 	cp $(ROUTE_DB) $(BUILD_DIR)/route/route.def $(ECO_TEST_DIR)/route/
@@ -304,7 +365,7 @@ check-spares: $(FINAL_DB)
 	    --tie-wire $(TIE_WIRE) $(if $(SPARES_USED),--used $(SPARES_USED)) --tie-wire-report $(BUILD_DIR)/final/tie_wires.rpt \
 	    2>&1 | tee $(LOG_DIR)/check_spares.log
 
-scan-shift: $(if $(ECO_CHANGE),$(FINAL_DB),$(CLONE_DB))
+scan-shift: $(if $(ECO_CHANGE)$(METAL_CHANGE),$(FINAL_DB),$(CLONE_DB))
 	SCAN_DEF=$(FINAL_DEF) SCAN_LOG=$(BUILD_DIR)/clone/scan_chains.rpt SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift tools/scan_shift.sh
 
 # EQUIVALENCE
@@ -427,7 +488,6 @@ ci: final
 # folder of its own and with only the kit's settings passed on. Release 1.1's
 # final DEF is the start of the sign-off's frozen check, which keeps the
 # block's outline and pins as released.
-RELEASE_DIR = build/releases
 RELEASE_COMMIT_1.1 = 8f63921
 RELEASE_COMMIT_1.2 = b7fc26f
 RELEASE_COMMIT_1.3 = b7e8361
@@ -456,7 +516,7 @@ $(FROZEN_START): $(RELEASE_DIR)/1.1/Makefile
 SIGNOFF_FLAGS ?=
 # The views come first, since faults of the sign-off configuration damage them.
 OWN_CHECKS = check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages model-check cases-check survivors
-signoff: $(FINAL_GDS) $(if $(ECO_CHANGE),,$(FROZEN_START))
+signoff: $(FINAL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START))
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \
 	echo "== views"; \

@@ -88,7 +88,7 @@ export SPARE_AREA_LIMIT ?= 2
 # The count that the rows of this floorplan take, which the check holds.
 export SPARE_ISLANDS ?= 90
 # A change that uses spare cells lists them here, one a line.
-export SPARES_USED ?=
+export SPARES_USED ?= $(if $(METAL_CHANGE),$(METAL_CHANGE)/spares_used.txt)
 
 # TIE CELLS
 # Each constant input pin is held by a tie cell within TIE_DISTANCE
@@ -149,6 +149,13 @@ export ECO_CHANGE ?=
 # A released net that gains loads of the change drives them through this
 # buffer, whose input adds little to the released paths.
 export ECO_BUFFER ?= sg13g2_buf_2
+
+# METAL-ONLY CHANGE
+# The change that the routed layout carries on the spare cells of a release,
+# which is rebuilt from its own commit. Empty builds the RTL as it stands
+# through every stage.
+export METAL_CHANGE ?= eco/status_clipped
+export METAL_CHANGE_RELEASE ?= 1.3
 
 # The stage times extracted wires, where no estimate error is left to cover,
 # so it repairs against the placement's setup margin and zero hold. HOLD_MARGIN

@@ -1,0 +1,23 @@
+include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml", "signoff/echo_canceller.faults.toml"]
+
+# The release's layout, which make rebuilds from its own commit.
+[vars]
+base = "build/releases/1.3/build/echo_canceller"
+change = "METAL_CHANGE=eco/status_clipped"
+
+[files]
+synth = "$build/synth/synth.v"
+def = "$build/final/final.def"
+gds = "$build/final/final.gds"
+
+# CHANGE
+# Metal only: the release's cells in their places, fill included, and its
+# clock tree. The change's wires take Metal1 to Metal5 and their vias, so the
+# layers above them are held. The clipped flag's flop is a spare that joins
+# a leaf of the core clock.
+[frozen]
+start = "$base/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_019_00"]
+reason = "the spare flop of STATUS bit 2 takes its clock from a leaf of the core clock with room for one more sink"
