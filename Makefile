@@ -270,16 +270,18 @@ $(ROUTED_PICTURE): $(FINAL_DB) flow/picture.tcl
 	PICTURE=$@ PLACED_DEF=$(FINAL_DEF) PICTURE_WIRES=1 $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/routed_picture.log
 	@test -s $@
 
-# The change's used spares and the nets that it routed, on the final layout.
+# The change's used spares and the wires that it added, over the cells of
+# the final layout, coloured by layer (Metal1 blue, Metal2 red, Metal3 green,
+# Metal4 orange, Metal5 purple).
 CHANGE_PICTURE = $(BUILD_DIR)/picture/change.png
 .PHONY: change-picture
 change-picture: $(CHANGE_PICTURE)
-$(CHANGE_PICTURE): $(FINAL_DB) flow/change_picture.tcl
-	@test -n "$(SPARES_USED)" || { echo "change-picture: no change uses spares"; exit 1; }
-	@mkdir -p $(LOG_DIR) $(@D)
-	PICTURE=$@ PLACED_DEF=$(FINAL_DEF) CHANGE_REPORT=$(BUILD_DIR)/eco/spare_change.rpt \
-	    $(VIEWER_RUN) flow/change_picture.tcl 2>&1 | tee $(LOG_DIR)/change_picture.log
-	@test -s $@
+$(CHANGE_PICTURE): $(FINAL_DB) scripts/change_picture.py
+	@test -n "$(METAL_CHANGE)" || { echo "change-picture: no metal-only change in this build"; exit 1; }
+	@mkdir -p $(@D)
+	python3 scripts/change_picture.py --before $(BASE_DIR)/final/final.def --after $(FINAL_DEF) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --used $(SPARES_USED) --report $(BUILD_DIR)/eco/spare_change.rpt \
+	    --reach 180 --out $@
 
 # The spare islands and their reach over the rows and macros of the final layout.
 SPARES_PICTURE = $(BUILD_DIR)/picture/spares.png
