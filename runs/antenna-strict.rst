@@ -5,8 +5,8 @@ The kit's antenna deck, as sign-off runs it, grants a gate the limits with a
 diode as soon as any diode lies on its net, even where that diode joins the
 net only on a higher metal than the layer being judged. A long net into an
 SRAM pin or along the broadcast and residual nets that span the strip could
-then break the rule in the GDS while every check passes. We ran a stricter
-reading of the same deck on the block's GDS twice, outside CI.
+then break the rule in the GDS while every check passes. A stricter reading of
+the same deck was run on the block's GDS twice, outside CI.
 
 Method
 ------

@@ -3,16 +3,16 @@ Pairing the cloned registers with the RTL
 
 The first whole sign-off of the frozen layout failed only its comparison with
 the RTL, and passed once 13 registers were listed as retimed. Copies are not
-moves, so we looked for the reason the comparison left exactly those
-registers without a partner, and fixed it in the cloning stage.
+moves, so the reason the comparison left exactly those registers without a
+partner was looked into and fixed in the cloning stage.
 
 What the comparison saw
 -----------------------
 
-We ran the comparison alone on the frozen layout, with the retimed entry taken
-out of a scratch copy of the configuration (``signoff run ... --only rtl``).
-The list of points that were not proved names the same registers on both
-sides::
+The comparison was run alone on the frozen layout, with the retimed entry
+taken out of a scratch copy of the configuration
+(``signoff run ... --only rtl``). The list of points that were not proved
+names the same registers on both sides::
 
     only in the final netlist: u_gain_update.flight[1]
     ...
@@ -63,8 +63,8 @@ links kept on the source (committed)   400         +0.111       +0.036     PASS,
 The middle row also kept each enable register's own hold loop on its source.
 Every register was then paired, but the random runs reported 44 differences
 in ``u_input_fir_update.gain_i`` in cycle 0, although the equivalence proof
-(``make equivalence``) found that layout equal to the RTL. We did not look
-further into that row, since the committed rule avoids it.
+(``make equivalence``) found that layout equal to the RTL. That row was not
+looked into further, since the committed rule avoids it.
 
 With the committed rule the clone table lists 294 registers with 400 copies.
 The post-route ECO stage then found a setup miss of 0.055 ns on the extracted
@@ -78,6 +78,6 @@ Not checked
   chain of copies, so some sources keep up to 64 sinks more than before. The
   setup slack at routing fell from +0.246 to +0.111 ns on the router's
   reading, with new worst paths in the output FIR lane update and the input
-  FIR products. We did not trace whether they pass the registers that keep
-  their links.
+  FIR products. Whether they pass the registers that keep their links was not
+  traced.
 * 1,851 of 18,397 compare points still rest on random cycles, as before.

@@ -22,10 +22,10 @@ was written. Command: ``make final BUILD_DIR=build/h-eco THREADS=4``.
 The stage took about 10 seconds. The final DEF is byte for byte the same as
 that of ``build/frz``, the signed-off layout (``cmp`` found no difference).
 
-We left the route stage's hold margin of 0.03 ns out of the stage's
-defaults. On extracted wires the routed layout reads +0.026 ns at the fast
-corner, and a margin of 0.03 ns would have padded a layout that sign-off
-passes with +0.040 ns.
+The route stage's hold margin of 0.03 ns was left out of the stage's defaults.
+On extracted wires the routed layout reads +0.026 ns at the fast corner, and a
+margin of 0.03 ns would have padded a layout that sign-off passes with
++0.040 ns.
 
 A real miss
 -----------
@@ -62,7 +62,7 @@ test folder. The sign-off figures before are those of the run record "RTL
 freeze and the frozen outline". The figures after come from ``signoff run
 signoff/echo_canceller.toml -D build=build/h-eco/eco_test --only
 slack,electrical --out build/signoff/h-eco -j 4``, which passed both checks
-in 217 seconds. For it we ran the final stage script by hand in the test
+in 217 seconds. For it the final stage script was run by hand in the test
 folder, with the Makefile's settings and ``BUILD_DIR=build/h-eco/eco_test``.
 That stage counted 0 router violations, wiring faults, antenna violations and
 unrouted nets.

@@ -2,10 +2,10 @@ IR drop against the chip's feed pitch
 =====================================
 
 The sign-off IR figure assumes that the chip feeds the block where its
-TopMetal2 straps, 100 um apart, cross the block's TopMetal1 straps. We wanted
-to know how much margin that leaves if the chip's TopMetal2 grid is sparser,
-so we ran the IR check alone on the frozen layout (build folder
-``build/frz``) with the feed points at 200 um and 400 um as well.
+TopMetal2 straps, 100 um apart, cross the block's TopMetal1 straps. To find
+how much margin that leaves if the chip's TopMetal2 grid is sparser, the IR
+check was run alone on the frozen layout (build folder ``build/frz``) with the
+feed points at 200 um and 400 um as well.
 
 Setup
 -----
@@ -57,8 +57,8 @@ The 100 um control gives the sign-off run's figures to the last digit. From
 400 um about 3.3 times more. At 400 um the worst VDD point moved to the east
 end, because the last VDD strap with a feed is at x = 3642.3 um and the east
 240 um are fed only through the TopMetal1 and Metal5 grid. Even at 400 um the drop is a tenth of the 3% limit, so the block does
-not need the chip's 100 um pitch to pass. We keep 100 um as the stated
-assumption, since that is what the sign-off ran.
+not need the chip's 100 um pitch to pass. The stated assumption stays at
+100 um, since that is what the sign-off ran.
 
 What was not checked
 --------------------

@@ -3,9 +3,9 @@ Faults for the own checks
 
 Each own check of the block now has at least one fault in the sign-off
 configuration, planted in a copy of the project and its build, and every one
-was caught. We built the layout of commit ``ef63607`` from scratch into
+was caught. The layout of commit ``ef63607`` was built from scratch into
 ``build/h-faults`` (``make final`` and ``make views`` on 4 threads, about four
-minutes), then ran::
+minutes), and the faults were then run with::
 
     signoff run signoff/echo_canceller.toml -D build=build/h-faults --only faults --out build/signoff/h-faults -j 4
 

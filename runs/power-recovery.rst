@@ -1,9 +1,9 @@
 Power recovery
 ==============
 
-The chip carries four copies of the block, so we set a goal of at most
+The chip carries four copies of the block, so the goal was set at no more than
 160 mW at the typical corner, in the functional mode, on the testbench's
-sustained workload, and added it to the sign-off configuration as a goal on
+sustained workload, and was added to the sign-off configuration as a goal on
 ``power_mw``. The testbench, its cases and the model were held fixed, so the
 figure before and after comes from the same workload. Release 1.0 read
 175.6 mW. Release 1.1 reads 138.6 mW with every other figure of release 1.0
@@ -58,9 +58,10 @@ trunk of ``buf_8`` with ``buf_16`` only at its roots,  138.6 mW    -0.7 mW
 
 On the release 1.0 RTL the same two tree steps gave 175.6, 166.4 and
 164.9 mW, so the tree alone saves about 10 mW either way. On the new RTL the
-last step read 0.7 mW more than the one before it. We kept it because it has
-fewer clock buffers (1,193 against 1,543) and more hold margin (+0.097 ns
-against +0.074 ns) at the same setup slack (+0.191 ns against +0.188 ns).
+last step read 0.7 mW more than the one before it. The step was kept because
+it has fewer clock buffers (1,193 against 1,543) and more hold margin
+(+0.097 ns against +0.074 ns) at the same setup slack (+0.191 ns against
++0.188 ns).
 
 SRAM accesses
 ~~~~~~~~~~~~~
@@ -116,7 +117,7 @@ output FIR weight gates, eight (release 1.0)        unchanged  24.8% each
 The clone stage copies the ``h`` taps like other registers of high fanout,
 and the copies sit behind the same gates. The readback registers of ``h`` and
 ``w`` load in every cycle (0.7 mW in all), and gating them would need the
-read stage of the bus side in those units, so we left them. The
+read stage of the bus side in those units, so they were left as they are. The
 update and backpropagation gates of the output FIR lanes are enabled in 99%
 of the cycles of the workload and save nothing there.
 
@@ -125,8 +126,8 @@ Buffers off the tree
 
 Of the buffers and inverters outside the clock tree in release 1.1, 10,047
 (8.9 mW) were added by repair, 331 (0.2 mW) by hold repair, 693 (0.6 mW)
-drive the copies of cloned registers and 179 sit at the ports. We traced
-the repair buffers to their drivers on the layout of the RTL change with the
+drive the copies of cloned registers and 179 sit at the ports. The repair
+buffers were traced to their drivers on the layout of the RTL change with the
 release 1.0 tree: 1,281 buffer the scan enable and 1,102 the tie-high net of
 the flops' reset pins, neither of which switches in the functional mode, and
 about 1,270 buffer the lanes' broadcast registers. The rest split nets of
@@ -184,8 +185,8 @@ Both layouts are thus proved equal to one netlist and compared with one RTL,
 yet release 1.0's passes the random runs and the new one does not. The
 fan-in registers of ``gain_i`` and of its clock gate's enable are the same on
 both, while the cells between them differ where the router rebuilt logic in
-its timing repair. We therefore listed the item as pending with a reason
-that starts with ``tool:``, and the equivalence proof stands in.
+its timing repair. The item was therefore listed as pending with a reason that
+starts with ``tool:``, and the equivalence proof stands in.
 
 The copies of the cloned registers are involved. On a scratch copy of the
 release 1.1 layout with the loads of every copy moved to its source (1,970

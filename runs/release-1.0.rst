@@ -2,8 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 is the layout that ``make signoff`` builds from commit
-``f4fb9d8``. We cloned that commit into a fresh folder beside the project,
-linked an empty build folder, and ran with an empty HOME::
+``f4fb9d8``. That commit was cloned into a fresh folder beside the project
+with an empty build folder linked, and these commands were run with an empty
+HOME::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     signoff run signoff/echo_canceller.toml --release --out build/signoff/release -j 8

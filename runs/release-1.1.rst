@@ -3,8 +3,8 @@ Release 1.1
 
 Release 1.1 is the layout that ``make signoff`` builds from commit
 ``8f63921``, the release 1.0 block with the power changes (run record: power
-recovery). We cloned that commit into a fresh folder beside the project,
-linked an empty build folder, and ran with an empty HOME::
+recovery). That commit was cloned into a fresh folder beside the project with
+an empty build folder linked, and these commands were run with an empty HOME::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     signoff run signoff/echo_canceller.toml --release --out build/signoff/release -j 8

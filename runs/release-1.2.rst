@@ -3,8 +3,9 @@ Release 1.2
 
 Release 1.2 is the layout that ``make signoff`` builds from commit
 ``b7fc26f``: release 1.1 with the clip count made as a functional ECO (run
-record: clip count ECO). We cloned that commit into a fresh folder beside
-the project, linked an empty build folder, and ran with an empty HOME::
+record: clip count ECO). That commit was cloned into a fresh folder beside the
+project with an empty build folder linked, and these commands were run with an
+empty HOME::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     signoff run eco/clip_count/echo_canceller.toml --release --out build/signoff/release -j 8
@@ -70,11 +71,10 @@ mutants, all and control       29/30, 17/20     29/30, 17/20
 
 The worst setup path is a read of the ``v`` line's SRAM into
 ``u_v_history.read_data[1]`` (+0.176 ns); release 1.1's worst path had
-+0.191 ns. The ECO touched no cell of this path, and we did not trace where
-its 15 ps went. The worst hold path is still
-``scan_in[7]`` into the AXI reset synchronizer's first stage (+0.098 ns).
-The synthesis netlist is the change's netlist: the released one with the
-change's cones.
++0.191 ns. The ECO touched no cell of this path, and where its 15 ps went was
+not traced. The worst hold path is still ``scan_in[7]`` into the AXI reset
+synchronizer's first stage (+0.098 ns). The synthesis netlist is the change's
+netlist: the released one with the change's cones.
 
 Not run
 -------

@@ -4,9 +4,9 @@ Release 1.3
 Release 1.3 is the layout that ``make signoff`` builds from commit
 ``b7e8361``: the RTL of release 1.2 laid out again through every stage of
 the flow, with tie cells on every constant pin and islands of spare cells
-over the rows (specification, Tie cells and Spare cells). We cloned that
-commit into a fresh folder beside the project, linked an empty build folder,
-and ran with an empty HOME::
+over the rows (specification, Tie cells and Spare cells). That commit was
+cloned into a fresh folder beside the project with an empty build folder
+linked, and these commands were run with an empty HOME::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     signoff run signoff/echo_canceller.toml --release --out build/signoff/release -j 8

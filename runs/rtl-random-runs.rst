@@ -130,7 +130,7 @@ Not run
 * Seeds beyond 3, and any seed on the earlier layouts of the power work.
 * A timed layout without these copies: the requirements have every datapath
   register of over 32 sinks cloned, and these have 34 to 89.
-* We did not find why the random runs start these copies apart from their
-  sources, nor why the other 407 copies show nothing; most of those load on
-  every edge or during a core reset, so a start value does not last, but we
-  did not test that further.
+* Why the random runs start these copies apart from their sources was not
+  found, nor why the other 407 copies show nothing; most of those load on
+  every edge or during a core reset, so a start value does not last, but that
+  was not tested further.

@@ -13,10 +13,11 @@ that was not kept at the time:
   ``pair_weight_odd``, so the weight follows ``weight_odd_held`` at every edge
   of the update clock.
 
-We tried to prove both invisible and no proof finished. We then ran the block
-and each mutant side by side for 2 million core cycles per seed over 20 seeds,
-and no port ever differed, while the mutated signal differed in 16% to 43% of
-the cycles. That is strong evidence, but it is not a proof.
+Proofs that both are invisible were attempted, and no proof finished. The
+block and each mutant were then run side by side for 2 million core cycles per
+seed over 20 seeds, and no port ever differed, while the mutated signal
+differed in 16% to 43% of the cycles. That is strong evidence, but it is not a
+proof.
 
 Why they should be invisible
 ----------------------------
