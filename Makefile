@@ -283,6 +283,16 @@ $(CHANGE_PICTURE): $(FINAL_DB) scripts/change_picture.py
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --used $(SPARES_USED) --report $(BUILD_DIR)/eco/spare_change.rpt \
 	    --reach 180 --out $@
 
+# The GDS layers whose shapes differ from the release's stream, which are the
+# masks that the change needs. Only the signal metals and their vias may
+# differ in a metal-only change.
+MASK_LAYERS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+.PHONY: mask-list
+mask-list: $(FINAL_GDS)
+	@test -n "$(METAL_CHANGE)" || { echo "mask-list: no metal-only change in this build"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(BASE_FINAL_GDS) $(FINAL_GDS) --layers $(PLATFORM_DIR)/sg13g2.lyp \
+	    --allowed $(MASK_LAYERS) --report $(BUILD_DIR)/final/mask_list.rpt --threads 4 2>&1 | tee $(LOG_DIR)/mask_list.log
+
 # The spare islands and their reach over the rows and macros of the final layout.
 SPARES_PICTURE = $(BUILD_DIR)/picture/spares.png
 spares-picture: $(SPARES_PICTURE)

@@ -21,3 +21,12 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_019_00"]
 reason = "the spare flop of STATUS bit 2 takes its clock from a leaf of the core clock with room for one more sink"
+
+# A stream cut short must stop the mask list, which would otherwise name no
+# layer at all.
+[[fault]]
+name = "mask_list_stream_cut"
+build = "head -c 1000000 $build/final/final.gds > $build/final/cut.gds && mv $build/final/cut.gds $build/final/final.gds"
+command = "make -o $build/final/final.gds -o $build/final/final.odb -o $base/final/final.gds mask-list BUILD_DIR=$build ECO_CHANGE= $change"
+says = "gds_layer_diff: FAIL, cannot read"
+needs = ["$build/final/final.gds"]
