@@ -47,6 +47,9 @@ else ifneq ($(METAL_CHANGE),)
 # clone table and routed database come along for the checks that read them.
 BASE_DIR = $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE)/build/$(DESIGN)
 BASE_FINAL_GDS = $(BASE_DIR)/final/final.gds
+# The release's synthesis netlist with the change's gates, which the layout
+# implements.
+CHANGE_NETLIST = $(BUILD_DIR)/eco/synth.v
 PLACED_STAGE = $(ECO_DB)
 SIGNOFF_CONFIG = $(METAL_CHANGE)/$(DESIGN).toml
 SLACK_REPORT ?= $(BUILD_DIR)/final/timing.rpt
@@ -95,7 +98,7 @@ ifeq ($(METAL_CHANGE),)
 ECO_INPUTS = $(ROUTE_DB) flow/eco.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
 ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN MACRO_HOLD_UNCERTAINTY RCX_RULES TECH_LEF DETAILED_ROUTE_ITERATIONS
 else
-SPARE_PLAN_INPUTS = $(RTL_FILES) $(METAL_CHANGE)/change.patch $(METAL_CHANGE)/base_rtl.sha256 $(BASE_DIR)/final/final.def $(BASE_DIR)/final/final.v $(BASE_DIR)/clone/scan_chains.rpt $(METAL_CHANGE)/logic.txt scripts/spare_change_plan.py scripts/netlist_signals.py
+SPARE_PLAN_INPUTS = $(RTL_FILES) $(METAL_CHANGE)/change.patch $(METAL_CHANGE)/base_rtl.sha256 $(BASE_DIR)/final/final.def $(BASE_DIR)/final/final.v $(BASE_DIR)/synth/synth.v $(BASE_DIR)/clone/scan_chains.rpt $(METAL_CHANGE)/logic.txt scripts/spare_change_plan.py scripts/netlist_signals.py scripts/change_netlist.py
 ECO_INPUTS = $(BASE_DIR)/final/final.odb $(SPARE_PLAN_INPUTS) $(METAL_CHANGE)/mapping.txt $(METAL_CHANGE)/spares_used.txt flow/spare_change.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
 ECO_SETTINGS = METAL_CHANGE METAL_CHANGE_RELEASE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PREFIX MAX_FANOUT CORE_CLOCK_PORT SCAN_ENABLE_PORT SLOW_LIB_FILES FAST_LIB_FILES MACRO_HOLD_UNCERTAINTY DETAILED_ROUTE_ITERATIONS
 endif
@@ -231,6 +234,9 @@ $(ECO_DB): $(HASH_DIR)/eco.sha $(BASE_FINAL_GDS)
 	cp $(@D)/scan_chains.rpt $(BUILD_DIR)/clone/scan_chains.rpt
 	cp $(BASE_DIR)/scan/scan.def $(BUILD_DIR)/scan/
 	cp $(BASE_DIR)/route/route.odb $(BASE_DIR)/route/route.def $(BUILD_DIR)/route/
+	python3 scripts/change_netlist.py --netlist $(BASE_DIR)/synth/synth.v --liberty $(SLOW_LIB_FILES) \
+	    --change $(METAL_CHANGE)/logic.txt --map $(METAL_CHANGE)/mapping.txt --clock $(CORE_CLOCK_PORT) \
+	    --scan-enable $(SCAN_ENABLE_PORT) --out $(CHANGE_NETLIST) 2>&1 | tee $(LOG_DIR)/change_netlist.log
 	SPARE_CHANGE_BASE=$(BASE_DIR)/final/final.odb SPARE_CHANGE_MAP=$(METAL_CHANGE)/mapping.txt \
 	    $(LAYOUT_RUN) flow/spare_change.tcl 2>&1 | tee $(LOG_DIR)/eco.log
 	@test -s $@
@@ -381,9 +387,11 @@ scan-shift: $(if $(ECO_CHANGE)$(METAL_CHANGE),$(FINAL_DB),$(CLONE_DB))
 	SCAN_DEF=$(FINAL_DEF) SCAN_LOG=$(BUILD_DIR)/clone/scan_chains.rpt SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift tools/scan_shift.sh
 
 # EQUIVALENCE
-equivalence: $(FINAL_DB)
+equivalence: $(FINAL_DB) $(if $(METAL_CHANGE),$(SYNTH_NETLIST))
 	@mkdir -p $(LOG_DIR)
-	$(if $(ECO_CHANGE),EQUIVALENCE_LAYOUT_NETLIST=$(ECO_NETLIST)) tools/equivalence.sh 2>&1 | tee $(LOG_DIR)/equivalence.log
+	$(if $(ECO_CHANGE),EQUIVALENCE_LAYOUT_NETLIST=$(ECO_NETLIST)) \
+	$(if $(METAL_CHANGE),EQUIVALENCE_LAYOUT_NETLIST=$(CHANGE_NETLIST)) \
+	    tools/equivalence.sh 2>&1 | tee $(LOG_DIR)/equivalence.log
 
 # HAND-OFF VIEWS
 VIEWS_DIR = $(BUILD_DIR)/views
@@ -490,7 +498,7 @@ bench:
 	    2>&1 | tee build/signoff/$(DESIGN).bench.log
 	@grep -q '^SIGNOFF PARTIAL' build/signoff/$(DESIGN).bench.log
 
-CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages survivors
+CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages survivors $(if $(METAL_CHANGE),mask-list)
 ci: final
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -527,8 +535,8 @@ $(FROZEN_START): $(RELEASE_DIR)/1.1/Makefile
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 # The views come first, since faults of the sign-off configuration damage them.
-OWN_CHECKS = check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages model-check cases-check survivors
-signoff: $(FINAL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START))
+OWN_CHECKS = check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
+signoff: $(FINAL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START)) $(if $(METAL_CHANGE),$(SYNTH_NETLIST))
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \
 	echo "== views"; \
@@ -557,10 +565,12 @@ clean:
 # The worst paths into and out of each register that the change added, on the
 # hand-off views at both corners.
 .PHONY: new-register-paths
-NEW_REGISTERS ?= u_canceller_output.clipped_* u_control_registers.clip_count*
+NEW_REGISTERS ?= $(if $(METAL_CHANGE),spare_019_00 u_control_registers.clip_count* u_control_registers.read_data\[2\]* u_control_registers.read_data\[8\]*,u_canceller_output.clipped_* u_control_registers.clip_count*)
 new-register-paths:
 	@test -s $(VIEWS_DIR)/$(DESIGN).v || { echo "new-register-paths: no views in $(VIEWS_DIR), run make views first"; exit 1; }
-	PATHS_LIBERTY="$(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES)" PATHS_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) PATHS_REGISTERS="$(NEW_REGISTERS)" \
-	    PATHS_REPORT=$(BUILD_DIR)/final/new_registers_slow.rpt sta -no_init -no_splash -exit scripts/new_register_paths.tcl 2>&1 | tail -n 1
-	PATHS_LIBERTY="$(FAST_LIB_FILES) $(MACRO_FAST_LIB_FILES)" PATHS_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) PATHS_REGISTERS="$(NEW_REGISTERS)" \
-	    PATHS_REPORT=$(BUILD_DIR)/final/new_registers_fast.rpt sta -no_init -no_splash -exit scripts/new_register_paths.tcl 2>&1 | tail -n 1
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    if [ $$corner = slow ]; then liberty="$(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES)"; else liberty="$(FAST_LIB_FILES) $(MACRO_FAST_LIB_FILES)"; fi; \
+	    PATHS_LIBERTY="$$liberty" PATHS_CORNER=$$corner PATHS_MODE=$$mode \
+	        VIEWS_DIR=$(VIEWS_DIR) PATHS_REGISTERS="$(NEW_REGISTERS)" PATHS_REPORT=$(BUILD_DIR)/final/new_registers_$${mode}_$$corner.rpt \
+	        sta -no_init -no_splash -exit scripts/new_register_paths.tcl 2>&1 | tail -n 1 || exit 1; \
+	done; done

@@ -92,6 +92,37 @@ def evaluate(expression, simulation, known):
     return eval(code, {"__builtins__": {}}, words) & simulation.mask
 
 
+# RANDOM STATES
+# Each block of states draws its ones with its own probability, so that wide
+# decodes are met often enough, and half of the states take each listed bus
+# from its listed values.
+def random_words(cells, flops, stimulus, width):
+    generator = random.Random(1)
+    biases = [0.5, 0.2, 0.1, 0.05, 0.8, 0.3]
+    block = width // len(biases)
+    words = {}
+    for name, (master, pins) in cells.items():
+        if master in flops and "Q" in pins and not re.search(r"_clone\d+$", name):
+            word = 0
+            for index, bias in enumerate(biases):
+                for lane in range(index * block, (index + 1) * block):
+                    if generator.random() < bias:
+                        word |= 1 << lane
+            words[pins["Q"]] = word
+    for bus, (low, high, values) in stimulus.items():
+        for bit in range(low, high + 1):
+            if f"{bus}[{bit}]" not in words:
+                raise PlanError(f"{bus}[{bit}] is no register of the netlist")
+        for lane in range(0, width, 2):
+            value = generator.choice(values)
+            for bit in range(low, high + 1):
+                if (value >> (bit - low)) & 1:
+                    words[f"{bus}[{bit}]"] |= 1 << lane
+                else:
+                    words[f"{bus}[{bit}]"] &= ~(1 << lane)
+    return words
+
+
 # SIGNALS
 def find_signals(signals, simulation, held_low, least):
     """Nets of the released netlist, or their complements, that carry each
@@ -188,37 +219,12 @@ def main():
         if port.startswith("scan_mode") or port == "test_mode":
             held[port] = 0
 
-    # RANDOM STATES
-    # Each block of states draws its ones with its own probability, so that
-    # wide decodes such as the register page's address are met often enough.
-    generator = random.Random(1)
     width = arguments.states
-    biases = [0.5, 0.2, 0.1, 0.05, 0.8, 0.3]
-    block = width // len(biases)
-    words = {}
-    for name, (master, pins) in cells.items():
-        if master in flops and "Q" in pins and not re.search(r"_clone\d+$", name):
-            word = 0
-            for index, bias in enumerate(biases):
-                for lane in range(index * block, (index + 1) * block):
-                    if generator.random() < bias:
-                        word |= 1 << lane
-            words[pins["Q"]] = word
-
-    # Half of the states take each listed bus from its listed values, so that
-    # its decodes are met often.
-    for bus, (low, high, values) in stimulus.items():
-        for bit in range(low, high + 1):
-            if f"{bus}[{bit}]" not in words:
-                print(f"spare_change_plan: FAIL, {bus}[{bit}] is no register of the netlist")
-                return 1
-        for lane in range(0, width, 2):
-            value = generator.choice(values)
-            for bit in range(low, high + 1):
-                if (value >> (bit - low)) & 1:
-                    words[f"{bus}[{bit}]"] |= 1 << lane
-                else:
-                    words[f"{bus}[{bit}]"] &= ~(1 << lane)
+    try:
+        words = random_words(cells, flops, stimulus, width)
+    except PlanError as error:
+        print(f"spare_change_plan: FAIL, {error}")
+        return 1
     try:
         simulation = Simulation(cells, ports, assigns, functions, flops, width, 1, held, words)
         tie_nets = {net for net, pins in nets.items() if any(places.get(cell, ("",))[0].startswith("sg13g2_tie") for cell, _ in pins)}

@@ -86,13 +86,6 @@ build = "sed -i '/^unrouted nets /d' $build/final/route_checks.rpt"
 command = "make -o $build/final/final.odb check-route BUILD_DIR=$build MAKEFLAGS='-o $build/clone/clone.odb -o $build/final/final.odb' ECO_CHANGE= $change"
 says = "no count of unrouted nets"
 
-[[fault]]
-name = "equivalence_gate_changed"
-build = "python3 tests/faults/damage_def.py $build/final/final.def --master sg13g2_nand2_1 sg13g2_nor2_1"
-command = "make -o $build/final/final.odb equivalence BUILD_DIR=$build THREADS=4 ECO_CHANGE= $change"
-says = "equivalence: FAIL, the synthesis netlist and final differ"
-needs = ["$build/final/final.def", "$build/synth/synth.v", "$build/synth/stages/*"]
-
 # SPARE AND TIE CELLS
 [[fault]]
 name = "spares_island_moved"

@@ -16,3 +16,11 @@ reason = "a new base-layer layout of the released function, under the chip's LEF
 # a release's spares, and the faults' commands build it so.
 [vars]
 change = "METAL_CHANGE="
+
+# The equivalence proof reads this build's synthesis netlist and stages.
+[[fault]]
+name = "equivalence_gate_changed"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --master sg13g2_nand2_1 sg13g2_nor2_1"
+command = "make -o $build/final/final.odb equivalence BUILD_DIR=$build THREADS=4 ECO_CHANGE= $change"
+says = "equivalence: FAIL, the synthesis netlist and final differ"
+needs = ["$build/final/final.def", "$build/synth/synth.v", "$build/synth/stages/*"]

@@ -5,6 +5,10 @@ include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.
 base = "build/releases/1.3/build/echo_canceller"
 change = "METAL_CHANGE=eco/status_clipped"
 
+# The whole new synthesis of the changed RTL, as after any functional change.
+# Its multipliers are built otherwise than release 1.3's, whose netlist the
+# layout carries, and the proof leaves 488 of their registers undecided; the
+# pending row says so.
 [files]
 synth = "$build/synth/synth.v"
 def = "$build/final/final.def"
@@ -29,4 +33,13 @@ name = "mask_list_stream_cut"
 build = "head -c 1000000 $build/final/final.gds > $build/final/cut.gds && mv $build/final/cut.gds $build/final/final.gds"
 command = "make -o $build/final/final.gds -o $build/final/final.odb -o $base/final/final.gds mask-list BUILD_DIR=$build ECO_CHANGE= $change"
 says = "gds_layer_diff: FAIL, cannot read"
-needs = ["$build/final/final.gds"]
+needs = ["$build/final/final.gds", "$base/final/final.gds"]
+
+# The equivalence proof reads the new synthesis with its stages and the
+# change's netlist, which the layout implements.
+[[fault]]
+name = "equivalence_gate_changed"
+build = "python3 tests/faults/damage_def.py $build/final/final.def --master sg13g2_nand2_1 sg13g2_nor2_1"
+command = "make -o $build/final/final.odb -o $build/synth/synth.v equivalence BUILD_DIR=$build THREADS=4 ECO_CHANGE= $change"
+says = "equivalence: FAIL, the synthesis netlist and final differ"
+needs = ["$build/final/final.def", "$build/synth/synth.v", "$build/synth/stages/*", "$build/eco/synth.v"]
