@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it, working concrete cases through it by hand.
-Each row below is a fault they could show, with the fix that went into the
+The plan was reviewed against the requirements before any design work, with
+concrete cases worked through it by hand. Each row below is a fault that the
+review could show, with the fix that went into the
 specification and the test or run that covers it. Rows 12 to 16 come from a
 second reading of the plan. Bench runs are named by their ``+test`` argument.
 
@@ -205,10 +205,9 @@ Clip count
 ----------
 
 The clip count and the ID revision 2 were reviewed from the requirements,
-the specification and the RTL change alone, by a reviewer with no part in
-the change, who worked the count's limit, a clear against an increment, the
-strobes, each reset alone, scan mode and the read path between the clocks
-through the text and the RTL. Where a case holds, the row says so and names
+the specification and the RTL change alone. The count's limit, a clear
+against an increment, the strobes, each reset alone, scan mode and the read
+path between the clocks were worked through the text and the RTL. Where a case holds, the row says so and names
 the test that pins it.
 
 .. list-table::
@@ -295,9 +294,9 @@ Spare cells and tie cells
 
 The tie cells and spare islands of release 1.3 were reviewed from the
 specification, the integration notes, the flow scripts, the check and a
-built layout, by a reviewer with no part in the work, who worked each
-derivation again from Liberty, probed the check with damaged copies of the
-layout and followed a metal-only change through the own checks.
+built layout. Each derivation was worked again from Liberty, the check was
+probed with damaged copies of the layout, and a metal-only change was
+followed through the own checks.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +400,95 @@ layout and followed a metal-only change through the own checks.
      - holds
      - None needed.
      - ``make check-spares`` and the run record of release 1.3.
+
+Metal-only change, release 1.4
+------------------------------
+
+The clipped flag's metal-only change was reviewed from its run: the
+planner's map, the stage's report, the frozen check, the mask list, the
+timing of the new flop and of the paths that it joins, and the proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - A whole new synthesis of the changed RTL builds the multipliers
+       otherwise than the released one, so the sign-off's equivalence check
+       leaves 488 registers undecided, and 440 with the released operator
+       choices. No prover decided the step between the released netlist with
+       the change's gates and the changed RTL within 1,800 s.
+     - high
+     - The layout is proved equal to the released netlist with the change's
+       gates, and the changed RTL to the new synthesis; the step between
+       them is a pending row that starts with ``tool:``.
+     - ``make equivalence``; sign-off ``equiv`` with each netlist (run
+       record: release 1.4). Open.
+   * - 41
+     - The router applies one layer range to every net, so the change could
+       not be held to fewer masks: Metal2 to Metal3 for all nets left
+       171,645 violations, and for the global route alone the change still
+       took Metal4 and Metal5.
+     - medium
+     - The change takes the whole signal stack, and ``make mask-list``
+       names the eight masks that differ; Metal1 and every base layer stay.
+     - ``make mask-list`` and fault ``mask_list_stream_cut``. Holding the
+       other nets as special wires was not tried.
+   * - 42
+     - The metal-only procedure read ``layers`` as the layers that the
+       change rewires. The check holds the layers that it names.
+     - medium
+     - The change's configuration names the four layers above Metal5, and
+       the integration notes say so.
+     - Sign-off ``frozen``, items ``layer/TopVia1`` to ``layer/TopMetal2``.
+   * - 43
+     - Taking the wires off every touched net rerouted nets that only gained
+       a pin, among them the clip signal's 2 mm net.
+     - low
+     - A net that only gains a pin keeps its wires and gains a branch; only
+       the 8 nets that lose a pin are routed again.
+     - The stage's report (``eco/spare_change.rpt``).
+   * - 44
+     - The procedure took a spare flop's reset from the neighbours' core
+       reset net, but the function flops reset through D and hold their
+       reset pins on ties.
+     - low
+     - The flop's reset pin takes the island's tie-high, and the core
+       reset enters its next-state gate.
+     - Bench runs on the layout netlist (sign-off ``gatesim``), clipped
+       case with both resets.
+   * - 45
+     - The spare cost counts a spare's delay and wire, not the slower edge
+       of a released driver that must now reach the island. The STATUS
+       read into ``read_data[2]`` lost 0.687 ns at the slow corner, about
+       the dearest spare's 0.68 ns, and keeps +0.063 ns in the views.
+     - medium
+     - Holds at sign-off; a later change that taps a weakly driven net
+       reads the driver's slew first.
+     - ``make new-register-paths`` on both releases' views (run record:
+       release 1.4).
+   * - 46
+     - The frozen check counts a flop that joins a clock leaf in
+       ``cells_added``, although no cell is added.
+     - low
+     - Recorded with the figure; ``base_layers`` and the stage's own
+       comparison of every cell show none added, moved or resized.
+     - Sign-off ``frozen`` and the stage's report.
+   * - 47
+     - The flag equals "the count is not zero", so a flag that sets only
+       below the hold cannot be told apart from the specified one.
+     - holds
+     - None needed; the specification states the equality.
+     - Bench case ``clipped``: a clear at the hold, then a clip.
+   * - 48
+     - The sign-off allows 12 bench runs, all in use.
+     - low
+     - The ``registers`` run plays the ``clipped`` case after its own
+       (``+then=clipped``) and passes only if both pass.
+     - Sign-off ``bench`` and fault ``clipped_flag_clear_cycle``.
+

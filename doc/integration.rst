@@ -9,8 +9,10 @@ interface specification. Release 1.2 adds CLIP_COUNT at 0x014, where earlier
 releases answer SLVERR, and reads revision 2 in the ID register. Release 1.3
 has release 1.2's function in a new layout with spare cells and tie cells,
 under release 1.1's outline, ports and pin shapes, so the chip's LEF and pin
-plan do not move. Revision 3 adds the sticky ``clipped`` flag in bit 2 of
-STATUS. Software tells revisions 1, 2 and 3 apart by the revision field of
+plan do not move. Release 1.4 is release 1.3's layout with revision 3 wired
+on its spare cells in the metal and via layers alone, so every cell and
+the LEF stay as they were. Revision 3 adds the sticky ``clipped`` flag in
+bit 2 of STATUS. Software tells revisions 1, 2 and 3 apart by the revision field of
 ID (bits 15:8). STATUS bit 2 reads zero before revision 3, and offset 0x014
 is unmapped in revision 1, where a read answers SLVERR with zero data.
 
@@ -246,22 +248,25 @@ Scan
 
 The block is full scan. Every flip-flop of the function is a scan flop on
 one of eight chains, chain n running from ``scan_in[n]`` to ``scan_out[n]``.
-The lengths are those of release 1.3, as the stitching after the cloning
-stage reports them (``clone/scan_chains.rpt`` of the build). ``make
-scan-shift`` shifts a pattern through every chain of the routed netlist at
-these lengths. The 180 spare flops are on no chain (section Spare cells).
+The lengths are those of release 1.4, as the stitching after the cloning
+stage of release 1.3 reports them with the change's flop added
+(``clone/scan_chains.rpt`` of the build). ``make scan-shift`` shifts a
+pattern through every chain of the routed netlist at these lengths. The
+other 179 spare flops are on no chain (section Spare cells).
 
 =========  ==================  =======
 chain      clock               flops
 =========  ==================  =======
 0          ``clk``             756
-1 to 6     ``clk``             757
+1 to 3     ``clk``             757
+4          ``clk``             758
+5 and 6    ``clk``             757
 7          ``s_axi_aclk``      76
-total                          5,374
+total                          5,375
 =========  ==================  =======
 
-The stitching balances the core chains again, so the clip count's flops no
-longer lengthen one of them as in release 1.2.
+The flop of STATUS bit 2 (``spare_019_00``) sits on chain 4 between
+``u_gain_multiplier.u_delay[0][29]`` and ``u_control_registers.read_data[24]``.
 
 No chain changes clock. To shift, the tester holds ``scan_mode`` and
 ``scan_en`` high and runs both clocks at the shift period. ``scan_mode``
@@ -345,28 +350,73 @@ them: they pass the structure, equivalence, RTL, gate-level, timing and
 power checks with no entry of their own. The scan shift test counts the 180
 spare flops apart from the chains.
 
-A metal-only change uses them as follows:
+Release 1.4 uses seven of them, all in island 019, for STATUS bit 2 and ID
+revision 3:
 
-* Take the cells from the island nearest the logic. One spare costs a fix
-  0.41 to 0.68 ns at the slow corner at the farthest point of the rows
+===================  ===========  ================================================
+spare                cell         use
+===================  ===========  ================================================
+``spare_019_00``     sdfrbpq_1    the ``clipped`` flag, on a core clock leaf and
+                                  chain 4
+``spare_019_14``     a22oi_1      the flag's next state, inverted
+``spare_019_08``     inv_1        the flag's next state
+``spare_019_03``     and2_1       STATUS read select
+``spare_019_05``     mux2_1       STATUS bit 2 into ``read_data[2]``
+``spare_019_12``     or2_1        ID bit 8 into ``read_data[8]``
+``spare_019_tie07``  tiehi        the flag's asynchronous reset held off
+===================  ===========  ================================================
+
+1,614 spare cells (179 flops) and 89 open tie-highs are left, and every island
+but 019 is whole. ``eco/status_clipped/spares_used.txt`` lists the seven, and
+``SPARES_USED`` names that file in the default build.
+
+A metal-only change uses the islands as follows:
+
+* Write the change's logic in its folder under ``eco/`` as signals, each an
+  expression of the released netlist's registers, and gates, each a spare
+  cell kind with its pins. ``scripts/spare_change_plan.py`` finds a net of
+  the released layout that carries each signal, by simulating the released
+  netlist over random register states with clone copies tied to their
+  sources, and stops if none does.
+* The planner takes each gate from the island nearest the pins that the
+  gate joins, and writes the map of new nets and pin moves and the list of
+  used spares. Both are committed in the change's folder, and the build
+  writes them again and stops if they differ. One spare costs a path 0.41 to
+  0.68 ns at the slow corner at the farthest point of the rows
   (specification, Spare cells).
-* List every spare cell that the change uses in a file named by
-  ``SPARES_USED``. ``make check-spares`` then holds only the unused spares to
-  their ties, and the scan shift test expects each listed flop on a chain.
-* Move each used input from its tie net to the logic's net, give each used
-  output a net, and leave every unused input on its tie. A pin that the
-  change holds at a constant goes to the island's ``tiehi`` or to a tie with
-  a free slot (every function tie holds 7 pins at most).
-* A new state bit is a spare flop: clock from a leaf of the core tree with
-  fewer than 8 sinks, or from the island's ``buf_4`` (or ``buf_2``) made a
-  new leaf, its input on a branch net of the same depth that drives fewer
-  than 8 loads; reset from the core reset net of the neighbouring flops;
-  scan enable from the ``scan_en`` tree; on the nearest chain, with the
-  chain lengths of this note and the stitching report updated.
+* Each used input moves from its tie net to the logic's net, each used
+  output gets a net, and every unused input stays on its tie. Spares, ties
+  and their nets are do-not-touch, so the stage lifts that for the move and
+  sets it again. A pin that the change holds at a constant goes to the
+  island's ``tiehi`` or to a tie with a free slot.
+* A new state bit is a spare flop. Its clock comes from a leaf of the core
+  tree with fewer than 8 sinks, or from the island's ``buf_4`` (or
+  ``buf_2``) made a new leaf on a branch net with fewer than 8 loads. Its
+  reset pin goes to the island's ``tiehi``, as the function flops hold
+  theirs high, and the core reset acts through its D logic, as in every
+  register of the block. Its scan enable comes from a branch of the
+  ``scan_en`` tree with fewer than 8 loads, and it goes into the nearest
+  chain link whose net has room. The planner writes the stitching report
+  with that chain one flop longer.
+* Routing is incremental. A net that only gains a pin keeps its wires and
+  gains a branch, and a net that loses one (a tie net, a moved data pin) is
+  routed again, so no stub is left. The router takes one layer range for
+  every net, so a change's nets cannot be held to fewer layers than the
+  rest: they take Metal2 to Metal5 and their vias. ``make mask-list`` names
+  the GDS layers that differ from the release's stream.
 * Sign the change off with ``keep = ["ports", "pins", "pin_order",
-  "outline", "base_layers", "clock_tree"]``, ``layers`` naming the metal and
-  via layers that it rewires, and ``except`` naming the flops and buffers
-  that join the clock tree.
+  "outline", "base_layers", "clock_tree"]``, ``layers`` naming the layers
+  that must not change (the four above Metal5), and ``except`` naming the
+  flops and buffers that join the clock tree. The check counts such a flop
+  in its ``cells_added`` figure, although ``base_layers`` finds every cell
+  as it was.
+* The sign-off's equivalence check compares the layout with a whole new
+  synthesis of the changed RTL. The layout itself implements the released
+  synthesis netlist with the change's gates (``scripts/change_netlist.py``),
+  and ``make equivalence`` proves the changed RTL equal to the new synthesis
+  and that netlist equal to the layout. Where the new synthesis builds the
+  multipliers otherwise, as for release 1.4, the step between the two
+  netlists is left undecided, and ``signoff/pending`` says so.
 * Close timing without the post-route ECO stage's repairs, which add cells.
   A path that misses takes a nearer island or a faster spare instead.
 

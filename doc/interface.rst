@@ -8,41 +8,41 @@ numbers and arithmetic are those of the specification.
 Ports
 -----
 
-===================  =====  ====  ==========  =====================================
-port                 dir    bits  clock       function
-===================  =====  ====  ==========  =====================================
-``clk``              in     1                 core clock, 150 MHz
-``rst_n``            in     1     clk         core reset, active low
-``tx_valid``         in     1     clk         transmit sample valid
-``tx_i``, ``tx_q``   in     12    clk         transmit reference sample
-``rx_valid``         in     1     clk         receive sample valid
-``rx_i``, ``rx_q``   in     12    clk         receive sample
-``out_valid``        out    1     clk         cancelled sample valid
-``out_i``, ``out_q`` out    14    clk         cancelled sample
-``s_axi_aclk``       in     1                 AXI4-Lite clock, 75 MHz
-``s_axi_aresetn``    in     1     s_axi_aclk  AXI4-Lite reset, active low
-``s_axi_awvalid``    in     1     s_axi_aclk  write address valid
-``s_axi_awready``    out    1     s_axi_aclk  write address ready
-``s_axi_awaddr``     in     12    s_axi_aclk  write address
-``s_axi_wvalid``     in     1     s_axi_aclk  write data valid
-``s_axi_wready``     out    1     s_axi_aclk  write data ready
-``s_axi_wdata``      in     32    s_axi_aclk  write data
-``s_axi_wstrb``      in     4     s_axi_aclk  write byte strobes
-``s_axi_bvalid``     out    1     s_axi_aclk  write response valid
-``s_axi_bready``     in     1     s_axi_aclk  write response ready
-``s_axi_bresp``      out    2     s_axi_aclk  write response
-``s_axi_arvalid``    in     1     s_axi_aclk  read address valid
-``s_axi_arready``    out    1     s_axi_aclk  read address ready
-``s_axi_araddr``     in     12    s_axi_aclk  read address
-``s_axi_rvalid``     out    1     s_axi_aclk  read data valid
-``s_axi_rready``     in     1     s_axi_aclk  read data ready
-``s_axi_rdata``      out    32    s_axi_aclk  read data
-``s_axi_rresp``      out    2     s_axi_aclk  read response
-``scan_en``          in     1                 scan shift enable
-``scan_mode``        in     1                 scan mode: clock gates on, resets from ports
-``scan_in``          in     8                 scan chain inputs
-``scan_out``         out    8                 scan chain outputs
-===================  =====  ====  ==========  =====================================
+========================  ===  ====  ==========  ============================================
+port                      dir  bits  clock       function
+========================  ===  ====  ==========  ============================================
+``clk``                   in   1                 core clock, 150 MHz
+``rst_n``                 in   1     clk         core reset, active low
+``tx_valid``              in   1     clk         transmit sample valid
+``tx_i``, ``tx_q``        in   12    clk         transmit reference sample
+``rx_valid``              in   1     clk         receive sample valid
+``rx_i``, ``rx_q``        in   12    clk         receive sample
+``out_valid``             out  1     clk         cancelled sample valid
+``out_i``, ``out_q``      out  14    clk         cancelled sample
+``s_axi_aclk``            in   1                 AXI4-Lite clock, 75 MHz
+``s_axi_aresetn``         in   1     s_axi_aclk  AXI4-Lite reset, active low
+``s_axi_awvalid``         in   1     s_axi_aclk  write address valid
+``s_axi_awready``         out  1     s_axi_aclk  write address ready
+``s_axi_awaddr``          in   12    s_axi_aclk  write address
+``s_axi_wvalid``          in   1     s_axi_aclk  write data valid
+``s_axi_wready``          out  1     s_axi_aclk  write data ready
+``s_axi_wdata``           in   32    s_axi_aclk  write data
+``s_axi_wstrb``           in   4     s_axi_aclk  write byte strobes
+``s_axi_bvalid``          out  1     s_axi_aclk  write response valid
+``s_axi_bready``          in   1     s_axi_aclk  write response ready
+``s_axi_bresp``           out  2     s_axi_aclk  write response
+``s_axi_arvalid``         in   1     s_axi_aclk  read address valid
+``s_axi_arready``         out  1     s_axi_aclk  read address ready
+``s_axi_araddr``          in   12    s_axi_aclk  read address
+``s_axi_rvalid``          out  1     s_axi_aclk  read data valid
+``s_axi_rready``          in   1     s_axi_aclk  read data ready
+``s_axi_rdata``           out  32    s_axi_aclk  read data
+``s_axi_rresp``           out  2     s_axi_aclk  read response
+``scan_en``               in   1                 scan shift enable
+``scan_mode``             in   1                 scan mode: clock gates on, resets from ports
+``scan_in``               in   8                 scan chain inputs
+``scan_out``              out  8                 scan chain outputs
+========================  ===  ====  ==========  ============================================
 
 Streams
 -------
