@@ -124,9 +124,11 @@ class Simulation:
             if source != name and source in register_q:
                 continue
             self.values[register_q[name]] = generator.getrandbits(width)
+        self.copy_of = {}
         for name, net in register_q.items():
             source = re.sub(r"_clone\d+$", "", name)
             if source != name and source in register_q:
+                self.copy_of[net] = register_q[source]
                 self.values[net] = self.values.setdefault(register_q[source], generator.getrandbits(width))
         for port in ports["input"]:
             self.values[port] = generator.getrandbits(width)
@@ -182,6 +184,58 @@ class Simulation:
                 self.values[current] = eval(self.functions[self.masters[cell]][pin], {}, {"pins": words, "mask": self.mask}) & self.mask
             stack.pop()
         return self.values[net]
+
+
+    # CONES
+    def support(self, net):
+        """The register outputs, ports and constants that a net depends on."""
+        leaves, seen, stack = set(), set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current not in self.driver:
+                leaves.add(current)
+                continue
+            cell, pin = self.driver[current]
+            if cell == "assign":
+                stack.append(pin)
+                continue
+            master, pins = self.cells[cell]
+            stack.extend(other for name, other in pins.items() if name not in self.functions[master])
+        return leaves
+
+    def cone(self, net, words, width):
+        """A net's value for given words on every leaf of its cone."""
+        mask = (1 << width) - 1
+        values = dict(words)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current not in self.driver:
+                if re.fullmatch(r"1'b[01]", current):
+                    values[current] = mask if current.endswith("1") else 0
+                    stack.pop()
+                    continue
+                raise NetlistError(f"leaf {current} of the cone of {net} has no value")
+            cell, pin = self.driver[current]
+            inputs = {"source": pin} if cell == "assign" else \
+                {name: other for name, other in self.cells[cell][1].items() if name not in self.functions[self.cells[cell][0]]}
+            missing = [other for other in inputs.values() if other not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            if cell == "assign":
+                values[current] = values[pin]
+            else:
+                pins = {name: values[other] for name, other in inputs.items()}
+                values[current] = eval(self.functions[self.cells[cell][0]][pin], {}, {"pins": pins, "mask": mask}) & mask
+            stack.pop()
+        return values[net]
 
 
 def main():

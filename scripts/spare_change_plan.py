@@ -154,6 +154,59 @@ def find_signals(signals, simulation, held_low, least):
     return known, found
 
 
+# PROOF
+# Each net that the map takes is compared with its signal in every state of
+# the registers and ports that either depends on, copies of a register
+# holding its source's value.
+PROOF_INPUTS = 24
+
+
+def depends(name, signals):
+    """The signals and the registers that a signal is built from."""
+    expressions = dict(signals)
+    names, registers, stack = set(), set(), [name]
+    while stack:
+        current = stack.pop()
+        if current in names:
+            continue
+        names.add(current)
+        registers.update(re.findall(r"\{([^}]+)\}", expressions[current]))
+        stack.extend(word for word in re.findall(r"[A-Za-z_]\w*", re.sub(r"\{[^}]+\}", "", expressions[current]))
+                     if word in expressions)
+    return names, registers
+
+
+def prove_net(simulation, net, name, signals, held):
+    needed, registers = depends(name, signals)
+    leaves = {simulation.copy_of.get(leaf, leaf) for leaf in simulation.support(net)} | registers
+    leaves = sorted(leaf for leaf in leaves if not re.fullmatch(r"1'b[01]", leaf) and leaf not in held)
+    if len(leaves) > PROOF_INPUTS:
+        raise PlanError(f"net {net} and signal {name} depend on {len(leaves)} inputs, over the {PROOF_INPUTS} that the proof enumerates")
+    width = 1 << len(leaves)
+    words = {}
+    for index, leaf in enumerate(leaves):
+        block = 1 << index
+        pattern = ((1 << block) - 1) << block
+        word = 0
+        for start in range(0, width, 2 * block):
+            word |= pattern << start
+        words[leaf] = word & ((1 << width) - 1)
+    for leaf, value in held.items():
+        words[leaf] = (1 << width) - 1 if value else 0
+    for copy, source in simulation.copy_of.items():
+        if source in words:
+            words[copy] = words[source]
+    state = type("State", (), {})()
+    state.values, state.mask, state.width = words, (1 << width) - 1, width
+    known = {}
+    for signal, expression in signals:
+        if signal in needed:
+            known[signal] = evaluate(expression, state, known)
+    if simulation.cone(net, words, width) != known[name]:
+        raise PlanError(f"net {net} does not carry {name} in every state of its {len(leaves)} inputs")
+    return len(leaves)
+
+
 # PLACES
 def driver_place(net, nets, places):
     for cell, pin in nets.get(net, []):
@@ -214,10 +267,9 @@ def main():
     except (OSError, ValueError, NetlistError, PlanError) as error:
         print(f"spare_change_plan: FAIL, {error}")
         return 1
+    # Scan mode is left free, so that a net chosen for a signal carries it in
+    # both modes, as the signal's own expression says.
     held = {arguments.scan_enable: 0}
-    for port in ports["input"]:
-        if port.startswith("scan_mode") or port == "test_mode":
-            held[port] = 0
 
     width = arguments.states
     try:
@@ -278,14 +330,16 @@ def main():
                     homes[name] = centre(placed)
 
     # Then each home moves to the middle of its layout pins, the nearest cell
-    # of each signal's nearest net, and the homes of the gates it joins.
+    # of each signal's nearest net, and the homes of the gates it joins. A
+    # gate that drives a released pin stays by that pin, since it lengthens
+    # a released path.
     def nearest_cell(net, point):
         cells_on = [places[cell][1:] for cell, _ in nets.get(net, []) if cell in places]
         return min(cells_on, key=lambda other: distance(other, point))
     for _ in range(4):
         moved = {}
         for name, kind, pins in gates:
-            if name not in homes:
+            if name not in homes or any(target.startswith(">") for target in pins.values()):
                 continue
             points = []
             for target in pins.values():
@@ -346,6 +400,8 @@ def main():
                     if not candidates:
                         raise PlanError(f"every net that carries {target} has {arguments.fanout} loads")
                     net = min(candidates, key=lambda net: (reach_of(net, nets, places, (x, y)), net))
+                    inputs = prove_net(simulation, net, target, signals, held)
+                    lines.append(f"# {net} carries {target} in all {1 << inputs} states of its {inputs} inputs")
                     connections.append((instance, pin, net))
                     lines.append(f"# {name}/{pin}: {target} from {net}, nearest cell {reach_of(net, nets, places, (x, y)):.1f} um away")
                 elif target in neighbours:

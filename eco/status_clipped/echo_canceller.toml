@@ -16,7 +16,7 @@ gds = "$build/final/final.gds"
 
 # CHANGE
 # Metal only: the release's cells in their places, fill included, and its
-# clock tree. The change's wires take Metal1 to Metal5 and their vias, so the
+# clock tree. The change's wires and vias lie on Metal1 to Metal5, so the
 # layers above them are held. The clipped flag's flop is a spare that joins
 # a leaf of the core clock.
 [frozen]
@@ -41,5 +41,5 @@ needs = ["$build/final/final.gds", "$base/final/final.gds"]
 name = "equivalence_gate_changed"
 build = "python3 tests/faults/damage_def.py $build/final/final.def --master sg13g2_nand2_1 sg13g2_nor2_1"
 command = "make -o $build/final/final.odb -o $build/synth/synth.v equivalence BUILD_DIR=$build THREADS=4 ECO_CHANGE= $change"
-says = "equivalence: FAIL, the synthesis netlist and final differ"
+says = "equivalence: FAIL, the change's netlist and final differ"
 needs = ["$build/final/final.def", "$build/synth/synth.v", "$build/synth/stages/*", "$build/eco/synth.v"]

@@ -1,13 +1,13 @@
 # SIGNALS OF THE RELEASED NETLIST
 # Functions of its registers, each found in the layout as a net that carries it.
 signal clipped = ({u_canceller_output.clipped_i} | {u_canceller_output.clipped_q}) & {u_canceller_output.error_valid}
-signal reset_n = {u_core_reset.chain[2]}
+signal reset_n = ({scan_mode} & {rst_n}) | (~{scan_mode} & {u_core_reset.chain[2]})
 signal page = ~({u_axi_slave.address[9]} | {u_axi_slave.address[8]} | {u_axi_slave.address[7]} | {u_axi_slave.address[6]} | {u_axi_slave.address[5]} | {u_axi_slave.address[4]} | {u_axi_slave.address[3]})
 signal write_enable = {u_axi_slave.write_commit} & ~{u_control_registers.write_commit_seen}
 signal clear = write_enable & page & {u_axi_slave.address[2]} & ~{u_axi_slave.address[1]} & {u_axi_slave.address[0]} & ({u_axi_slave.write_strobe[0]} | {u_axi_slave.write_strobe[1]})
 signal keep = reset_n & ~clear
-signal select_h = ~{u_axi_slave.address[9]} & {u_axi_slave.address[8]} & ~({u_axi_slave.address[7]} | {u_axi_slave.address[6]} | {u_axi_slave.address[5]} | {u_axi_slave.address[4]} | {u_axi_slave.address[3]} | {u_axi_slave.address[2]})
-signal select_w = ~{u_axi_slave.address[9]} & ~{u_axi_slave.address[8]} & {u_axi_slave.address[7]} & ~{u_axi_slave.address[6]} & ~{u_axi_slave.address[5]} & ~{u_axi_slave.address[4]}
+signal select_h = ~({u_axi_slave.address[9]} | {u_axi_slave.address[8]} | {u_axi_slave.address[7]}) & {u_axi_slave.address[6]} & ~({u_axi_slave.address[5]} | {u_axi_slave.address[4]} | {u_axi_slave.address[3]} | {u_axi_slave.address[2]})
+signal select_w = ~{u_axi_slave.address[9]} & ~{u_axi_slave.address[8]} & {u_axi_slave.address[7]} & ~{u_axi_slave.address[6]} & ~{u_axi_slave.address[5]} & ~{u_axi_slave.address[4]} & ~{u_axi_slave.address[3]}
 signal register_read = {u_control_registers.read_stage[0]} & ~(select_h | select_w | {u_axi_slave.address[9]}) & page
 signal status_address = ~{u_axi_slave.address[2]} & {u_axi_slave.address[1]} & ~{u_axi_slave.address[0]}
 signal id_read = register_read & ~{u_axi_slave.address[2]} & ~{u_axi_slave.address[1]} & ~{u_axi_slave.address[0]}
