@@ -405,8 +405,10 @@ Metal-only change, release 1.4
 ------------------------------
 
 The clipped flag's metal-only change was reviewed from its run: the
-planner's map, the stage's report, the frozen check, the mask list, the
-timing of the new flop and of the paths that it joins, and the proofs.
+planner's map, with each anchor net's cone worked over all its inputs, the
+stage's report and the fanout of every net that gained a load, the frozen
+check, the mask list, the timing of the new flop and of the paths that it
+joins, and the proofs.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +453,7 @@ timing of the new flop and of the paths that it joins, and the proofs.
        a pin, among them the clip signal's 2 mm net.
      - low
      - A net that only gains a pin keeps its wires and gains a branch; only
-       the 8 nets that lose a pin are routed again.
+       the 9 nets that lose a pin are routed again.
      - The stage's report (``eco/spare_change.rpt``).
    * - 44
      - The procedure took a spare flop's reset from the neighbours' core
@@ -464,14 +466,16 @@ timing of the new flop and of the paths that it joins, and the proofs.
        case with both resets.
    * - 45
      - The spare cost counts a spare's delay and wire, not the slower edge
-       of a released driver that must now reach the island. The STATUS
-       read into ``read_data[2]`` lost 0.687 ns at the slow corner, about
-       the dearest spare's 0.68 ns, and keeps +0.063 ns in the views.
+       of a released driver that must now reach the island. With the STATUS
+       multiplexer in island 019 beside the other gates, the read into
+       ``read_data[2]`` lost 0.687 ns at the slow corner in the hand-off
+       views, about the dearest spare's 0.68 ns, and kept +0.063 ns there.
      - medium
-     - Holds at sign-off; a later change that taps a weakly driven net
-       reads the driver's slew first.
-     - ``make new-register-paths`` on both releases' views (run record:
-       release 1.4).
+     - A gate that drives a released pin takes the island nearest that
+       pin: the multiplexer moved to island 017, and the path's sign-off
+       slack rose from +0.293 to +0.522 ns.
+     - ``make new-register-paths`` on both releases' views and sign-off
+       ``slack`` (run record: release 1.4).
    * - 46
      - The frozen check counts a flop that joins a clock leaf in
        ``cells_added``, although no cell is added.
@@ -491,4 +495,31 @@ timing of the new flop and of the paths that it joins, and the proofs.
      - The ``registers`` run plays the ``clipped`` case after its own
        (``+then=clipped``) and passes only if both pass.
      - Sign-off ``bench`` and fault ``clipped_flag_clear_cycle``.
+   * - 49
+     - The planner took the first net that matched a signal in random
+       states, held scan mode low and counted only the signal's own ones,
+       so a rare term (a clear is 1 in an estimated 40 of 16,384 states) left room
+       for a wrong net, and a reset net without its scan-mode bypass could
+       have been taken.
+     - medium
+     - Scan mode is left free, the reset signal is written with its bypass,
+       and every net that the map takes is compared with its signal in all
+       states of its inputs.
+     - ``make spare-plan`` lines ``carries ... in all ... states``; a wrong
+       net fails the comparison (run record: release 1.4).
+   * - 50
+     - The equivalence fault of the change's configuration expected the
+       message of a build from the RTL, and the ``rtl`` pending row said
+       that ``make equivalence`` proves the layout equal to the RTL, which
+       for a change it does only through two netlists.
+     - medium
+     - The fault expects the change's message, and both pending rows say
+       which netlists each proof joins.
+     - Sign-off ``faults``, item ``equivalence_gate_changed``.
+   * - 51
+     - The flag's flop took chain 4, which now has 758 flops against chain
+       0's 756, so a pattern shifts one cycle longer.
+     - low
+     - None; the chain link was chosen by distance.
+     - ``make scan-shift`` at the chain report's lengths.
 

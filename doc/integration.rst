@@ -343,15 +343,17 @@ upper     09 ``sdfrbpq_1``, 10 ``nand2_1``, 11 ``nor2_1``, 12 ``or2_1``,
 The island's ties are ``spare_NNN_tie00`` to ``tie07``: seven
 ``sg13g2_tielo`` that hold its 43 inputs, 7 each at most and each input on
 the nearest one with room, and one ``sg13g2_tiehi`` at the east end of the
-upper row with its output open. Every spare output is open. A spare flop's
-clock and reset are therefore low, so it loads no clock tree and holds 0.
-Spare cells are fixed and do-not-touch, and every check of the sign-off sees
-them: they pass the structure, equivalence, RTL, gate-level, timing and
-power checks with no entry of their own. The scan shift test counts the 180
-spare flops apart from the chains.
+upper row with its output open. An unused spare's output is open, and an
+unused spare flop's clock and reset are low, so it loads no clock tree and
+holds 0. Spare cells are fixed and do-not-touch, and every check of the
+sign-off sees them: unused ones pass the structure, equivalence, RTL,
+gate-level, timing and power checks with no entry of their own, and the
+flop that release 1.4 uses needs one only in the frozen check's clock tree.
+The scan shift test counts the 179 unused spare flops apart from the
+chains.
 
-Release 1.4 uses seven of them, all in island 019, for STATUS bit 2 and ID
-revision 3:
+Release 1.4 uses seven of them, six in island 019 and one in island 017,
+for STATUS bit 2 and ID revision 3:
 
 ===================  ===========  ================================================
 spare                cell         use
@@ -361,14 +363,14 @@ spare                cell         use
 ``spare_019_14``     a22oi_1      the flag's next state, inverted
 ``spare_019_08``     inv_1        the flag's next state
 ``spare_019_03``     and2_1       STATUS read select
-``spare_019_05``     mux2_1       STATUS bit 2 into ``read_data[2]``
+``spare_017_05``     mux2_1       STATUS bit 2 into ``read_data[2]``
 ``spare_019_12``     or2_1        ID bit 8 into ``read_data[8]``
 ``spare_019_tie07``  tiehi        the flag's asynchronous reset held off
 ===================  ===========  ================================================
 
 1,614 spare cells (179 flops) and 89 open tie-highs are left, and every island
-but 019 is whole. ``eco/status_clipped/spares_used.txt`` lists the seven, and
-``SPARES_USED`` names that file in the default build.
+but 017 and 019 is whole. ``eco/status_clipped/spares_used.txt`` lists the
+seven, and ``SPARES_USED`` names that file in the default build.
 
 A metal-only change uses the islands as follows:
 
@@ -457,9 +459,10 @@ A released layout is not laid out again for a later change. The change is
 made on its routed database, so that everything the change does not need
 keeps its cells and wires. Each change has a folder under ``eco/`` holding
 the RTL patch against the released commit (written by
-``scripts/eco_patch.sh`` with the checksums of the released RTL), the list
-of registers whose next state changes, the script that edits the database
-and its own sign-off configuration. ``rtl/`` holds the changed RTL, and make
+``scripts/eco_patch.sh`` with the checksums of the released RTL) and its own
+sign-off configuration. A functional change adds the list of registers whose
+next state changes and the script that edits the database, and a metal-only
+change its logic, the spare map and the list of used spares. ``rtl/`` holds the changed RTL, and make
 gets the released RTL back by applying the patch in reverse.
 
 For a functional change the steps are those of the clip count, release 1.2
