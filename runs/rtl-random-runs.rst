@@ -61,6 +61,11 @@ row    layout                                                       seed     ran
 22     21, the loads of the gain update's 19 copies moved, as row   default  0 differences
        14 (78 loads)
 23     as row 22                                                    2        0 differences
+24     release 1.4 (release 1.3 with the clipped flag on its        default  41 differences: ``gain_i`` first, cycle 0
+       spares), as built
+25     24, the loads of the gain update's 19 copies moved, as row   default  0 differences
+       22 (78 loads)
+26     as row 25                                                    2        0 differences
 =====  ===========================================================  =======  ================================================
 
 Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
@@ -68,7 +73,10 @@ marked do-not-touch; ``UNLOCK=1`` clears that on the scratch copy before the
 loads move. Rows 21 to 23 are of the release 1.3 layout, whose clone table
 gives the same registers 19 copies (``weight_even_held[0]`` and
 ``weight_odd_held[0]`` have none there); row 21 is the sign-off run of the
-release 1.3 record, and rows 22 and 23 were made with::
+release 1.3 record, and rows 22 and 23 were made with the command below.
+Rows 24 to 26 are of the release 1.4 layout, the same cells with the
+change's wires; row 24 is the sign-off run of the release 1.4 record, and
+rows 25 and 26 were made with the same command on that layout::
 
     PATTERN='^u_gain_update\.(pair_weight_(even|odd)\\\[0|weight_(even|odd)_held|step_held)' \
         tools/rtl_random/compare.sh gain tools/rtl_random/copy_loads.tcl [2]
