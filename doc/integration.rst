@@ -37,8 +37,9 @@ directions, which gives 0.3 ns for setup and 0.15 ns for hold between
 Cell and net delays carry 5% on-chip variation.
 
 The block's own trees start at the two pins. Their insertion delay, the mean
-arrival at the registers in the sign-off run of release 1.3 (run record:
-release 1.3), is:
+arrival at the registers in the sign-off runs of releases 1.3 and 1.4, which
+read the same to the picosecond (run records: release 1.3 and release 1.4),
+is:
 
 ==============  ==========  ==========  ==========
 clock           slow (ns)   typical     fast
@@ -180,10 +181,10 @@ Below them the grid has horizontal Metal5 straps and Metal1 rails. Signals
 use Metal1 to Metal5.
 
 At the typical corner, in the functional mode and on the testbench's
-sustained workload, the block draws 138.3 mW in release 1.3 (139.3 mW in
-release 1.2, 138.6 mW in release 1.1, 175.6 mW in release 1.0). The SRAMs
-take 26.3 mW of it, the flops 50.0 mW and the clock tree 13.0 mW, and
-leakage 0.02 mW (run record: release 1.3).
+sustained workload, the block draws 138.3 mW in releases 1.3 and 1.4
+(139.3 mW in release 1.2, 138.6 mW in release 1.1, 175.6 mW in release 1.0).
+The SRAMs take 26.3 mW of it, the flops 50.1 mW and the clock tree 13.0 mW,
+and leakage 0.02 mW (run record: release 1.4).
 
 TopMetal2
 ~~~~~~~~~
@@ -217,8 +218,9 @@ VSS      17.3 to 3817.3, 39 straps            75 to 775, 8 straps           312
 
 The analysis is static, with ideal supplies at the feed points and the
 power of the sign-off workload. The specification allows 3% on each rail. On
-the release 1.3 layout, at the assumed pitch, the whole sign-off run reads
-0.054% on VDD and 0.061% on VSS at 138.3 mW (run record: release 1.3). The
+the release 1.3 and 1.4 layouts, at the assumed pitch, the whole sign-off
+runs read 0.054% on VDD and 0.061% on VSS at 138.3 mW (run records: release
+1.3 and release 1.4). The
 table shows what fewer feeds do on the release 1.1 layout, whose grid
 releases 1.2 and 1.3 keep.
 

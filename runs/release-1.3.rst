@@ -204,5 +204,6 @@ Not run
   notes has not been through a sign-off.
 * Coupling noise on the tie nets, which the extraction cannot give.
 
-The per-stage report and the clone table in ``runs/`` (``stage_report.txt``,
-``clone_report.txt``) are those of this clean build.
+The clone table in ``runs/`` (``clone_report.txt``) is that of this clean
+build, which release 1.4 keeps; the per-stage report there is release
+1.4's.

@@ -6,7 +6,7 @@ area is the standard cells' without fill. Slack is sign-off's where the run
 had a sign-off timing check, and the router's own reading otherwise
 (clone-pairing, and eco-test's table). The rtl-random-runs row gives the
 release 1.1 layout's figures; its scratch copies were not timed, and its
-rows for release 1.2 and 1.3 were added later. The surviving-mutants row
+rows for releases 1.2 to 1.4 were added later. The surviving-mutants row
 simulates the RTL alone. The clip-count-eco row is the
 working build of the ECO, and release-1.2 its clean build, with the same
 layout. Overflow
@@ -32,4 +32,5 @@ clip-count-eco     sign-off (OPEN)   +0.176     0          +0.097     0         
 release-1.2        sign-off (OPEN)   +0.176     0          +0.097     0           0        1.29
 surviving-mutants  RTL simulation    not timed  not timed  not timed  not routed  not run  not built
 release-1.3        sign-off (OPEN)   +0.147     0          +0.093     0           0        1.30
+release-1.4        sign-off (OPEN)   +0.147     0          +0.093     0           0        1.30
 =================  ================  =========  =========  =========  ==========  =======  ==========

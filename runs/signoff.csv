@@ -10,8 +10,8 @@ echo_canceller,excepted_endpoints,0
 echo_canceller,exceptions,4
 echo_canceller,hold_slack_ns,0.093105
 echo_canceller,period_ns,6.667
-echo_canceller,power_mw,138.298
+echo_canceller,power_mw,138.308
 echo_canceller,setup_slack_ns,0.14718
-echo_canceller,synth_cells,94695
-echo_canceller,timed_endpoints,22348
-echo_canceller,wire_length_um,4.01208e+06
+echo_canceller,synth_cells,93874
+echo_canceller,timed_endpoints,22352
+echo_canceller,wire_length_um,4.01344e+06
