@@ -149,6 +149,12 @@ nearer ``read_data[2]`` each way, it raised that path's sign-off slack at the
 slow corner from +0.293 to +0.522 ns. The map and the list of used spares
 are committed, and the build writes them again and stops if they differ.
 
+The spare and tie check of the clean build counts the used spares, every
+unused input on its island's ties and no input open::
+
+    PASS  islands        90 islands of 18 cells (90 expected), 1620 spare cells, 7 of them in use
+    PASS  spare inputs   3870 spare inputs, 3853 on island tie-lows over 630 nets, 17 of used cells
+
 The flag's flop holds its asynchronous reset off through the island's
 open tie-high, as the function registers hold theirs through their ties; the
 core reset acts through D, as in every register of the block. It joins the
