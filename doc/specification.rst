@@ -642,5 +642,10 @@ island costs less, about 0.27 to 0.47 ns at 100 um. On the release 1.3
 layout 314 of 16,548 setup endpoints have less slack than the cheapest
 spare's 0.41 ns at the slow corner, and 1,301 (8%) less than the dearest's
 0.68 ns (``make endpoint-slack``, run record: release 1.3), so a fix on
-those takes a nearer island or a faster spare. The islands may take at most
+those takes a nearer island or a faster spare. The cost leaves out the
+released driver of a net that a spare now loads: when the multiplexer of
+release 1.4's STATUS read sat 156 um from its register, the read lost
+0.687 ns, and nearer, in another island, about 0.46 ns (run record: release
+1.4). A gate that drives a released pin therefore takes the island nearest
+that pin. The islands may take at most
 2% of the standard-cell rows.
