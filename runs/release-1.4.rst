@@ -324,6 +324,9 @@ Not run
 * The kit's extra DRC rules and density rules.
 * Holding the unchanged nets as special wires in a scratch session to keep
   the change on fewer masks.
+* Hint stages that take the early word-level stages from a synthesis of the
+  changed RTL and the late ones from release 1.3's with the change, which
+  might let the proof join the two netlists.
 * A sweep of a core reset across a clear or a STATUS read in the clipped
   case (the reset runs sweep it for the other registers).
 
