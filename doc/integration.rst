@@ -487,17 +487,19 @@ From release 1.3 a metal-only change takes its new logic from the spare
 islands (section Spare cells) and rewires it with the metal and via layers
 alone, so no cell is added, moved or resized.
 
-The configuration includes the block's limits unchanged. Its synthesis
-netlist is the released one with the change's cones, and a ``[frozen]``
-table compares the final layout with the released DEF:
+The configuration includes the block's limits unchanged. A functional
+change's synthesis netlist is the released one with the change's cones, a
+metal-only change's the whole new synthesis (section Spare cells), and a
+``[frozen]`` table compares the final layout with the released DEF:
 
 ==========  ==============================================  =========================
 change      ``keep``                                        ``except``, ``layers``
 ==========  ==============================================  =========================
 functional  ``ports``, ``pins``, ``pin_order``,             removed gates and added
             ``outline``, ``placement``, ``clock_tree``      registers, with the reason
-metal-only  ``ports``, ``pins``, ``pin_order``,             the metal and via layers
-            ``outline``, ``base_layers``, ``clock_tree``    that the change rewires
+metal-only  ``ports``, ``pins``, ``pin_order``,             flops that join the clock
+            ``outline``, ``base_layers``, ``clock_tree``    tree; the layers that must
+                                                            not change
 ==========  ==============================================  =========================
 
 The check records the cells added, removed, resized and moved and the nets
