@@ -301,7 +301,10 @@ synthesis stages as hints, whose chain stops at ``read_data[2]`` and
 ``read_data[8]``, the two registers that the change alters. With the
 stages' three middle netlists patched with the change's logic and the flag's
 flop added to their register list, a run of 240 s showed the chain stopping
-at the same two registers, and a full run was stopped after 900 s. The
+at the same two registers, and a full run was stopped after 900 s. Hint
+stages that took the early word-level stages from a synthesis of the changed
+RTL with release 1.3's operator choices and the late ones patched as above
+did worse: no answer in 1,800 s, the chain stopping at 314 points. The
 sign-off therefore reads the new synthesis, as after any functional change,
 and its undecided registers stand in ``signoff/pending`` with a reason that
 starts with ``tool:``. The flag's
@@ -324,9 +327,6 @@ Not run
 * The kit's extra DRC rules and density rules.
 * Holding the unchanged nets as special wires in a scratch session to keep
   the change on fewer masks.
-* Hint stages that take the early word-level stages from a synthesis of the
-  changed RTL and the late ones from release 1.3's with the change, which
-  might let the proof join the two netlists.
 * A sweep of a core reset across a clear or a STATUS read in the clipped
   case (the reset runs sweep it for the other registers).
 
