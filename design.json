@@ -24,8 +24,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.667, "target_ns": 6.667},
-    {"port": "s_axi_aclk", "period_ns": 13.334, "target_ns": 13.334}
+    {"port": "clk", "period_ns": 6.25, "target_ns": 6.25},
+    {"port": "s_axi_aclk", "period_ns": 12.5, "target_ns": 12.5}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": true}],

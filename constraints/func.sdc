@@ -1,5 +1,5 @@
-set core_period 6.667
-set axi_period 13.334
+set core_period 6.25
+set axi_period 12.5
 source [file join [file dirname [info script]] common.sdc]
 
 # MODE

@@ -10,16 +10,19 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 # CLOCKS
+# Release 2.0, the 160 MHz speed grade: core clock 6.25 ns and the AXI4-Lite
+# clock divided by two from the same source (12.5 ns). Releases 1.0 to 1.4
+# were laid out at 150 MHz (6.667 and 13.334 ns).
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 6.667
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
 name = ["axi_clk"]
 modes = ["func"]
-period_ns = 13.334
+period_ns = 12.5
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
