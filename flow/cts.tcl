@@ -61,6 +61,108 @@ detailed_placement
 # constraints find once the tree is marked as built.
 read_built_timing
 
+# SRAM CLOCKS
+# A read leaves only a few hundred ps of the period after the SRAM's
+# clock-to-output, while the SRAM's own inputs have over a nanosecond to
+# spare. Each SRAM therefore takes its clock SRAM_CLOCK_ADVANCE ahead of the
+# registers' mean arrival: both clock pins move from their leaf to a buffer
+# beside the SRAM, fed from the deepest trunk net that is early enough.
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { return "" }
+        return $inst
+    }
+    return ""
+}
+
+proc pin_arrival {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+# The clock pins that the tree reaches. The BIST clocks are tied off.
+proc macro_clock_pins {inst} {
+    lmap iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+        expr {[tree_driver [$iterm getNet]] ne "" ? $iterm : [continue]}
+    }
+}
+
+estimate_parasitics -placement
+set advance $::env(SRAM_CLOCK_ADVANCE)
+set sram_target [expr {[mean_clock_arrival core_clk slow] - $advance}]
+set sram_report [list [format "SRAM clocks: registers' mean arrival %.3f ns at the slow corner, target %.3f ns" \
+    [expr {$sram_target + $advance}] $sram_target]]
+set macro_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $macros {
+    set name [$inst getName]
+    set pins [macro_clock_pins $inst]
+    if {[llength $pins] != 2} { error "$name has [llength $pins] clock pins on the tree, not 2" }
+    set leaf_net [[lindex $pins 0] getNet]
+    set before [pin_arrival [lindex $pins 0]]
+
+    # Trunk nets above the leaf, latest first, with their drivers' arrival.
+    set trunk {}
+    set net $leaf_net
+    while {[set driver [tree_driver $net]] ne ""} {
+        set input_net [[$driver findITerm A] getNet]
+        if {[tree_driver $input_net] eq ""} break
+        lappend trunk [list $input_net [pin_arrival [$driver findITerm A]]]
+        set net $input_net
+    }
+    if {![llength $trunk]} { error "no clock trunk found above $name" }
+
+    # The buffer sits between the SRAM's clock pins.
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set buffer [odb::dbInst_create $block $macro_buffer "${name}_clock_buffer"]
+    $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] [tcl::mathfunc::min {*}$ys]
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block "${name}_clock"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm X] connect $sram_net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $sram_net
+    }
+
+    # A leaf that served the SRAM alone goes, with any trunk buffer left idle.
+    set net $leaf_net
+    while {![llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
+        set driver [tree_driver $net]
+        if {$driver eq ""} break
+        set input_net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input_net
+    }
+
+    # The first trunk net that brings the pins within reach of the target.
+    set source ""
+    foreach candidate $trunk {
+        lassign $candidate net arrival
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $net
+        estimate_parasitics -placement
+        set achieved [pin_arrival [lindex $pins 0]]
+        set source [$net getName]
+        if {$achieved <= $sram_target + $::env(SRAM_CLOCK_TOLERANCE)} break
+    }
+    lappend sram_report [format "  %-26s before %.3f ns, now %.3f ns, from %s (%.3f ns)" \
+        $name $before $achieved $source $arrival]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach line $sram_report { puts $line }
+
 # CLOCK BALANCE
 # axi_clk and core_clk meet on timed paths, but the axi_clk tree is far
 # shorter than core_clk's, which spans the strip. Without a balance, hold

@@ -123,6 +123,11 @@ export CTS_ROOT_BUFFER ?= sg13g2_buf_16
 export CTS_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_LEAF_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4
 export CTS_SMALL_BUFFER ?= sg13g2_buf_4
+# Each SRAM is clocked ahead of the registers by this much at the slow
+# corner, from a buffer of its own (specification, Clock tree).
+export SRAM_CLOCK_ADVANCE ?= 0.5
+export SRAM_CLOCK_TOLERANCE ?= 0.05
+export SRAM_CLOCK_BUFFER ?= sg13g2_buf_8
 export CLOCK_DELAY_BUFFER ?= sg13g2_buf_2
 export CLOCK_DELAY_LIMIT ?= 60
 export CLOCK_BALANCE_TOLERANCE ?= 0.05
@@ -154,7 +159,7 @@ export ECO_BUFFER ?= sg13g2_buf_2
 # The change that the routed layout carries on the spare cells of a release,
 # which is rebuilt from its own commit. Empty builds the RTL as it stands
 # through every stage.
-export METAL_CHANGE ?= eco/status_clipped
+export METAL_CHANGE ?=
 export METAL_CHANGE_RELEASE ?= 1.3
 
 # The stage times extracted wires, where no estimate error is left to cover,
