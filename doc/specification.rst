@@ -5,7 +5,7 @@ SicilyStrait-EC is the nonlinear transmit-echo canceller of a full-duplex cable
 node. It models the echo path as a Wiener-Hammerstein chain, a linear input
 FIR, a memoryless complex gain that depends on the signal envelope and a linear
 output FIR, and subtracts its estimate from the receive stream at one complex
-sample per 150 MHz clock. All three parts adapt by delayed LMS. The chip
+sample per 160 MHz clock. All three parts adapt by delayed LMS. The chip
 carries four copies, one per band segment, so each may draw at most 160 mW
 at the typical corner (1.2 V, 25 C) in the functional mode, on the
 testbench's sustained workload.
@@ -390,9 +390,13 @@ Clocks
 ==============  ================  ============  ===========
 clock           port              func          shift
 ==============  ================  ============  ===========
-``core_clk``    ``clk``           6.667 ns      40 ns
-``axi_clk``     ``s_axi_aclk``    13.334 ns     40 ns
+``core_clk``    ``clk``           6.25 ns       40 ns
+``axi_clk``     ``s_axi_aclk``    12.5 ns       40 ns
 ==============  ================  ============  ===========
+
+Release 2.0 is the 160 MHz speed grade of the block. Releases 1.0 to 1.4
+ran at 150 MHz (6.667 ns and 13.334 ns) with the same function, latencies,
+outline and pins.
 
 ``axi_clk`` is divided from the same source outside the block and is phase
 aligned with ``core_clk``: every ``axi_clk`` rising edge coincides with a
@@ -407,6 +411,58 @@ Skew between the two clock ports
 
 The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 Uncertainty is 200 ps for setup and 50 ps for hold, with 5% on-chip variation.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The budget is set at the slow corner, where a scan flop
+(``sg13g2_sdfrbpq_1``) needs about 0.32 ns of setup and gives its output
+0.45 to 1.1 ns after the clock, by load. No stage is added or removed for the
+160 MHz grade, so every cycle of the Latency table and of the adaptation
+schedule stays as it was, and the locked cases hold unchanged. Logic may
+move between existing stages, and registers may be replicated.
+
+==============================  =====================  ==========================
+path                            budget at 6.25 ns      release 1.4 read at 6.25 ns
+==============================  =====================  ==========================
+register to register            about 5.2 ns of logic  worst +0.074 ns (input FIR
+                                and wire               products), none failing
+SRAM read into its register     clock-to-output of     109 endpoints failing,
+                                5.25 to 5.39 ns, 5.6   worst -0.270 ns (``v``
+                                with the derate, plus  line into
+                                0.32 ns of setup       ``u_v_history``)
+SRAM address, enables and       6.25 ns less the       0.75 ns spare at least
+write data                      SRAM's setup and its   (gain bank write data)
+                                clock advance
+``axi_clk`` to ``core_clk``     6.25 ns less 0.3 ns    3 endpoints failing,
+(register address decode)       of uncertainty         worst -0.154 ns
+transmit and receive inputs     6.25 ns less 2.7 ns    met
+cancelled outputs               6.25 ns less 3.0 ns    met
+==============================  =====================  ==========================
+
+The figures of the right column come from release 1.4's routed layout timed
+with its sign-off parasitics at the new periods (run record: release 2.0).
+The endpoints with less than 0.3 ns are otherwise the input FIR, output FIR
+lane and update multipliers, at +0.074 ns and more, which timing repair
+covers without a change of the RTL.
+
+A read can meet the period only if the SRAM's clock arrives before the
+registers' clock: with 5.6 ns of clock-to-output, 0.32 ns of setup and
+0.2 ns of uncertainty, the read and its register need 6.12 ns before any
+wire or gate. Each SRAM is therefore clocked 0.5 ns ahead of the registers'
+mean arrival at the slow corner (see `Clock tree`_). That moves 0.5 ns from
+the SRAM's input paths, which had 0.75 ns or more to spare, to its read. At
+the fast corner the advance shrinks with the tree's latency to about 0.2 ns,
+and the read's clock-to-output of 1.9 ns leaves hold at the read registers
+far from its limit, while hold at the SRAM's inputs gains the advance.
+
+Both clock pins of an SRAM move together, so the write of port A and the
+read of port B keep their relation at every corner. The AXI paths into the
+core's read register lose 0.42 ns with the period and are mended by sizing
+and buffering, as no cycle of the bus may change. Scan shift keeps its 40 ns
+on both clocks. The SRAMs are on no scan chain, so the advance touches no
+shift path, and the change from capture into shift sees the same clock tree
+as before.
 
 Clock tree
 ~~~~~~~~~~
@@ -437,6 +493,15 @@ corner (1.09 ns typical, 0.72 ns fast), skew within 0.17 ns, a clock slew of
 at most 60 ps at the typical corner, and 13.8 mW of the block's power at the
 typical corner. ``axi_clk`` has its own small tree, delayed at its port until
 its mean latency matches ``core_clk``'s.
+
+The seven SRAMs leave the tree's leaves after the tree is built. Each is
+clocked by a ``sg13g2_buf_8`` beside its clock pins, fed from the deepest
+trunk net that brings both pins at least 0.5 ns ahead of the registers' mean
+arrival at the slow corner (within 50 ps). A leaf that served an SRAM alone
+is removed. The clock-tree stage reports each SRAM's latency before and after
+the move, and ``make sram-clocks`` reports every skewed pin with its target
+and achieved latency and the worst slack into and out of the SRAM, in both
+modes at both corners.
 
 Resets
 ------
@@ -528,9 +593,10 @@ edge and the south row of four 3.08 mm from it. That leaves the east 1.5 mm
 of the north side and 0.8 mm of the south side free for the lanes, the
 subtractor and the receive pins.
 
-Each SRAM read leaves about 1.1 ns of the 6.667 ns period after its 5.3 ns
-clock-to-output at the slow corner, so every read lands in a register at the
-macro's pins.
+Each SRAM read leaves about 0.9 ns of the 6.25 ns period after its 5.3 ns
+clock-to-output at the slow corner, less the setup of its register, and
+only with the SRAM's clock advanced (see `Timing budget`_). Every read
+therefore lands in a register at the macro's pins.
 
 IR drop
 ~~~~~~~
