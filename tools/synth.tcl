@@ -27,6 +27,15 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     foreach module $::env(SYNTH_BLACKBOXES) { lappend blackboxes -blackbox $module }
 }
 read_rtl -top $::env(DESIGN) {*}$blackboxes {*}$::env(RTL_FILES)
+# Each unit is built on its own, and no logic crosses its ports, so a change
+# inside one unit leaves the gates of the others as they were. The estimate
+# then misses the clock by about 0.3 ns from the gain table into the
+# interpolator, which the layout's timing repair recovers.
+set_keep_hierarchy -ports \
+    reset_synchronizer memory_init axi_slave control_registers \
+    adaptation_control bulk_delay input_fir magnitude \
+    gain_table gain_interpolator gain_multiplier output_fir \
+    canceller_output delay_line gain_update input_fir_update
 link_design $::env(DESIGN)
 
 # Clock gates stay as instantiated, also the ones that scan holds open.
@@ -39,12 +48,13 @@ read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 # from that run's choices, so that the unchanged logic comes out the same.
 set like {}
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} { set like [list -like $::env(SYNTH_LIKE)] }
-synthesize -stages $out_dir/stages {*}$like
+synthesize -stages $out_dir/stages -content_names {*}$like
 report_choices > $out_dir/choices.txt
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
-write_netlist $netlist
+# The layout reads one flat module, whose made-up names begin with their unit.
+write_netlist -flat -paths $netlist
 file copy -force $::env(FUNC_SDC) $out_dir/func.sdc
 file copy -force $::env(SHIFT_SDC) $out_dir/shift.sdc
