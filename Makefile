@@ -505,27 +505,32 @@ ci: final
 
 # EARLIER RELEASES
 # Each release is rebuilt from its own commit with that commit's flow, in a
-# folder of its own and with only the kit's settings passed on. Release 1.1's
-# final DEF is the start of the sign-off's frozen check, which keeps the
-# block's outline and pins as released.
+# folder of its own and with only the kit's settings passed on. Release 1.4
+# is release 1.3 rebuilt from its commit with the metal-only change wired on
+# its spares. Its final DEF is the start of the sign-off's frozen check,
+# which keeps the block's outline and pins as released.
 RELEASE_COMMIT_1.1 = 8f63921
 RELEASE_COMMIT_1.2 = b7fc26f
 RELEASE_COMMIT_1.3 = b7e8361
+RELEASE_COMMIT_1.4 = a80e4f0
+RELEASES = 1.1 1.2 1.3 1.4
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
-FROZEN_START = $(RELEASE_DIR)/1.1/build/$(DESIGN)/final/final.def
-.PHONY: release-1.1 release-1.2 release-1.3
-release-1.1: $(FROZEN_START)
-	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.1 gds
-release-1.2: $(RELEASE_DIR)/1.2/Makefile
-	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.2 gds
-release-1.3: $(RELEASE_DIR)/1.3/Makefile
-	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.3 gds
+FROZEN_START = $(RELEASE_DIR)/1.4/build/$(DESIGN)/final/final.def
+.PHONY: $(addprefix release-,$(RELEASES))
+$(addprefix release-,$(RELEASES)): release-%: $(RELEASE_DIR)/%/Makefile
+	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$* gds
 $(RELEASE_DIR)/%/Makefile:
 	rm -rf $(RELEASE_DIR)/$* && mkdir -p $(RELEASE_DIR)/$*
 	git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASE_DIR)/$*
-$(FROZEN_START): $(RELEASE_DIR)/1.1/Makefile
+# Release 1.4's flow takes release 1.3 from git, which its unpacked copy is
+# not, so release 1.3 is unpacked into its build folder beforehand.
+$(RELEASE_DIR)/1.4/Makefile:
+	rm -rf $(RELEASE_DIR)/1.4 && mkdir -p $(RELEASE_DIR)/1.4/build/releases/1.3
+	git archive $(RELEASE_COMMIT_1.4) | tar -x -C $(RELEASE_DIR)/1.4
+	git archive $(RELEASE_COMMIT_1.3) | tar -x -C $(RELEASE_DIR)/1.4/build/releases/1.3
+$(FROZEN_START): $(RELEASE_DIR)/1.4/Makefile
 	@mkdir -p $(LOG_DIR)
-	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.1 final 2>&1 | tee $(LOG_DIR)/release_1.1.log
+	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.4 final 2>&1 | tee $(LOG_DIR)/release_1.4.log
 	@test -s $@
 
 # SIGN-OFF
@@ -535,7 +540,7 @@ $(FROZEN_START): $(RELEASE_DIR)/1.1/Makefile
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 # The views come first, since faults of the sign-off configuration damage them.
-OWN_CHECKS = check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
+OWN_CHECKS = check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages sram-clocks model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
 signoff: $(FINAL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START)) $(if $(METAL_CHANGE),$(SYNTH_NETLIST))
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \
@@ -561,6 +566,19 @@ signoff: $(FINAL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START)) $(if $
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+# Each SRAM clock pin's latency against the registers' mean arrival, with the
+# worst slack into and out of its SRAM, in both modes at both corners of the
+# hand-off views. A pin later than its target at the slow corner fails.
+.PHONY: sram-clocks
+sram-clocks:
+	@test -s $(VIEWS_DIR)/$(DESIGN).v || { echo "sram-clocks: no views in $(VIEWS_DIR), run make views first"; exit 1; }
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    if [ $$corner = slow ]; then liberty="$(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES)"; else liberty="$(FAST_LIB_FILES) $(MACRO_FAST_LIB_FILES)"; fi; \
+	    SRAM_LIBERTY="$$liberty" SRAM_CORNER=$$corner SRAM_MODE=$$mode SRAM_COUNT=7 \
+	        VIEWS_DIR=$(VIEWS_DIR) SRAM_REPORT=$(BUILD_DIR)/final/sram_clocks_$${mode}_$$corner.rpt \
+	        sta -no_init -no_splash -exit scripts/sram_clocks.tcl 2>&1 | tail -n 1 | tee /dev/stderr | grep -q '^sram_clocks: [0-9]' || exit 1; \
+	done; done
 
 # The worst paths into and out of each register that the change added, on the
 # hand-off views at both corners.
