@@ -64,9 +64,11 @@ read_built_timing
 # SRAM CLOCKS
 # A read leaves only a few hundred ps of the period after the SRAM's
 # clock-to-output, while the SRAM's own inputs have over a nanosecond to
-# spare. Each SRAM therefore takes its clock SRAM_CLOCK_ADVANCE ahead of the
-# registers' mean arrival: both clock pins move from their leaf to a buffer
-# beside the SRAM, fed from the deepest trunk net that is early enough.
+# spare. Each SRAM therefore takes its clock between SRAM_CLOCK_ADVANCE and
+# that plus SRAM_CLOCK_TOLERANCE ahead of the registers' mean arrival at the
+# slow corner. Both clock pins move from their leaf to a buffer beside the
+# SRAM, which is fed from a trunk net above the leaf and trimmed with delay
+# buffers, in rounds until every SRAM lies in that window.
 proc tree_driver {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -77,8 +79,19 @@ proc tree_driver {net} {
     return ""
 }
 
+# A clock pin's rising arrival at the slow corner, midway between early and
+# late, as the registers' mean is taken.
 proc pin_arrival {iterm} {
-    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no core_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc load_count {net} {
+    llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 }
 
 # The clock pins that the tree reaches. The BIST clocks are tied off.
@@ -91,11 +104,11 @@ proc macro_clock_pins {inst} {
 
 estimate_parasitics -placement
 set advance $::env(SRAM_CLOCK_ADVANCE)
-set sram_target [expr {[mean_clock_arrival core_clk slow] - $advance}]
-set sram_report [list [format "SRAM clocks: registers' mean arrival %.3f ns at the slow corner, target %.3f ns" \
-    [expr {$sram_target + $advance}] $sram_target]]
+set window $::env(SRAM_CLOCK_TOLERANCE)
 set macro_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set srams {}
+set destroyed {}
 foreach inst $macros {
     set name [$inst getName]
     set pins [macro_clock_pins $inst]
@@ -103,16 +116,15 @@ foreach inst $macros {
     set leaf_net [[lindex $pins 0] getNet]
     set before [pin_arrival [lindex $pins 0]]
 
-    # Trunk nets above the leaf, latest first, with their drivers' arrival.
+    # Trunk nets above the leaf, latest first.
     set trunk {}
     set net $leaf_net
     while {[set driver [tree_driver $net]] ne ""} {
         set input_net [[$driver findITerm A] getNet]
         if {[tree_driver $input_net] eq ""} break
-        lappend trunk [list $input_net [pin_arrival [$driver findITerm A]]]
+        lappend trunk $input_net
         set net $input_net
     }
-    if {![llength $trunk]} { error "no clock trunk found above $name" }
 
     # The buffer sits between the SRAM's clock pins.
     set xs {}
@@ -135,33 +147,70 @@ foreach inst $macros {
 
     # A leaf that served the SRAM alone goes, with any trunk buffer left idle.
     set net $leaf_net
-    while {![llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
+    while {![load_count $net]} {
         set driver [tree_driver $net]
         if {$driver eq ""} break
         set input_net [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
+        lappend destroyed [$net getName]
         odb::dbNet_destroy $net
         set net $input_net
     }
-
-    # The first trunk net that brings the pins within reach of the target.
-    set source ""
-    foreach candidate $trunk {
-        lassign $candidate net arrival
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect $net
-        estimate_parasitics -placement
-        set achieved [pin_arrival [lindex $pins 0]]
-        set source [$net getName]
-        if {$achieved <= $sram_target + $::env(SRAM_CLOCK_TOLERANCE)} break
-    }
-    lappend sram_report [format "  %-26s before %.3f ns, now %.3f ns, from %s (%.3f ns)" \
-        $name $before $achieved $source $arrival]
+    dict set srams $name [dict create pins $pins buffer $buffer net $sram_net trunk $trunk level -1 trims 0 before $before]
 }
-detailed_placement
-estimate_parasitics -placement
-foreach line $sram_report { puts $line }
+
+# The trunk nets that are left, and that have room under the fanout limit.
+dict for {name sram} $srams {
+    set trunk [lmap net [dict get $sram trunk] { expr {[$net getName] in $destroyed ? [continue] : $net} }]
+    if {![llength $trunk]} { error "no clock trunk is left above $name" }
+    dict set srams $name trunk $trunk
+}
+
+proc feed_sram {name level} {
+    global srams
+    set input [[dict get $srams $name buffer] findITerm A]
+    set trunk [dict get $srams $name trunk]
+    while {$level < [llength $trunk] && [load_count [lindex $trunk $level]] >= $::env(MAX_FANOUT)} { incr level }
+    if {$level >= [llength $trunk]} { error "no trunk net above $name is early enough for its window" }
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect [lindex $trunk $level]
+    dict set srams $name level $level
+}
+dict for {name sram} $srams { feed_sram $name 0 }
+
+# Each round moves a late SRAM one trunk net up and gives an early one a
+# delay buffer, against the mean as the new buffers leave it.
+for {set round 1} {$round <= $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival core_clk slow]
+    set latest [expr {$mean - $advance}]
+    set earliest [expr {$latest - $window}]
+    set settled 1
+    dict for {name sram} $srams {
+        set arrival [pin_arrival [lindex [dict get $sram pins] 0]]
+        if {$arrival > $latest} {
+            feed_sram $name [expr {[dict get $sram level] + 1}]
+            set settled 0
+        } elseif {$arrival < $earliest} {
+            set trims [dict get $sram trims]
+            insert_buffer -net [[dict get $sram net] getName] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
+                -buffer_name "${name}_clock_delay_$trims" -net_name "${name}_clock_delay_net_$trims"
+            dict set srams $name trims [incr trims]
+            set settled 0
+        }
+    }
+    if {$settled} break
+}
+if {!$settled} { error "the SRAM clocks did not settle in their window in $::env(SRAM_CLOCK_ROUNDS) rounds" }
+puts [format "SRAM clocks: registers' mean arrival %.3f ns at the slow corner, window %.3f to %.3f ns, %d rounds" \
+    $mean $earliest $latest $round]
+dict for {name sram} $srams {
+    set arrival [pin_arrival [lindex [dict get $sram pins] 0]]
+    puts [format "  %-26s before %.3f ns, now %.3f ns (advance %.3f ns), from %s with %d delay buffers" \
+        $name [dict get $sram before] $arrival [expr {$mean - $arrival}] \
+        [[[[dict get $sram buffer] findITerm A] getNet] getName] [dict get $sram trims]]
+}
 
 # CLOCK BALANCE
 # axi_clk and core_clk meet on timed paths, but the axi_clk tree is far

@@ -28,6 +28,27 @@ proc read_timing {} {
     read_sdc $::env(FUNC_SDC)
     source $::env(WIRE_RC_FILE)
     set_dont_use $::env(DONT_USE_CELLS)
+
+    # Before the tree the clocks are ideal, so the SRAMs are given the advance
+    # that the tree will build for them, or placement would repair their
+    # reads against a clock that they will not see.
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        set_clock_latency -$::env(SRAM_CLOCK_ADVANCE) [get_pins [macro_clock_pin_names]]
+    }
+}
+
+# The SRAMs' clock pins that a clock reaches. The BIST clocks are tied off.
+proc macro_clock_pin_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "CLOCK" || [string match *BIST* [$mterm getName]]} continue
+            lappend names "[$inst getName]/[$mterm getName]"
+        }
+    }
+    return $names
 }
 
 # From the clock tree on: clocks propagated, port budgets from the mean
@@ -36,6 +57,7 @@ proc read_built_timing {} {
     set ::clock_tree_built 1
     read_timing
     set_propagated_clock [all_clocks]
+    unset_clock_latency [get_pins [macro_clock_pin_names]]
     unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
     # The margin is set in the layout alone, as a hold uncertainty on the

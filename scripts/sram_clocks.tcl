@@ -9,7 +9,6 @@ read_sdc $::env(VIEWS_DIR)/$::env(DESIGN)_$::env(SRAM_MODE).sdc
 read_spef $::env(VIEWS_DIR)/$::env(DESIGN)_$::env(SRAM_CORNER).spef
 set_propagated_clock [all_clocks]
 
-# Arrivals are read from the timing graph, which the worst slack builds.
 report_worst_slack -max -digits 3
 
 set srams [get_cells -quiet -filter "ref_name == $::env(MACRO_NAME)" *]
@@ -19,20 +18,14 @@ if {[llength $srams] != $::env(SRAM_COUNT)} {
 }
 
 # REGISTERS' MEAN ARRIVAL
-# Every flop clocked by core_clk counts, whether behind a clock gate or not.
-set sum 0.0
-set count 0
-foreach pin [get_pins -quiet -hierarchical */CLK -filter "direction == input"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival in {"" INF -INF}} continue
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(CLOCK_GATE_CELL)} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
-}
-if {!$count} { puts "sram_clocks: FAIL, no register clock pin has an arrival"; exit 1 }
-set mean [expr {$sum / $count}]
+# The same mean as the clock-tree stage and the port budgets: each register's
+# active edge midway between its early and late arrival.
+source /opt/signoff/sdc.tcl
+set mean [mean_clock_arrival core_clk]
+set count [llength [all_registers -clock_pins]]
 set advance $::env(SRAM_CLOCK_ADVANCE)
-set target [expr {$mean - $advance}]
+set latest [expr {$mean - $advance}]
+set earliest [expr {$latest - $::env(SRAM_CLOCK_TOLERANCE)}]
 
 proc worst {kind direction sram} {
     set paths [find_timing_paths -path_delay $kind -$direction $sram -group_path_count 1]
@@ -44,26 +37,27 @@ proc worst {kind direction sram} {
 # The advance is set at the slow corner. At the fast corner the latencies
 # shrink, and the report gives the advance that is left.
 set report [open $::env(SRAM_REPORT) w]
-puts $report [format "%s mode, %s corner, %d register clock pins at %.3f ns on average, target %.3f ns (advance %.3f ns)" \
-    $::env(SRAM_MODE) $::env(SRAM_CORNER) $count $mean $target $advance]
+puts $report [format "%s mode, %s corner, %d register clock pins at %.3f ns on average, window %.3f to %.3f ns at the slow corner" \
+    $::env(SRAM_MODE) $::env(SRAM_CORNER) $count $mean $earliest $latest]
 puts $report [format "%-34s %9s %9s %9s %9s %9s %9s" "SRAM clock pin" latency advance "setup in" "setup out" "hold in" "hold out"]
-set late 0
+set outside 0
 foreach sram [lsort [lmap cell $srams { get_full_name $cell }]] {
     set slacks [list [worst max to $sram] [worst max from $sram] [worst min to $sram] [worst min from $sram]]
     foreach name {A_CLK B_CLK} {
         set pin [get_pins $sram/$name]
-        set latency [get_property $pin arrival_max_rise]
-        if {$latency in {"" INF -INF}} {
-            puts "sram_clocks: FAIL, $sram/$name has no clock arrival"
+        with_output_to_variable text [list report_arrival -digits 6 $pin]
+        if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+            puts "sram_clocks: FAIL, $sram/$name has no core_clk arrival"
             exit 1
         }
+        set latency [expr {($early + $late) / 2}]
         puts $report [format "%-34s %9.3f %9.3f %9s %9s %9s %9s" $sram/$name $latency [expr {$mean - $latency}] {*}$slacks]
-        if {$::env(SRAM_CORNER) eq "slow" && $latency > $target + $::env(SRAM_CLOCK_TOLERANCE)} { incr late }
+        if {$::env(SRAM_CORNER) eq "slow" && ($latency > $latest || $latency < $earliest)} { incr outside }
     }
 }
 close $report
-if {$late} {
-    puts "sram_clocks: FAIL, $late SRAM clock pins arrive later than [format %.3f $target] ns plus the tolerance in $::env(SRAM_REPORT)"
+if {$outside} {
+    puts "sram_clocks: FAIL, $outside SRAM clock pins arrive outside [format "%.3f to %.3f" $earliest $latest] ns in $::env(SRAM_REPORT)"
     exit 1
 }
 puts "sram_clocks: [llength $srams] SRAMs, $::env(SRAM_MODE) mode, $::env(SRAM_CORNER) corner, in $::env(SRAM_REPORT)"
