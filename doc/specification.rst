@@ -435,7 +435,11 @@ SRAM address, enables and       6.25 ns less the       0.75 ns spare at least
 write data                      SRAM's setup and its   (gain bank write data)
                                 clock advance
 ``axi_clk`` to ``core_clk``     6.25 ns less 0.3 ns    3 endpoints failing,
-(register address decode)       of uncertainty         worst -0.154 ns
+(register address decode)       of uncertainty and     worst -0.154 ns
+                                the unshared trees
+``axi_clk`` to the gain banks   6.25 ns less 0.3 ns,   met
+(table readback)                the SRAM's setup and
+                                its clock advance
 transmit and receive inputs     6.25 ns less 2.7 ns    met
 cancelled outputs               6.25 ns less 3.0 ns    met
 ==============================  =====================  ==========================
@@ -449,17 +453,27 @@ covers without a change of the RTL.
 A read can meet the period only if the SRAM's clock arrives before the
 registers' clock: with 5.6 ns of clock-to-output, 0.32 ns of setup and
 0.2 ns of uncertainty, the read and its register need 6.12 ns before any
-wire or gate. Each SRAM is therefore clocked 0.5 ns ahead of the registers'
-mean arrival at the slow corner (see `Clock tree`_). That moves 0.5 ns from
-the SRAM's input paths, which had 0.75 ns or more to spare, to its read. At
-the fast corner the advance shrinks with the tree's latency to about 0.2 ns,
-and the read's clock-to-output of 1.9 ns leaves hold at the read registers
-far from its limit, while hold at the SRAM's inputs gains the advance.
+wire or gate. The register is placed by timing, often some hundred um from
+the pins behind a buffer, and the slower edge that it then sees raises its
+setup to about 0.43 ns, so the read needs about 6.2 ns. Each SRAM is
+therefore clocked 0.5 to 0.6 ns ahead of the registers' mean arrival at the
+slow corner (see `Clock tree`_). That moves as much from the SRAM's input
+paths, which had 0.75 ns or more to spare, to its read. At the fast corner
+the advance shrinks with the tree's latency to about 0.25 to 0.35 ns, and
+the read's clock-to-output of 1.9 ns leaves hold at the read registers far
+from its limit, while hold at the SRAM's inputs gains the advance.
+
+The AXI paths lose more than the period's 0.42 ns. A path from an
+``axi_clk`` register to a ``core_clk`` register also pays for the two trees,
+which share no buffer, so the late ``axi_clk`` arrival and the early
+``core_clk`` arrival differ by up to about 0.13 ns beyond the 0.3 ns of
+uncertainty between the clocks. The table readback goes from ``axi_clk``
+registers straight to the gain banks' port B address and enables, and these
+paths lose the SRAMs' advance as well. Both are repaired by sizing and
+buffering, as no cycle of the bus may change.
 
 Both clock pins of an SRAM move together, so the write of port A and the
-read of port B keep their relation at every corner. The AXI paths into the
-core's read register lose 0.42 ns with the period and are mended by sizing
-and buffering, as no cycle of the bus may change. Scan shift keeps its 40 ns
+read of port B keep their relation at every corner. Scan shift keeps its 40 ns
 on both clocks. The SRAMs are on no scan chain, so the advance touches no
 shift path, and the change from capture into shift sees the same clock tree
 as before.
@@ -495,13 +509,23 @@ typical corner. ``axi_clk`` has its own small tree, delayed at its port until
 its mean latency matches ``core_clk``'s.
 
 The seven SRAMs leave the tree's leaves after the tree is built. Each is
-clocked by a ``sg13g2_buf_8`` beside its clock pins, fed from the deepest
-trunk net that brings both pins at least 0.5 ns ahead of the registers' mean
-arrival at the slow corner (within 50 ps). A leaf that served an SRAM alone
-is removed. The clock-tree stage reports each SRAM's latency before and after
-the move, and ``make sram-clocks`` reports every skewed pin with its target
-and achieved latency and the worst slack into and out of the SRAM, in both
-modes at both corners.
+clocked by a ``sg13g2_buf_8`` beside its clock pins, fed from a trunk net
+above its old leaf, so that both pins arrive 0.5 to 0.6 ns ahead of the
+registers' mean arrival at the slow corner. Both figures are midway between
+the early and the late arrival, as the port budgets take them. The stage
+moves an SRAM that is late one trunk net up and gives one that is early a
+``sg13g2_buf_2`` of delay (about 0.08 ns), and measures again against the
+mean that the new buffers leave, until every SRAM lies in the window. It
+stops with an error if that takes more than 12 rounds or needs a trunk net
+at the fanout limit. A leaf that served an SRAM alone is removed. The stage
+reports each SRAM's latency before and after the move, and ``make
+sram-clocks`` reports every skewed pin with its latency, its advance and the
+worst slack into and out of its SRAM, in both modes at both corners, and
+fails on a pin outside the window at the slow corner.
+
+Before the tree, placement and its repairs take the advance as an ideal
+latency of -0.5 ns on the SRAMs' clock pins, so that they see the read paths
+as the tree will leave them.
 
 Resets
 ------
@@ -593,10 +617,11 @@ edge and the south row of four 3.08 mm from it. That leaves the east 1.5 mm
 of the north side and 0.8 mm of the south side free for the lanes, the
 subtractor and the receive pins.
 
-Each SRAM read leaves about 0.9 ns of the 6.25 ns period after its 5.3 ns
-clock-to-output at the slow corner, less the setup of its register, and
-only with the SRAM's clock advanced (see `Timing budget`_). Every read
-therefore lands in a register at the macro's pins.
+An SRAM read leaves under 1 ns of the 6.25 ns period after its 5.3 ns
+clock-to-output at the slow corner, so every read lands in a register with
+at most one gate before it, and meets the period only with the SRAM's clock
+advanced (see `Timing budget`_). The register is placed by timing, not at
+the macro's pins.
 
 IR drop
 ~~~~~~~
