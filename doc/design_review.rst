@@ -523,3 +523,88 @@ joins, and the proofs.
      - None; the chain link was chosen by distance.
      - ``make scan-shift`` at the chain report's lengths.
 
+Speed grade, release 2.0
+------------------------
+
+The timing plan of the 160 MHz grade (specification, Timing budget and Clock
+tree) was reviewed against the locked limits and the adaptation schedule,
+with a routed layout of the plan timed again at every corner in both modes.
+The review hunted a changed cycle, hold at the skewed SRAM clocks, the
+meeting of an SRAM's two ports, the change into scan shift at the new
+clocks and the AXI paths. Row 56 comes from the first whole sign-off of the
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 52
+     - The clock-tree stage took the first trunk net that was early enough,
+       with no lower bound, and measured each SRAM only when it joined. On
+       the first 160 MHz layout the SRAMs ran 0.61 to 0.92 ns ahead against
+       the planned 0.5 ns, ``gain_odd`` was 0.104 ns later than its target
+       once ``gain_even`` had joined its net, the worst read passed only by
+       the overshoot, an unreachable target gave no error, and the check
+       used another mean than the stage.
+     - medium
+     - The advance is a window of 0.5 to 0.6 ns, reached in rounds against
+       the mean that the new buffers leave, with trunk nets moved and delay
+       buffers added; the stage fails after 12 rounds or at the fanout
+       limit. Stage and check take the same mean, midway between early and
+       late, and the check fails on a pin outside the window.
+     - The stage's ``SRAM clocks`` lines and ``make sram-clocks`` (run
+       record: release 2.0); the check fails with the advance set to
+       0.9 ns.
+   * - 53
+     - The read budget took a setup of 0.32 ns, but the read registers are
+       placed by timing 240 um from the pins on average behind a buffer,
+       whose slow edge raises the setup to 0.43 ns (``bulk_delay`` read,
+       the worst path). The specification said every read lands in a
+       register at the pins.
+     - low
+     - The budget uses the real setup (6.2 ns for a read) and the
+       specification says the registers are placed by timing.
+     - Sign-off ``slack``, path report of the worst read (run record:
+       release 2.0).
+   * - 54
+     - The budget's AXI row left out the 0.13 ns between the late
+       ``axi_clk`` and early ``core_clk`` arrivals of two trees that share
+       no buffer, and had no row for the table readback from ``axi_clk``
+       registers into the gain banks' port B, which also loses the SRAMs'
+       advance.
+     - low
+     - Both are in the timing budget; the paths are repaired like any
+       other.
+     - Sign-off ``slack``; ``make sram-clocks`` (setup into each gain
+       bank).
+   * - 55
+     - The clock-tree section gave release 1.1's figures (1.74 ns mean
+       latency, skew within 0.17 ns), while the first 160 MHz layout reads
+       1.93 ns and a skew of 0.30 ns with the SRAMs early.
+     - low
+     - The section gives release 2.0's measured figures.
+     - Sign-off ``clocks`` figures (run record: release 2.0).
+   * - 56
+     - Synthesis built unit by unit keeps the unit ports whole, so bits 15
+       to 12 of the bus write data, which no register reads, are
+       registered, and the sign-off's list of unread inputs no longer
+       matched (structure check).
+     - low
+     - The four data bits leave the list; the 28 registers that the flat
+       build removed stay (README).
+     - Sign-off ``structure``.
+   * - 57
+     - A changed cycle, hold at the SRAMs' inputs and read registers, the
+       meeting of port A's write and port B's read, the AXI paths both ways
+       and scan shift were worked on the layout and found to hold: no RTL
+       file changed, the worst hold into an SRAM is +0.106 ns at the fast
+       corner and into a read register +1.454 ns, the two clock pins of an
+       SRAM differ by under 1 ps, and shift paths reach no SRAM.
+     - holds
+     - None needed.
+     - Sign-off ``bench``, ``slack`` in both modes, ``make sram-clocks``.
