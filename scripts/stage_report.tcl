@@ -213,16 +213,26 @@ proc pin_is_launch {pin} {
     expr {[get_property $cell ref_name] eq $macro_name || [dict exists $registers [get_full_name $cell]]}
 }
 
-# Returns the worst path's delay from the launching clock pin to the
+# Returns the longest path's delay from the launching clock pin to the
 # capturing data pin (clock to output, logic and wires, no clock latency or
-# setup), its logic cells and its launching instance.
+# setup), its logic cells and its launching instance. The worst path of each
+# capturing pin is taken, and the longest of them judges the stage: where
+# pins differ in setup or clock, as an SRAM's address and enables do, the
+# path with the least slack need not be the one that uses the most time.
 proc worst_path {from to} {
-    set arguments [list -to $to -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    set arguments [list -to $to -path_delay max -group_path_count [llength $to] -endpoint_path_count 1 -unique_paths_to_endpoint]
     if {[llength $from]} { lappend arguments -from $from }
     set ends [find_timing_paths {*}$arguments]
     if {![llength $ends]} { return {} }
-    set path_end [lindex $ends 0]
-    set delay [sta::time_sta_ui [expr {[$path_end data_arrival_time] - [$path_end source_clk_latency]}]]
+    set path_end ""
+    set delay ""
+    foreach end $ends {
+        set end_delay [sta::time_sta_ui [expr {[$end data_arrival_time] - [$end source_clk_latency]}]]
+        if {$delay eq "" || $end_delay > $delay} {
+            set delay $end_delay
+            set path_end $end
+        }
+    }
     set period [get_property [$path_end target_clk] period]
     if {![string is double -strict $delay] || ![string is double -strict $period] || $period <= 0} {
         error "unreadable path delay '$delay' or period '$period'"
