@@ -552,10 +552,10 @@ grade.
        the overshoot, an unreachable target gave no error, and the check
        used another mean than the stage.
      - medium
-     - The advance is a window of 0.5 to 0.6 ns, reached in rounds against
-       the mean that the new buffers leave, with trunk nets moved and delay
-       buffers added; the stage fails after 12 rounds or at the fanout
-       limit. Stage and check take the same mean, midway between early and
+     - The advance is a window of 0.5 to 0.65 ns, wider than one delay
+       buffer's 0.13 ns, reached in rounds against the mean that the new
+       buffers leave, with trunk nets moved and delay buffers added or
+       taken off; the stage fails after 12 rounds or at the fanout limit. Stage and check take the same mean, midway between early and
        late, and the check fails on a pin outside the window.
      - The stage's ``SRAM clocks`` lines and ``make sram-clocks`` (run
        record: release 2.0); the check fails with the advance set to

@@ -456,7 +456,7 @@ registers' clock: with 5.6 ns of clock-to-output, 0.32 ns of setup and
 wire or gate. The register is placed by timing, often some hundred um from
 the pins behind a buffer, and the slower edge that it then sees raises its
 setup to about 0.43 ns, so the read needs about 6.2 ns. Each SRAM is
-therefore clocked 0.5 to 0.6 ns ahead of the registers' mean arrival at the
+therefore clocked 0.5 to 0.65 ns ahead of the registers' mean arrival at the
 slow corner (see `Clock tree`_). That moves as much from the SRAM's input
 paths, which had 0.75 ns or more to spare, to its read. At the fast corner
 the advance shrinks with the tree's latency to about 0.25 to 0.35 ns, and
@@ -510,11 +510,12 @@ its mean latency matches ``core_clk``'s.
 
 The seven SRAMs leave the tree's leaves after the tree is built. Each is
 clocked by a ``sg13g2_buf_8`` beside its clock pins, fed from a trunk net
-above its old leaf, so that both pins arrive 0.5 to 0.6 ns ahead of the
+above its old leaf, so that both pins arrive 0.5 to 0.65 ns ahead of the
 registers' mean arrival at the slow corner. Both figures are midway between
 the early and the late arrival, as the port budgets take them. The stage
-moves an SRAM that is late one trunk net up and gives one that is early a
-``sg13g2_buf_2`` of delay (about 0.08 ns), and measures again against the
+moves an SRAM that is late one trunk net up, or takes off its last delay
+buffer, and gives one that is early a ``sg13g2_buf_2`` of delay (about
+0.13 ns, so the window is wider than one step), and measures again against the
 mean that the new buffers leave, until every SRAM lies in the window. It
 stops with an error if that takes more than 12 rounds or needs a trunk net
 at the fanout limit. A leaf that served an SRAM alone is removed. The stage

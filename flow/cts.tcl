@@ -178,6 +178,24 @@ proc feed_sram {name level} {
 }
 dict for {name sram} $srams { feed_sram $name 0 }
 
+# A delay buffer goes in at the SRAM's net, so the newest one drives the
+# clock pins. It goes, and the cell before it drives the pins again.
+proc remove_trim {name} {
+    global srams
+    set net [dict get $srams $name net]
+    set trim [tree_driver $net]
+    if {$trim eq "" || [[$trim getMaster] getName] ne $::env(CLOCK_DELAY_BUFFER)} {
+        error "the clock pins of $name are not driven by a delay buffer"
+    }
+    set input_net [[$trim findITerm A] getNet]
+    set source [lindex [lmap iterm [$input_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    odb::dbInst_destroy $trim
+    $source disconnect
+    $source connect $net
+    odb::dbNet_destroy $input_net
+    dict set srams $name trims [expr {[dict get $srams $name trims] - 1}]
+}
+
 # Each round moves a late SRAM one trunk net up and gives an early one a
 # delay buffer, against the mean as the new buffers leave it.
 for {set round 1} {$round <= $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
@@ -187,19 +205,26 @@ for {set round 1} {$round <= $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
     set latest [expr {$mean - $advance}]
     set earliest [expr {$latest - $window}]
     set settled 1
+    set moves {}
     dict for {name sram} $srams {
         set arrival [pin_arrival [lindex [dict get $sram pins] 0]]
-        if {$arrival > $latest} {
+        set trims [dict get $sram trims]
+        if {$arrival > $latest && $trims} {
+            remove_trim $name
+            lappend moves [format "%s %.3f less delay" $name $arrival]
+        } elseif {$arrival > $latest} {
             feed_sram $name [expr {[dict get $sram level] + 1}]
-            set settled 0
+            lappend moves [format "%s %.3f up" $name $arrival]
         } elseif {$arrival < $earliest} {
-            set trims [dict get $sram trims]
             insert_buffer -net [[dict get $sram net] getName] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
                 -buffer_name "${name}_clock_delay_$trims" -net_name "${name}_clock_delay_net_$trims"
             dict set srams $name trims [incr trims]
-            set settled 0
+            lappend moves [format "%s %.3f more delay" $name $arrival]
         }
     }
+    puts [format "SRAM clocks, round %d: mean %.3f ns, window %.3f to %.3f ns, %s" $round $mean $earliest $latest \
+        [expr {[llength $moves] ? [join $moves {, }] : "settled"}]]
+    if {[llength $moves]} { set settled 0 }
     if {$settled} break
 }
 if {!$settled} { error "the SRAM clocks did not settle in their window in $::env(SRAM_CLOCK_ROUNDS) rounds" }

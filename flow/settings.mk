@@ -125,10 +125,10 @@ export CTS_LEAF_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4
 export CTS_SMALL_BUFFER ?= sg13g2_buf_4
 # Each SRAM is clocked ahead of the registers by SRAM_CLOCK_ADVANCE to that
 # plus SRAM_CLOCK_TOLERANCE at the slow corner, from a buffer of its own
-# (specification, Clock tree). A delay buffer on its net adds about 0.08 ns,
-# so the window must be wider than that.
+# (specification, Clock tree). A delay buffer on its net adds about 0.13 ns,
+# so the window must be wider than that, or the rounds swing across it.
 export SRAM_CLOCK_ADVANCE ?= 0.5
-export SRAM_CLOCK_TOLERANCE ?= 0.1
+export SRAM_CLOCK_TOLERANCE ?= 0.15
 export SRAM_CLOCK_BUFFER ?= sg13g2_buf_8
 export SRAM_CLOCK_ROUNDS ?= 12
 export CLOCK_DELAY_BUFFER ?= sg13g2_buf_2
