@@ -66,6 +66,12 @@ row    layout                                                       seed     ran
 25     24, the loads of the gain update's 19 copies moved, as row   default  0 differences
        22 (78 loads)
 26     as row 25                                                    2        0 differences
+27     release 2.0 candidate (160 MHz grade, each unit synthesized  default  52 differences: ``gain_i`` first, cycle 0
+       apart), as built
+28     as row 27                                                    2        32 differences: ``gain_i`` first, cycle 0
+29     27, the loads of the gain update's 11 copies moved, as row   default  0 differences
+       25 (52 loads)
+30     as row 29                                                    2        0 differences
 =====  ===========================================================  =======  ================================================
 
 Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
@@ -80,6 +86,23 @@ rows 25 and 26 were made with the same command on that layout::
 
     PATTERN='^u_gain_update\.(pair_weight_(even|odd)\\\[0|weight_(even|odd)_held|step_held)' \
         tools/rtl_random/compare.sh gain tools/rtl_random/copy_loads.tcl [2]
+
+Rows 27 to 30 are of the release 2.0 candidate layout (final DEF
+``95bdcc7b...``), routed from a new synthesis that builds each unit on its
+own. Its clone table holds 465 copies of 341 registers and gives the gain
+update's registers 11 of them: one each for ``pair_weight_even[0]``,
+``pair_weight_odd[0]``, ``weight_even_held[0]`` and ``weight_odd_held[0]``,
+and seven for ``step_held[0..3]``. The pattern above leaves the end of a
+register's name open, so it catches these copies whatever suffix the unit
+synthesis gives them (``$_DFFE_PP_`` here), and rows 29 and 30 were made
+with the same command on that layout. Both draws as built begin their lists
+with ``gain_i`` of the input FIR update in cycle 0 (the report names the
+first five differences only). With the 11 copies' 52 loads moved to their
+sources, both pass. The sign-off run of an earlier candidate layout of the
+same synthesis reported 11 differences beginning with ``scaled_odd[12]`` in
+cycle 268, so the weight holds show on this synthesis as well. The
+comparison proves 3,630 of the layout's 5,485 registers' next states as
+built under the default draw.
 
 The four failing runs of row 13 kept these copies:
 

@@ -6,8 +6,8 @@ area is the standard cells' without fill. Slack is sign-off's where the run
 had a sign-off timing check, and the router's own reading otherwise
 (clone-pairing, and eco-test's table). The rtl-random-runs row gives the
 release 1.1 layout's figures; its scratch copies were not timed, and its
-rows for releases 1.2 to 1.4 were added later. The surviving-mutants row
-simulates the RTL alone. The clip-count-eco row is the
+rows for releases 1.2 to 1.4 and 2.0 were added later. The
+surviving-mutants row simulates the RTL alone. The clip-count-eco row is the
 working build of the ECO, and release-1.2 its clean build, with the same
 layout. Overflow
 counts the global-route edges over their tracks, not over the adjusted
