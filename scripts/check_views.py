@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import fnmatch
 import hashlib
 import os
@@ -99,6 +100,27 @@ def read_lef_macro(path, design):
         direction = re.search(r"DIRECTION (\w+)", pin_body)
         pins[name] = direction.group(1) if direction else "INPUT"
     return (float(size.group(1)), float(size.group(2))) if size else None, pins
+
+
+def read_lef_abstract(path, design):
+    """The macro's header lines, each pin's lines without its antenna figures, its antenna figures, and its obstructions."""
+    text = re.sub(r"#[^\n]*", "", open(path).read())
+    match = re.search(r"^MACRO %s\s*\n(.*?)^END %s\s*$" % (re.escape(design), re.escape(design)), text, re.S | re.M)
+    if not match:
+        return None
+    body = match.group(1)
+
+    def lines(block):
+        return [" ".join(line.split()) for line in block.splitlines() if line.strip()]
+
+    pins, antenna = {}, {}
+    for name, pin_body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", body, re.S | re.M):
+        pins[name] = [line for line in lines(pin_body) if not line.startswith("ANTENNA")]
+        antenna[name] = sorted(line for line in lines(pin_body) if line.startswith("ANTENNA"))
+    obstructions = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", body, re.S | re.M)
+    header = re.sub(r"^\s*PIN (\S+)\s*\n.*?^\s*END \1\s*$|^\s*OBS\s*\n.*?^\s*END\s*$", "", body, flags=re.S | re.M)
+    return {"header": lines(header), "pins": pins, "antenna": antenna,
+            "obstructions": lines(obstructions.group(1)) if obstructions else []}
 
 
 def read_def_ports(path):
@@ -247,37 +269,102 @@ def tcl_word(text):
     return "{%s}" % text
 
 
-def start_sdc_read(openroad, sdc, netlist, design, lefs, liberty, folder):
-    script = os.path.join(folder, os.path.basename(sdc) + ".tcl")
-    with open(script, "w") as tcl:
-        for lef in lefs:
-            tcl.write("read_lef %s\n" % tcl_word(lef))
-        for lib in liberty:
-            tcl.write("read_liberty %s\n" % tcl_word(lib))
-        tcl.write("read_verilog %s\nlink_design %s\n" % (tcl_word(netlist), tcl_word(design)))
-        tcl.write("puts \"CHECK read_sdc\"\nread_sdc %s\n" % tcl_word(sdc))
-        tcl.write("foreach clock [all_clocks] {\n"
-                  "    puts \"CHECK clock [get_name $clock] [lmap pin [get_property $clock sources] {get_full_name $pin}]\"\n"
-                  "}\nputs \"CHECK end\"\n")
-    log = open(script + ".log", "w")
-    try:
-        process = subprocess.Popen([openroad, "-no_init", "-exit", script], stdout=log, stderr=subprocess.STDOUT,
-                                   env=dict(os.environ, QT_QPA_PLATFORM="offscreen"))
-    except OSError as error:
-        log.close()
-        return None, str(error)
-    return (process, log, script + ".log"), None
+# Port budgets stand against their clock ports, so nothing may name an
+# internal pin, cell or net, and the insertion that they carry is stated once
+# for each clock.
+INTERNAL = re.compile(r"-reference_pin\b|\bget_(?:pins|cells|nets)\b")
+INSERTION = re.compile(r"^#\s*insertion\s+(\S+)\s+-max\s+(\S+)\s+-min\s+(\S+)\s*$", re.M)
+DELAY = re.compile(r"^\s*set_(input|output)_delay\s+(\S+)\s+(.*)$", re.M)
+# The insertion stated for -max is the late mean arrival at the slow corner,
+# the one for -min the early mean at the fast corner.
+INSERTION_SIDE = {"slow": "max", "fast": "min"}
 
 
-def finish_sdc_read(started):
-    process, log, log_path = started
-    try:
-        code = process.wait(timeout=900)
-    except subprocess.TimeoutExpired:
-        process.kill()
-        code = process.wait()
-    log.close()
+def port_budgets(text):
+    """{(direction, port, clock, side, edge): ns} of every set_input_delay and set_output_delay."""
+    budgets = {}
+    for direction, value, options in DELAY.findall(text):
+        clock = re.search(r"-clock\s+\[get_clocks\s+\{?([^\s{}\]]+)\}?\s*\]", options)
+        port = re.search(r"\[get_ports\s+(?:\{([^}]*)\}|(\S+?))\s*\]\s*$", options)
+        if port is None:
+            raise ValueError("set_%s_delay on no single port: %s" % (direction, options))
+        sides = [side for side in ("max", "min") if re.search(r"-%s\b" % side, options)] or ["max", "min"]
+        edges = [edge for edge in ("rise", "fall") if re.search(r"-%s\b" % edge, options)] or ["rise", "fall"]
+        for side in sides:
+            for edge in edges:
+                key = (direction, (port.group(1) or port.group(2)).strip(), clock.group(1) if clock else "", side, edge)
+                budgets[key] = float(value)
+    return budgets
+
+
+def timer_prelude(lefs, liberty, netlist, design):
+    lines = ["read_lef %s" % tcl_word(lef) for lef in lefs]
+    lines += ["read_liberty %s" % tcl_word(lib) for lib in liberty]
+    lines += ["read_verilog %s" % tcl_word(netlist), "link_design %s" % tcl_word(design)]
+    return "\n".join(lines) + "\n"
+
+
+def sdc_read_script(sdc, spef, side, macros):
+    """Reads the SDC alone, names each clock's source, then measures the mean arrival at the registers."""
+    script = "puts \"CHECK read_sdc\"\nread_sdc %s\n" % tcl_word(sdc)
+    script += ("foreach clock [all_clocks] {\n"
+               "    puts \"CHECK clock [get_name $clock] [lmap pin [get_property $clock sources] {get_full_name $pin}]\"\n"
+               "}\nputs \"CHECK end\"\n")
+    if spef is None:
+        return script
+    return script + """read_spef %s
+foreach clock [all_clocks] {
+    set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in {%s}} continue
+        set gate 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] { set gate [expr {$gate || [get_property $output is_clock]}] }
+        set arrival [get_property $pin arrival_%s_rise]
+        if {$gate || ![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set sum [expr {$sum + $arrival - $rise}]
+        incr count
+    }
+    if {$count} { puts "CHECK insertion [get_name $clock] [expr {$sum / $count}] $count" }
+}
+""" % (tcl_word(spef), " ".join(macros), side)
+
+
+def budget_script(project_sdc, written):
+    """The project's budgets against the clock ports, as the constraints set them before the tree."""
+    return ("set ::clock_tree_built 0\nread_sdc %s\nwrite_sdc -no_timestamp -digits 4 %s\nputs \"CHECK budgets\"\n" % (
+        tcl_word(project_sdc), tcl_word(written)))
+
+
+def run_timer(openroad, script, log_path):
+    """(exit code, lines printed), or (None, [reason]) when the timer cannot start."""
+    with open(log_path, "w") as log:
+        try:
+            code = subprocess.run([openroad, "-no_init", "-threads", "1", "-exit", script], stdout=log, stderr=subprocess.STDOUT,
+                                  env=dict(os.environ, QT_QPA_PLATFORM="offscreen"), timeout=900).returncode
+        except OSError as error:
+            return None, [str(error)]
+        except subprocess.TimeoutExpired:
+            return None, ["no answer in 900 s"]
     return code, open(log_path, errors="replace").read().splitlines()
+
+
+def start_timer(pool, openroad, prelude, body, folder, name):
+    script = os.path.join(folder, name + ".tcl")
+    with open(script, "w") as tcl:
+        tcl.write(prelude + body)
+    return pool.submit(run_timer, openroad, script, script + ".log")
+
+
+def lef_block_macros(paths):
+    names = []
+    for path in paths:
+        text = open(path, errors="replace").read()
+        names += [name for name, body in re.findall(r"^\s*MACRO\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.S | re.M)
+                  if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M)]
+    return names
 
 
 def sha256(path):
@@ -315,6 +402,9 @@ class Report:
             self.faults += 1
         return passed
 
+    def note(self, message):
+        print("note  " + message)
+
 
 def listed(names, count=5):
     if not names:
@@ -339,6 +429,8 @@ def main():
     parser.add_argument("--slow-liberty", nargs="+", required=True)
     parser.add_argument("--fast-liberty", nargs="+", required=True)
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--jobs", type=int, default=4, help="timer sessions at once, one thread each")
+    parser.add_argument("--release-lef", help="the released abstract, whose outline, pins and obstructions the LEF must keep")
     args = parser.parse_args()
     if len(args.constraints) != len(args.modes):
         parser.error("give one --constraints file for each mode")
@@ -371,13 +463,25 @@ def main():
     components = read_def_components(args.def_path)
     signal_ports = {name: direction.lower() for name, (direction, use) in ports.items() if use not in ("POWER", "GROUND")}
 
-    # Each SDC is read by the timer in the background while the rest is checked.
+    # Each SDC is read by the timer alone at each corner, and the project's
+    # budgets are written out as its constraints set them, in the background
+    # while the rest is checked.
     work = tempfile.TemporaryDirectory(prefix="check_views.")
-    reads = {}
-    for mode in args.modes:
-        if present["sdc " + mode] and present["netlist"]:
-            reads[mode] = start_sdc_read(args.openroad, os.path.abspath(paths["sdc " + mode]), os.path.abspath(paths["netlist"]),
-                                         design, args.lef, args.slow_liberty, work.name)
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs)
+    macros = lef_block_macros(args.lef)
+    reads, budgets = {}, {}
+    for mode, project_sdc in zip(args.modes, args.constraints):
+        if not (present["sdc " + mode] and present["netlist"]):
+            continue
+        netlist = os.path.abspath(paths["netlist"])
+        for corner in [corner for corner in args.corners if corner in kit_liberty]:
+            spef = os.path.abspath(paths["spef " + corner]) if present["spef " + corner] and corner in INSERTION_SIDE else None
+            body = sdc_read_script(os.path.abspath(paths["sdc " + mode]), spef, INSERTION_SIDE.get(corner), macros)
+            reads[mode, corner] = start_timer(pool, args.openroad, timer_prelude(args.lef, kit_liberty[corner], netlist, design),
+                                              body, work.name, "%s_%s" % (mode, corner))
+        written = os.path.join(work.name, "%s_budgets.sdc" % mode)
+        budgets[mode] = (written, start_timer(pool, args.openroad, timer_prelude(args.lef, args.slow_liberty, netlist, design),
+                                              budget_script(os.path.abspath(project_sdc), written), work.name, mode + "_budgets"))
 
     # MANIFEST
     if present["manifest"]:
@@ -397,6 +501,7 @@ def main():
         report.check(sha256(paths["gds"]) == sha256(args.gds), "GDS equal to the final GDS (%s)" % args.gds)
 
     # CONSTRAINTS
+    stated = {}
     for mode, project_sdc in zip(args.modes, args.constraints):
         if not present["sdc " + mode]:
             continue
@@ -408,6 +513,14 @@ def main():
         report.check(not outside, "%s names no path outside the folder%s" % (name, ": names " + listed(outside) if outside else ""))
         helpers = sorted(set(HELPER.findall(text)))
         report.check(not helpers, "%s calls nothing of the sign-off helper%s" % (name, ": calls " + listed(helpers) if helpers else ""))
+        internal = sorted(set(INTERNAL.findall(text)))
+        report.check(not internal, "%s names no internal pin, cell or net%s" % (name, ": uses " + listed(internal) if internal else ""))
+        stated[mode] = {}
+        for clock, late, early in INSERTION.findall(text):
+            stated[mode][clock] = {"max": float(late), "min": float(early)}
+        wanted_clocks = [wanted.split(":")[0] for wanted in args.clocks]
+        report.check(sorted(stated[mode]) == sorted(wanted_clocks), "%s states the insertion of %s%s" % (
+            name, ", ".join(wanted_clocks), "" if sorted(stated[mode]) == sorted(wanted_clocks) else ": states %s" % listed(stated[mode])))
         wanted = case_analysis(open(project_sdc).read())
         found = case_analysis(text)
         report.check(found == wanted, "%s holds the case analysis of %s (%s)%s" % (
@@ -427,6 +540,31 @@ def main():
                          listed(set(lef_pins) - set(def_directions)), listed(set(def_directions) - set(lef_pins)))))
         turned = [name for name in set(lef_pins) & set(def_directions) if lef_pins[name] != def_directions[name]]
         report.check(not turned, "LEF pin directions as in the DEF%s" % (": not so for " + listed(turned) if turned else ""))
+
+    # A new layout under the released abstract keeps the outline, the pins
+    # and their shapes, and the obstructions. Only the antenna figures, which
+    # follow the wires and cells at each pin inside the block, may move.
+    if args.release_lef and present["lef"]:
+        ours = read_lef_abstract(paths["lef"], design)
+        released = read_lef_abstract(args.release_lef, design) if os.path.isfile(args.release_lef) else None
+        if report.check(ours is not None and released is not None, "release LEF has macro %s (%s)" % (design, args.release_lef)):
+            report.check(ours["header"] == released["header"], "LEF macro header as the release's (%s)%s" % (
+                " ".join(released["header"]), "" if ours["header"] == released["header"] else ": has " + " ".join(ours["header"])))
+            report.check(set(ours["pins"]) == set(released["pins"]), "LEF pins (%d) as the release's (%d)%s" % (
+                len(ours["pins"]), len(released["pins"]), "" if set(ours["pins"]) == set(released["pins"]) else
+                ": only here %s; only in the release %s" % (listed(set(ours["pins"]) - set(released["pins"])),
+                                                           listed(set(released["pins"]) - set(ours["pins"])))))
+            common = set(ours["pins"]) & set(released["pins"])
+            moved = [name for name in common if ours["pins"][name] != released["pins"][name]]
+            report.check(not moved, "LEF pin directions, uses and shapes as the release's%s" % (
+                ": not so for " + listed(moved) if moved else ""))
+            report.check(ours["obstructions"] == released["obstructions"], "LEF obstructions as the release's (%d lines)" % (
+                len(released["obstructions"])))
+            figures = [name for name in common if ours["antenna"][name] != released["antenna"][name]]
+            kinds = sorted({line.split()[0] for name in figures
+                            for line in set(ours["antenna"][name]) ^ set(released["antenna"][name])})
+            report.note("LEF antenna figures differ from the release's on %d of %d pins (%s)" % (
+                len(figures), len(common), ", ".join(kinds) or "none"))
 
     # TIMING MODELS
     clock_to_q = {}
@@ -540,32 +678,77 @@ def main():
             len(rows), ": not so for " + listed(lost) if lost else ""))
 
     # STAND-ALONE READ
-    for mode in args.modes:
-        if mode not in reads:
-            continue
+    for (mode, corner), future in reads.items():
         name = files["sdc " + mode]
-        started, error = reads[mode]
-        if started is None:
-            report.check(False, "%s read by %s: %s" % (name, args.openroad, error))
+        code, lines = future.result()
+        if code is None:
+            report.check(False, "%s read at the %s corner: %s did not run: %s" % (name, corner, args.openroad, " | ".join(lines)))
             continue
-        code, lines = finish_sdc_read(started)
         if "CHECK read_sdc" not in lines:
-            report.check(False, "%s read by %s: the netlist did not load (exit %d): %s" % (
-                name, args.openroad, code, " | ".join(lines[-3:])))
+            report.check(False, "%s read by %s at the %s corner: the netlist did not load (exit %d): %s" % (
+                name, args.openroad, corner, code, " | ".join(lines[-3:])))
             continue
         after = lines[lines.index("CHECK read_sdc") + 1:]
-        complaints = [line for line in after if re.search(r"\b(error|warning)\b", line, re.I)]
-        report.check(code == 0 and "CHECK end" in after and not complaints, "%s reads alone in a fresh %s (exit %d)%s" % (
-            name, args.openroad, code, ": " + " | ".join(complaints[:3]) if complaints else ""))
+        read = after[:after.index("CHECK end")] if "CHECK end" in after else after
+        complaints = [line for line in read if re.search(r"\b(error|warning)\b", line, re.I)]
+        report.check(code == 0 and "CHECK end" in after and not complaints, "%s reads alone in a fresh %s at the %s corner (exit %d)%s" % (
+            name, args.openroad, corner, code, ": " + " | ".join(complaints[:3]) if complaints else ""))
         clocks = {}
+        measured = {}
         for line in after:
             words = line.split()
             if words[:2] == ["CHECK", "clock"] and len(words) > 2:
                 clocks[words[2]] = " ".join(words[3:])
+            if words[:2] == ["CHECK", "insertion"] and len(words) == 5:
+                measured[words[2]] = float(words[3])
+        if corner == args.corners[0]:
+            for wanted in args.clocks:
+                clock, port = wanted.split(":")
+                report.check(clocks.get(clock) == port, "%s defines %s on port %s%s" % (
+                    name, clock, port, "" if clocks.get(clock, port) == port else ": it is on %s" % (clocks[clock] or "nothing")))
+
+        # The stated insertion is the mean that this layout gives, to 5 ps.
+        side = INSERTION_SIDE.get(corner)
+        if side is None:
+            continue
         for wanted in args.clocks:
-            clock, port = wanted.split(":")
-            report.check(clocks.get(clock) == port, "%s defines %s on port %s%s" % (
-                name, clock, port, "" if clocks.get(clock, port) == port else ": it is on %s" % (clocks[clock] or "nothing")))
+            clock = wanted.split(":")[0]
+            have = stated.get(mode, {}).get(clock, {}).get(side)
+            found = measured.get(clock)
+            report.check(have is not None and found is not None and abs(have - found) <= 0.005,
+                         "%s insertion of %s for -%s %s ns, the %s corner's mean %s arrival %s ns" % (
+                             name, clock, side, "%.4f" % have if have is not None else "not stated", corner,
+                             "late" if side == "max" else "early", "%.4f" % found if found is not None else "not measured"))
+
+    # PORT BUDGETS
+    # Each budget is the project's with the stated insertion added to an
+    # input's and taken off an output's, to the SDC's 0.1 ps.
+    for mode, (written, future) in budgets.items():
+        name = files["sdc " + mode]
+        code, lines = future.result()
+        if not report.check(code == 0 and "CHECK budgets" in lines and os.path.isfile(written),
+                            "%s: the project's budgets written by %s (%s)%s" % (
+                                name, args.openroad, "exit %d" % code if code is not None else "no run",
+                                "" if code == 0 else ": " + " | ".join(lines[-3:]))):
+            continue
+        project = port_budgets(open(written).read())
+        handed = port_budgets(open(paths["sdc " + mode]).read())
+        insertion = stated.get(mode, {})
+        wrong = []
+        for key, budget in sorted(project.items()):
+            direction, port, clock, side, edge = key
+            if key not in handed or clock not in insertion:
+                wrong.append("%s -%s %s" % (port, side, "missing" if key not in handed else "on an unstated clock"))
+                continue
+            wanted = budget + (1 if direction == "input" else -1) * insertion[clock][side]
+            if abs(handed[key] - wanted) > 0.00015:
+                wrong.append("%s -%s %.4f, not %.4f" % (port, side, handed[key], wanted))
+        extra = sorted("%s -%s" % (key[1], key[3]) for key in set(handed) - set(project))
+        report.check(project and not wrong and not extra,
+                     "%s port budgets (%d) each the project's plus or minus the stated insertion%s%s" % (
+                         name, len(project), ": " + listed(sorted(set(wrong)), 3) if wrong else "",
+                         "; not in the project's: " + listed(extra, 3) if extra else ""))
+    pool.shutdown()
     work.cleanup()
 
     print("%d faults" % report.faults)
