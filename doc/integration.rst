@@ -16,50 +16,95 @@ bit 2 of STATUS. Software tells revisions 1, 2 and 3 apart by the revision field
 ID (bits 15:8). STATUS bit 2 reads zero before revision 3, and offset 0x014
 is unmapped in revision 1, where a read answers SLVERR with zero data.
 
+Release 2.0 is the 160 MHz speed grade. It has release 1.4's function,
+register map (revision 3), latencies, outline and pins in a new base-layer
+layout, and its LEF abstract differs from release 1.4's only in the antenna
+figures of its pins (section Hand-off views).
+
 Clocks
 ------
 
 ==============  ================  ===================  ===========
 clock           port              functional mode      shift mode
 ==============  ================  ===================  ===========
-``core_clk``    ``clk``           6.667 ns (150 MHz)   40 ns
-``axi_clk``     ``s_axi_aclk``    13.334 ns            40 ns
+``core_clk``    ``clk``           6.25 ns (160 MHz)    40 ns
+``axi_clk``     ``s_axi_aclk``    12.5 ns (80 MHz)     40 ns
 ==============  ================  ===================  ===========
 
-``s_axi_aclk`` must be ``clk`` divided by two from the same source, and each
-of its rising edges must reach its pin within 100 ps of a rising edge of
-``clk`` at the ``clk`` pin, at every corner (specification, Clocks). Paths
-between the two clocks are ordinary timed paths with no synchronizer, so the
-chip must meet this figure. The constraints (``constraints/common.sdc``, read
+Up to release 1.4 the functional periods were 6.667 ns (150 MHz) and
+13.334 ns.
+
+``s_axi_aclk`` must be ``clk`` divided by two from the same source and phase
+aligned with it: each of its rising edges must reach its pin within 100 ps of
+a rising edge of ``clk`` at the ``clk`` pin, at every corner (specification,
+Clocks). Paths between the two clocks are ordinary timed paths with no
+synchronizer, so the chip must meet this figure. The constraints (``constraints/common.sdc``, read
 by both modes) add the 100 ps to the uncertainty of every crossing in both
 directions, which gives 0.3 ns for setup and 0.15 ns for hold between
 ``core_clk`` and ``axi_clk``, against 0.2 ns and 0.05 ns within one clock.
 Cell and net delays carry 5% on-chip variation.
 
-The block's own trees start at the two pins. Their insertion delay, the mean
-arrival at the registers in the sign-off runs of releases 1.3 and 1.4, which
-read the same to the picosecond (run records: release 1.3 and release 1.4),
-is:
+The block's own trees start at the two pins. Their insertion delay is the
+mean arrival at the registers, midway between early and late, with the SRAMs
+and clock gates left out. Release 2.0's comes from the hand-off views of its
+layout (run record: release 2.0). Releases 1.3 and 1.4 read the same to the
+picosecond in their sign-off runs (run records: release 1.3 and release 1.4).
 
-==============  ==========  ==========  ==========
-clock           slow (ns)   typical     fast
-==============  ==========  ==========  ==========
-``core_clk``    1.828       1.135       0.740
-``axi_clk``     1.857       1.160       0.781
-==============  ==========  ==========  ==========
+==============  ============  ==========  ==========  ==========
+clock           release       slow (ns)   typical     fast
+==============  ============  ==========  ==========  ==========
+``core_clk``    2.0           1.928       1.194       0.776
+``axi_clk``     2.0           1.971       1.237       0.839
+``core_clk``    1.3 and 1.4   1.828       1.135       0.740
+``axi_clk``     1.3 and 1.4   1.857       1.160       0.781
+==============  ============  ==========  ==========  ==========
 
-The same run gives 0.187 ns of skew inside the block (0.175 ns in release
-1.2), and the registers at the ports arrive within 0.112 ns of the mean in
-the functional mode. The leaves of the tree are small buffers
-(specification, Clock tree), so the skew is above release 1.0's (0.086 ns)
-at the same latency.
+The skew inside the block is the spread of the registers' arrivals on
+``core_clk``, and the port registers' spread is the largest distance from the
+mean of a register on a port path in the functional mode. ``axi_clk``
+spreads by 0.02 ns at every corner.
+
+=======================  ============  ==========  ==========  ==========
+figure                   release       slow (ns)   typical     fast
+=======================  ============  ==========  ==========  ==========
+skew                     2.0           0.297       0.185       0.140
+port registers' spread   2.0           0.100       0.063       0.047
+skew                     1.3 and 1.4   0.187
+port registers' spread   1.3 and 1.4   0.112
+=======================  ============  ==========  ==========  ==========
+
+Release 1.2 had 0.175 ns of skew at the slow corner. The leaves of the tree
+are small buffers (specification, Clock tree), so the skew is above release
+1.0's (0.086 ns) at the same latency.
 
 For a chip-level path into or out of the block, the Liberty views already
 hold each port register's own arrival, so the skew inside the block costs a
 chip path only the spread of the port registers about the mean. That spread
-is the 0.112 ns above, which the block's port budgets were met with; a chip
-path that is timed against the mean latency alone should keep that much of
-its setup and hold margin for it.
+is 0.100 ns at the slow corner in release 2.0 (0.112 ns up to release 1.4),
+which the block's port budgets were met with. A chip path that is timed
+against the mean latency alone should keep that much of its setup and hold
+margin for it.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM takes its clock from a buffer of its own, ahead of the registers'
+mean arrival (specification, Clock tree). Both clock pins of an SRAM arrive
+together. In release 2.0 the seven SRAMs are ahead of the mean by:
+
+==========  ===============
+corner      advance (ns)
+==========  ===============
+slow        0.58 to 0.88
+typical     0.36 to 0.53
+fast        0.23 to 0.33
+==========  ===============
+
+The chip sees nothing of this at the pins. No path from an input port ends
+at an SRAM and no path to an output port starts at one, so neither the
+Liberty views nor the port budgets carry the advance, and the insertion
+delay above leaves the SRAMs out. Up to release 1.4 the SRAMs sat on the
+tree's leaves like the registers.
 
 Resets
 ------
@@ -95,11 +140,11 @@ The block is timed against the outside delays below. Each is the largest
 delay that the chip may spend outside the block, counted from the clock's
 mean arrival at the block's registers, not from the clock pin. The least
 outside delay is 0 ns on every port, so the block meets hold even when the
-chip adds no delay outside. In release 1.3 the closest port is
-``scan_in[7]``, into the first stage of the AXI reset synchronizer, with
-0.106 ns of hold at the fast corner.
-The budgets are those of ``constraints/func.sdc`` and
-``constraints/shift.sdc``, and sign-off compares them with the locked limits.
+chip adds no delay outside. The closest port is ``scan_in[7]``, into the
+first stage of the AXI reset synchronizer, with 0.046 ns of hold at the fast
+corner in release 2.0 (0.106 ns in release 1.3). The budgets are those of
+``constraints/func.sdc`` and ``constraints/shift.sdc``, and sign-off compares
+them with the locked limits. They are the same as in release 1.4.
 
 =========  =============================================  ============  ==========  ===========
 mode       ports                                          clock         input (ns)  output (ns)
@@ -120,10 +165,38 @@ Every input is driven by the equivalent of ``sg13g2_buf_4`` and every output
 is loaded with 20 fF. In the functional mode ``scan_en`` and ``scan_mode``
 are held low by case analysis, and in the shift mode high.
 
+The project's constraints count each budget from the clock pin of the
+register that lies nearest the mean arrival, which a metal-only change can
+move. The handed-off SDCs count it from the clock port instead. Each file
+first states every clock's insertion delay as a comment, and each budget is
+the table's figure with that insertion added for an input and taken off for
+an output. The timer takes a reference pin's late arrival for setup and its
+early arrival for hold, so the insertion for ``-max`` is the mean late
+arrival at the slow corner and the one for ``-min`` the mean early arrival
+at the fast corner. On release 2.0's layout:
+
+==============  ===========  ===========  ========================  ========================
+clock           ``-max``     ``-min``     input budget              output budget
+                (slow, ns)   (fast, ns)   ``-max``, ``-min`` (ns)   ``-max``, ``-min`` (ns)
+==============  ===========  ===========  ========================  ========================
+``core_clk``    2.0428       0.7253       4.7428, 0.7253            0.9572, -0.7253
+                                          (``tx_*``, ``rx_*``)      (``out_*``)
+``axi_clk``     2.0862       0.7860       8.7862, 0.7860            4.6138, -0.7860
+                                          (``s_axi_*``)             (``s_axi_*``)
+==============  ===========  ===========  ========================  ========================
+
+With these SDCs every port path has the slack that the project's
+constraints give it, within 2 ps for setup at the slow corner and 0.5 ps
+for hold at the fast corner. They are meant for setup at the slow corner
+and hold at the fast corner: at the other corner each budget is off by the
+change of the insertion, 1.1 to 1.2 ns. Up to release 1.4 the handed-off
+SDCs kept the constraints' reference pin.
+
 The Liberty views time the block from its clock pins, with the insertion
 delay inside their arcs. At the slow corner, for example, ``out_i[0]``
-follows ``clk`` by about 2.5 ns with no load and ``tx_i[0]`` needs about
-1 ns of hold, both mostly the insertion delay given under Clocks.
+follows ``clk`` by about 2.7 ns with no load and ``tx_i[0]`` needs about
+0.9 ns of hold in release 2.0 (2.5 ns and 1 ns up to release 1.4), both
+mostly the insertion delay given under Clocks.
 
 Pins
 ----
@@ -135,7 +208,8 @@ die edge in four groups, each spread evenly over its window in the
 dictionary order of the port names. The figures below are read from the
 routed DEF and are pin centres. The floorplan and the pins are the same in
 the layout of the RTL freeze and in every release, which the sign-off's
-frozen check of release 1.3 confirms against release 1.1.
+frozen check of release 1.3 confirms against release 1.1. Release 2.0's
+abstract has release 1.4's outline, pins, pin shapes and obstructions.
 
 =======================  ====  ======  ======  =========================  =========================
 group                    pins  edge    layer   window (um)                pins placed (um)
@@ -181,10 +255,12 @@ Below them the grid has horizontal Metal5 straps and Metal1 rails. Signals
 use Metal1 to Metal5.
 
 At the typical corner, in the functional mode and on the testbench's
-sustained workload, the block draws 138.3 mW in releases 1.3 and 1.4
-(139.3 mW in release 1.2, 138.6 mW in release 1.1, 175.6 mW in release 1.0).
-The SRAMs take 26.3 mW of it, the flops 50.1 mW and the clock tree 13.0 mW,
-and leakage 0.02 mW (run record: release 1.4).
+sustained workload, the block draws 149.7 mW in release 2.0 at 160 MHz.
+The SRAMs take 28.1 mW of it, the flops 52.4 mW and the clock tree 14.4 mW,
+and leakage 0.02 mW (run record: release 2.0). At 150 MHz the block drew
+138.3 mW in releases 1.3 and 1.4, of which the SRAMs took 26.3 mW, the flops
+50.1 mW and the clock tree 13.0 mW (run record: release 1.4), 139.3 mW in
+release 1.2, 138.6 mW in release 1.1 and 175.6 mW in release 1.0.
 
 TopMetal2
 ~~~~~~~~~
@@ -250,11 +326,13 @@ Scan
 
 The block is full scan. Every flip-flop of the function is a scan flop on
 one of eight chains, chain n running from ``scan_in[n]`` to ``scan_out[n]``.
-The lengths are those of release 1.4, as the stitching after the cloning
-stage of release 1.3 reports them with the change's flop added
-(``clone/scan_chains.rpt`` of the build). ``make scan-shift`` shifts a
-pattern through every chain of the routed netlist at these lengths. The
-other 179 spare flops are on no chain (section Spare cells).
+The lengths below are those of release 1.4, as the stitching after the
+cloning stage of release 1.3 reports them with the change's flop added
+(``clone/scan_chains.rpt`` of the build). Release 2.0 is stitched anew, and
+its lengths are those of its own report. ``make scan-shift`` shifts a
+pattern through every chain of the routed netlist at the lengths that its
+build reports. The other 179 spare flops of release 1.4 are on no chain
+(section Spare cells), nor is any spare flop of release 2.0.
 
 =========  ==================  =======
 chain      clock               flops
@@ -291,7 +369,10 @@ view                           what the check compares
 ``echo_canceller.gds``         equal to the final GDS, which the TopMetal2 check and
                                sign-off's DRC and LVS read
 ``echo_canceller.lef``         size equal to the die, pins and directions equal to
-                               the routed DEF's
+                               the routed DEF's; with ``--release-lef``, header,
+                               pins, pin shapes and obstructions equal to that
+                               release's, and the pins whose antenna figures
+                               differ counted
 ``echo_canceller_slow.lib``,   one cell with the DEF's signal pins, library name,
 ``echo_canceller_fast.lib``    voltage and temperature of its own corner, every
                                output faster at the fast corner
@@ -300,10 +381,15 @@ view                           what the check compares
 ``echo_canceller_slow.spef``,  of the design, each connected net once, the slow
 ``echo_canceller_fast.spef``   capacitance above the fast
 ``echo_canceller_func.sdc``,   written by the timer after the project's constraints,
-``echo_canceller_shift.sdc``   so port delays stand as numbers; no sourced file,
-                               outside path or sign-off helper; each read alone by a
-                               fresh OpenROAD with the netlist, with both clocks on
-                               their ports and its mode's case analysis
+``echo_canceller_shift.sdc``   so port delays stand as numbers against the clock
+                               ports; no sourced file, outside path, sign-off helper
+                               or internal pin, cell or net; each clock's insertion
+                               stated, within 5 ps of the mean late arrival at the
+                               slow corner and the mean early arrival at the fast
+                               corner; every budget the project's plus or minus that
+                               insertion; each read alone by a fresh OpenROAD with
+                               the netlist at both corners, with both clocks on their
+                               ports and its mode's case analysis
 ``echo_canceller_stages.rpt``  the per-stage report of this layout with the slow
                                SPEF of the folder, complete
 ``echo_canceller_clones.txt``  equal to the build's clone table, every register and
@@ -312,12 +398,31 @@ view                           what the check compares
 
 Each file must match its line of the manifest. The Liberty views are timing
 models of the functional mode, so ``scan_en`` and ``scan_mode`` carry no arcs
-in them. The written SDCs keep the timer's ``-reference_pin`` on one internal
-register's clock pin for the port budgets, so they need the netlist to be
-read. The SPEF capacitance is the nominal extraction scaled by 1.12 at the
-slow corner and 0.88 at the fast corner, the spread of the kit's other rule
-sets. Figures that rest on the SRAMs' Liberty are estimates from the kit's
-model of the macro.
+in them. The written SDCs state their port budgets against the clock ports
+(section Port timing). Up to release 1.4 they kept the timer's
+``-reference_pin`` on one internal register's clock pin, so they needed the
+netlist to be read. The SPEF capacitance is the nominal extraction scaled by
+1.12 at the slow corner and 0.88 at the fast corner, the spread of the kit's
+other rule sets. Figures that rest on the SRAMs' Liberty are estimates from
+the kit's model of the macro.
+
+Release 2.0's LEF abstract equals release 1.4's in its header, size, pins,
+pin shapes and obstructions. Only antenna figures differ, on 184 of the 209
+pins, because each pin's net is routed anew inside the block:
+
+* the partial metal and cut areas and the antenna ratios follow the new
+  wires;
+* the gate areas follow the first cells at the inputs, which the new
+  layout's repair chose anew: 27 inputs have a larger port buffer, 27 a hold
+  delay cell, and ``scan_en`` and ``scan_mode`` other cells, while on the
+  rest only the layer that reaches the gate moves;
+* the diffusion areas follow the drivers and diodes. ``out_valid`` and two
+  bits of ``s_axi_rdata`` have other drivers, and the router's diodes sit on
+  ``s_axi_wdata[17]``, ``scan_in[0]``, ``scan_in[2]`` and ``scan_in[4]``
+  instead of ``s_axi_wdata[0]``, ``s_axi_wdata[4]`` and ``scan_in[3]``.
+
+The chip's antenna check must therefore read release 2.0's LEF, while its
+floorplan and pin routing stay as they were.
 
 Spare cells
 -----------
@@ -372,7 +477,8 @@ spare                cell         use
 
 1,614 spare cells (179 flops) and 89 open tie-highs are left, and every island
 but 017 and 019 is whole. ``eco/status_clipped/spares_used.txt`` lists the
-seven, and ``SPARES_USED`` names that file in the default build.
+seven, and ``SPARES_USED`` names that file in release 1.4's default build.
+Release 2.0 has revision 3 in its RTL and uses no spare cell.
 
 A metal-only change uses the islands as follows:
 
