@@ -397,6 +397,8 @@ equivalence: $(FINAL_DB) $(if $(METAL_CHANGE),$(SYNTH_NETLIST))
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
+# With RELEASE_LEF set, the abstract is also held to that release's.
+RELEASE_LEF ?=
 # The folder is written afresh from one routed database, and its manifest
 # holds the checksum of every file in it.
 views: $(FINAL_GDS)
@@ -421,6 +423,7 @@ check-views:
 	    --clocks core_clk:$(CORE_CLOCK_PORT) axi_clk:$(AXI_CLOCK_PORT) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --slow-liberty $(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES) \
 	    --fast-liberty $(FAST_LIB_FILES) $(MACRO_FAST_LIB_FILES) --openroad $(VIEWER) \
+	    $(if $(RELEASE_LEF),--release-lef $(RELEASE_LEF)) \
 	    2>&1 | tee $(LOG_DIR)/check_views.log
 
 # OWN TARGET CHECKS

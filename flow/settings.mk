@@ -131,6 +131,9 @@ export SRAM_CLOCK_ADVANCE ?= 0.5
 export SRAM_CLOCK_TOLERANCE ?= 0.15
 export SRAM_CLOCK_BUFFER ?= sg13g2_buf_8
 export SRAM_CLOCK_ROUNDS ?= 12
+# What make sram-clocks allows the routed layout beyond the window: the
+# stage's estimates read the advance 0.03 to 0.11 ns short of extraction.
+export SRAM_CLOCK_ROUTED_MARGIN ?= 0.1
 export CLOCK_DELAY_BUFFER ?= sg13g2_buf_2
 export CLOCK_DELAY_LIMIT ?= 60
 export CLOCK_BALANCE_TOLERANCE ?= 0.05

@@ -23,9 +23,13 @@ if {[llength $srams] != $::env(SRAM_COUNT)} {
 source /opt/signoff/sdc.tcl
 set mean [mean_clock_arrival core_clk]
 set count [llength [all_registers -clock_pins]]
+# The clock-tree stage sets the window on placement estimates. Routing and
+# extraction add more wire to the registers' tree than to an SRAM's short
+# net, so the routed layout is held to the window widened by a margin.
 set advance $::env(SRAM_CLOCK_ADVANCE)
-set latest [expr {$mean - $advance}]
-set earliest [expr {$latest - $::env(SRAM_CLOCK_TOLERANCE)}]
+set margin $::env(SRAM_CLOCK_ROUTED_MARGIN)
+set latest [expr {$mean - $advance + $margin}]
+set earliest [expr {$mean - $advance - $::env(SRAM_CLOCK_TOLERANCE) - $margin}]
 
 proc worst {kind direction sram} {
     set paths [find_timing_paths -path_delay $kind -$direction $sram -group_path_count 1]
@@ -37,8 +41,9 @@ proc worst {kind direction sram} {
 # The advance is set at the slow corner. At the fast corner the latencies
 # shrink, and the report gives the advance that is left.
 set report [open $::env(SRAM_REPORT) w]
-puts $report [format "%s mode, %s corner, %d register clock pins at %.3f ns on average, window %.3f to %.3f ns at the slow corner" \
-    $::env(SRAM_MODE) $::env(SRAM_CORNER) $count $mean $earliest $latest]
+set heading [format "%s mode, %s corner, %d register clock pins at %.3f ns on average" $::env(SRAM_MODE) $::env(SRAM_CORNER) $count $mean]
+if {$::env(SRAM_CORNER) eq "slow"} { append heading [format ", SRAM clock window %.3f to %.3f ns" $earliest $latest] }
+puts $report $heading
 puts $report [format "%-34s %9s %9s %9s %9s %9s %9s" "SRAM clock pin" latency advance "setup in" "setup out" "hold in" "hold out"]
 set outside 0
 foreach sram [lsort [lmap cell $srams { get_full_name $cell }]] {

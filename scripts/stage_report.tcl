@@ -215,14 +215,25 @@ proc pin_is_launch {pin} {
 
 # Returns the longest path's delay from the launching clock pin to the
 # capturing data pin (clock to output, logic and wires, no clock latency or
-# setup), its logic cells and its launching instance. The worst path of each
-# capturing pin is taken, and the longest of them judges the stage: where
-# pins differ in setup or clock, as an SRAM's address and enables do, the
-# path with the least slack need not be the one that uses the most time.
+# setup), its logic cells and its launching instance. The worst rising and
+# the worst falling path of each capturing pin are taken, and the longest of
+# them judges the stage: where setup differs by pin and edge, as at an SRAM's
+# address and enables, the path with the least slack need not be the one
+# that uses the most time.
 proc worst_path {from to} {
-    set arguments [list -to $to -path_delay max -group_path_count [llength $to] -endpoint_path_count 1 -unique_paths_to_endpoint]
-    if {[llength $from]} { lappend arguments -from $from }
-    set ends [find_timing_paths {*}$arguments]
+    set longest {}
+    foreach edge {-rise_to -fall_to} {
+        set arguments [list $edge $to -path_delay max -group_path_count [llength $to] -endpoint_path_count 1]
+        if {[llength $from]} { lappend arguments -from $from }
+        # The path ends of one search are gone once the next begins, so each
+        # is read before the other edge is searched.
+        set result [longest_path [find_timing_paths {*}$arguments] $to]
+        if {[llength $result] && (![llength $longest] || [lindex $result 0] > [lindex $longest 0])} { set longest $result }
+    }
+    return $longest
+}
+
+proc longest_path {ends to} {
     if {![llength $ends]} { return {} }
     set path_end ""
     set delay ""
