@@ -521,8 +521,10 @@ stops with an error if that takes more than 12 rounds or needs a trunk net
 at the fanout limit. A leaf that served an SRAM alone is removed. The stage
 reports each SRAM's latency before and after the move, and ``make
 sram-clocks`` reports every skewed pin with its latency, its advance and the
-worst slack into and out of its SRAM, in both modes at both corners, and
-fails on a pin outside the window at the slow corner.
+worst slack into and out of its SRAM, in both modes at both corners. The
+stage works on placement estimates, which read the advance 0.03 to 0.11 ns
+short of the extracted layout, so the check fails on a pin outside 0.4 to
+0.75 ns at the slow corner, the window widened by 0.1 ns.
 
 Before the tree, placement and its repairs take the advance as an ideal
 latency of -0.5 ns on the SRAMs' clock pins, so that they see the read paths
