@@ -27,7 +27,7 @@ on the working build's GDS found 0 markers in 27 minutes. ``make
 release-1.2`` rebuilt release 1.2 from its commit in 3 minutes, with the
 final DEF of its record (``91e4819f...``).
 
-.. image:: ../doc/layout/spares.png
+.. image:: ../doc/layout/spares-1.3.png
    :width: 600
 
 Verdicts
