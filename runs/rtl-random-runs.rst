@@ -72,6 +72,11 @@ row    layout                                                       seed     ran
 29     27, the loads of the gain update's 11 copies moved, as row   default  0 differences
        25 (52 loads)
 30     as row 29                                                    2        0 differences
+31     release 2.0 (``5b7d434``), as built                          default  50 differences: ``gain_i`` first, cycle 0
+32     as row 31                                                    2        53 differences: ``gain_i`` first, cycle 0
+33     31, the loads of the gain update's 11 copies moved, as row   default  0 differences
+       29 (56 loads)
+34     as row 33                                                    2        0 differences
 =====  ===========================================================  =======  ================================================
 
 Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
@@ -103,6 +108,16 @@ same synthesis reported 11 differences beginning with ``scaled_odd[12]`` in
 cycle 268, so the weight holds show on this synthesis as well. The
 comparison proves 3,630 of the layout's 5,485 registers' next states as
 built under the default draw.
+
+Rows 31 to 34 are of the release 2.0 layout itself (final DEF
+``ac8ca39b...``), whose clock tree was built after the candidate's with the
+SRAMs' window of 0.5 to 0.65 ns; placement and the clone table are the
+candidate's. Row 31 is the sign-off run of the release 2.0 record, and rows
+32 to 34 were made on a working build with the same final DEF, row 32 by
+the comparison alone with ``--seed 2`` and rows 33 and 34 with the command
+above. The gain update's 11 copies carry 56 loads there. The comparison
+again proves 3,630 of 5,485 registers' next states as built, and 1,855 of
+its 18,673 compare points rest on the random runs.
 
 The four failing runs of row 13 kept these copies:
 
