@@ -46,29 +46,30 @@ Cell and net delays carry 5% on-chip variation.
 
 The block's own trees start at the two pins. Their insertion delay is the
 mean arrival at the registers, midway between early and late, with the SRAMs
-and clock gates left out. Release 2.0's comes from the hand-off views of its
-layout (run record: release 2.0). Releases 1.3 and 1.4 read the same to the
-picosecond in their sign-off runs (run records: release 1.3 and release 1.4).
+and clock gates left out. Release 2.0's figures come from its sign-off run
+(run record: release 2.0), and releases 1.3 and 1.4 read the same to the
+picosecond in theirs (run records: release 1.3 and release 1.4).
 
 ==============  ============  ==========  ==========  ==========
 clock           release       slow (ns)   typical     fast
 ==============  ============  ==========  ==========  ==========
-``core_clk``    2.0           1.928       1.194       0.776
-``axi_clk``     2.0           1.971       1.237       0.839
+``core_clk``    2.0           1.848       1.147       0.745
+``axi_clk``     2.0           1.831       1.138       0.756
 ``core_clk``    1.3 and 1.4   1.828       1.135       0.740
 ``axi_clk``     1.3 and 1.4   1.857       1.160       0.781
 ==============  ============  ==========  ==========  ==========
 
-The skew inside the block is the spread of the registers' arrivals on
-``core_clk``, and the port registers' spread is the largest distance from the
-mean of a register on a port path in the functional mode. ``axi_clk``
-spreads by 0.02 ns at every corner.
+The skew inside the block is the sign-off's spread of the registers'
+arrivals on ``core_clk``, read at the slow corner, and the port registers'
+spread is the largest distance from the mean of a register on a port path in
+the functional mode. ``axi_clk``'s port registers spread by 0.03 ns or less
+at every corner.
 
 =======================  ============  ==========  ==========  ==========
 figure                   release       slow (ns)   typical     fast
 =======================  ============  ==========  ==========  ==========
-skew                     2.0           0.297       0.185       0.140
-port registers' spread   2.0           0.100       0.063       0.047
+skew                     2.0           0.324
+port registers' spread   2.0           0.150       0.086       0.058
 skew                     1.3 and 1.4   0.187
 port registers' spread   1.3 and 1.4   0.112
 =======================  ============  ==========  ==========  ==========
@@ -80,7 +81,7 @@ are small buffers (specification, Clock tree), so the skew is above release
 For a chip-level path into or out of the block, the Liberty views already
 hold each port register's own arrival, so the skew inside the block costs a
 chip path only the spread of the port registers about the mean. That spread
-is 0.100 ns at the slow corner in release 2.0 (0.112 ns up to release 1.4),
+is 0.150 ns at the slow corner in release 2.0 (0.112 ns up to release 1.4),
 which the block's port budgets were met with. A chip path that is timed
 against the mean latency alone should keep that much of its setup and hold
 margin for it.
@@ -95,9 +96,8 @@ together. In release 2.0 the seven SRAMs are ahead of the mean by:
 ==========  ===============
 corner      advance (ns)
 ==========  ===============
-slow        0.58 to 0.88
-typical     0.36 to 0.53
-fast        0.23 to 0.33
+slow        0.59 to 0.70
+fast        0.23 to 0.28
 ==========  ===============
 
 The chip sees nothing of this at the pins. No path from an input port ends
@@ -141,7 +141,7 @@ delay that the chip may spend outside the block, counted from the clock's
 mean arrival at the block's registers, not from the clock pin. The least
 outside delay is 0 ns on every port, so the block meets hold even when the
 chip adds no delay outside. The closest port is ``scan_in[7]``, into the
-first stage of the AXI reset synchronizer, with 0.046 ns of hold at the fast
+first stage of the AXI reset synchronizer, with 0.051 ns of hold at the fast
 corner in release 2.0 (0.106 ns in release 1.3). The budgets are those of
 ``constraints/func.sdc`` and ``constraints/shift.sdc``, and sign-off compares
 them with the locked limits. They are the same as in release 1.4.
@@ -179,9 +179,9 @@ at the fast corner. On release 2.0's layout:
 clock           ``-max``     ``-min``     input budget              output budget
                 (slow, ns)   (fast, ns)   ``-max``, ``-min`` (ns)   ``-max``, ``-min`` (ns)
 ==============  ===========  ===========  ========================  ========================
-``core_clk``    2.0428       0.7253       4.7428, 0.7253            0.9572, -0.7253
+``core_clk``    1.9616       0.6968       4.6616, 0.6968            1.0384, -0.6968
                                           (``tx_*``, ``rx_*``)      (``out_*``)
-``axi_clk``     2.0862       0.7860       8.7862, 0.7860            4.6138, -0.7860
+``axi_clk``     1.9431       0.7106       8.6431, 0.7106            4.7569, -0.7106
                                           (``s_axi_*``)             (``s_axi_*``)
 ==============  ===========  ===========  ========================  ========================
 
@@ -255,8 +255,8 @@ Below them the grid has horizontal Metal5 straps and Metal1 rails. Signals
 use Metal1 to Metal5.
 
 At the typical corner, in the functional mode and on the testbench's
-sustained workload, the block draws 149.7 mW in release 2.0 at 160 MHz.
-The SRAMs take 28.1 mW of it, the flops 52.4 mW and the clock tree 14.4 mW,
+sustained workload, the block draws 150.2 mW in release 2.0 at 160 MHz.
+The SRAMs take 28.1 mW of it, the flops 53.7 mW and the clock tree 15.0 mW,
 and leakage 0.02 mW (run record: release 2.0). At 150 MHz the block drew
 138.3 mW in releases 1.3 and 1.4, of which the SRAMs took 26.3 mW, the flops
 50.1 mW and the clock tree 13.0 mW (run record: release 1.4), 139.3 mW in
@@ -294,9 +294,10 @@ VSS      17.3 to 3817.3, 39 straps            75 to 775, 8 straps           312
 
 The analysis is static, with ideal supplies at the feed points and the
 power of the sign-off workload. The specification allows 3% on each rail. On
-the release 1.3 and 1.4 layouts, at the assumed pitch, the whole sign-off
-runs read 0.054% on VDD and 0.061% on VSS at 138.3 mW (run records: release
-1.3 and release 1.4). The
+the release 2.0 layout, at the assumed pitch, the sign-off reads 0.056% on
+VDD and 0.064% on VSS at 150.2 mW (run record: release 2.0), and on the
+release 1.3 and 1.4 layouts it read 0.054% and 0.061% at 138.3 mW (run
+records: release 1.3 and release 1.4). The
 table shows what fewer feeds do on the release 1.1 layout, whose grid
 releases 1.2 and 1.3 keep.
 
