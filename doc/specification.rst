@@ -501,11 +501,11 @@ A leaf holds at most eight sinks, the kit's fanout limit. Eight neighbouring
 flops lie within 50 um of each other in nine clusters of ten, so a cluster of
 up to 100 um keeps the leaves near eight sinks, and a leaf load of 20 to
 50 fF needs no cell stronger than ``buf_4``. A ``buf_8`` at every leaf gave the
-same latency at 1.8 times the tree's power. The expected figures, which the
-release 1.1 sign-off confirmed, are a mean latency of 1.74 ns at the slow
-corner (1.09 ns typical, 0.72 ns fast), skew within 0.17 ns, a clock slew of
-at most 60 ps at the typical corner, and 13.8 mW of the block's power at the
-typical corner. ``axi_clk`` has its own small tree, delayed at its port until
+same latency at 1.8 times the tree's power. The release 2.0 sign-off reads
+a mean latency of 1.85 ns at the slow corner (1.15 ns typical, 0.75 ns
+fast), a skew of 0.32 ns, a clock slew of at most 64 ps at the typical
+corner, and 15.0 mW of the block's power at the typical corner. Release 1.1
+read 1.74 ns, 0.17 ns, 60 ps and 13.8 mW at 150 MHz. ``axi_clk`` has its own small tree, delayed at its port until
 its mean latency matches ``core_clk``'s.
 
 The seven SRAMs leave the tree's leaves after the tree is built. Each is
