@@ -9,7 +9,9 @@ release 1.1 layout's figures; its scratch copies were not timed, and its
 rows for releases 1.2 to 1.4 and 2.0 were added later. The
 surviving-mutants row simulates the RTL alone. The clip-count-eco row is the
 working build of the ECO, and release-1.2 its clean build, with the same
-layout. Overflow
+layout. The unit-synthesis row is the first 160 MHz candidate's whole
+sign-off, which failed on its structure check and its record of figures
+before either was renewed. Overflow
 counts the global-route edges over their tracks, not over the adjusted
 capacity.
 
@@ -33,4 +35,6 @@ release-1.2        sign-off (OPEN)   +0.176     0          +0.097     0         
 surviving-mutants  RTL simulation    not timed  not timed  not timed  not routed  not run  not built
 release-1.3        sign-off (OPEN)   +0.147     0          +0.093     0           0        1.30
 release-1.4        sign-off (OPEN)   +0.147     0          +0.093     0           0        1.30
+unit-synthesis     sign-off (FAIL)   +0.316     0          +0.068     0           0        1.32
+release-2.0        sign-off (OPEN)   +0.305     0          +0.051     0           0        1.32
 =================  ================  =========  =========  =========  ==========  =======  ==========
