@@ -10,8 +10,9 @@ rows for releases 1.2 to 1.4 and 2.0 were added later. The
 surviving-mutants row simulates the RTL alone. The clip-count-eco row is the
 working build of the ECO, and release-1.2 its clean build, with the same
 layout. The unit-synthesis row is the first 160 MHz candidate's whole
-sign-off, which failed on its structure check and its record of figures
-before either was renewed. Overflow
+sign-off, which failed on its structure check, on two faults whose own
+checks failed without them, and on its record of figures, before each was
+mended. Overflow
 counts the global-route edges over their tracks, not over the adjusted
 capacity.
 

@@ -200,12 +200,22 @@ netlist (``so_equiv_base``) passed::
     PASS  equiv        6 of 6 items passed, 41 s
             pass registers: 5510 of 5510 registers' next states proved equal to the synthesised netlist
 
+The release 2.0 layout (final DEF ``ac8ca39b...``, run record: release
+2.0) has the candidate's synthesis netlist and was routed after it with the
+SRAMs' clock window. The same configuration with that layout's DEF and GDS
+(``-D build`` naming a working build with that DEF) gave the same answer::
+
+    FAIL  equiv        5 of 6 items passed, 72 s
+            fail registers: 1 of 5513 registers' next states differ from the synthesised netlist: u_control_registers.step_table[1]
+            pass clocks: 5509 of 5509 registers' clocks and edges proved equal to the synthesised netlist
+
 ===================================  ============================  ==============
 run                                  registers undecided           differ
 ===================================  ============================  ==============
 release 1.4, whole new synthesis     488 of 5,425                  none
 unit synthesis, changed RTL          0 of 5,510                    1 (step_table[1])
 unit synthesis, released RTL         0 of 5,510                    0
+release 2.0 layout, changed RTL      0 of 5,513                    1 (step_table[1])
 ===================================  ============================  ==============
 
 Not run and open
