@@ -21,7 +21,9 @@ the working build (``ac8ca39b...``), and ``runs/signoff.csv`` is the one that
 it wrote. The second command ran the release bars on the same build in 17
 minutes and compared the figures with that file (18 of 18 within 2%).
 ``make strict-antenna`` on the working build's GDS, from the same DEF, found
-0 markers.
+0 markers. A clean clone of commit ``977fc7e``, whose code is that of
+``5b7d434``, passed ``.ci/run`` with an empty HOME (``make ci``: 22 passed,
+0 failed) in 11 minutes, building release 2.0 at full size.
 
 .. image:: ../doc/layout/routed.png
    :width: 600
@@ -250,10 +252,9 @@ Not run or open
 ---------------
 
 * The random runs of the RTL comparison, as above.
-* The CI run of this commit is in the runs table; ``make release-1.3``,
-  ``make release-1.2`` and ``make release-1.1`` were not run again, and
-  release 1.4 was rebuilt only as far as the sign-off needs it (its final
-  DEF and, for the LEF comparison, its views).
+* ``make release-1.3``, ``make release-1.2`` and ``make release-1.1``
+  were not run again, and release 1.4 was rebuilt only as far as the
+  sign-off needs it (its final DEF and, for the LEF comparison, its views).
 * The kit's extra DRC and density rules, as on every release.
 * The handed-off SDCs state one insertion for each side, so they are exact
   for setup at the slow corner and hold at the fast one only.
