@@ -459,7 +459,7 @@ setup to about 0.43 ns, so the read needs about 6.2 ns. Each SRAM is
 therefore clocked 0.5 to 0.65 ns ahead of the registers' mean arrival at the
 slow corner (see `Clock tree`_). That moves as much from the SRAM's input
 paths, which had 0.75 ns or more to spare, to its read. At the fast corner
-the advance shrinks with the tree's latency to about 0.25 to 0.35 ns, and
+the advance shrinks with the tree's latency to about 0.23 to 0.28 ns, and
 the read's clock-to-output of 1.9 ns leaves hold at the read registers far
 from its limit, while hold at the SRAM's inputs gains the advance.
 
@@ -505,8 +505,9 @@ same latency at 1.8 times the tree's power. The release 2.0 sign-off reads
 a mean latency of 1.85 ns at the slow corner (1.15 ns typical, 0.75 ns
 fast), a skew of 0.32 ns, a clock slew of at most 64 ps at the typical
 corner, and 15.0 mW of the block's power at the typical corner. Release 1.1
-read 1.74 ns, 0.17 ns, 60 ps and 13.8 mW at 150 MHz. ``axi_clk`` has its own small tree, delayed at its port until
-its mean latency matches ``core_clk``'s.
+read 1.74 ns, 0.17 ns, 60 ps and 13.8 mW at 150 MHz. ``axi_clk`` has its own
+small tree, delayed at its port until its mean latency matches
+``core_clk``'s.
 
 The seven SRAMs leave the tree's leaves after the tree is built. Each is
 clocked by a ``sg13g2_buf_8`` beside its clock pins, fed from a trunk net
