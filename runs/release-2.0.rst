@@ -252,9 +252,12 @@ Not run or open
 ---------------
 
 * The random runs of the RTL comparison, as above.
-* ``make release-1.3``, ``make release-1.2`` and ``make release-1.1``
-  were not run again, and release 1.4 was rebuilt only as far as the
-  sign-off needs it (its final DEF and, for the LEF comparison, its views).
+* Release 1.4 was rebuilt only as far as the sign-off needs it (its final
+  DEF and, for the LEF comparison, its views), and releases 1.3, 1.2 and 1.1
+  only to their GDS: in the same clean clone, ``make release-1.3``, ``make
+  release-1.2`` and ``make release-1.1`` gave the final DEFs of their records
+  (``e57c0f5a...``, ``91e4819f...``, ``82815602...``) in about two minutes
+  each. None of the earlier releases was signed off again.
 * The kit's extra DRC and density rules, as on every release.
 * The handed-off SDCs state one insertion for each side, so they are exact
   for setup at the slow corner and hold at the fast one only.
