@@ -556,10 +556,11 @@ grade.
        buffer's 0.13 ns, reached in rounds against the mean that the new
        buffers leave, with trunk nets moved and delay buffers added or
        taken off; the stage fails after 12 rounds or at the fanout limit. Stage and check take the same mean, midway between early and
-       late, and the check fails on a pin outside the window.
+       late, and the check fails on a pin outside the window widened by
+       the 0.1 ns that the stage's estimates miss.
      - The stage's ``SRAM clocks`` lines and ``make sram-clocks`` (run
        record: release 2.0); the check fails with the advance set to
-       0.9 ns.
+       0.8 ns.
    * - 53
      - The read budget took a setup of 0.32 ns, but the read registers are
        placed by timing 240 um from the pins on average behind a buffer,
