@@ -2,7 +2,10 @@ SicilyStrait-EC interface
 =========================
 
 This note specifies what is seen at the ports and registers of
-``echo_canceller``, fully enough to verify the block from outside. Cycle
+``echo_canceller`` and of its long-span derivative ``echo_canceller_long``,
+fully enough to verify either block from outside. The two have the same
+ports, streams, timing and transfers. Only the tap count, and with it the ID
+register and the coefficient readback, differ (section `Tap count`_). Cycle
 numbers and arithmetic are those of the specification.
 
 Ports
@@ -11,7 +14,7 @@ Ports
 ========================  ===  ====  ==========  ============================================
 port                      dir  bits  clock       function
 ========================  ===  ====  ==========  ============================================
-``clk``                   in   1                 core clock, 150 MHz
+``clk``                   in   1                 core clock, 160 MHz
 ``rst_n``                 in   1     clk         core reset, active low
 ``tx_valid``              in   1     clk         transmit sample valid
 ``tx_i``, ``tx_q``        in   12    clk         transmit reference sample
@@ -19,7 +22,7 @@ port                      dir  bits  clock       function
 ``rx_i``, ``rx_q``        in   12    clk         receive sample
 ``out_valid``             out  1     clk         cancelled sample valid
 ``out_i``, ``out_q``      out  14    clk         cancelled sample
-``s_axi_aclk``            in   1                 AXI4-Lite clock, 75 MHz
+``s_axi_aclk``            in   1                 AXI4-Lite clock, 80 MHz
 ``s_axi_aresetn``         in   1     s_axi_aclk  AXI4-Lite reset, active low
 ``s_axi_awvalid``         in   1     s_axi_aclk  write address valid
 ``s_axi_awready``         out  1     s_axi_aclk  write address ready
@@ -100,6 +103,22 @@ leaves it set, as it leaves the count at 1, so the flag is 1 exactly when
 CLIP_COUNT is not zero and software can poll STATUS alone. A core reset clears
 the flag and an AXI reset leaves it. STATUS stays read-only, so a write to it
 answers SLVERR and changes nothing. Revisions 1 and 2 read bit 2 as zero.
+
+Tap count
+~~~~~~~~~
+
+``OUT_TAPS`` sets the low byte of ID and the number of ``W`` registers. Both
+blocks read revision 3.
+
+=======================  ====  ============  ======================  ================
+block                    taps  ID            ``W0`` to ``W(T-1)``    unmapped
+=======================  ====  ============  ======================  ================
+``echo_canceller``       8     0x5EC10308    0x200 to 0x21C          0x220 to 0x2FF
+``echo_canceller_long``  16    0x5EC10310    0x200 to 0x23C          0x240 to 0x2FF
+=======================  ====  ============  ======================  ================
+
+An access to an address in the unmapped range answers SLVERR, and a read
+returns zero data, as at every unmapped address.
 
 Responses
 ~~~~~~~~~

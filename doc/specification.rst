@@ -11,7 +11,9 @@ at the typical corner (1.2 V, 25 C) in the functional mode, on the
 testbench's sustained workload.
 
 The block is one level, ``echo_canceller``, in IHP SG13G2 with seven two-port
-256x32 SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``). Ports, registers and the
+256x32 SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``). Release 3.0 adds a second
+level, ``echo_canceller_long``, which is the same RTL at 16 output taps (see
+`Derivative: the long-span block`_). Ports, registers and the
 outcome of every conflict are in the interface specification. This document
 fixes the arithmetic and the cycle of every event, so that the reference model
 is bit-exact with the RTL.
@@ -29,7 +31,8 @@ register during cycle c. All quantities are two's complement integers.
   operation on them applies per part. ``a * b`` is the exact complex product,
   ``conj(a)`` negates Q.
 * ``T`` is ``OUT_TAPS`` (8 to 20) and ``L = ceil(T/4)`` the number of output
-  FIR lanes. The planned build has ``T = 16`` and ``L = 4``.
+  FIR lanes. ``echo_canceller`` is built with ``T = 8`` and ``L = 2``, and
+  ``echo_canceller_long`` with ``T = 16`` and ``L = 4``.
 * ``ph(c) = c mod 4`` is the phase of cycle c. A period is four cycles that
   start at a cycle of phase 0.
 
@@ -744,3 +747,273 @@ release 1.4's STATUS read sat 156 um from its register, the read lost
 1.4). A gate that drives a released pin therefore takes the island nearest
 that pin. The islands may take at most
 2% of the standard-cell rows.
+
+Derivative: the long-span block
+-------------------------------
+
+``echo_canceller_long`` is the second hard block of release 3.0, for nodes on
+longer cables. It is ``echo_canceller`` at ``OUT_TAPS = 16`` (four lanes),
+instantiated as ``u_core`` in ``rtl/echo_canceller_long.v``, at the 160 MHz
+grade of release 2.0. It has the same seven SRAMs, ports, pin edges and pin
+order, clocks, modes, register map and test modes. Only ID and the coefficient
+readback follow the tap count (interface, Registers). ``echo_canceller`` stays
+release 2.0 at 8 taps.
+
+Both levels are built from one RTL and one flow, and the derivative's own
+files set only what differs:
+
+* ``flow/echo_canceller_long.mk`` names the design description, the outline,
+  the macros under ``u_core`` and the number of spare islands (151).
+* ``design_long.json`` names the wrapper as top and the testbench's 16-tap
+  cases.
+* ``signoff/echo_canceller_long.toml`` is the sign-off configuration, with the
+  derivative's locked limits and the power budget below.
+
+Synthesis at 16 taps
+~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative (``make synth
+DESIGN=echo_canceller_long``) gave 145,812 cells with the seven SRAMs, 7,454
+registers and 2,352,363 um2 (``results.rpt`` of its build). Release 2.0's
+synthesis netlist at 8 taps has 93,642 cells with the SRAMs, 4,990 registers
+and 1,757,912 um2. We counted both netlists by unit from the instance names,
+which begin with the unit's path (under ``u_core`` in the derivative).
+Registers are the flip-flops, not the clock gates.
+
+Synthesis names a lane's registers and clock gates under ``g_lane[N]``, but
+its multipliers and adders under the output FIR itself (``u_output_fir._N_``).
+A lane by name therefore holds little more than its registers, and the cost of
+a lane is read from the difference between the two netlists.
+
+==================================  ========  =========  ========  =========
+unit                                8 taps    registers  16 taps   registers
+==================================  ========  =========  ========  =========
+output FIR lane 0                   1,229     1,221      1,239     1,231
+output FIR lane 1                   1,218     1,210      1,237     1,229
+output FIR lane 2                                        1,231     1,223
+output FIR lane 3                                        1,220     1,212
+output FIR, rest                    48,422    61         97,922    61
+input FIR                           13,006    318        13,006    318
+input FIR update                    11,722    485        11,873    485
+gain update                         6,098     301        6,131     301
+gain multiply                       4,929     456        4,929     456
+interpolation                       1,911     116        1,911     116
+magnitude                           1,815     167        1,815     167
+table                               891       223        891       223
+delay line logic (four)             617       104        619       104
+control registers                   469       77         470       77
+subtractor                          422       57         422       57
+AXI slave                           289       77         289       77
+bulk delay logic                    244       74         243       74
+transmit port and top-level gates   263       24         267       24
+memory init, resets, freeze         90        19         90        19
+SRAMs                               7                    7
+total                               93,642    4,990      145,812   7,454
+==================================  ========  =========  ========  =========
+
+Two more lanes add 52,170 cells, 2,464 registers and 594,452 um2, so a lane
+costs 26,085 cells (about 6,500 a tap), 1,232 registers and about
+297,000 um2 before the scan swap. All but 95 cells of a lane are in the output
+FIR. The input FIR update and the gain update take the lane count for their
+leak timing and grew by 184 cells together, and every other unit is within
+four cells of release 2.0. The first synthesis at an earlier RTL (run record:
+first synthesis) counted 147,540 cells at 16 taps.
+
+Outline
+~~~~~~~
+
+The outline follows the base block's rule (section `Sizes and margins`_) on
+the derivative's own netlist. The standard cells with scan flops and the
+SRAMs fill 62% of a 5:1 core of whole 0.48 um sites and 3.78 um rows, and the
+die adds margins of 4.8 um and 3.78 um.
+
+=========================================  ================  ============================
+figure                                     value             source
+=========================================  ================  ============================
+standard cells after synthesis             1,678,997 um2     floorplan stage, cell LEF
+standard cells with scan flops             1,787,193 um2     ``scan/scan.def`` of the build
+                                                             (7,454 flops, 14.52 um2 more
+                                                             each)
+SRAMs (seven)                              673,866 um2       same
+core at 62%                                3,969,451 um2
+=========================================  ================  ============================
+
+``CORE_SIZE`` in ``flow/echo_canceller_long.mk`` holds 4426.08 by 884.52 um,
+which is 62% for 1,755,466 um2 of standard cells. That is 31,727 um2 less than
+the scan DEF holds, so on this core the cells with scan flops and the SRAMs
+take 62.9% (60.1% before the swap). A core at exactly 62% needs 60 more sites
+and two more rows.
+
+===========================  ======================  ======================  ======================
+figure                       derivative, held        derivative at 62%       release 2.0
+===========================  ======================  ======================  ======================
+sites by rows                9221 by 234             9281 by 236             8068 by 205
+core (um)                    4426.08 by 884.52       4454.88 by 892.08       3872.64 by 774.90
+core area                    3.915 mm2               3.974 mm2               3.001 mm2
+utilization with scan flops  62.9%                   61.9%                   62.2% (RTL freeze)
+aspect                       5.004                   4.994                   4.998
+die (um)                     4435.68 by 892.08       4464.48 by 899.64       3882.24 by 782.46
+===========================  ======================  ======================  ======================
+
+We keep the held outline for now. It is 0.9 points above the target, inside
+the 2 points that the floorplan check allows, and the first layout on it
+closed timing (+0.143 ns of setup and +0.013 ns of hold in the flow's final
+timing). The outline is fixed at the derivative's RTL freeze, either as held
+or at 62% exactly. The strip is 14% longer and 14% taller than release
+2.0's, with 30% more core area. The figures below are for the held outline.
+
+Macros, lanes and pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macro rows follow the base block's rules and order (section `Floorplan`_).
+The north row holds the bulk delay and the even and odd gain banks, and the
+south row the ``xd``, ``u`` and magnitude lines and then the ``v`` line. Both
+start 150.24 um from the west edge, 40 um apart, with a 40 um halo. They end
+where they do in release 2.0, at x = 2339.15 um (north) and 3082.19 um
+(south), so the free east part of the strip grows to 2.05 mm on the north side
+and 1.31 mm on the south side, against 1.5 mm and 0.8 mm. The north row lies
+at y = 748.44 um.
+
+Lane 3 ends the backpropagated sum next to the table and input FIR updates,
+and lane 0 hands the estimate to the subtractor. The plan therefore places
+the lanes in data-flow order, lane 3 west after the updates and lane 0
+furthest east by the subtractor and the receive pins. The placer does not
+keep that order by itself. In release 2.0's final layout lane 1 lies east of
+lane 0, with the subtractor between them. In the derivative's first layout
+(no lane held to a region) the order is reversed
+throughout, by the median x of each unit's cells in the final DEF:
+
+======================================  ==========
+unit                                    x (mm)
+======================================  ==========
+gain update                             1.15
+output FIR lane 0                       2.10
+subtractor                              2.30
+output FIR lane 1                       2.86
+output FIR lane 2                       3.57
+output FIR lane 3                       4.10
+======================================  ==========
+
+The receive and output registers then lie at about x = 2.4 mm, 1.5 to 2.0 mm
+west of their pins, and the west-end sum leaves lane 3 at the east end. The
+flow's timing closed on this placement, but these paths cross most of the
+strip. Placement must therefore hold each lane's registers to a band of the
+strip in data-flow order.
+
+The pins keep the base block's edges, groups and order. Their windows follow
+from the same settings (integration notes, Pins):
+
+=======================  ====  ======  =========================  ===========================
+group                    pins  edge    window (um)                placed in the first layout
+=======================  ====  ======  =========================  ===========================
+``tx_*``                 25    north   x = 10 to 110.24           x = 12.00 to 108.00
+``clk``, ``rst_n``       2     north   x = 2379.15 to 2399.15     x = 2384.16 and 2394.24
+``rx_*``, ``out_*``      54    south   x = 3935.68 to 4435.68     x = 3940.32 to 4430.88
+``s_axi_*``, ``scan_*``  126   west    y = 180.75 to 708.44       y = 182.70 to 706.44
+=======================  ====  ======  =========================  ===========================
+
+The SRAM clocks keep the window of the base block (section `Clock tree`_).
+Each SRAM is clocked 0.5 to 0.65 ns ahead of the registers' mean arrival at
+the slow corner on placement estimates, and the routed layout is held to 0.4
+to 0.75 ns. In the first layout the clock-tree stage set 0.515 to 0.602 ns
+against a mean arrival of 1.956 ns.
+
+Latency
+~~~~~~~
+
+The receive latency stays 2 cycles, because upstream ranging assumes a
+constant node delay. The transmit latency stays 20 cycles at zero bulk delay
+(limit 32). Neither depends on the lane count:
+
+* The output FIR is in transposed form (``rtl/output_fir_lane.v``). Tap k's
+  product enters the partial-sum chain at its own register and reaches the
+  subtractor k cycles later through the registers of taps k-1 to 0.
+* Tap 0 is in lane 0, whose chain output is the estimate
+  (``rtl/output_fir.v``). The forward path to the subtractor is therefore the
+  broadcast register (``m - 2``), the product registers (``m - 1``) and tap
+  0's partial sum (``m``) at any lane count. Lanes 2 and 3 lengthen the chain
+  at its far end and add no stage.
+* The chain grows by one bit at tap 0, to 35 bits at 16 taps (34 at 8), which
+  the 35-bit estimate already carries.
+* The receive path, from the receive port register to the subtractor's
+  output register, passes no lane.
+
+The lane count moves only the adaptation schedule. ``d(p)`` is held at ``tp =
+p + 4L + 4``, that is ``p + 20`` at 16 taps and ``p + 12`` at 8, and the delay
+lines are read at offsets that follow L (``rtl/echo_canceller.v``):
+
+=================  ==============  ==========  ==========
+line               read offset     T = 8       T = 16
+=================  ==============  ==========  ==========
+``xd``             ``4L + 29``     37          45
+``u``              ``4L + 17``     25          33
+magnitude          ``4L + 11``     19          27
+``v``              2               2           2
+=================  ==============  ==========  ==========
+
+Every offset stays within a line's 256 words, and those of ``u`` and magnitude
+stay 1 and 3 modulo 4, so their read and write phases do not move. The
+testbench's latency case measures both latencies cycle-exact on the
+derivative's 16-tap cases.
+
+Power budget
+~~~~~~~~~~~~
+
+The budget is set before the first layout is measured, from release 2.0's
+sign-off power (typical corner, functional mode, sustained workload,
+150.2 mW). We grouped its per-instance powers (``power/instances.tsv`` of the
+release 2.0 sign-off) by the leading name of each instance and scaled each
+group by what the 16 taps add:
+
+================================================  =========  ========================  =========
+group (instance names)                            release    scaled by                 added
+                                                  2.0 (mW)                             (mW)
+================================================  =========  ========================  =========
+output FIR (``u_output_fir``)                     49.19      2, two lanes to four      49.19
+clock tree (``clkbuf``, ``clock``)                14.66      registers 7,454 / 4,990   7.24
+repair, port buffers, ties and other cells        14.45      cells 145,812 / 93,642    8.05
+outside the units
+SRAMs (28.10 mW) and the other units              71.92      unchanged                 0
+total                                             150.22                               64.48
+================================================  =========  ========================  =========
+
+We expect the derivative to draw about 214.7 mW, and with 7% margin the budget is
+230 mW, which ``signoff/echo_canceller_long.toml`` holds. Within the output
+FIR the two lanes take 14.33 and 14.22 mW by name and the cells named at its
+own level 20.64 mW. Scaling the output FIR by its cells (50,869 to 102,849)
+instead adds 50.27 mW, which the margin covers. The input FIR (11.78 mW), the
+``xd`` line (9.61 mW), the input FIR update (8.03 mW) and the gain multiply
+(7.91 mW) are the largest of the unchanged units.
+
+Each of the chip's four base blocks may draw 160 mW (see the opening of this
+specification), and the derivative cannot meet that figure. Its 230 mW is an
+estimate of what it draws, not an allowance from the chip. A chip that
+carries it must budget about 215 mW for each copy, or about 860 mW for four
+against 640 mW for four base blocks.
+
+Size
+~~~~
+
+The specification's size for the derivative is the locked planned size of
+300,000 cells, twice the first estimate of about 150,000 placed cells. The
+sign-off's size check allows 1.5 times the planned size in synthesis, that is
+450,000 cells.
+
+==========================================  ==============  ===============================
+figure                                      cells           source
+==========================================  ==============  ===============================
+synthesized, with the SRAMs                 145,812         synthesis
+placed function, estimate                   about 163,000   release 2.0's census by kind,
+                                                            scaled by registers and cells
+placed function, first layout               160,892         ``scripts/cell_census.py`` on
+                                                            its final DEF
+placed with 3,926 spare cells and ties and  164,825         same
+the SRAMs
+==========================================  ==============  ===============================
+
+The sign-off command fits this machine up to about 150,000 synthesized cells
+at 130 nm. The derivative's 145,812 cells are 97% of that, so a block of the
+planned 300,000 cells could not be signed off here, and the size check would
+not warn of it. Any growth of more than about 4,000 cells takes the block past
+what this machine can sign off. A fifth lane (``T`` of 17 to 20) alone would
+add about 26,000.
