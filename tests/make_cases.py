@@ -645,6 +645,13 @@ MILD = Channel(compression=0.12, rotation=0.25,
                output_fir=(0.5, 0.2 - 0.1j, -0.12j, 0.06, 0.03 + 0.02j, -0.02))
 
 
+# A second reflection as strong as the first, reaching the canceller's taps 8
+# to 15 at a delay of 20, so that a block with 8 taps leaves it uncancelled.
+LONG = Channel(compression=0.12, rotation=0.25,
+               output_fir=(0.5, 0.2 - 0.1j, -0.12j, 0.06, 0.03 + 0.02j, -0.02, 0.0,
+                           0.45 - 0.1j, 0.25j, -0.2 + 0.1j, 0.15, 0.1 - 0.08j, -0.06j, 0.05, -0.03))
+
+
 # A saturating amplifier between the two filters, so that the output FIR
 # alone cannot absorb the input FIR.
 BENT = Channel(input_fir=(0.8, 0.3 + 0.2j, -0.18j, 0.1), compression=0.0, rotation=0.7,
@@ -657,7 +664,7 @@ def case_workload():
     case = Case("workload", 24000, 11)
     normal_start(case)
     start = case.start(0)
-    traffic(case, start - 40, case.n, MILD, 20)
+    traffic(case, start - 40, case.n, MILD if OUT_TAPS <= 8 else LONG, 20)
 
     case.flag(FLAG_WINDOW, start + 4000, case.n - 10)
     early = (start + 300, start + 1300)
@@ -912,7 +919,7 @@ def case_reset_core():
     case.write(1, 600, STEP, step_word(6, 0, 5))
     case.reset_core(case.slot(1, 3000), MIN_RESET_SLOTS)
     case.at(1, 3002, hold_h("busy", True))
-    assert read_coefficients(case, 1, 2700) < 2980
+    assert read_coefficients(case, 1, 2700 - SPACING * (OUT_TAPS - 8)) < 2980
 
     read = case.raw("read", even(case.slot(1, 3000) + MIN_RESET_SLOTS), CLIP_COUNT)
     read.handshake = first_accept(case.start(2))
@@ -1606,12 +1613,20 @@ def case_clipped():
 
 
 def main():
+    global OUT_TAPS, COMMAND
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
-    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--taps", type=int, default=OUT_TAPS, choices=(8, 16),
+                        help="output FIR taps of the block under test (default 8)")
+    parser.add_argument("--out", help="folder of the cases (default tests/cases, or tests/cases/long at 16 taps)")
     args = parser.parse_args()
     builders = {name[5:]: value for name, value in globals().items() if name.startswith("case_")}
-    directory = pathlib.Path(args.out)
+    directory = ROOT / "tests" / "cases"
+    if args.taps != OUT_TAPS:
+        OUT_TAPS = args.taps
+        COMMAND += f" --taps {args.taps}"
+        directory = directory / "long"
+    directory = pathlib.Path(args.out or directory)
     directory.mkdir(parents=True, exist_ok=True)
     for name in args.names or list(builders):
         result = builders[name]()
