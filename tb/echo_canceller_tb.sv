@@ -43,7 +43,11 @@ module echo_canceller_tb;
     logic [7:0]  scan_in;
     wire  [7:0]  scan_out;
 
+`ifdef LONG_SPAN
+    echo_canceller_long dut (
+`else
     echo_canceller dut (
+`endif
         .clk(clk),
         .rst_n(rst_n),
         .tx_valid(tx_valid),
@@ -81,6 +85,11 @@ module echo_canceller_tb;
     );
 
     // CASE DATA
+`ifdef LONG_SPAN
+    localparam string CASE_FOLDER = "tests/cases/long/";
+`else
+    localparam string CASE_FOLDER = "tests/cases/";
+`endif
     logic [95:0]  slot_data [0:SLOT_DEPTH];
     logic [255:0] op_data [0:OP_DEPTH];
     string        test_name;
@@ -589,8 +598,8 @@ module echo_canceller_tb;
             slot_data[t] = '0;
         for (int n = 0; n <= OP_DEPTH; n++)
             op_data[n] = '0;
-        $readmemh({"tests/cases/", test_name, ".cyc"}, slot_data);
-        $readmemh({"tests/cases/", test_name, ".axi"}, op_data);
+        $readmemh({CASE_FOLDER, test_name, ".cyc"}, slot_data);
+        $readmemh({CASE_FOLDER, test_name, ".axi"}, op_data);
         if (slot_data[0][95:64] != 32'h5EC1CA5E || op_data[0][255:224] != 32'h5EC1A71E) begin
             $display("MISMATCH case files for %s are missing or damaged", test_name);
             return;
