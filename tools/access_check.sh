@@ -4,24 +4,42 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${ACCESS_DIR:-$root/build/access}
+design_file=${DESIGN_FILE:-design.json}
 seed=${SEED:-1}
 mkdir -p "$out" || exit 2
 
 # FILE LIST
-if ! python3 - "$root" > "$out/files.f" <<'PY'
-import glob, json, os, sys
-root = sys.argv[1]
-design = json.load(open(os.path.join(root, "design.json")))
+# The bench instantiates echo_canceller as dut. For a top that wraps it, a
+# copy of the bench in the output folder instantiates the top instead and
+# reaches the block's signals through the top's instance of echo_canceller.
+if ! python3 - "$root" "$design_file" "tests/access_tb.sv" "$out" > "$out/files.f" <<'PY'
+import glob, json, os, re, sys
+root, design_file, bench, out = sys.argv[1:]
+design = json.load(open(os.path.join(root, design_file)))
 files = [os.path.join(root, name) for name in design["files"]]
 files += sorted(glob.glob(os.path.join(root, "tb/models/*.v")))
-files.append(os.path.join(root, "tests/access_tb.sv"))
-missing = [name for name in files if not os.path.isfile(name)]
+missing = [name for name in files + [os.path.join(root, bench)] if not os.path.isfile(name)]
 if missing or not design["files"]:
     sys.exit("missing sources: " + " ".join(missing))
-print("\n".join(files))
+top = design["top"]
+text = open(os.path.join(root, bench)).read()
+if top != "echo_canceller":
+    source = "".join(open(name).read() for name in files)
+    body = re.search(r"^\s*module\s+%s\b(.*?)^\s*endmodule" % top, source, re.M | re.S)
+    core = body and re.search(r"\becho_canceller\s*(?:#\s*\(.*?\)\s*\)\s*)?(\w+)\s*\(", body.group(1), re.S)
+    if not core:
+        sys.exit("%s holds no instance of echo_canceller" % top)
+    text, count = re.subn(r"^(\s*)echo_canceller(\s+dut\b)", r"\g<1>%s\2" % top, text, flags=re.M)
+    if count != 1:
+        sys.exit("%s instantiates echo_canceller as dut %d times" % (bench, count))
+    text = re.sub(r"\bdut\.", "dut.%s." % core.group(1), text)
+bench_copy = os.path.join(out, os.path.basename(bench))
+with open(bench_copy, "w") as handle:
+    handle.write(text)
+print("\n".join(files + [bench_copy]))
 PY
 then
-    echo "access: cannot build the file list" >&2
+    echo "access: cannot build the file list from $design_file" >&2
     exit 2
 fi
 

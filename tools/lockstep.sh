@@ -8,6 +8,7 @@ out=$(realpath -m "${LOCKSTEP_DIR:-$root/build/lockstep}")
 cycles=${LOCKSTEP_CYCLES:-2000000}
 seeds=${SEEDS:-1}
 taps=${LOCKSTEP_TAPS:-8}
+design_file=${DESIGN_FILE:-design.json}
 threads=4
 prefix=mutant_
 
@@ -36,10 +37,10 @@ for patch_file in "$@"; do
     # Every module of the copy gets the prefix, at its declaration and at
     # each instance, so that both copies elaborate together. The macro and
     # cell models are shared.
-    if ! python3 - "$root" "$folder" "$prefix" "$patch_file" > "$folder/files.f" 2> "$folder/rename.log" <<'PY'
+    if ! python3 - "$root" "$folder" "$prefix" "$patch_file" "$design_file" > "$folder/files.f" 2> "$folder/rename.log" <<'PY'
 import glob, json, os, re, sys
-root, folder, prefix, patch_file = sys.argv[1:]
-design = json.load(open(os.path.join(root, "design.json")))
+root, folder, prefix, patch_file, design_file = sys.argv[1:]
+design = json.load(open(os.path.join(root, design_file)))
 names = [os.path.join(root, f) for f in design["files"]]
 copies = [os.path.join(folder, "mutant", f) for f in design["files"]]
 
@@ -71,6 +72,7 @@ signal = re.search(r"in the logic of (u_\w+(?:\.[\w\[\]]+)+)", header) or re.sea
 if not signal:
     sys.exit("the patch names no mutated signal")
 print("mutated signal " + signal.group(1), file=sys.stderr)
+print("design top " + design["top"], file=sys.stderr)
 
 print("\n".join(names + copies))
 print("\n".join(sorted(glob.glob(os.path.join(root, "tb/models/*.v")))))
@@ -82,10 +84,11 @@ PY
         continue
     fi
     signal=$(sed -n 's/^mutated signal //p' "$folder/rename.log")
+    top=$(sed -n 's/^design top //p' "$folder/rename.log")
 
     # The copy must elaborate alone, which it cannot while any instance
     # still names a module of the original.
-    if ! poppy sim --lint-only -f "$folder/copy.f" --top ${prefix}echo_canceller > "$folder/copy.log" 2>&1; then
+    if ! poppy sim --lint-only -f "$folder/copy.f" --top "$prefix$top" > "$folder/copy.log" 2>&1; then
         echo "lockstep $name: FAIL, the renamed copy does not elaborate alone (see $folder/copy.log)"
         grep -m 4 'error' "$folder/copy.log"
         status=1

@@ -4,24 +4,35 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${RESET_X_DIR:-$root/build/reset_x}
+design_file=${DESIGN_FILE:-design.json}
 seed=${SEED:-1}
 mkdir -p "$out" || exit 2
 
 # FILE LIST
-if ! python3 - "$root" > "$out/files.f" <<'PY'
-import glob, json, os, sys
-root = sys.argv[1]
-design = json.load(open(os.path.join(root, "design.json")))
+# The bench instantiates echo_canceller as dut. For a top that wraps it, a
+# copy of the bench in the output folder instantiates the top instead.
+if ! python3 - "$root" "$design_file" "tests/reset_x_tb.sv" "$out" > "$out/files.f" <<'PY'
+import glob, json, os, re, sys
+root, design_file, bench, out = sys.argv[1:]
+design = json.load(open(os.path.join(root, design_file)))
 files = [os.path.join(root, name) for name in design["files"]]
 files += sorted(glob.glob(os.path.join(root, "tb/models/*.v")))
-files.append(os.path.join(root, "tests/reset_x_tb.sv"))
-missing = [name for name in files if not os.path.isfile(name)]
+missing = [name for name in files + [os.path.join(root, bench)] if not os.path.isfile(name)]
 if missing or not design["files"]:
     sys.exit("missing sources: " + " ".join(missing))
-print("\n".join(files))
+top = design["top"]
+text = open(os.path.join(root, bench)).read()
+if top != "echo_canceller":
+    text, count = re.subn(r"^(\s*)echo_canceller(\s+dut\b)", r"\g<1>%s\2" % top, text, flags=re.M)
+    if count != 1:
+        sys.exit("%s instantiates echo_canceller as dut %d times" % (bench, count))
+bench_copy = os.path.join(out, os.path.basename(bench))
+with open(bench_copy, "w") as handle:
+    handle.write(text)
+print("\n".join(files + [bench_copy]))
 PY
 then
-    echo "reset_x: cannot build the file list" >&2
+    echo "reset_x: cannot build the file list from $design_file" >&2
     exit 2
 fi
 

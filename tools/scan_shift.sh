@@ -5,7 +5,10 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
-build=${BUILD_DIR:-build/echo_canceller}
+design_file=${DESIGN_FILE:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_file") \
+    || { echo "scan_shift: cannot read the top from $design_file" >&2; exit 2; }
+build=${BUILD_DIR:-build/$top}
 layout=${SCAN_DEF:-$build/clone/clone.def}
 stitch_log=${SCAN_LOG:-$build/clone/scan_chains.rpt}
 out=${SCAN_SHIFT_DIR:-build/scan_shift}
@@ -62,8 +65,12 @@ sed 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' \
     echo "$out/sg13g2_stdcell.v"
     echo "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
     echo "$out/netlist.v"
-    echo "tests/scan_shift_tb.sv"
+    echo "$out/scan_shift_tb.sv"
 } > "$out/files.f"
+
+# The bench instantiates echo_canceller, so a copy names the netlist's top.
+sed "s/^\(\s*\)echo_canceller\(\s\+dut\b\)/\1$top\2/" tests/scan_shift_tb.sv > "$out/scan_shift_tb.sv"
+grep -q "^\s*$top\s\+dut\b" "$out/scan_shift_tb.sv" || { echo "scan_shift: no dut of $top in the bench" >&2; exit 2; }
 
 # SHIFT
 poppy sim -f "$out/files.f" --top scan_shift_tb -nospecify --seed 1 $plusargs > "$out/shift.log" 2>&1
