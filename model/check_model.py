@@ -7,10 +7,14 @@ from multiprocessing import Pool
 
 from echo_model import (EchoModel, CONTROL, STATUS, DELAY, STEP, CLIP_COUNT, GAIN_UNITY, H_UNITY,
                         round_shift, saturate)
-from echo_path import Stimulus, EchoPath, CANCELLER_LAG, clamp12
+from echo_path import Stimulus, EchoPath, CANCELLER_LAG, OUTPUT_TAPS, clamp12
 
 STEPS = (6, 0, 6)
 WINDOW = 8192
+
+# A second reflection for models beyond 8 taps. At the adaptation's extra lag
+# of 2 it reaches taps 8 to 15, as strong as the first reaches taps 2 to 7.
+SECOND_REFLECTION = (0.45 - 0.1j, -0.2 + 0.1j, 0.12j, 0.08, -0.05 + 0.03j, 0.03, -0.02j, 0.01)
 
 
 def step_word(steps):
@@ -77,16 +81,24 @@ def coefficients(model):
 
 # ADAPTATION
 
+def echo_path(lag, taps):
+    if taps <= 8:
+        return EchoPath(lag)
+    return EchoPath(lag, output_taps=OUTPUT_TAPS + SECOND_REFLECTION[:taps - 8])
+
+
 def check_adaptation(cycles=100000, steps=STEPS, delay=40, extra_lag=2, seed=11,
-                     limit_db=25.0):
+                     limit_db=25.0, taps=16, echo_taps=None):
     lines = []
-    bench = Bench(stimulus=Stimulus(seed=seed, delay=delay, extra_lag=extra_lag))
+    lag = CANCELLER_LAG + delay + extra_lag
+    echo_taps = echo_taps or taps
+    bench = Bench(taps, stimulus=Stimulus(seed=seed, path=echo_path(lag, echo_taps)))
     bench.write(300, DELAY, delay)
     bench.write(300, STEP, step_word(steps))
     bench.run(cycles)
     model = bench.model
 
-    held = Bench(stimulus=Stimulus(seed=seed, delay=delay, extra_lag=extra_lag))
+    held = Bench(taps, stimulus=Stimulus(seed=seed, path=echo_path(lag, echo_taps)))
     held.write(300, DELAY, delay)
     held.write(300, STEP, step_word((steps[0], 15, 15)))
     held.run(cycles)
@@ -105,12 +117,20 @@ def check_adaptation(cycles=100000, steps=STEPS, delay=40, extra_lag=2, seed=11,
     lines.append("h = %s" % [model.h(j) for j in range(4)])
     lines.append("w = %s" % [model.w(k) for k in range(model.taps)])
     passed = final >= limit_db and moved >= 32 and h_move >= 16
+
+    # Beyond 8 taps the upper half must carry its reflection.
+    if echo_taps > 8:
+        energy = [wi * wi + wq * wq for wi, wq in (model.w(k) for k in range(model.taps))]
+        share = sum(energy[8:]) / max(1, sum(energy))
+        lines.append("echo over %d taps, share of the w energy in taps 8 and up %.2f (limit 0.15)"
+                     % (echo_taps, share))
+        passed = passed and share >= 0.15
     return passed, lines
 
 
 # TABLE END
 
-def check_table_end(cycles=30000, steps=STEPS, full_scale=True, level=600, seed=12):
+def check_table_end(cycles=30000, steps=STEPS, full_scale=True, level=600, seed=12, taps=16):
     forward = {"samples": 0, "k511": 0}
     k_of = {}
     low_of = {}
@@ -134,7 +154,7 @@ def check_table_end(cycles=30000, steps=STEPS, full_scale=True, level=600, seed=
         elif kind == "d" and record["apply"]:
             applied[record["p"]] = record["k"]
 
-    bench = Bench(stimulus=Stimulus(seed=seed, full_scale=full_scale, level=level),
+    bench = Bench(taps, stimulus=Stimulus(seed=seed, full_scale=full_scale, level=level),
                   trace=collect)
     bench.write(300, STEP, step_word(steps))
     bench.run(cycles)
@@ -171,7 +191,7 @@ def check_table_end(cycles=30000, steps=STEPS, full_scale=True, level=600, seed=
 
 # FREEZE
 
-def freeze_run(cycles, steps, seed, window, echo_change):
+def freeze_run(cycles, steps, seed, window, echo_change, taps):
     """One run with its coefficient changes, d events and snapshots, freeze window or none."""
     result = {"d": [], "changes": {"w": [], "h": [], "table": []}, "snapshots": {}}
     current = {}
@@ -190,7 +210,7 @@ def freeze_run(cycles, steps, seed, window, echo_change):
             current[key] = value
 
     path = EchoPath(CANCELLER_LAG + 2)
-    bench = Bench(stimulus=Stimulus(seed=seed, path=path), trace=collect, window=512)
+    bench = Bench(taps, stimulus=Stimulus(seed=seed, path=path), trace=collect, window=512)
     model = bench.model
     bench.write(300, STEP, step_word(steps))
     if window:
@@ -212,10 +232,11 @@ def freeze_run(cycles, steps, seed, window, echo_change):
     return result
 
 
-def check_freeze(cycles=64000, steps=STEPS, start=40000, end=45000, echo_change=None, seed=13):
+def check_freeze(cycles=64000, steps=STEPS, start=40000, end=45000, echo_change=None, seed=13,
+                 taps=16):
     span = 8192
-    frozen_run = freeze_run(cycles, steps, seed, (start, end), echo_change)
-    reference = freeze_run(cycles, steps, seed, None, echo_change)
+    frozen_run = freeze_run(cycles, steps, seed, (start, end), echo_change, taps)
+    reference = freeze_run(cycles, steps, seed, None, echo_change, taps)
     lanes = frozen_run["lanes"]
 
     # Fz(c0) is the freeze bit held in cycle c0 - 2
@@ -261,8 +282,8 @@ def check_freeze(cycles=64000, steps=STEPS, start=40000, end=45000, echo_change=
 
 # DRIFT
 
-def check_drift(cycles=3000000, steps=STEPS, delay=10, seed=14, reports=6, margin=0.75):
-    bench = Bench(stimulus=Stimulus(seed=seed, delay=delay))
+def check_drift(cycles=3000000, steps=STEPS, delay=10, seed=14, reports=6, margin=0.75, taps=16):
+    bench = Bench(taps, stimulus=Stimulus(seed=seed, delay=delay))
     bench.write(300, DELAY, delay)
     bench.write(300, STEP, step_word(steps))
     model = bench.model
@@ -493,7 +514,7 @@ class Negated:
         return tx_valid, tx_i, tx_q, rx_valid, rx_i, rx_q
 
 
-def clip_run(cycles, stimulus, writes, freeze_at):
+def clip_run(cycles, stimulus, writes, freeze_at, taps):
     """Clip flags from the trace's subtraction, and CLIP_COUNT and STATUS bit 2 read before each cycle."""
     subtraction = {}
 
@@ -501,7 +522,7 @@ def clip_run(cycles, stimulus, writes, freeze_at):
         if record["kind"] == "cycle":
             subtraction[record["cycle"]] = (record["S"], record["r"])
 
-    model = EchoModel(16, trace=collect)
+    model = EchoModel(taps, trace=collect)
     rx_valid = []
     counts = []
     flags = []
@@ -531,7 +552,7 @@ def clip_run(cycles, stimulus, writes, freeze_at):
     return clip, counts, flags, responses, model
 
 
-def check_clip(cycles=14000, seed=16, first=7000, hold_cycles=70000):
+def check_clip(cycles=14000, seed=16, first=7000, hold_cycles=70000, taps=16):
     lines = []
     failures = []
 
@@ -539,7 +560,7 @@ def check_clip(cycles=14000, seed=16, first=7000, hold_cycles=70000):
         return Negated(Stimulus(seed=seed, full_scale=True), first, invalid_every=5)
 
     # The clip flags do not depend on clears, so a first run picks the clears.
-    clip, counts, _, _, _ = clip_run(cycles, stimulus(), {}, first - 100)
+    clip, counts, _, _, _ = clip_run(cycles, stimulus(), {}, first - 100, taps)
     lines.append("%d clipped samples in %d cycles, %d of them after the receive stream is negated"
                  % (sum(clip), cycles, sum(clip[first:])))
     if sum(clip[first:]) < (cycles - first) // 2:
@@ -565,7 +586,7 @@ def check_clip(cycles=14000, seed=16, first=7000, hold_cycles=70000):
         w += 60
     assert w < cycles
 
-    clip, counts, flags, responses, model = clip_run(cycles, stimulus(), writes, first - 100)
+    clip, counts, flags, responses, model = clip_run(cycles, stimulus(), writes, first - 100, taps)
     expected = 0
     expected_flag = 0
     wrong = 0
@@ -627,7 +648,7 @@ def check_clip(cycles=14000, seed=16, first=7000, hold_cycles=70000):
     # Hold at 0xFFFF, over a run that clips in nearly every cycle, then a clear
     clear_at = hold_cycles - 200
     clip, counts, flags, _, _ = clip_run(hold_cycles, Negated(Stimulus(seed=seed, full_scale=True), first),
-                                         {clear_at: [(0, 0x1)]}, first - 100)
+                                         {clear_at: [(0, 0x1)]}, first - 100, taps)
     full = counts.index(0xFFFF) if 0xFFFF in counts else None
     lines.append("count reaches 0xFFFF in cycle %s with %d clipped samples, holds %s, "
                  "clear at 0xFFFF gives %d" % (
@@ -674,10 +695,16 @@ def main():
                         help="length of the drift run (default 3000000)")
     parser.add_argument("--only", nargs="+", choices=sorted(CHECKS), help="run these checks only")
     parser.add_argument("--jobs", type=int, default=4, help="parallel processes, at most 8 (default 4)")
+    parser.add_argument("--taps", type=int, default=16, choices=range(8, 21), metavar="8..20",
+                        help="output FIR taps of the model in the runs of one size (default 16)")
     args = parser.parse_args()
 
+    # registers and formulas cover several sizes of their own
     names = args.only or list(CHECKS)
-    items = [(name, {"cycles": args.drift_cycles} if name == "drift" else {}) for name in names]
+    items = [(name, {} if name in ("registers", "formulas") else {"taps": args.taps}) for name in names]
+    for name, options in items:
+        if name == "drift":
+            options["cycles"] = args.drift_cycles
     items.sort(key=lambda item: item[0] != "drift")
     failed = []
     with Pool(max(1, min(8, args.jobs, len(items)))) as pool:
@@ -691,7 +718,7 @@ def main():
     if failed:
         print("failed: " + " ".join(failed))
         return 1
-    print("all %d checks passed" % len(names))
+    print("all %d checks passed at %d taps" % (len(names), args.taps))
     return 0
 
 
