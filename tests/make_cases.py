@@ -1117,6 +1117,14 @@ def reset_minimum(seed):
     read_coefficients(case, 0, 700)
     access_after_reset(case, low + MIN_RESET_SLOTS, STEP, 1, 300)
 
+    # The draw releases this reset at either parity of s_axi_aclk, and a table
+    # read waits for a cycle of phase 0 or 2, so both kinds of wait are read.
+    # The 8-tap cases are kept as released, so only the 16-tap ones add this.
+    if OUT_TAPS > 8:
+        c = 400
+        for n in (0, 256, 511):
+            c = case.read(1, c, G_BASE + 4 * n)
+
     # AXI reset alone.
     start = case.start(1)
     low = even(start + 700 + int(rng.integers(0, 40)))
@@ -1221,10 +1229,11 @@ def case_freeze():
 
 
 def case_delay():
-    case = Case("delay", 15000, 17)
+    end = 15000
+    case = Case("delay", end + (FINE_STEP_SLOTS if OUT_TAPS > 8 else 0), 17)
     normal_start(case)
     start = case.start(0)
-    case.gaussian(0, case.n, 400.0)
+    case.gaussian(0, end, 400.0)
     case.receive(0, case.n)
 
     first = case.write(0, 5000, DELAY, 255)
@@ -1234,10 +1243,29 @@ def case_delay():
     case.echo(start + first, start + second, MILD, 19 + 255 + 1, 1.5)
     case.echo(start + second, case.n, MILD, 19 + 37 + 1, 1.5)
     read_coefficients(case, 0, second - 400)
-    c = read_coefficients(case, 0, case.n - start - 400)
-    assert start + c < case.n - 40
+    c = read_coefficients(case, 0, end - start - 400)
+    assert start + c < end - 40
+    if case.n > end:
+        fine_steps(case, 0, end)
     case.run()
     return case
+
+
+# FINE OUTPUT FIR STEP
+# A lane's update product reaches the coefficient only through the carry at
+# bit 11 and then the step's shift, so a fault in its low bits shows about
+# once in 2^(13 + SW) updates. The 16-tap delay case ends with SW = 0, the
+# transmit level lowered to keep that step stable, and the table and input
+# FIR steps at their smallest.
+FINE_STEP_SLOTS = 40000
+
+
+def fine_steps(case, epoch, first):
+    start = case.start(epoch)
+    case.gaussian(first, case.n, 100.0)
+    case.write(epoch, first - start + 20, STEP, step_word(0, 15, 15))
+    c = read_coefficients(case, epoch, case.n - start - 500)
+    assert start + c < case.n - 40
 
 
 def case_fullscale():
