@@ -36,6 +36,10 @@ set_keep_hierarchy -ports \
     adaptation_control bulk_delay input_fir magnitude \
     gain_table gain_interpolator gain_multiplier output_fir \
     canceller_output delay_line gain_update input_fir_update
+# A level may keep more modules whole, so that the layout can find their cells.
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+    set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
+}
 link_design $::env(DESIGN)
 
 # Clock gates stay as instantiated, also the ones that scan holds open.
