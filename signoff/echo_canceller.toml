@@ -1,4 +1,4 @@
-include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml", "signoff/echo_canceller.faults.toml"]
+include = ["signoff/echo_canceller.limits.toml", "signoff/canceller.common.toml", "signoff/echo_canceller.common.toml", "signoff/echo_canceller.faults.toml"]
 
 [files]
 synth = "$build/synth/synth.v"

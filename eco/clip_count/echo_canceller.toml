@@ -1,4 +1,4 @@
-include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml"]
+include = ["signoff/echo_canceller.limits.toml", "signoff/canceller.common.toml", "signoff/echo_canceller.common.toml"]
 
 # The released layout, which make rebuilds from the RTL as it was released.
 [vars]
