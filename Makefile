@@ -68,7 +68,7 @@ STREAM_RUN = klayout -zz
 # A stage runs again only when the content of its inputs or the values of its
 # settings change: each hash file is rewritten only when it differs.
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc $(SYNTHESIS_SCRIPT)
-SYNTH_SETTINGS = DESIGN THREADS SLOW_LIB_FILES MACRO_SLOW_LIB_FILES TECH_LEF CELL_LEF MACRO_LEF SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_BLACKBOXES
+SYNTH_SETTINGS = DESIGN THREADS SYNTH_KEEP_MODULES SLOW_LIB_FILES MACRO_SLOW_LIB_FILES TECH_LEF CELL_LEF MACRO_LEF SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_BLACKBOXES
 ifneq ($(ECO_CHANGE),)
 export SYNTH_LIKE = $(BASE_DIR)/synth/choices.txt
 SYNTH_INPUTS += $(SYNTH_LIKE)
@@ -82,7 +82,7 @@ GRID_SETTINGS = RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH MACRO_STRAP_M5_WIDTH MA
 SPARES_INPUTS = $(GRID_DB) flow/spares.tcl flow/load.tcl
 SPARES_SETTINGS = SPARE_PREFIX SPARE_DISTANCE SPARE_ROW_A SPARE_ROW_B SPARE_TIE SPARE_TIE_HIGH SPARE_AREA_LIMIT SPARE_ISLANDS TIE_GROUP
 PLACE_INPUTS = $(SPARES_DB) flow/place.tcl flow/ties.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc
-PLACE_SETTINGS = SRAM_CLOCK_ADVANCE PLACE_DENSITY SETUP_MARGIN DONT_USE_CELLS WIRE_RC_FILE SPARE_PREFIX TIE_GROUP TIE_DISTANCE
+PLACE_SETTINGS = SRAM_CLOCK_ADVANCE LANE_BANDS UNIT_PREFIX MACRO_NORTH_ROW MACRO_HALO PLACE_DENSITY SETUP_MARGIN DONT_USE_CELLS WIRE_RC_FILE SPARE_PREFIX TIE_GROUP TIE_DISTANCE
 CLONE_INPUTS = $(PLACE_DB) flow/clone.tcl flow/ties.tcl flow/load.tcl
 CLONE_SETTINGS = SRAM_CLOCK_ADVANCE SPARE_PREFIX TIE_GROUP TIE_DISTANCE CLONE_SINK_LIMIT PORT_BUFFER SETUP_MARGIN SCAN_SYNCHRONIZER_INPUTS SCAN_CHAINS SCAN_AXI_CHAINS CORE_CLOCK_PORT AXI_CLOCK_PORT
 CTS_INPUTS = $(CLONE_DB) flow/cts.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
@@ -518,7 +518,7 @@ RELEASE_COMMIT_1.3 = b7e8361
 RELEASE_COMMIT_1.4 = a80e4f0
 RELEASES = 1.1 1.2 1.3 1.4
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
-FROZEN_START = $(RELEASE_DIR)/1.4/build/$(DESIGN)/final/final.def
+FROZEN_START = $(if $(FROZEN_RELEASE),$(RELEASE_DIR)/$(FROZEN_RELEASE)/build/$(DESIGN)/final/final.def)
 .PHONY: $(addprefix release-,$(RELEASES))
 $(addprefix release-,$(RELEASES)): release-%: $(RELEASE_DIR)/%/Makefile
 	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$* gds
@@ -531,10 +531,12 @@ $(RELEASE_DIR)/1.4/Makefile:
 	rm -rf $(RELEASE_DIR)/1.4 && mkdir -p $(RELEASE_DIR)/1.4/build/releases/1.3
 	git archive $(RELEASE_COMMIT_1.4) | tar -x -C $(RELEASE_DIR)/1.4
 	git archive $(RELEASE_COMMIT_1.3) | tar -x -C $(RELEASE_DIR)/1.4/build/releases/1.3
-$(FROZEN_START): $(RELEASE_DIR)/1.4/Makefile
+ifneq ($(FROZEN_RELEASE),)
+$(FROZEN_START): $(RELEASE_DIR)/$(FROZEN_RELEASE)/Makefile
 	@mkdir -p $(LOG_DIR)
-	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/1.4 final 2>&1 | tee $(LOG_DIR)/release_1.4.log
+	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(FROZEN_RELEASE) final 2>&1 | tee $(LOG_DIR)/release_$(FROZEN_RELEASE).log
 	@test -s $@
+endif
 
 # SIGN-OFF
 # The whole sign-off of the routed layout (about 20 minutes on this block), then
@@ -543,7 +545,7 @@ $(FROZEN_START): $(RELEASE_DIR)/1.4/Makefile
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 # The views come first, since faults of the sign-off configuration damage them.
-OWN_CHECKS = check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages sram-clocks model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
+OWN_CHECKS ?= check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages sram-clocks model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
 signoff: $(FINAL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START)) $(if $(METAL_CHANGE),$(SYNTH_NETLIST))
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \

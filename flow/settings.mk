@@ -1,8 +1,14 @@
 # DESIGN
 export DESIGN ?= echo_canceller
+# The long-span derivative's own file sets only what differs from this block.
+include $(wildcard flow/$(DESIGN).mk)
 export BUILD_DIR ?= build/$(DESIGN)
 export THREADS ?= 8
-export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export DESIGN_FILE ?= design.json
+export UNIT_PREFIX ?=
+# The release whose final layout the sign-off's frozen table starts from.
+export FROZEN_RELEASE ?= 1.4
+export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # PLATFORM
 # The layout uses the open flow's platform LEFs, which sign-off reads too: the
@@ -31,6 +37,7 @@ export FUNC_SDC ?= constraints/func.sdc
 export SHIFT_SDC ?= constraints/shift.sdc
 export SYNTH_DIR ?= $(BUILD_DIR)/synth
 export SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
+export SYNTH_KEEP_MODULES ?=
 
 # FLOORPLAN
 export CORE_UTILIZATION ?= 62
@@ -102,6 +109,9 @@ export TIE_WIRE ?= 250
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.70
+# Holds each output FIR lane's registers to a band of the strip in
+# data-flow order.
+export LANE_BANDS ?= 0
 export SETUP_MARGIN ?= 0.0
 
 # REGISTER CLONING

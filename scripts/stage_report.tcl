@@ -102,7 +102,11 @@ proc output_pins {group} {
 # every adaptation loop. The bulk delay SRAM is the only memory walked
 # through. The history SRAMs return their words a fixed distance behind the
 # write, not one cycle, so the walk ends at their write ports.
-set memory_paths [dict create u_bulk_delay.u_macro:A u_bulk_delay.u_macro:B]
+# A derivative that wraps the block names every unit under its instance.
+set prefix [expr {[info exists ::env(UNIT_PREFIX)] ? $::env(UNIT_PREFIX) : ""}]
+set prefix_pattern [string map {. \\.} $prefix]
+set bulk_macro ${prefix}u_bulk_delay.u_macro
+set memory_paths [dict create $bulk_macro:A $bulk_macro:B]
 
 set start_groups {}
 foreach pin [get_fanout -from [get_ports tx_*] -endpoints_only -flat] {
@@ -285,17 +289,17 @@ dict for {group targets} $edges {
 # the delay register, not from the transmit port, but it is set up in the
 # write cycle, so it is judged with that stage.
 foreach port {A B} {
-    set address_pins [get_pins -quiet [list u_bulk_delay.u_macro/${port}_ADDR* u_bulk_delay.u_macro/${port}_MEN \
-        u_bulk_delay.u_macro/${port}_REN u_bulk_delay.u_macro/${port}_WEN]]
-    if {![llength $address_pins]} { error "no address pins on u_bulk_delay.u_macro port $port" }
+    set address_pins [get_pins -quiet [list $bulk_macro/${port}_ADDR* $bulk_macro/${port}_MEN \
+        $bulk_macro/${port}_REN $bulk_macro/${port}_WEN]]
+    if {![llength $address_pins]} { error "no address pins on $bulk_macro port $port" }
     set result [worst_path {} $address_pins]
     if {![llength $result]} continue
     lassign $result delay period cells launch
     if {![dict exists $registers $launch] && [get_property [get_cells $launch] ref_name] ne $macro_name} {
         error "port $port address path starts at $launch, which is not a register"
     }
-    lappend rows [list [expr {[dict get $position u_bulk_delay.u_macro:A] - 1}] address $delay $cells \
-        [expr {$cells > 0}] [register_group $launch] u_bulk_delay.u_macro:$port]
+    lappend rows [list [expr {[dict get $position $bulk_macro:A] - 1}] address $delay $cells \
+        [expr {$cells > 0}] [register_group $launch] $bulk_macro:$port]
 }
 if {$period eq ""} { error "no stage was timed" }
 
@@ -372,6 +376,7 @@ set boundaries {
     {^u_canceller_output\.out_[iq]$}                                          20
 }
 foreach {pattern expected} $boundaries {
+    set pattern "^$prefix_pattern[string range $pattern 1 end]"
     set found 0
     dict for {group -} $reaches {
         if {![regexp $pattern $group]} continue
@@ -391,7 +396,7 @@ foreach unit {u_bulk_delay u_input_fir. u_magnitude. u_gain_even. u_gain_odd. u_
               u_gain_multiplier. u_output_fir. u_canceller_output.} {
     set found 0
     foreach row $rows {
-        if {[lindex $row 1] ne "adaptation" && ([string match $unit* [lindex $row 5]] || [string match $unit* [lindex $row 6]])} {
+        if {[lindex $row 1] ne "adaptation" && ([string match $prefix$unit* [lindex $row 5]] || [string match $prefix$unit* [lindex $row 6]])} {
             set found 1
             break
         }

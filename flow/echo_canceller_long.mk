@@ -1,0 +1,27 @@
+export DESIGN_FILE ?= design_long.json
+# The wrapper's instance, which begins the name of every unit.
+export UNIT_PREFIX ?= u_core.
+
+# SYNTHESIS
+# Each output FIR lane is built whole, so that placement can find its cells.
+export SYNTH_KEEP_MODULES ?= output_fir_lane
+
+# FLOORPLAN
+# Core outline from the first netlist at 16 taps: 62% of the core for the
+# cells with scan flops and the SRAMs, at 5:1 (specification, Derivative).
+export CORE_SIZE ?= 4454.88 892.08
+export MACRO_NORTH_ROW ?= u_core.u_bulk_delay u_core.u_gain_even u_core.u_gain_odd
+export MACRO_SOUTH_ROW ?= u_core.u_line_xd u_core.u_line_u u_core.u_line_magnitude u_core.u_line_v
+
+# SPARE CELLS
+export SPARE_ISLANDS ?= 147
+
+# PLACEMENT
+export LANE_BANDS ?= 1
+
+# SIGN-OFF
+# A new block, with no released layout to hold. The model, the strict
+# antenna case and the surviving mutants' lockstep runs do not depend on
+# the level and run with the base block.
+export FROZEN_RELEASE ?=
+export OWN_CHECKS ?= check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 check-views stages sram-clocks cases-check
