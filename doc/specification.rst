@@ -763,7 +763,8 @@ Both levels are built from one RTL and one flow, and the derivative's own
 files set only what differs:
 
 * ``flow/echo_canceller_long.mk`` names the design description, the outline,
-  the macros under ``u_core`` and the number of spare islands (151).
+  the macros under ``u_core``, the lane bands and the number of spare islands
+  (147).
 * ``design_long.json`` names the wrapper as top and the testbench's 16-tap
   cases.
 * ``signoff/echo_canceller_long.toml`` is the sign-off configuration, with the
@@ -838,29 +839,23 @@ SRAMs (seven)                              673,866 um2       same
 core at 62%                                3,969,451 um2
 =========================================  ================  ============================
 
-``CORE_SIZE`` in ``flow/echo_canceller_long.mk`` holds 4426.08 by 884.52 um,
-which is 62% for 1,755,466 um2 of standard cells. That is 31,727 um2 less than
-the scan DEF holds, so on this core the cells with scan flops and the SRAMs
-take 62.9% (60.1% before the swap). A core at exactly 62% needs 60 more sites
-and two more rows.
+At 5:1 in whole sites and rows this gives 9281 sites by 236 rows, which
+``CORE_SIZE`` in ``flow/echo_canceller_long.mk`` holds from the derivative's
+RTL freeze on.
 
-===========================  ======================  ======================  ======================
-figure                       derivative, held        derivative at 62%       release 2.0
-===========================  ======================  ======================  ======================
-sites by rows                9221 by 234             9281 by 236             8068 by 205
-core (um)                    4426.08 by 884.52       4454.88 by 892.08       3872.64 by 774.90
-core area                    3.915 mm2               3.974 mm2               3.001 mm2
-utilization with scan flops  62.9%                   61.9%                   62.2% (RTL freeze)
-aspect                       5.004                   4.994                   4.998
-die (um)                     4435.68 by 892.08       4464.48 by 899.64       3882.24 by 782.46
-===========================  ======================  ======================  ======================
+===========================  ======================  ======================
+figure                       derivative              release 2.0
+===========================  ======================  ======================
+sites by rows                9281 by 236             8068 by 205
+core (um)                    4454.88 by 892.08       3872.64 by 774.90
+core area                    3.974 mm2               3.001 mm2
+utilization with scan flops  61.9%                   62.2% (RTL freeze)
+aspect                       4.994                   4.998
+die (um)                     4464.48 by 899.64       3882.24 by 782.46
+===========================  ======================  ======================
 
-We keep the held outline for now. It is 0.9 points above the target, inside
-the 2 points that the floorplan check allows, and the first layout on it
-closed timing (+0.143 ns of setup and +0.013 ns of hold in the flow's final
-timing). The outline is fixed at the derivative's RTL freeze, either as held
-or at 62% exactly. The strip is 14% longer and 14% taller than release
-2.0's, with 30% more core area. The figures below are for the held outline.
+The strip is 15% longer and 15% taller than release 2.0's, with 32% more
+core area.
 
 Macros, lanes and pins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -895,10 +890,16 @@ output FIR lane 3                       4.10
 ======================================  ==========
 
 The receive and output registers then lie at about x = 2.4 mm, 1.5 to 2.0 mm
-west of their pins, and the west-end sum leaves lane 3 at the east end. The
-flow's timing closed on this placement, but these paths cross most of the
-strip. Placement must therefore hold each lane's registers to a band of the
-strip in data-flow order.
+west of their pins, and the west-end sum leaves lane 3 at the east end.
+
+Global placement of the derivative therefore holds each lane's cells to a
+band of the strip (``LANE_BANDS``), and synthesis builds each lane as a unit
+of its own (``SYNTH_KEEP_MODULES``) so that its cells carry its name. The
+bands run from the north row's east end plus its halo to the core's east
+edge and hold equal free area, so the western bands, beside the ``v`` line,
+are wider. Lane 0 and the subtractor share the east band. The bands are taken
+away once global placement ends, so that repair, the tree and legalization
+move cells freely.
 
 The pins keep the base block's edges, groups and order. Their windows follow
 from the same settings (integration notes, Pins):
