@@ -490,8 +490,9 @@ model-check:
 
 # The committed cases must be what the generator writes from the model.
 cases-check:
-	rm -rf $(BUILD_DIR)/cases && mkdir -p $(BUILD_DIR)/cases
+	rm -rf $(BUILD_DIR)/cases && mkdir -p $(BUILD_DIR)/cases/long
 	python3 tests/make_cases.py --out $(BUILD_DIR)/cases > /dev/null
+	python3 tests/make_cases.py --taps 16 --out $(BUILD_DIR)/cases/long > /dev/null
 	diff -r tests/cases $(BUILD_DIR)/cases
 
 # BENCH, COVERAGE AND MUTANTS
@@ -502,9 +503,16 @@ bench:
 	@grep -q '^SIGNOFF PARTIAL' build/signoff/$(DESIGN).bench.log
 
 CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages sram-clocks survivors $(if $(METAL_CHANGE),mask-list)
+# The derivative runs in a make of its own, from a clean environment, since
+# every setting of this level is exported.
+LEVEL_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
+LONG_DESIGN = echo_canceller_long
+CI_LONG_STEPS = bench reset-x access-check early check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence gds
 ci: final
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	$(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(LONG_DESIGN) final
+	for step in $(CI_LONG_STEPS); do $(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(LONG_DESIGN) $$step || exit 1; done
+	@echo "ci: $(words $(CI_STEPS)) passed for echo_canceller and $(words $(CI_LONG_STEPS)) for $(LONG_DESIGN), 0 failed"
 
 # EARLIER RELEASES
 # Each release is rebuilt from its own commit with that commit's flow, in a
@@ -568,6 +576,15 @@ signoff: $(FINAL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START)) $(if $
 	done; \
 	echo "signoff: passed: $${passed:-none}; failed: $${failed:-none}"; \
 	test -z "$$failed"
+
+# Both levels, one whole sign-off after the other, each from a clean
+# environment.
+.PHONY: signoff-levels
+signoff-levels:
+	@$(LEVEL_ENV) $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; base=$$?; \
+	$(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(LONG_DESIGN) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; long=$$?; \
+	echo "signoff-levels: echo_canceller exit $$base, $(LONG_DESIGN) exit $$long"; \
+	test $$base -eq 0 -a $$long -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)/*
