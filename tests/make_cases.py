@@ -1204,10 +1204,11 @@ def case_scan():
 
 
 def case_freeze():
-    case = Case("freeze", 13000, 16)
+    end = 13000
+    case = Case("freeze", end + (FREEZE_SWEEP_SLOTS if OUT_TAPS > 8 else 0), 16)
     normal_start(case)
     start = case.start(0)
-    traffic(case, start - 40, case.n, MILD, 20)
+    traffic(case, start - 40, end, MILD, 20)
 
     # Ten periods of freeze at convergence.
     frozen = case.write(0, 6000, CONTROL, 1)
@@ -1223,9 +1224,97 @@ def case_freeze():
     case.write(0, c, STEP, step_word(6, 7, 7))
     thawed = case.write(0, frozen + 900, CONTROL, 1 << 31)
     c = read_coefficients(case, 0, thawed + 1200, gains=(60, 61, 100))
-    assert start + c < case.n - 40
+    assert start + c < end - 40
+    entries = freeze_sweep(case, 0, end) if case.n > end else []
     case.run()
+
+    for offset, p, changes in entries:
+        inside = [change for change in changes if change[3]]
+        visible = [change for change in inside if change[1] != change[2]]
+        case.notes.append(f"freeze from tp{offset:+d} (p {p}): {len(visible)} of {len(inside)} updates inside it move")
+        assert len(changes) in (5, 6), (offset, changes)
+        assert visible or offset >= 14, (offset, changes)
     return case
+
+
+# FREEZE AGAINST APPLIED UPDATES
+# Each entry freezes the block so that its first frozen period starts at
+# tp - 2 to tp + 14 of an anchor applied just before, and reads back h and
+# that anchor's table pair once its updates are done. The echo path changes
+# ahead of each entry and SH is 5, so that the updates are large enough to
+# move h.
+FREEZE_SWEEP_SLOTS = 8000
+FREEZE_OFFSETS = range(-2, 15, 4)
+
+
+def freeze_sweep(case, epoch, first):
+    start = case.start(epoch)
+    lanes = -(-OUT_TAPS // 4)
+
+    # An own draw leaves the slots before the sweep as they were.
+    rng = np.random.default_rng(1600)
+    n = case.n - first
+    case.put_tx(first, rng.normal(0.0, 400.0, n) + 1j * rng.normal(0.0, 400.0, n), 1.0)
+    case.receive(first, case.n)
+    case.write(epoch, first - start + 20, STEP, step_word(6, 0, 5))
+
+    entries = []
+    base = first - start
+    for number, offset in enumerate(FREEZE_OFFSETS):
+        path = LONG if number % 2 == 0 else MILD
+        last = case.n if offset == FREEZE_OFFSETS[-1] else start + base + 1500
+        case.echo(start + base, last, path, 20, 1.5)
+
+        # The first frozen period starts at the first phase-0 cycle whose
+        # freeze state is taken from the written register.
+        held = case.write(epoch, base + 700, CONTROL, 1)
+        frozen = (held + 5) // 4 * 4
+        tp = frozen - offset
+        p = tp - 4 * lanes - 4
+        changes = []
+        entries.append((offset, p, changes))
+
+        # The anchor's pair is known only once the model reaches tp, so the
+        # reads are placed here and aimed by the hook.
+        c = frozen + 24
+        for j in range(4):
+            c = case.read(epoch, c, H_BASE + 4 * j)
+        pair = []
+        for _ in range(2):
+            c = case.read(epoch, c, G_BASE)
+            pair.append(case.ops[-1])
+        case.at(epoch, tp + 1, follow_anchor(tp, frozen, pair, changes))
+        case.at(epoch, frozen + 20, lambda model: setattr(model, "trace", None))
+        case.write(epoch, c + 20, CONTROL, 0)
+        base += 1500
+    assert start + base <= case.n
+    return entries
+
+
+def follow_anchor(tp, frozen, pair, changes):
+    """Hook that aims the pair reads at the anchor applied at tp and logs its updates.
+
+    Each update is logged as (register, old value, new value, whether it
+    lands in a frozen period).
+    """
+    def hook(model):
+        job = model.updates.get(tp)
+        assert job is not None and job.apply, tp
+        entries = (job.k, (job.k + 1) & 511)
+        for op, n in zip(pair, entries):
+            op.address = G_BASE + 4 * n
+
+        def trace(event):
+            if event.get("p") != job.p:
+                return
+            if event["kind"] == "table":
+                old = job.low if event["entry"] == job.k else job.high
+                changes.append((f"G{event['entry']}", old, event["value"], event["cycle"] >= frozen))
+            elif event["kind"] == "h":
+                j = event["j"]
+                changes.append((f"h{j}", model.h(j), event["value"], event["cycle"] > frozen))
+        model.trace = trace
+    return hook
 
 
 def case_delay():
