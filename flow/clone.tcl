@@ -8,6 +8,15 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set limit $::env(CLONE_SINK_LIMIT)
 
+# PORTS WITH A BUFFER
+proc port_buffered {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set pins [$net getITerms]
+    expr {[llength $pins] == 1 && [string match sg13g2_buf_* [[[[lindex $pins 0] getInst] getMaster] getName]]}
+}
+set buffered_ports [lmap bterm [$block getBTerms] { expr {[port_buffered $bterm] ? $bterm : [continue]} }]
+
 # Copies share their sources' reset ties until the ties are grouped again.
 tie_release
 
@@ -376,7 +385,7 @@ proc add_port_buffer {bterm} {
     set block [ord::get_db_block]
     set net [$bterm getNet]
     set pins [$net getITerms]
-    if {[llength $pins] == 1 && [string match sg13g2_buf_* [[[[lindex $pins 0] getInst] getMaster] getName]]} return
+    if {[port_buffered $bterm]} return
     set name [string map {[ _ ] {}} [$bterm getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] "${name}_buffer"]
     set inner [odb::dbNet_create $block "${name}_inner"]
@@ -399,7 +408,7 @@ proc add_port_buffer {bterm} {
     # Setup repair removes a buffer that only adds delay, and sign-off wants
     # every port buffered, so the buffer is kept out of its reach.
     $buffer setDoNotTouch 1
-    puts "Scan port [$bterm getName]: buffer added"
+    puts "Port [$bterm getName]: buffer added"
 }
 
 foreach bterm [$block getBTerms] {
@@ -418,6 +427,16 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 tie_repair
+
+# Setup repair may take out the buffer behind a port when it rebuffers the
+# net, and a port that had one after placement gets it back.
+set bare 0
+foreach bterm $buffered_ports {
+    if {[port_buffered $bterm]} continue
+    add_port_buffer $bterm
+    incr bare
+}
+if {$bare} { detailed_placement }
 check_placement
 
 # REPORTS

@@ -152,7 +152,7 @@ foreach inst $macros {
         if {$driver eq ""} break
         set input_net [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
-        lappend destroyed [$net getName]
+        lappend destroyed $net
         odb::dbNet_destroy $net
         set net $input_net
     }
@@ -161,7 +161,7 @@ foreach inst $macros {
 
 # The trunk nets that are left, and that have room under the fanout limit.
 dict for {name sram} $srams {
-    set trunk [lmap net [dict get $sram trunk] { expr {[$net getName] in $destroyed ? [continue] : $net} }]
+    set trunk [lmap net [dict get $sram trunk] { expr {$net in $destroyed ? [continue] : $net} }]
     if {![llength $trunk]} { error "no clock trunk is left above $name" }
     dict set srams $name trunk $trunk
 }
