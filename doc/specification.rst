@@ -359,7 +359,10 @@ Step sizes
 The step register holds three 4-bit fields, ``SW``, ``SG`` and ``SH``, reset
 to 6, 0 and 6. A larger field is a smaller step. With the synthetic echo path
 of the model's checks the output FIR settles within about 4,000 cycles at
-these values. Fields below 3 for ``SW`` or below 4 for ``SH`` can diverge.
+these values. With that echo path at 8 taps, ``SW = 2`` diverges and
+``SH = 3`` lets ``h`` drift towards saturation, so ``SW`` must be at least 3
+and ``SH`` at least 4. The derivative's limit for ``SW`` is one higher
+(section `Derivative: the long-span block`_).
 
 Reset values
 ~~~~~~~~~~~~
@@ -578,8 +581,11 @@ the shift path are specified in scan mode. Leaving scan mode needs a core
 reset, because shift and capture overwrite every register (the clip count
 and its flag included), and the input FIR
 coefficients then load in every cycle while their gates are held open. The clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate``
-wrapper) stop the lanes' update and backpropagation registers, the output
-coefficients, the table update and the input FIR update while frozen. Each
+wrapper) stop the lanes' update and backpropagation registers and the output
+coefficients while frozen. The table update and the input FIR update are
+clocked only for an applied ``d(p)``, from ``tp`` to ``tp + 3`` and from
+``tp`` to ``tp + 13``, whatever the freeze state, so an update applied before
+a freeze completes inside it. Each
 input FIR coefficient ``h_j`` and each output coefficient has a gate that is
 open only in its update cycle, and the read registers of the ``u``, magnitude
 and ``v`` lines are clocked only in the cycle after their read and during
@@ -633,9 +639,14 @@ the macro's pins.
 IR drop
 ~~~~~~~
 
-Static IR drop is at most 3% of the supply on each rail. The analysis feeds
-the grid where the chip's TopMetal2 straps cross the block's TopMetal1 straps,
-at a pitch of 100 um in both directions.
+Static IR drop is at most 3% of the supply on each rail, counted from the
+chip's supply bumps, so the drops of the chip's grid and of the block add.
+The block takes 1% of it and leaves 2% to the chip. The sign-off's limit
+stays at 3%, since a configuration cannot restate a locked limit, and the
+measured drops (under 0.1% on both levels) are held by the sign-off's record
+of figures, which fails on a change of over 2% of a figure. The analysis feeds the grid where
+the chip's TopMetal2 straps cross the block's TopMetal1 straps, at a pitch of
+100 um in both directions.
 
 Tie cells
 ~~~~~~~~~
@@ -957,6 +968,29 @@ stay 1 and 3 modulo 4, so their read and write phases do not move. The
 testbench's latency case measures both latencies cycle-exact on the
 derivative's 16-tap cases.
 
+Step sizes at 16 taps
+~~~~~~~~~~~~~~~~~~~~~
+
+Every error updates one tap in each lane, four at 16 taps against two at 8,
+so the output FIR's step must be smaller for the same stability. We ran the
+model with the synthetic echo path of its checks for 200,000 cycles with
+three seeds, the other fields at their reset values, and read the echo to
+residual ratio over the last 8,192 cycles:
+
+=========  ======================  ======================
+field      8 taps (dB)             16 taps (dB)
+=========  ======================  ======================
+SW = 2     diverges                diverges
+SW = 3     31.9 to 33.4            diverges
+SW = 4     31.5 to 32.9            23.9 to 32.4
+SH = 3     13.9 to 15.8, drifting  diverges
+SH = 4     30.2 to 33.3            26.4 to 29.4
+reset      32.7 to 34.4            26.9 to 31.5
+=========  ======================  ======================
+
+On the derivative ``SW`` must therefore be at least 4, and ``SH`` at least 4
+as on the base block. The reset values (6, 0, 6) meet both.
+
 Power budget
 ~~~~~~~~~~~~
 
@@ -986,11 +1020,9 @@ instead adds 50.27 mW, which the margin covers. The input FIR (11.78 mW), the
 ``xd`` line (9.61 mW), the input FIR update (8.03 mW) and the gain multiply
 (7.91 mW) are the largest of the unchanged units.
 
-Each of the chip's four base blocks may draw 160 mW (see the opening of this
-specification), and the derivative cannot meet that figure. Its 230 mW is an
-estimate of what it draws, not an allowance from the chip. A chip that
-carries it must budget about 215 mW for each copy, or about 860 mW for four
-against 640 mW for four base blocks.
+The budget is the figure that the sign-off holds and that integration gets
+for each copy of the derivative: 230 mW, or 920 mW for four copies, against
+160 mW (640 mW for four) for the base block.
 
 Size
 ~~~~
