@@ -609,3 +609,81 @@ grade.
      - holds
      - None needed.
      - Sign-off ``bench``, ``slack`` in both modes, ``make sram-clocks``.
+
+The long-span derivative, release 3.0
+-------------------------------------
+
+The plan of ``echo_canceller_long`` (specification, Derivative: the
+long-span block) was read against the requirements alone, with the kit's
+views for cell sizes and limits, before its layout was judged. The reading
+recomputed the outline, the lane bands, the latencies, the delay-line
+offsets, the register map and the power budget, and worked the broadcast,
+residual and freeze paths across the longer strip. Outline, pins, offsets,
+readback range, chain width and the cross-strip paths were found to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 58
+     - The lane bands run from the north row's east end plus its halo to the
+       core's east edge, about 1.72 mm2 of free area for 1.26 mm2 of lane
+       cells with scan flops. Global placement then holds the lanes at 73%
+       against the block's 62%, while the units west of the bands sit at
+       about 41%.
+     - high
+     - Bands sized to hold the lanes at 62% were laid out: they start at
+       x = 1.85 mm, push the ``v`` line's read registers 0.6 mm from their
+       SRAM and turn the flow's routed setup slack from +0.181 to
+       -0.012 ns. The bands stay east of the north row, as the plan places
+       the lanes, and are released after global placement, so repair and
+       legalization spread the lanes to 65 to 70% of the free area. The
+       layout routes with no violation and meets timing at sign-off.
+     - The router's report and sign-off ``routing``, ``slack`` (run record:
+       release 3.0, lane order).
+   * - 59
+     - The specification's Modes section said that the clock gates stop the
+       table update and the input FIR update while frozen, while the Freeze
+       section says that an applied update completes inside a freeze. At
+       ``L = 4`` a freeze that begins between ``tp - 2`` and ``tp + 14`` of
+       an applied anchor would lose its table and ``h`` writes if the gates
+       followed the freeze state.
+     - medium
+     - The RTL and the model agree: those gates open only for an applied
+       ``d(p)``, whatever the freeze state. The Modes section now says so.
+     - Bench run ``freeze`` of the derivative: five freezes that start at
+       ``tp - 2`` to ``tp + 14``, each followed by a readback of ``h`` and the
+       anchor's table pair. A scratch block whose gates follow the freeze
+       fails it from core cycle 13,708.
+   * - 60
+     - The sign-off holds the derivative's power to 230 mW, while the plan
+       told integration to budget about 215 mW a copy, so a block passing at
+       229 mW would draw 56 mW more than four copies were given.
+     - medium
+     - One figure: 230 mW a copy, 920 mW for four, in the specification and
+       the integration notes.
+     - Sign-off ``goals`` (``power_mw`` at most 230).
+   * - 61
+     - The block took the whole 3% IR-drop limit, although the chip's own
+       grid and bumps carry four copies' current (up to 0.77 A) and their
+       drops add.
+     - medium
+     - The block's share is 1% and the chip's 2% (specification, IR drop).
+       The sign-off cannot restate a locked limit, so it stays at 3%, and
+       the measured drops are held by the sign-off's record.
+     - Sign-off ``ir`` and ``record`` on both levels.
+   * - 62
+     - Each error updates one tap in each lane, four at 16 taps against two
+       at 8, so the stability bound of the output FIR's step halves, and
+       ``SW = 3``, which the specification allowed, diverges at 16 taps.
+     - medium
+     - The limit is measured on the model at both sizes and given per block:
+       ``SW`` at least 3 at 8 taps and 4 at 16, ``SH`` at least 4 on both
+       (specification, Step sizes at 16 taps).
+     - Model runs of 200,000 cycles with three seeds (specification, Step
+       sizes at 16 taps). No bench case holds it.
