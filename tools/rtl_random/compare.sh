@@ -5,7 +5,8 @@
 #   compare.sh NAME SCRIPT.tcl [SEED]
 # The script's own settings (PATTERN, KEEP, PINS) come from the environment.
 # BUILD_DIR (default build/echo_canceller) gives the database and netlist,
-# WORK (default build/rtl_random) the folder of the scratch layouts.
+# WORK (default build/rtl_random) the folder of the scratch layouts, and
+# SIGNOFF_CONFIG (default signoff/echo_canceller.toml) the level's sign-off.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 2
@@ -26,7 +27,7 @@ DATABASE=$(realpath "$build/final/final.odb") OUT_DEF=$work/final/final.def \
 status=$?
 grep -E '^(copy_loads|clock_roots|own_hold_loops|reconnect):' "$work/layout.log"
 [ $status -eq 0 ] && [ -s "$work/final/final.def" ] || { echo "compare: the layout script failed, see $work/layout.log" >&2; exit 1; }
-signoff run signoff/echo_canceller.toml -D build="$work" --only rtl -j 4 ${seed:+--seed $seed} \
+signoff run "${SIGNOFF_CONFIG:-signoff/echo_canceller.toml}" -D build="$work" --only rtl -j 4 ${seed:+--seed $seed} \
     --out "$work/signoff" > "$work/signoff.log" 2>&1
 grep -E -A1 '^(PASS|FAIL|OPEN) +rtl' "$work/signoff.log" | cut -c1-400
 grep -q -E '^(PASS|FAIL|OPEN) +rtl' "$work/signoff.log" || { echo "compare: no verdict for rtl, see $work/signoff.log" >&2; exit 1; }
