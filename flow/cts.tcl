@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/ties.tcl
 set_thread_count $::env(THREADS)
 read_stage $::env(BUILD_DIR)/clone/clone.odb {slow fast}
 read_timing
@@ -266,6 +267,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+tie_repair 0.0
 check_placement
 
 # REPORTS
@@ -281,6 +283,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 report_checks -path_delay min -group_path_count 20 -format end > $reports/worst_hold_endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 write_timing_summary $reports
+report_ties $reports/ties.rpt
 report_design_area
 
 # CLOCK TREE BY LEVEL

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/ties.tcl
 set_thread_count $::env(THREADS)
 read_stage $::env(BUILD_DIR)/cts/cts.odb {slow fast}
 read_built_timing
@@ -23,6 +24,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+tie_repair 0.0
 check_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -44,4 +46,5 @@ check_antennas -report_file $reports/antenna.rpt
 
 # REPORTS
 report_design_area
+report_ties $reports/ties.rpt
 write_stage route

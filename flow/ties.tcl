@@ -134,8 +134,25 @@ proc tie_group {} {
 
 # Pins that legalization left within 5 um of TIE_DISTANCE or beyond get ties
 # of their own, and the new ties are legalized in turn. The 5 um are for the
-# later stages' legalization.
-proc tie_repair {} {
+# later stages' legalization, which repair in their turn only the pins beyond
+# TIE_DISTANCE (a margin of 0).
+proc tie_repair {{margin 5.0}} {
+    # A stage after the ties were grouped takes their rows and numbering
+    # from the database.
+    if {![info exists ::tie_rows]} {
+        set block [ord::get_db_block]
+        set ::tie_rows {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            lappend ::tie_rows [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        }
+        set ::tie_count 0
+        foreach inst [$block getInsts] {
+            if {[regexp {^tie_(high|low)_0*(\d+)$} [$inst getName] -> - number]} {
+                set ::tie_count [expr {max($::tie_count, $number + 1)}]
+            }
+        }
+    }
     for {set round 0} {$round < 4} {incr round} {
         set ::tie_loads(0) {}
         set ::tie_loads(1) {}
@@ -149,14 +166,14 @@ proc tie_repair {} {
                 foreach load [$net getITerms] {
                     if {![$load isInputSignal]} continue
                     lassign [tie_pin_location $load] x y
-                    if {abs($x - $tx) + abs($y - $ty) <= $::env(TIE_DISTANCE) - 5.0} continue
+                    if {abs($x - $tx) + abs($y - $ty) <= $::env(TIE_DISTANCE) - $margin} continue
                     lappend ::tie_loads([expr {$master eq "sg13g2_tiehi"}]) $load
                 }
             }
         }
         set far [expr {[llength $::tie_loads(0)] + [llength $::tie_loads(1)]}]
         if {!$far} break
-        if {$round == 3} { error "$far constant pins are still beyond [expr {$::env(TIE_DISTANCE) - 5}] um of their ties" }
+        if {$round == 3} { error "$far constant pins are still beyond [expr {$::env(TIE_DISTANCE) - $margin}] um of their ties" }
         foreach value {0 1} {
             foreach load $::tie_loads($value) {
                 set net [$load getNet]
@@ -167,7 +184,7 @@ proc tie_repair {} {
         }
         set before $::tie_count
         tie_group
-        puts "Ties: $far pins beyond [expr {$::env(TIE_DISTANCE) - 5}] um after legalization, [expr {$::tie_count - $before}] ties added"
+        puts "Ties: $far pins beyond [expr {$::env(TIE_DISTANCE) - $margin}] um after legalization, [expr {$::tie_count - $before}] ties added"
         detailed_placement
     }
 }
