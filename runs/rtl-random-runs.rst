@@ -77,6 +77,11 @@ row    layout                                                       seed     ran
 33     31, the loads of the gain update's 11 copies moved, as row   default  0 differences
        29 (56 loads)
 34     as row 33                                                    2        0 differences
+35     release 3.0 derivative ``echo_canceller_long``, as built     default  25 differences: ``gain_i`` first, cycle 0
+36     as row 35                                                    2        0 differences
+37     35, the loads of the gain update's 11 copies moved, as row   default  0 differences
+       33 (35 loads)
+38     as row 37                                                    2        0 differences
 =====  ===========================================================  =======  ================================================
 
 Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
@@ -118,6 +123,21 @@ the comparison alone with ``--seed 2`` and rows 33 and 34 with the command
 above. The gain update's 11 copies carry 56 loads there. The comparison
 again proves 3,630 of 5,485 registers' next states as built, and 1,855 of
 its 18,673 compare points rest on the random runs.
+
+Rows 35 to 38 are of the derivative's layout (16 taps, the wrapper's
+instance ``u_core`` before every name), built by the committed flow in a
+working folder whose final DEF equals the release 3.0 build's. Row 35 is the
+comparison alone under the default draw and row 36 under ``--seed 2``.
+Rows 37 and 38 were made with the same command as rows 33 and 34, with the
+pattern and the level's configuration set for the derivative::
+
+    PATTERN='^u_core\.u_gain_update\.(pair_weight_(even|odd)\\\[0|weight_(even|odd)_held|step_held)' \
+        SIGNOFF_CONFIG=signoff/echo_canceller_long.toml BUILD_DIR=build/long_l6 \
+        tools/rtl_random/compare.sh gain tools/rtl_random/copy_loads.tcl [2]
+
+The gain update's registers have the same 11 copies as on release 2.0, with
+35 loads. Under the default draw the comparison leaves 3,113 of its 27,019
+compare points to the random runs.
 
 The four failing runs of row 13 kept these copies:
 
