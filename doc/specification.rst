@@ -829,7 +829,9 @@ costs 26,085 cells (about 6,500 a tap), 1,232 registers and about
 FIR. The input FIR update and the gain update take the lane count for their
 leak timing and grew by 184 cells together, and every other unit is within
 four cells of release 2.0. The first synthesis at an earlier RTL (run record:
-first synthesis) counted 147,540 cells at 16 taps.
+first synthesis) counted 147,540 cells at 16 taps. The release netlist builds
+each lane as a unit of its own, so that placement can find a lane's cells,
+and has 145,356 cells.
 
 Outline
 ~~~~~~~
@@ -910,25 +912,43 @@ bands run from the north row's east end plus its halo to the core's east
 edge and hold equal free area, so the western bands, beside the ``v`` line,
 are wider. Lane 0 and the subtractor share the east band. The bands are taken
 away once global placement ends, so that repair, the tree and legalization
-move cells freely.
+move cells freely. On the release 3.0 layout the lanes lie in order (mean x
+of each lane's cells in the final DEF):
 
-The pins keep the base block's edges, groups and order. Their windows follow
-from the same settings (integration notes, Pins):
+======================================  ==========
+unit                                    x (mm)
+======================================  ==========
+gain multiply                           2.06
+output FIR lane 3                       2.67
+output FIR lane 2                       3.25
+output FIR lane 1                       3.73
+output FIR lane 0                       4.21
+subtractor                              4.41
+======================================  ==========
 
-=======================  ====  ======  =========================  ===========================
-group                    pins  edge    window (um)                placed in the first layout
-=======================  ====  ======  =========================  ===========================
-``tx_*``                 25    north   x = 10 to 110.24           x = 12.00 to 108.00
-``clk``, ``rst_n``       2     north   x = 2379.15 to 2399.15     x = 2384.16 and 2394.24
-``rx_*``, ``out_*``      54    south   x = 3935.68 to 4435.68     x = 3940.32 to 4430.88
-``s_axi_*``, ``scan_*``  126   west    y = 180.75 to 708.44       y = 182.70 to 706.44
-=======================  ====  ======  =========================  ===========================
+The lanes then take 66 to 71% of the free area east of x = 2.5 mm, and the
+units west of them 27 to 51%. Bands sized to hold the lanes at 62% were
+laid out too, and lost 0.19 ns of the flow's routed setup slack (design
+review, row 58).
+
+The pins keep the base block's edges, groups and order. The north-edge pins
+keep their places, and the receive and output pins move east with the
+wider die (integration notes, The long-span derivative):
+
+=======================  ====  ======  ===========================
+group                    pins  edge    placed (um)
+=======================  ====  ======  ===========================
+``tx_*``                 25    north   x = 12.00 to 108.00
+``clk``, ``rst_n``       2     north   x = 2384.16 and 2394.24
+``rx_*``, ``out_*``      54    south   x = 3969.12 to 4459.68
+``s_axi_*``, ``scan_*``  126   west    y = 182.70 to 714.00
+=======================  ====  ======  ===========================
 
 The SRAM clocks keep the window of the base block (section `Clock tree`_).
 Each SRAM is clocked 0.5 to 0.65 ns ahead of the registers' mean arrival at
 the slow corner on placement estimates, and the routed layout is held to 0.4
-to 0.75 ns. In the first layout the clock-tree stage set 0.515 to 0.602 ns
-against a mean arrival of 1.956 ns.
+to 0.75 ns. The trunk is longer than the base block's, and the registers'
+mean arrival at the slow corner rises from 1.85 to about 2.1 ns.
 
 Latency
 ~~~~~~~
@@ -966,7 +986,7 @@ magnitude          ``4L + 11``     19          27
 Every offset stays within a line's 256 words, and those of ``u`` and magnitude
 stay 1 and 3 modulo 4, so their read and write phases do not move. The
 testbench's latency case measures both latencies cycle-exact on the
-derivative's 16-tap cases.
+derivative's 16-tap cases: 20 and 2 cycles.
 
 Step sizes at 16 taps
 ~~~~~~~~~~~~~~~~~~~~~
