@@ -1058,15 +1058,16 @@ figure                                      cells           source
 synthesized, with the SRAMs                 145,812         synthesis
 placed function, estimate                   about 163,000   release 2.0's census by kind,
                                                             scaled by registers and cells
-placed function, first layout               160,892         ``scripts/cell_census.py`` on
+placed function, release 3.0                160,824         ``scripts/cell_census.py`` on
                                                             its final DEF
-placed with 3,926 spare cells and ties and  164,825         same
+placed with 3,822 spare cells and ties and  164,653         same
 the SRAMs
 ==========================================  ==============  ===============================
 
 The sign-off command fits this machine up to about 150,000 synthesized cells
-at 130 nm. The derivative's 145,812 cells are 97% of that, so a block of the
-planned 300,000 cells could not be signed off here, and the size check would
-not warn of it. Any growth of more than about 4,000 cells takes the block past
-what this machine can sign off. A fifth lane (``T`` of 17 to 20) alone would
+at 130 nm. The derivative's 145,356 cells are 97% of that (its whole
+sign-off ran in 31 minutes and passed every check but the pending one, run
+record: release 3.0), so a block of the planned 300,000 cells would lie far
+past that size, and the size check would not warn of it. Growth of more than
+about 4,000 cells takes the block past it. A fifth lane (``T`` of 17 to 20) alone would
 add about 26,000.
