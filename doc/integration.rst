@@ -21,6 +21,10 @@ register map (revision 3), latencies, outline and pins in a new base-layer
 layout, and its LEF abstract differs from release 1.4's only in the antenna
 figures of its pins (section Hand-off views).
 
+Release 3.0 adds a second block, ``echo_canceller_long``, with a 16-tap
+output FIR on a larger outline, and keeps ``echo_canceller`` as release 2.0
+(section The long-span derivative).
+
 Clocks
 ------
 
@@ -560,6 +564,58 @@ longest tie net                no bound     201.5 um
 =============================  ===========  ===========
 
 The counts leave the spare islands and their ties out.
+
+The long-span derivative
+------------------------
+
+``echo_canceller_long`` (release 3.0) is a second hard block for nodes on
+longer cables. It has release 2.0's function with a 16-tap output FIR (four
+lanes), at the same 160 MHz grade. Its ports, their edges and order, the
+clocks and their periods, the modes, the resets and their minimum lengths,
+the port budgets and the register map are those of ``echo_canceller``, and
+everything in the sections above holds for it except the figures below. ID
+reads 0x5EC10310 (16 taps) and the output coefficients read back at 0x200
+to 0x23C (interface, Tap count). The base block and the derivative are not
+interchangeable in the floorplan: the derivative's die is larger, and its
+receive and output pins lie further east.
+
+Its views carry its name (``echo_canceller_long.gds``, ``.lef``,
+``_slow.lib``, ``_fast.lib``, ``.v``, ``_slow.spef``, ``_fast.spef``,
+``_func.sdc``, ``_shift.sdc``, ``_stages.rpt`` and ``_clones.txt``), and
+``make views DESIGN=echo_canceller_long`` and ``make check-views
+DESIGN=echo_canceller_long`` write and check them as above. Its figures come
+from the clean sign-off run of release 3.0 (run record: release 3.0):
+
+=====================================  ========================  ========================
+figure                                 ``echo_canceller``        ``echo_canceller_long``
+=====================================  ========================  ========================
+die (um)                               3882.24 by 782.46         4464.48 by 899.64
+``tx_*`` pins, north edge (um)         x = 12.00 to 108.00       x = 12.00 to 108.00
+``clk``, ``rst_n``, north edge (um)    x = 2384.16 and 2394.24   x = 2384.16 and 2394.24
+``rx_*``, ``out_*``, south edge (um)   x = 3386.88 to 3877.44    x = 3969.12 to 4459.68
+``s_axi_*``, ``scan_*``, west (um)     y = 182.28 to 597.24      y = 182.70 to 714.00
+``core_clk`` insertion, ``-max`` at    1.9616                    2.3126
+slow, ``-min`` at fast (ns)            0.6968                    0.8274
+``axi_clk`` insertion (ns)             1.9431, 0.7106            2.3534, 0.8277
+skew at the slow corner (ns)           0.324                     0.355
+port skew, sign-off figure (ns)        0.162                     0.239
+SRAM advance, slow and fast (ns)       0.59 to 0.70, 0.23 to     0.53 to 0.67, 0.21 to
+                                       0.28                      0.28
+transmit and receive latency           20 and 2 cycles           20 and 2 cycles
+power, typical corner                  150.2 mW                  223.2 mW (budget 230)
+IR drop, VDD and VSS                   0.056%, 0.064%            0.069%, 0.088%
+=====================================  ========================  ========================
+
+The pins are placed by the same rules, so those of the north edge keep their
+places and the receive window is the east 500 um of the longer south edge.
+The SRAM rows are as in the base block, and the four lanes fill the strip
+east of the north row. The insertion delay is 0.35 ns longer, from the
+longer trunk, so the Liberty views' clock-to-output and hold figures at the
+ports grow by about that much, and a chip path timed against the mean
+latency should keep the port skew of 0.239 ns at the slow corner, against
+the base block's 0.162 ns by the same measure. The chip must budget 230 mW for each copy, 920 mW for four, and its
+own grid may take 2% of the supply against the block's 1% (specification,
+IR drop).
 
 Later changes
 -------------
