@@ -14,7 +14,10 @@ sign-off, which failed on its structure check, on two faults whose own
 checks failed without them, and on its record of figures, before each was
 mended. Overflow
 counts the global-route edges over their tracks, not over the adjusted
-capacity.
+capacity. The release-3.0 rows are the derivative's layouts in the order of
+its run record: the first layout, the lane bands, the bands sized for 62%
+(the router's own reading), the working build's whole sign-off (its spares
+check and ECO test failed) and the clean release build.
 
 =================  ================  =========  =========  =========  ==========  =======  ==========
 run                stage reached     WNS (ns)   TNS (ns)   hold (ns)  overflow    DRC      area (mm2)
@@ -38,4 +41,9 @@ release-1.3        sign-off (OPEN)   +0.147     0          +0.093     0         
 release-1.4        sign-off (OPEN)   +0.147     0          +0.093     0           0        1.30
 unit-synthesis     sign-off (FAIL)   +0.316     0          +0.068     0           0        1.32
 release-2.0        sign-off (OPEN)   +0.305     0          +0.051     0           0        1.32
+release-3.0        sign-off timing   +0.233     0          +0.068     0           not run  not read
+release-3.0        sign-off timing   +0.259     0          +0.030     0           not run  not read
+release-3.0        routed (flow)     -0.012     -0.019     +0.023     0           0        not read
+release-3.0        sign-off (FAIL)   +0.214     0          +0.085     0           0        2.04
+release-3.0        sign-off (OPEN)   +0.254     0          +0.095     0           0        2.03
 =================  ================  =========  =========  =========  ==========  =======  ==========
