@@ -56,7 +56,7 @@ SLACK_REPORT ?= $(BUILD_DIR)/final/timing.rpt
 else
 PLACED_STAGE = $(CLONE_DB)
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-SLACK_REPORT ?= $(BUILD_DIR)/clone/timing.rpt
+SLACK_REPORT ?= $(BUILD_DIR)/$(SLACK_STAGE)/timing.rpt
 endif
 PLACED_DEF = $(BUILD_DIR)/clone/clone.def
 ROUTED_PICTURE = $(BUILD_DIR)/picture/routed.png
@@ -332,7 +332,7 @@ check-floorplan: $(PLACED_STAGE)
 	    2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 # Negative slack fails unless signoff/pending lists the slack check.
-check-slack: $(if $(ECO_CHANGE)$(METAL_CHANGE),$(FINAL_DB),$(CLONE_DB))
+check-slack: $(if $(ECO_CHANGE)$(METAL_CHANGE),$(FINAL_DB),$(BUILD_DIR)/$(SLACK_STAGE)/$(SLACK_STAGE).odb)
 	@slack=$$(awk '/worst slack max/ { print $$4 }' $(SLACK_REPORT)); \
 	test -n "$$slack" || { echo "no worst slack in $(SLACK_REPORT)"; exit 1; }; \
 	hold=$$(awk '/worst slack min/ { print $$4 }' $(SLACK_REPORT)); \

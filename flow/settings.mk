@@ -109,6 +109,8 @@ export TIE_WIRE ?= 250
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.70
+# The stage whose timing make check-slack holds to zero before routing.
+export SLACK_STAGE ?= clone
 # Holds each output FIR lane's registers to a band of the strip in
 # data-flow order.
 export LANE_BANDS ?= 0
