@@ -27,7 +27,11 @@ with their records of figures 18 of 18 within 2% (14 and 19 minutes)::
     SIGNOFF FAIL echo_canceller_long (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults
 
 ``runs/signoff.csv`` is the one that the derivative's run wrote, with the
-base block's rows unchanged. Commits after ``7718738`` change documents and
+base block's rows unchanged. A clean clone of ``1c48312``, whose code is
+``7718738``'s with the derivative's placed-slack check moved after the tree,
+passed ``.ci/run`` with an empty HOME in 16 minutes::
+
+    ci: 22 passed for echo_canceller and 12 for echo_canceller_long, 0 failed Commits after ``7718738`` change documents and
 records, and the stage at which ``make check-slack`` holds the derivative's
 slack in CI (section Fixes).
 
