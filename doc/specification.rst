@@ -1042,7 +1042,9 @@ instead adds 50.27 mW, which the margin covers. The input FIR (11.78 mW), the
 
 The budget is the figure that the sign-off holds and that integration gets
 for each copy of the derivative: 230 mW, or 920 mW for four copies, against
-160 mW (640 mW for four) for the base block.
+160 mW (640 mW for four) for the base block. The release 3.0 layout draws
+223.2 mW in the sign-off's power check, 8.5 mW above the estimate (run
+record: release 3.0).
 
 Size
 ~~~~
