@@ -29,7 +29,9 @@ with their records of figures 18 of 18 within 2% (14 and 19 minutes)::
 ``runs/signoff.csv`` is the one that the derivative's run wrote, with the
 base block's rows unchanged. A clean clone of ``1c48312``, whose code is
 ``7718738``'s with the derivative's placed-slack check moved after the tree,
-passed ``.ci/run`` with an empty HOME in 16 minutes::
+passed ``.ci/run`` with an empty HOME in 16 minutes, and ``make
+strict-antenna DESIGN=echo_canceller_long`` on the clean build's GDS found 0
+markers in 30 minutes. CI's result::
 
     ci: 22 passed for echo_canceller and 12 for echo_canceller_long, 0 failed Commits after ``7718738`` change documents and
 records, and the stage at which ``make check-slack`` holds the derivative's
@@ -279,7 +281,6 @@ Not run or left open
 * The derivative's configuration lists no faults of its own. Its own
   checks are the base block's scripts, which the base block's faults show
   failing on bad inputs.
-* ``make strict-antenna`` was not run on the derivative's GDS.
 * Unit synthesis keeps 28 registers that nothing reads on both levels, the
   same 28 names under ``u_core`` on the derivative (bits 15 to 12 of the bus
   write data, and the low 12 bits of lane 0's first partial sums in I and
