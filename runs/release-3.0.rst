@@ -43,6 +43,26 @@ slack in CI (section Fixes).
 The picture shows the routed derivative with the SRAM rows in the west half
 and the four lanes, densest, east of the north row.
 
+Function at 16 taps
+-------------------
+
+The derivative's twelve bench runs are the base block's, on cases that
+``tests/make_cases.py --taps 16`` writes from the model into
+``tests/cases/long``. Its workload's echo path has a second reflection, as
+strong as the first, on taps 9 to 16. On a scratch copy whose wrapper set
+``OUT_TAPS`` to 8, all twelve runs failed against these cases, the workload
+with::
+
+    MISMATCH slot 317 (core cycle 302): out_valid 1 out_i -43 out_q 620, expected 1 -45 620
+    FIGURE residual_reduction_db 8.2
+    23704 mismatches in case workload, 23683 of them at out_*
+
+Two cases were added at 16 taps alone, since the 8-tap cases are held as
+released: table reads after a lone core reset at either parity of
+``s_axi_aclk``, and a long stretch at ``SW = 0`` with low transmit level.
+They catch mutants 22 and 25 of the derivative's draw, which the first set
+left, and the freeze case gained the five freezes of design review row 59.
+
 First layout
 ------------
 
@@ -143,6 +163,14 @@ x (um)        density
 2500 to 4000  69 to 71%
 4000 to 4464  66%
 ============  ==========
+
+On the release layout the flow's estimates before each stage's repair failed
+117 endpoints at the clone stage, 1,109 after the clock tree (propagated
+clocks, the SRAMs ahead) and 199 at global routing, and the repair of each
+stage closed them but at the clone stage. There 20 stayed, all
+multiply-add results: 13 in lane 1's update products (``update_k1``), 3 in
+lane 3's tap products, 3 in the gain update's products and 1 in the input
+FIR's. Sign-off found none.
 
 CI's first run from a clean clone failed on the derivative's placed slack
 (``make check-slack``, -0.275 ns in the clone stage's report). The clone
