@@ -119,7 +119,9 @@ Output FIR and subtractor
     ``s >= 256`` and 0 before,
 
     where ``r(s)`` is the receive data presented in cycle ``s - 1``, whatever
-    ``rx_valid`` was. ``e(s)`` drives ``out_i`` and ``out_q`` in cycle
+    ``rx_valid`` was. Bits 11:0 of ``S`` cannot change ``y``, so tap 0's
+    partial sum, which is ``S``, is held from bit 12 up. Its adder still forms
+    the carry into bit 12. ``e(s)`` drives ``out_i`` and ``out_q`` in cycle
     ``s + 1``, and ``out_valid`` in cycle ``s + 1`` is ``rx_valid`` of cycle
     ``s - 1``. The receive port registers and the output registers are reset,
     so ``r(0)`` is zero, ``rx_valid`` of cycle -1 counts as low and
@@ -966,7 +968,7 @@ constant node delay. The transmit latency stays 20 cycles at zero bulk delay
   0's partial sum (``m``) at any lane count. Lanes 2 and 3 lengthen the chain
   at its far end and add no stage.
 * The chain grows by one bit at tap 0, to 35 bits at 16 taps (34 at 8), which
-  the 35-bit estimate already carries.
+  the estimate already carries in its bits 34:12.
 * The receive path, from the receive port register to the subtractor's
   output register, passes no lane.
 

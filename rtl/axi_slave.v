@@ -10,7 +10,7 @@ module axi_slave (
     input  wire [11:0] s_axi_awaddr,
     input  wire        s_axi_wvalid,
     output wire        s_axi_wready,
-    input  wire [31:0] s_axi_wdata,      // no register holds bits 31:20
+    input  wire [31:0] s_axi_wdata,      // no register holds bits 31:20 or 15:12
     input  wire [3:0]  s_axi_wstrb,
     /* verilator lint_on UNUSEDSIGNAL */
     output reg         s_axi_bvalid,
@@ -26,7 +26,8 @@ module axi_slave (
     output reg  [31:0] s_axi_rdata,
     output wire [1:0]  s_axi_rresp,
     output reg  [9:0]  address,
-    output reg  [19:0] write_data,
+    output reg  [11:0] write_data,
+    output reg  [19:16] write_data_high,
     output reg  [2:0]  write_strobe,
     output reg         write_commit,
     output reg         read_request,
@@ -66,7 +67,8 @@ module axi_slave (
     always @(posedge clk) begin
         if (s_axi_awready) begin
             address <= s_axi_awaddr[11:2];
-            write_data <= s_axi_wdata[19:0];
+            write_data <= s_axi_wdata[11:0];
+            write_data_high <= s_axi_wdata[19:16];
             write_strobe <= s_axi_wstrb[2:0];
         end else if (s_axi_arready) begin
             address <= s_axi_araddr[11:2];

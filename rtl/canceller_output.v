@@ -6,8 +6,8 @@ module canceller_output (
     input  wire        rx_valid,
     input  wire [11:0] rx_i,
     input  wire [11:0] rx_q,
-    input  wire [34:0] estimate_i,
-    input  wire [34:0] estimate_q,
+    input  wire [34:12] estimate_i,
+    input  wire [34:12] estimate_q,
     output reg         out_valid,
     output reg  [13:0] out_i,
     output reg  [13:0] out_q,
@@ -36,15 +36,12 @@ module canceller_output (
 
     // SUBTRACTION
     // 4 r - round(S, 13) is 4 r + ~(S >>> 13) + !S[12], one adder with a
-    // carry in. Bits 11:0 of the estimate cannot change the rounded value.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [34:0] estimate_bits_i = estimate_i;
-    wire [34:0] estimate_bits_q = estimate_q;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // carry in. Bits 11:0 of the estimate cannot change the rounded value,
+    // so the output FIR does not pass them on.
     wire [22:0] scaled_i = {{9{receive_i[11]}}, receive_i, 2'b00};
     wire [22:0] scaled_q = {{9{receive_q[11]}}, receive_q, 2'b00};
-    wire [22:0] difference_i = scaled_i + ~{estimate_bits_i[34], estimate_bits_i[34:13]} + {22'd0, !estimate_bits_i[12]};
-    wire [22:0] difference_q = scaled_q + ~{estimate_bits_q[34], estimate_bits_q[34:13]} + {22'd0, !estimate_bits_q[12]};
+    wire [22:0] difference_i = scaled_i + ~{estimate_i[34], estimate_i[34:13]} + {22'd0, !estimate_i[12]};
+    wire [22:0] difference_q = scaled_q + ~{estimate_q[34], estimate_q[34:13]} + {22'd0, !estimate_q[12]};
     wire        fits_i = (difference_i[22:13] == {10{difference_i[22]}});
     wire        fits_q = (difference_q[22:13] == {10{difference_q[22]}});
     wire [13:0] cancelled_i = fits_i ? difference_i[13:0] : {difference_i[22], {13{!difference_i[22]}}};

@@ -7,9 +7,8 @@ module control_registers #(
     input  wire        clk,
     input  wire        reset_n,
     input  wire [9:0]  address,           // byte address 11:2
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [19:0] write_data,        // bits 15:12 are reserved
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [11:0] write_data,
+    input  wire [19:16] write_data_high,  // bits 15:12 are reserved
     input  wire [2:0]  write_strobe,
     input  wire        write_commit,
     input  wire        read_request,
@@ -94,7 +93,7 @@ module control_registers #(
                 step_table <= write_data[11:8];
             end
             if (select_step & write_strobe[2]) begin
-                step_input <= write_data[19:16];
+                step_input <= write_data_high;
             end
         end
     end

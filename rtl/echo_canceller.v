@@ -91,7 +91,8 @@ module echo_canceller #(
 
     // BUS INTERFACE
     wire [9:0]  bus_address;
-    wire [19:0] bus_write_data;
+    wire [11:0] bus_write_data;
+    wire [19:16] bus_write_data_high;
     wire [2:0]  bus_write_strobe;
     wire        bus_write_commit;
     wire        bus_read_request;
@@ -123,6 +124,7 @@ module echo_canceller #(
         .s_axi_rresp(s_axi_rresp),
         .address(bus_address),
         .write_data(bus_write_data),
+        .write_data_high(bus_write_data_high),
         .write_strobe(bus_write_strobe),
         .write_commit(bus_write_commit),
         .read_request(bus_read_request),
@@ -156,6 +158,7 @@ module echo_canceller #(
         .reset_n(reset_n),
         .address(bus_address),
         .write_data(bus_write_data),
+        .write_data_high(bus_write_data_high),
         .write_strobe(bus_write_strobe),
         .write_commit(bus_write_commit),
         .read_request(bus_read_request),
@@ -535,8 +538,8 @@ module echo_canceller #(
     );
 
     // OUTPUT FIR AND SUBTRACTOR
-    wire [34:0] estimate_i;
-    wire [34:0] estimate_q;
+    wire [34:12] estimate_i;
+    wire [34:12] estimate_q;
     wire        error_valid;
     wire [31:0] v_history;
     wire [15:0] delta_i;

@@ -16,8 +16,8 @@ module output_fir #(
     input  wire [13:0] error_i,
     input  wire [13:0] error_q,
     input  wire        error_valid,
-    output wire [34:0] estimate_i,
-    output wire [34:0] estimate_q,
+    output wire [34:12] estimate_i,      // the subtractor rounds at bit 13
+    output wire [34:12] estimate_q,
     output reg  [15:0] delta_i,
     output reg  [15:0] delta_q,
     output reg         delta_apply,
@@ -63,12 +63,14 @@ module output_fir #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             localparam integer TAPS = (OUT_TAPS - 4 * lane < 4) ? OUT_TAPS - 4 * lane : 4;
+            localparam integer CHAIN_LOW = (lane == 0) ? 12 : 0;  // lane 0 drives the estimate
 
             output_fir_lane #(
                 .OUT_TAPS(OUT_TAPS),
                 .LANE(lane),
                 .TAPS(TAPS),
-                .SUM_BITS(SUM_BITS)
+                .SUM_BITS(SUM_BITS),
+                .CHAIN_LOW(CHAIN_LOW)
             ) u_lane (
                 .clk(clk),
                 .reset_n(reset_n),
@@ -86,8 +88,8 @@ module output_fir #(
                 .anchor_q(lane_anchor_q[lane + 1]),
                 .chain_in_i(chain_i[lane + 1]),
                 .chain_in_q(chain_q[lane + 1]),
-                .chain_out_i(chain_i[lane]),
-                .chain_out_q(chain_q[lane]),
+                .chain_out_i(chain_i[lane][34:CHAIN_LOW]),
+                .chain_out_q(chain_q[lane][34:CHAIN_LOW]),
                 .sum_in_i(sum_i[lane]),
                 .sum_in_q(sum_q[lane]),
                 .apply_in(apply[lane]),
@@ -104,8 +106,8 @@ module output_fir #(
         end
     endgenerate
 
-    assign estimate_i = chain_i[0];
-    assign estimate_q = chain_q[0];
+    assign estimate_i = chain_i[0][34:12];
+    assign estimate_q = chain_q[0][34:12];
 
     // BACKPROPAGATED ERROR
     // The west lane finishes an anchor's sum in phase 1. Bits 11:0 of the

@@ -3,7 +3,8 @@ module output_fir_lane #(
     parameter OUT_TAPS = 16,
     parameter LANE     = 0,
     parameter TAPS     = 4,
-    parameter SUM_BITS = 33
+    parameter SUM_BITS = 33,
+    parameter CHAIN_LOW = 0             // lowest bit of chain_out that is read
 ) (
     input  wire                clk,
     input  wire                reset_n,
@@ -21,8 +22,8 @@ module output_fir_lane #(
     output reg  [15:0]         anchor_q,
     input  wire [34:0]         chain_in_i,
     input  wire [34:0]         chain_in_q,
-    output wire [34:0]         chain_out_i,
-    output wire [34:0]         chain_out_q,
+    output wire [34:CHAIN_LOW] chain_out_i,
+    output wire [34:CHAIN_LOW] chain_out_q,
     input  wire [SUM_BITS-1:0] sum_in_i,
     input  wire [SUM_BITS-1:0] sum_in_q,
     input  wire                apply_in,
@@ -107,8 +108,8 @@ module output_fir_lane #(
     wire [14:0] new_weight_sum;
 
     // FORWARD TAPS
-    wire [34:0] chain_link_i [0:TAPS];
-    wire [34:0] chain_link_q [0:TAPS];
+    wire [34:0] chain_link_i [1:TAPS];
+    wire [34:0] chain_link_q [1:TAPS];
 
     assign chain_link_i[TAPS] = chain_in_i;
     assign chain_link_q[TAPS] = chain_in_q;
@@ -120,6 +121,7 @@ module output_fir_lane #(
                 // One Q product reaches +2^29 when all four operands sit at
                 // their negative limits, so a sum of n needs 31 + log2(n) bits.
                 localparam integer WIDTH = 31 + floor_log2(OUT_TAPS - 4 * LANE - tap);
+                localparam integer LOW = (tap == 0) ? CHAIN_LOW : 0;
 
                 reg signed [13:0] w_i;
                 reg signed [13:0] w_q;
@@ -160,22 +162,34 @@ module output_fir_lane #(
                 reg         [K1_BITS-1:0] k1;
                 reg         [29:0]        k2;
                 reg         [29:0]        k3;
-                reg         [WIDTH-1:0]   partial_i;
-                reg         [WIDTH-1:0]   partial_q;
+                reg         [WIDTH-1:LOW] partial_i;
+                reg         [WIDTH-1:LOW] partial_q;
                 wire        [WIDTH-1:0]   term_k1 = {{(WIDTH - K1_BITS){k1[K1_BITS-1]}}, k1};
                 wire        [WIDTH-1:0]   term_k2 = {{(WIDTH - 30){k2[29]}}, k2};
                 wire        [WIDTH-1:0]   term_k3 = {{(WIDTH - 30){k3[29]}}, k3};
+
+                // Only bits from LOW up are stored. The bits below still carry
+                // into them.
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire        [WIDTH-1:0]   next_partial_i = chain_link_i[tap + 1][WIDTH-1:0] + term_k2 - term_k3;
+                wire        [WIDTH-1:0]   next_partial_q = chain_link_q[tap + 1][WIDTH-1:0] + term_k1 - term_k2 - term_k3;
+                /* verilator lint_on UNUSEDSIGNAL */
 
                 always @(posedge clk) begin
                     k1 <= full_k1;
                     k2 <= full_k2;
                     k3 <= full_k3;
-                    partial_i <= chain_link_i[tap + 1][WIDTH-1:0] + term_k2 - term_k3;
-                    partial_q <= chain_link_q[tap + 1][WIDTH-1:0] + term_k1 - term_k2 - term_k3;
+                    partial_i <= next_partial_i[WIDTH-1:LOW];
+                    partial_q <= next_partial_q[WIDTH-1:LOW];
                 end
 
-                assign chain_link_i[tap] = {{(35 - WIDTH){partial_i[WIDTH-1]}}, partial_i};
-                assign chain_link_q[tap] = {{(35 - WIDTH){partial_q[WIDTH-1]}}, partial_q};
+                if (tap == 0) begin : g_out
+                    assign chain_out_i = {{(35 - WIDTH){partial_i[WIDTH-1]}}, partial_i};
+                    assign chain_out_q = {{(35 - WIDTH){partial_q[WIDTH-1]}}, partial_q};
+                end else begin : g_link
+                    assign chain_link_i[tap] = {{(35 - WIDTH){partial_i[WIDTH-1]}}, partial_i};
+                    assign chain_link_q[tap] = {{(35 - WIDTH){partial_q[WIDTH-1]}}, partial_q};
+                end
             end else begin : g_absent
                 assign weight_i[tap] = 14'd0;
                 assign weight_q[tap] = 14'd0;
@@ -183,9 +197,6 @@ module output_fir_lane #(
             end
         end
     endgenerate
-
-    assign chain_out_i = chain_link_i[0];
-    assign chain_out_q = chain_link_q[0];
 
     // UPDATE PRODUCT
     // ee conj(a) from k1 = (eI - eQ)(aI + aQ), k2 = eI aI and k3 = eQ aQ,
