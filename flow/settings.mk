@@ -6,8 +6,9 @@ export BUILD_DIR ?= build/$(DESIGN)
 export THREADS ?= 8
 export DESIGN_FILE ?= design.json
 export UNIT_PREFIX ?=
-# The release whose final layout the sign-off's frozen table starts from.
-export FROZEN_RELEASE ?= 1.4
+# The sign-off's frozen table starts from the block's final layout in
+# release 2.0, which release 3.0 kept byte for byte.
+export FROZEN_RELEASE ?= 2.0
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # PLATFORM

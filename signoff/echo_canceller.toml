@@ -5,12 +5,12 @@ synth = "$build/synth/synth.v"
 def = "$build/final/final.def"
 gds = "$build/final/final.gds"
 
-# The chip's abstract of the block stays as released: release 1.4's ports,
+# The chip's abstract of the block stays as released: release 2.0's ports,
 # pin shapes and order, and outline, which every release since 1.1 kept.
 [frozen]
-start = "build/releases/1.4/build/echo_canceller/final/final.def"
+start = "build/releases/2.0/build/echo_canceller/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 160 MHz speed grade, a new base-layer layout of the released function under the chip's LEF and pin plan"
+reason = "a new base-layer layout of the 160 MHz block's released function under the chip's LEF and pin plan"
 
 # The layout is built from the RTL through every stage, with no change on
 # a release's spares, and the faults' commands build it so.
