@@ -383,6 +383,31 @@ check-spares: $(FINAL_DB)
 	    --tie-wire $(TIE_WIRE) $(if $(SPARES_USED),--used $(SPARES_USED)) --tie-wire-report $(BUILD_DIR)/final/tie_wires.rpt \
 	    2>&1 | tee $(LOG_DIR)/check_spares.log
 
+# Each unit's worst setup slack in the synthesis netlist at the slow corner,
+# with ideal clocks and wires, under the functional constraints.
+SYNTH_SLACK_SDC ?= $(FUNC_SDC)
+SYNTH_SLACK_UNITS = u_core_reset u_bus_reset u_memory_init u_axi_slave u_control_registers u_adaptation_control \
+    u_bulk_delay_logic u_input_fir u_magnitude u_gain_table u_gain_interpolator u_gain_multiplier u_output_fir \
+    u_canceller_output u_xd_history u_u_history u_magnitude_history u_v_history u_gain_update u_input_fir_update
+.PHONY: synth-slack
+synth-slack: $(SYNTH_NETLIST)
+	@mkdir -p $(LOG_DIR)
+	cd constraints && SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) SYNTH_SLACK_SDC=$(abspath $(SYNTH_SLACK_SDC)) \
+	    SYNTH_SLACK_REPORT=$(abspath $(SYNTH_DIR))/units_ideal.rpt SYNTH_SLACK_UNITS="$(SYNTH_SLACK_UNITS)" \
+	    sta -no_init -no_splash -exit $(abspath scripts/synth_slack.tcl) 2>&1 | tee $(abspath $(LOG_DIR))/synth_slack.log | grep '^synth_slack: '
+	@cat $(SYNTH_DIR)/units_ideal.rpt
+	@grep -q '^synth_slack: PASS' $(LOG_DIR)/synth_slack.log
+
+# Every register must reach an output port other than the scan outputs,
+# through any cells but the scan inputs, unless the list gives it with its
+# reason.
+.PHONY: check-unread
+check-unread: $(FINAL_DB)
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/check_unread.py $(BUILD_DIR)/final/final.v --allowed signoff/unread_registers.txt \
+	    --liberty $(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES) --test-ports 'scan_out*' \
+	    2>&1 | tee $(LOG_DIR)/check_unread.log
+
 scan-shift: $(if $(ECO_CHANGE)$(METAL_CHANGE),$(FINAL_DB),$(CLONE_DB))
 	SCAN_DEF=$(FINAL_DEF) SCAN_LOG=$(BUILD_DIR)/clone/scan_chains.rpt SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift tools/scan_shift.sh
 
@@ -502,12 +527,12 @@ bench:
 	    2>&1 | tee build/signoff/$(DESIGN).bench.log
 	@grep -q '^SIGNOFF PARTIAL' build/signoff/$(DESIGN).bench.log
 
-CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages sram-clocks survivors $(if $(METAL_CHANGE),mask-list)
+CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages sram-clocks survivors $(if $(METAL_CHANGE),mask-list)
 # The derivative runs in a make of its own, from a clean environment, since
 # every setting of this level is exported.
 LEVEL_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
 LONG_DESIGN = echo_canceller_long
-CI_LONG_STEPS = bench reset-x access-check early check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence gds
+CI_LONG_STEPS = bench reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread scan-shift equivalence gds
 ci: final
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 	$(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(LONG_DESIGN) final
@@ -516,20 +541,48 @@ ci: final
 
 # EARLIER RELEASES
 # Each release is rebuilt from its own commit with that commit's flow, in a
-# folder of its own and with only the kit's settings passed on. Release 1.4
-# is release 1.3 rebuilt from its commit with the metal-only change wired on
-# its spares. Its final DEF is the start of the sign-off's frozen check,
-# which keeps the block's outline and pins as released.
+# folder of its own and with only the kit's settings passed on, and its final
+# DEF must hash as released. Release 1.4 is release 1.3 rebuilt from its
+# commit with the metal-only change wired on its spares. Release 3.0 holds
+# both levels. The last release of each level starts that level's frozen
+# check in the sign-off, which keeps its outline and pins as released.
+RELEASE_COMMIT_1.0 = f4fb9d8
 RELEASE_COMMIT_1.1 = 8f63921
 RELEASE_COMMIT_1.2 = b7fc26f
 RELEASE_COMMIT_1.3 = b7e8361
 RELEASE_COMMIT_1.4 = a80e4f0
-RELEASES = 1.1 1.2 1.3 1.4
+RELEASE_COMMIT_2.0 = 5b7d434
+RELEASE_COMMIT_3.0 = 7718738
+RELEASES = 1.0 1.1 1.2 1.3 1.4 2.0 3.0
+RELEASE_LEVELS_3.0 = echo_canceller echo_canceller_long
+release_levels = $(or $(RELEASE_LEVELS_$(1)),echo_canceller)
+
+# Final DEF SHA-256 by release and level. Release 1.0's record gives no hash,
+# so its value is the rebuild's, whose die area and synthesized cell count
+# are the record's figures.
+RELEASE_DEF_1.0.echo_canceller = f32ffa4f438cf7a77005b32e22f145f3cbd55422434a3b60b0f6b574a96c4bf5
+RELEASE_DEF_1.1.echo_canceller = 82815602521717741beb597110c0163dd8b55759e97e7495887c1ec66dbba517
+RELEASE_DEF_1.2.echo_canceller = 91e4819f59dd94c986541047a5b54b2b5c9d87aa1d52df067ad0ee1477a5e1f3
+RELEASE_DEF_1.3.echo_canceller = e57c0f5a2a42f68ddda7de32eb16c834e4735c31f2127be483a6dce4e2e9758b
+RELEASE_DEF_1.4.echo_canceller = f98e09010e7206ff6c10abbee03f8e5bf60be20774e97368c34fd2793f7bd034
+RELEASE_DEF_2.0.echo_canceller = ac8ca39ba6ef914844b39c505250887fcfd31973ae0d4ef60a37d29c59a354df
+RELEASE_DEF_3.0.echo_canceller = ac8ca39ba6ef914844b39c505250887fcfd31973ae0d4ef60a37d29c59a354df
+RELEASE_DEF_3.0.echo_canceller_long = 655ecda1a9a323ccf1c9e22fc62bc236a08de9da60b6f35a7ffab0ff5de45fbd
+
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
 FROZEN_START = $(if $(FROZEN_RELEASE),$(RELEASE_DIR)/$(FROZEN_RELEASE)/build/$(DESIGN)/final/final.def)
 .PHONY: $(addprefix release-,$(RELEASES))
 $(addprefix release-,$(RELEASES)): release-%: $(RELEASE_DIR)/%/Makefile
-	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$* gds
+	for level in $(call release_levels,$*); do \
+	    $(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$* DESIGN=$$level gds || exit 1; \
+	done
+	@cd $(RELEASE_DIR)/$* && for entry in $(foreach level,$(call release_levels,$*),$(level):$(RELEASE_DEF_$*.$(level))); do \
+	    level=$${entry%%:*}; expected=$${entry#*:}; \
+	    actual=$$(sha256sum < build/$$level/final/final.def | cut -d ' ' -f 1); \
+	    echo "release $* $$level: final DEF $$actual"; \
+	    test "$$actual" = "$$expected" || { echo "release-$*: $$level's final DEF is not the release's ($${expected:-none recorded})"; exit 1; }; \
+	done
+
 $(RELEASE_DIR)/%/Makefile:
 	rm -rf $(RELEASE_DIR)/$* && mkdir -p $(RELEASE_DIR)/$*
 	git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASE_DIR)/$*
@@ -539,10 +592,12 @@ $(RELEASE_DIR)/1.4/Makefile:
 	rm -rf $(RELEASE_DIR)/1.4 && mkdir -p $(RELEASE_DIR)/1.4/build/releases/1.3
 	git archive $(RELEASE_COMMIT_1.4) | tar -x -C $(RELEASE_DIR)/1.4
 	git archive $(RELEASE_COMMIT_1.3) | tar -x -C $(RELEASE_DIR)/1.4/build/releases/1.3
+
+# The frozen check's start is this level's layout in the release's folder.
 ifneq ($(FROZEN_RELEASE),)
 $(FROZEN_START): $(RELEASE_DIR)/$(FROZEN_RELEASE)/Makefile
 	@mkdir -p $(LOG_DIR)
-	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(FROZEN_RELEASE) final 2>&1 | tee $(LOG_DIR)/release_$(FROZEN_RELEASE).log
+	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(FROZEN_RELEASE) DESIGN=$(DESIGN) final 2>&1 | tee $(LOG_DIR)/release_$(FROZEN_RELEASE).log
 	@test -s $@
 endif
 
@@ -553,7 +608,7 @@ endif
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 # The views come first, since faults of the sign-off configuration damage them.
-OWN_CHECKS ?= check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages sram-clocks model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
+OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages sram-clocks model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
 signoff: $(FINAL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START)) $(if $(METAL_CHANGE),$(SYNTH_NETLIST))
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \

@@ -24,8 +24,8 @@ export LANE_BANDS ?= 1
 export SLACK_STAGE ?= cts
 
 # SIGN-OFF
-# A new block, with no released layout to hold. The model, the strict
-# antenna case and the surviving mutants' lockstep runs do not depend on
-# the level and run with the base block.
-export FROZEN_RELEASE ?=
-export OWN_CHECKS ?= check-floorplan check-route check-clones check-spares eco-test scan-shift reset-x access-check equivalence topmetal2 check-views stages sram-clocks cases-check
+# The frozen table starts from the derivative's layout in release 3.0. The
+# model, the strict antenna case and the surviving mutants' lockstep runs do
+# not depend on the level and run with the base block.
+export FROZEN_RELEASE ?= 3.0
+export OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread eco-test scan-shift reset-x access-check equivalence topmetal2 check-views stages sram-clocks cases-check

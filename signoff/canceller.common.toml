@@ -36,8 +36,8 @@ reason = "bits 1:0 of an address are ignored (interface, Registers)"
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
-reason = "no writable register has a bit in 20 to 31 (CONTROL, DELAY, STEP), so those data bits and the strobe of byte 3 change nothing; bits 12 to 15 are reserved too, but the bus interface, built as a unit of its own, registers them"
+names = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no writable register has a bit in 12 to 15 or 20 to 31 (CONTROL, DELAY, STEP), so those data bits and the strobe of byte 3 change nothing"
 
 [[allow]]
 what = "constant_output"

@@ -1,10 +1,17 @@
-include = ["signoff/echo_canceller_long.limits.toml", "signoff/canceller.common.toml"]
+include = ["signoff/echo_canceller_long.limits.toml", "signoff/canceller.common.toml", "signoff/echo_canceller_long.faults.toml"]
 design = "design_long.json"
 
 [files]
 synth = "$build/synth/synth.v"
 def = "$build/final/final.def"
 gds = "$build/final/final.gds"
+
+# The chip's abstract of the derivative stays as released: release 3.0's
+# ports, pin shapes and order, and outline.
+[frozen]
+start = "build/releases/3.0/build/echo_canceller_long/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new base-layer layout of the derivative's released function under the chip's LEF and pin plan"
 
 # The flow's build folder, which 'make signoff' passes on.
 [vars]
