@@ -54,9 +54,7 @@ module output_fir_lane #(
     reg signed [15:0] broadcast_q;
     reg        [13:0] lane_error_i;
     reg        [13:0] lane_error_q;
-    reg signed [14:0] lane_error_difference;
     reg               lane_error_valid;
-    reg signed [16:0] anchor_sum;
     reg        [3:0]  step;
 
     always @(posedge clk) begin
@@ -78,7 +76,6 @@ module output_fir_lane #(
         broadcast_q <= v_q;
         lane_error_i <= error_i;
         lane_error_q <= error_q;
-        lane_error_difference <= $signed(error_i) - $signed(error_q);
         step <= step_output;
     end
 
@@ -88,7 +85,6 @@ module output_fir_lane #(
         if (phase_ring[3]) begin
             anchor_i <= anchor_in_i;
             anchor_q <= anchor_in_q;
-            anchor_sum <= $signed(anchor_in_i) + $signed(anchor_in_q);
         end
     end
 
@@ -96,13 +92,10 @@ module output_fir_lane #(
     wire signed [16:0] broadcast_sum = broadcast_i + broadcast_q;
     wire signed [13:0] ee_i = lane_error_valid ? lane_error_i : 14'd0;
     wire signed [13:0] ee_q = lane_error_valid ? lane_error_q : 14'd0;
+    wire signed [14:0] ee_difference = ee_i - ee_q;
     wire signed [15:0] anchor_signed_i = anchor_i;
     wire signed [15:0] anchor_signed_q = anchor_q;
-
-    // The sums of the update's three-product form are made as their
-    // operands are copied into the lane, where the stage has time to spare,
-    // so that each product starts from a register.
-    wire signed [14:0] ee_difference = lane_error_valid ? lane_error_difference : 15'd0;
+    wire signed [16:0] anchor_sum = anchor_signed_i + anchor_signed_q;
     wire               active = !frozen;
 
     // COEFFICIENTS
