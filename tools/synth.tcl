@@ -52,7 +52,11 @@ read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 # from that run's choices, so that the unchanged logic comes out the same.
 set like {}
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} { set like [list -like $::env(SYNTH_LIKE)] }
-synthesize -stages $out_dir/stages -content_names {*}$like
+# The layout loses about a tenth of the period to the clock tree and its
+# wires, so synthesis aims at 90% of it and builds at high effort. The
+# layout's repair then keeps this logic and only sizes and buffers it.
+set_layout_estimate -figures {aim 0.9}
+synthesize -effort high -stages $out_dir/stages -content_names {*}$like
 report_choices > $out_dir/choices.txt
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
