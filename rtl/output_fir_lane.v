@@ -92,10 +92,38 @@ module output_fir_lane #(
     wire signed [16:0] broadcast_sum = broadcast_i + broadcast_q;
     wire signed [13:0] ee_i = lane_error_valid ? lane_error_i : 14'd0;
     wire signed [13:0] ee_q = lane_error_valid ? lane_error_q : 14'd0;
-    wire signed [14:0] ee_difference = ee_i - ee_q;
     wire signed [15:0] anchor_signed_i = anchor_i;
     wire signed [15:0] anchor_signed_q = anchor_q;
-    wire signed [16:0] anchor_sum = anchor_signed_i + anchor_signed_q;
+    wire signed [14:0] ee_difference;
+    wire signed [16:0] anchor_sum;
+
+    // UPDATE PRE-SUMS
+    // Past 8 taps the lanes reach far enough east that the update's
+    // products, with these sums ahead of them, miss the period on placement.
+    // There the sums are formed as the residual and the anchors are copied
+    // into the lane, at the cost of 32 registers a lane.
+    generate
+        if (OUT_TAPS > 8) begin : g_early_sums
+            reg signed [14:0] lane_error_difference;
+            reg signed [16:0] anchor_held_sum;
+
+            always @(posedge clk) begin
+                lane_error_difference <= $signed(error_i) - $signed(error_q);
+            end
+
+            always @(posedge clk) begin
+                if (phase_ring[3]) begin
+                    anchor_held_sum <= $signed(anchor_in_i) + $signed(anchor_in_q);
+                end
+            end
+
+            assign ee_difference = lane_error_valid ? lane_error_difference : 15'd0;
+            assign anchor_sum = anchor_held_sum;
+        end else begin : g_late_sums
+            assign ee_difference = ee_i - ee_q;
+            assign anchor_sum = anchor_signed_i + anchor_signed_q;
+        end
+    endgenerate
     wire               active = !frozen;
 
     // COEFFICIENTS
