@@ -144,40 +144,85 @@ if {!$setup_miss && !$hold_miss && !$limit_miss} {
     exit
 }
 
-# PLACEMENT AND CONNECTIONS BEFORE
-set cells {}
-foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# PLACEMENT BEFORE
+proc placement {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
 }
-set pins_before [net_pins]
+set cells [placement]
+set rerouted {}
+set markers 0
+set antennas 0
 
-# REPAIR
-global_route -start_incremental
-if {$limit_miss} { repair_design }
-if {$setup_miss} { repair_timing -setup -setup_margin $setup_margin }
-# Hold buffers can take back the setup slack of a tight path, so setup is
-# guarded during the hold repair and repaired once more after it.
-if {$hold_miss} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-    repair_timing -setup -setup_margin $setup_margin
-}
+# A second round repairs what the first missed once its new wires are
+# extracted: hold buffers into an SRAM's data pins read up to 0.03 ns less
+# than the repair estimated.
+for {set round 1} {$round <= 2} {incr round} {
+    set round_cells [placement]
+    set pins_before [net_pins]
 
-# LEGALIZE
-# Cells that kept their size and place are locked, so that only new and
-# resized cells move. The repairs themselves may shift a neighbour to make
-# room, which the table counts as moved.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    # REPAIR
+    global_route -start_incremental
+    if {$limit_miss} { repair_design }
+    if {$setup_miss} { repair_timing -setup -setup_margin $setup_margin }
+    # Hold buffers can take back the setup slack of a tight path, so setup is
+    # guarded during the hold repair and repaired once more after it.
+    if {$hold_miss} {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $setup_margin
+    }
+
+    # LEGALIZE
+    # Cells that kept their size and place in this round are locked, so that
+    # only new and resized cells move. The repairs themselves may shift a
+    # neighbour to make room, which the table counts as moved.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $round_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $round_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+    global_connect
+
+    # REROUTE
+    dict for {name pins} [net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {$name ni $rerouted} { lappend rerouted $name }
+    }
+    global_route -end_incremental
+    file delete $reports/drc.rpt
+    detailed_route \
+        -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+        -output_drc $reports/drc.rpt \
+        -verbose 1
+    set report [open $reports/drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    set antennas [check_antennas -report_file $reports/antenna.rpt]
+
+    # TIMING AFTER
+    read_parasitics
+    set after [timing_figures]
+    set setup_miss [expr {min([dict get $after "setup slack slow (ns)"], [dict get $after "setup slack fast (ns)"]) < $setup_margin}]
+    set hold_miss [expr {min([dict get $after "hold slack slow (ns)"], [dict get $after "hold slack fast (ns)"]) < $hold_margin}]
+    set limit_miss [expr {[dict get $after "slew limit misses"] + [dict get $after "capacitance limit misses"] + [dict get $after "fanout limit misses"] > 0}]
+    puts "ECO round $round: setup miss $setup_miss, hold miss $hold_miss, limit miss $limit_miss"
+    if {!$setup_miss && !$hold_miss && !$limit_miss} break
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-global_connect
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay min -group_path_count 20 -format end > $reports/hold_endpoints_after.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/setup_endpoints_after.rpt
 
 # CHANGES
 set added {}
@@ -198,33 +243,6 @@ foreach inst [$block getInsts] {
     }
 }
 set removed [expr {[dict size $cells] + [llength $added] - [llength [$block getInsts]]}]
-
-# REROUTE
-set rerouted {}
-dict for {name pins} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    lappend rerouted $name
-}
-global_route -end_incremental
-file delete $reports/drc.rpt
-detailed_route \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-    -output_drc $reports/drc.rpt \
-    -verbose 1
-set report [open $reports/drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $report]]
-close $report
-set antennas [check_antennas -report_file $reports/antenna.rpt]
-
-# TIMING AFTER
-read_parasitics
-set after [timing_figures]
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay min -group_path_count 20 -format end > $reports/hold_endpoints_after.rpt
-report_checks -path_delay max -group_path_count 20 -format end > $reports/setup_endpoints_after.rpt
 
 # RESULTS
 write_stage eco
