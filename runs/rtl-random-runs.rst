@@ -82,6 +82,17 @@ row    layout                                                       seed     ran
 37     35, the loads of the gain update's 11 copies moved, as row   default  0 differences
        33 (35 loads)
 38     as row 37                                                    2        0 differences
+39     release 3.1 (final DEF ``8cfe0226...``), as built            default  43 differences: ``gain_i`` first, cycle 0
+40     as row 39                                                    2        39 differences: ``gain_i`` first, cycle 0
+41     39, the loads of the gain update's 11 copies moved, as row   default  0 differences
+       33 (56 loads)
+42     as row 41                                                    2        0 differences
+43     release 3.1 derivative (final DEF ``056a8f40...``), as       default  47 differences: ``gain_i`` first, cycle 0
+       built
+44     as row 43                                                    2        27 differences: ``gain_i`` first, cycle 0
+45     43, the loads of the gain update's 11 copies moved, as row   default  0 differences
+       37 (70 loads)
+46     as row 45                                                    2        0 differences
 =====  ===========================================================  =======  ================================================
 
 Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
@@ -139,6 +150,34 @@ The gain update's registers have the same 11 copies as on release 2.0, with
 35 loads. Under the default draw the comparison leaves 3,113 of its 27,019
 compare points to the random runs.
 
+Rows 39 to 46 are of the release 3.1 layouts of both levels (final DEFs
+``8cfe0226...`` and ``056a8f40...``). Their RTL has the same function with
+28 unread registers removed, synthesis aims at 90% of the period, and the
+router's repair keeps the synthesis logic. Rows 39, 40, 43 and 44 are the
+comparison alone on copies of each level's final DEF and synthesis netlist,
+and rows 41, 42, 45 and 46 were made with the commands of rows 33 and 37,
+with ``BUILD_DIR=build/echo_canceller_long`` for the derivative. Written
+back with no load moved, each level's routed database gives its final DEF
+byte for byte, so the scratch layouts differ from the release layouts in the
+moved loads alone. Row 39 repeats the base block's clean sign-off: 43
+differences, 3,615 of 5,469 registers' next states proved and 1,855 of
+18,625 compare points on the random runs.
+
+The clone tables hold 449 copies of 333 registers on the base block and 654
+copies of 431 registers on the derivative. The gain update's registers have
+the same 11 copies on both levels as on release 2.0, with 56 loads on the
+base block and 70 on the derivative (35 on release 3.0). Each copy's data pin
+reads its source's data net, and its clock pin a leaf of the same gated
+clock. Both levels fail as built under both draws, every list beginning
+with ``gain_i`` of the input FIR update in cycle 0, and both pass under
+both draws with the 11 copies' loads on their sources. The derivative's
+27 differences under ``--seed 2`` (row 44) follow its pass on release 3.0
+under that draw (row 36), so that pass was the draw, as release 1.0's under
+the default one was. As built under the default draw the derivative proves
+5,277 of 8,372 registers' next states and leaves 3,095 of 27,334 compare
+points to the random runs. With the loads moved the comparison counts 13
+registers fewer on each level (5,456 and 8,359).
+
 The four failing runs of row 13 kept these copies:
 
 * ``flight[1..3]`` copies and ``pair_weight_even[0]``'s: ``gain_i``, cycle 0;
@@ -194,6 +233,9 @@ Not run
 -------
 
 * Seeds beyond 3, and any seed on the earlier layouts of the power work.
+* On release 3.1, draws other than the default and ``--seed 2``, and runs
+  that keep some of the 11 copies (as rows 11 to 13) to see which of them
+  each level's differences follow.
 * A timed layout without these copies: the requirements have every datapath
   register of over 32 sinks cloned, and these have 34 to 89.
 * Why the random runs start these copies apart from their sources was not
