@@ -687,3 +687,72 @@ readback range, chain width and the cross-strip paths were found to hold.
        (specification, Step sizes at 16 taps).
      - Model runs of 200,000 cycles with three seeds (specification, Step
        sizes at 16 taps). No bench case holds it.
+   * - 63
+     - Release 3.1 aims synthesis at the layout and counts on the layout's
+       repair to keep the synthesis logic, but every repair call ran with
+       the router's defaults, which swap pins, rebuild cones and copy gates.
+       Equivalence would then not rest on the synthesis netlist's structure.
+     - high
+     - The router's settings keep the synthesis logic in every stage (tools,
+       router settings), and those settings now count among every stage's
+       inputs, so a change there rebuilds the layout.
+     - ``scripts/cell_census.py --repair``: no cone is rebuilt. The 4 and 3
+       cells that it counts as rebuilt logic are repeaters sized to delay
+       cells (``sg13g2_dlygate4sd1_1``). ``make equivalence`` on both
+       levels.
+   * - 64
+     - The base block's shortest stage with logic, the bulk delay SRAM's
+       address, used 3.158 ns against the half period of 3.125 ns. A faster
+       synthesis could take it below.
+     - high
+     - Measured before adopting the aim: on the release 3.1 layout the
+       stage takes 4.069 ns.
+     - Per-stage report (``make stages``) on both levels.
+   * - 65
+     - The derivative's power had 6.8 mW of room against its budget, and the
+       new registers of the update's pre-sums add flops and clock load.
+     - medium
+     - The pre-sums move only past 8 taps, where they shortened repair by
+       more than their registers cost. The derivative draws 220.2 mW.
+     - Sign-off ``power`` and ``goals`` on both levels.
+   * - 66
+     - The case for aiming synthesis at 90% of the period counted losses
+       that the constraints (uncertainty and derates) and synthesis's own
+       estimate (clock latency and skew) already hold.
+     - medium
+     - The aim is set by measurement on placed layouts rather than by that
+       sum: at 90% against 100% the base block's clone stage gained 0.16 ns
+       and repair fell by 1,900 cells (run record: release 3.1, attempts).
+     - The attempts table of the run record.
+   * - 67
+     - New layouts change what the chip sees beyond the ports: scan chain
+       lengths, the clock trees' insertion delay and the timing views.
+     - medium
+     - The integration notes give both blocks' new chain lengths, insertion
+       delays and views (Release 3.1).
+     - ``make scan-shift`` at each build's chain lengths, ``make
+       check-views``, sign-off ``frozen`` (outline, pins and pin order).
+   * - 68
+     - Settings of synthesis and repair that live outside the stage inputs
+       would not rebuild a stage, and the ECO stage builds a change like the
+       released run.
+     - medium
+     - The aim and effort are in the synthesis script, whose content is a
+       stage input. No experiment's switch was kept in the flow.
+     - ``make eco-test`` on both levels.
+   * - 69
+     - A subtractor on the residual before each lane's copy register adds
+       logic to a stage that also drives the output ports.
+     - low
+     - Only the derivative has it. Its sign-off slack holds it.
+     - Sign-off ``slack`` of the derivative, per-stage report.
+   * - 70
+     - Bit-exactness of the RTL changes rests on inspection and the bench.
+     - low
+     - The bench runs with coverage and mutants on the release commit.
+     - Sign-off ``bench``, ``coverage`` and ``mutants`` on both levels.
+   * - 71
+     - Documents still said that unit synthesis keeps 28 unread registers.
+     - low
+     - The tools' notes and the specification were rewritten.
+     - Reading.

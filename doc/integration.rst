@@ -25,6 +25,9 @@ Release 3.0 adds a second block, ``echo_canceller_long``, with a 16-tap
 output FIR on a larger outline, and keeps ``echo_canceller`` as release 2.0
 (section The long-span derivative).
 
+Release 3.1 lays both blocks out again with the same function, register map,
+latencies, outlines, pins and pin order (section Release 3.1).
+
 Clocks
 ------
 
@@ -667,3 +670,56 @@ metal-only  ``ports``, ``pins``, ``pin_order``,             flops that join the 
 
 The check records the cells added, removed, resized and moved and the nets
 rerouted, which the change's run record quotes.
+
+Release 3.1
+-----------
+
+Both blocks were synthesized and laid out again (run record: release 3.1).
+The function is bit-exact, so software and the chip's test patterns for the
+function stay as they are. Ports, LEF pin shapes, pin order, outlines, the
+power straps and the SRAMs are those of the last release of each block
+(release 2.0 and release 3.0). What the chip sees anew:
+
+* The scan chains have new lengths, since the RTL stores 28 fewer bits, the
+  derivative's lanes 32 more each, and the layout copies a different set of
+  registers (run record: release 3.1, census). Chain n still runs from
+  ``scan_in[n]`` to ``scan_out[n]`` on the same clocks.
+
+  =========  ==================  ===================  ===================
+  chain      clock               ``echo_canceller``   ``echo_canceller_long``
+  =========  ==================  ===================  ===================
+  0          ``clk``             761                  1,161
+  1 to 5     ``clk``             762                  1,161
+  6          ``clk``             762                  1,162
+  7          ``s_axi_aclk``      78                   80
+  total                          5,411                8,208
+  =========  ==================  ===================  ===================
+
+* The clock trees' insertion delays, which the handed-off SDCs state:
+
+  ========================  =====================  =====================
+  clock, block              ``-max`` slow (ns)     ``-min`` fast (ns)
+  ========================  =====================  =====================
+  ``core_clk``, base        1.9458 (was 1.9616)    0.6991 (was 0.6968)
+  ``axi_clk``, base         1.9900 (was 1.9431)    0.7273 (was 0.7106)
+  ``core_clk``, derivative  2.0041 (was 2.3126)    0.7129 (was 0.8274)
+  ``axi_clk``, derivative   2.0286 (was 2.3534)    0.7162 (was 0.8277)
+  ========================  =====================  =====================
+
+* The Liberty views. The port budgets are unchanged (section Port
+  timing), and every port meets them at sign-off, but the layout now gives
+  slack beyond its target back to area and power, so the AXI4-Lite ports
+  use more of their budget than before. At the slow corner the largest
+  setup requirement of ``s_axi_araddr`` and ``s_axi_awaddr`` grew from about
+  0.1 ns to 2.5 ns on both blocks, and the latest clock-to-output of the
+  base block's ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_rdata``
+  from 4.2, 4.5 and 4.9 ns to 5.6 ns, against the 5.8 ns that a 6.7 ns
+  outside delay leaves in the 12.5 ns period. The core-clock ports moved
+  by less than 0.5 ns, mostly earlier.
+* The LEF's antenna figures on the pins. The largest partial area ratio of
+  a pin fell from 218.8 to 195.7 on the base block and from 458.2 to 330.3
+  on the derivative, and the gate areas are unchanged.
+* Power at the typical corner, in the functional mode on the testbench's
+  sustained workload: 149.2 mW on the base block (150.2 mW at release 2.0)
+  and 220.2 mW on the derivative (223.2 mW at release 3.0). The budgets of
+  160 and 230 mW stand.

@@ -769,8 +769,9 @@ longer cables. It is ``echo_canceller`` at ``OUT_TAPS = 16`` (four lanes),
 instantiated as ``u_core`` in ``rtl/echo_canceller_long.v``, at the 160 MHz
 grade of release 2.0. It has the same seven SRAMs, ports, pin edges and pin
 order, clocks, modes, register map and test modes. Only ID and the coefficient
-readback follow the tap count (interface, Registers). ``echo_canceller`` stays
-release 2.0 at 8 taps.
+readback follow the tap count (interface, Registers). ``echo_canceller`` stayed
+release 2.0 at 8 taps until release 3.1 laid both blocks out again (section
+`Recovery: release 3.1`_).
 
 Both levels are built from one RTL and one flow, and the derivative's own
 files set only what differs:
@@ -1075,3 +1076,74 @@ record: release 3.0), so a block of the planned 300,000 cells would lie far
 past that size, and the size check would not warn of it. Growth of more than
 about 4,000 cells takes the block past it. A fifth lane (``T`` of 17 to 20) alone would
 add about 26,000.
+
+Recovery: release 3.1
+---------------------
+
+Release 3.1 lays both blocks out again from one commit. Nothing at the ports
+changes: the function is bit-exact against the released testbench and both
+case sets, and latencies, register map, ID (revision 3), update schedule,
+SRAMs, clocks, modes, scan and test modes, and each block's outline, pins
+and pin order are those of its last release (release 2.0 for
+``echo_canceller``, release 3.0 for the derivative, held by the sign-off's
+``frozen`` check).
+
+Release 3.0's census showed two causes of area. Timing repair made 17% of
+the base block's function (18,565 cells, 8,504 of them logic that repair
+rebuilt), and unit-by-unit synthesis kept 28 registers that nothing reads.
+
+Registers that nothing reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bus interface stores write data bits 11:0 and 19:16 only. Bits 15:12
+  belong to no writable field (interface, Registers).
+* Lane 0's tap 0 stores its partial sums from bit 12 up. Its adder still
+  forms the full sum, so the carry into bit 12 is kept, and the subtractor's
+  rounding reads bits 34:12 of the estimate (section Output FIR and
+  subtractor).
+
+``make check-unread`` lists every register of the final netlist whose output
+reaches no output port other than the scan outputs, through any cells but
+the scan inputs, and fails on one that ``signoff/unread_registers.txt`` does
+not give with its reason. The list holds the spare flops.
+
+Synthesis aimed at the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis times the netlist in two ways. On ideal wires at the slow corner,
+with the locked uncertainty and derates, release 3.0's netlists already met
+the period (+0.184 ns on the base block, +0.205 ns on the derivative, both
+at an SRAM read, ``make synth-slack``). Its own report estimates every
+wire from the die's area and adds no buffer, and there the worst slack read
+-1.67 ns (magnitude) and -1.78 ns (interpolation). The layout's repair then
+rebuilt the multiply-add cones, most of them in the output FIR.
+
+* Synthesis aims at 90% of the period and builds at its high effort. On
+  the base block's placed layouts an aim of 90% against 100% took the clone
+  stage's slack from +0.10 to +0.26 ns and repair from 9,834 to 7,936 cells.
+  The tenth of the period is about what the routed layout spends on the
+  clock tree's skew (0.32 ns) and the tree stage's setup margin (0.15 ns).
+* Timing repair keeps the synthesis logic. It sizes and buffers, but
+  rebuilds no cone, and slack beyond its target goes back to area and power.
+* Past 8 taps the update's pre-sums (``eI - eQ`` and ``aI + aQ``) are formed
+  as the residual and the anchors are copied into each lane, which has time
+  to spare in that stage, at 32 registers a lane. On the base block the same
+  move cost 1.2 mW for no needed slack, so there the sums stay ahead of the
+  products.
+
+Targets
+~~~~~~~
+
+=====================================  ==========================  ==========================
+target, each block                     ``echo_canceller``          ``echo_canceller_long``
+=====================================  ==========================  ==========================
+synthesis slack, ideal wires, slow     at least 0                  at least 0
+timing repair                          at most 12,376 cells        at most 16,646 cells
+                                       (two thirds of 18,565)      (two thirds of 24,969)
+function cells                         under 104,922               under 160,824
+power, typical corner                  at most 150.2 mW            at most 223.2 mW
+placed slack at the clone stage        at least 0                  at least 0
+every other figure                     as released                 as released
+=====================================  ==========================  ==========================
+
+The measured figures are in the run record (release 3.1).

@@ -17,7 +17,8 @@ counts the global-route edges over their tracks, not over the adjusted
 capacity. The release-3.0 rows are the derivative's layouts in the order of
 its run record: the first layout, the lane bands, the bands sized for 62%
 (the router's own reading), the working build's whole sign-off (its spares
-check and ECO test failed) and the clean release build.
+check and ECO test failed) and the clean release build. The release-3.1 rows
+are the clean builds of the base block and the derivative.
 
 =================  ================  =========  =========  =========  ==========  =======  ==========
 run                stage reached     WNS (ns)   TNS (ns)   hold (ns)  overflow    DRC      area (mm2)
@@ -46,4 +47,6 @@ release-3.0        sign-off timing   +0.259     0          +0.030     0         
 release-3.0        routed (flow)     -0.012     -0.019     +0.023     0           0        not read
 release-3.0        sign-off (FAIL)   +0.214     0          +0.085     0           0        2.04
 release-3.0        sign-off (OPEN)   +0.254     0          +0.095     0           0        2.03
+release-3.1        sign-off (OPEN)   +0.152     0          +0.089     0           0        1.30
+release-3.1        sign-off (OPEN)   +0.176     0          +0.089     0           0        1.99
 =================  ================  =========  =========  =========  ==========  =======  ==========
