@@ -10,6 +10,8 @@ export UNIT_PREFIX ?=
 # release 2.0, which release 3.0 kept byte for byte.
 export FROZEN_RELEASE ?= 2.0
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# A level's defines choose its parts of the shared RTL.
+export RTL_DEFINES ?= $(shell python3 -c 'import json; defines = json.load(open("$(DESIGN_FILE)")).get("defines") or {}; print(" ".join("%s=%s" % item for item in sorted(defines.items())))')
 
 # PLATFORM
 # The layout uses the open flow's platform LEFs, which sign-off reads too: the

@@ -304,7 +304,14 @@ module echo_canceller #(
     wire [31:0] line_xd_b_write_data;
     wire [31:0] line_xd_b_read_data;
 
+    // The compact level builds the four history lines from 64-word macros,
+    // chosen here rather than by a parameter so that the other levels keep
+    // their instance names.
+`ifdef COMPACT
+    sram_2p_64x32 u_line_xd (
+`else
     sram_2p_256x32 u_line_xd (
+`endif
         .clk(clk),
         .a_enable(line_xd_a_enable),
         .a_write(line_xd_a_write),
@@ -331,7 +338,11 @@ module echo_canceller #(
     wire [31:0] line_u_b_write_data;
     wire [31:0] line_u_b_read_data;
 
+`ifdef COMPACT
+    sram_2p_64x32 u_line_u (
+`else
     sram_2p_256x32 u_line_u (
+`endif
         .clk(clk),
         .a_enable(line_u_a_enable),
         .a_write(line_u_a_write),
@@ -358,7 +369,11 @@ module echo_canceller #(
     wire [31:0] line_magnitude_b_write_data;
     wire [31:0] line_magnitude_b_read_data;
 
+`ifdef COMPACT
+    sram_2p_64x22 u_line_magnitude (
+`else
     sram_2p_256x32 u_line_magnitude (
+`endif
         .clk(clk),
         .a_enable(line_magnitude_a_enable),
         .a_write(line_magnitude_a_write),
@@ -385,7 +400,11 @@ module echo_canceller #(
     wire [31:0] line_v_b_write_data;
     wire [31:0] line_v_b_read_data;
 
+`ifdef COMPACT
+    sram_2p_64x32 u_line_v (
+`else
     sram_2p_256x32 u_line_v (
+`endif
         .clk(clk),
         .a_enable(line_v_a_enable),
         .a_write(line_v_a_write),

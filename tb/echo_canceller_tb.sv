@@ -45,6 +45,8 @@ module echo_canceller_tb;
 
 `ifdef LONG_SPAN
     echo_canceller_long dut (
+`elsif COMPACT
+    echo_canceller_compact dut (
 `else
     echo_canceller dut (
 `endif
