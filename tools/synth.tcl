@@ -26,7 +26,9 @@ set blackboxes {}
 if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     foreach module $::env(SYNTH_BLACKBOXES) { lappend blackboxes -blackbox $module }
 }
-read_rtl -top $::env(DESIGN) {*}$blackboxes {*}$::env(RTL_FILES)
+set defines {}
+foreach define $::env(RTL_DEFINES) { lappend defines -define $define }
+read_rtl -top $::env(DESIGN) {*}$defines {*}$blackboxes {*}$::env(RTL_FILES)
 # Each unit is built on its own, and no logic crosses its ports, so a change
 # inside one unit leaves the gates of the others as they were. The estimate
 # then misses the clock by about 0.3 ns from the gain table into the
