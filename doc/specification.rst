@@ -13,10 +13,12 @@ testbench's sustained workload.
 The block is one level, ``echo_canceller``, in IHP SG13G2 with seven two-port
 256x32 SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``). Release 3.0 adds a second
 level, ``echo_canceller_long``, which is the same RTL at 16 output taps (see
-`Derivative: the long-span block`_). Ports, registers and the
-outcome of every conflict are in the interface specification. This document
-fixes the arithmetic and the cycle of every event, so that the reference model
-is bit-exact with the RTL.
+`Derivative: the long-span block`_). Release 4.0 adds a third,
+``echo_canceller_compact``, which is the base block with its regressor
+history in 64-word SRAMs (see `Derivative: the compact block`_). Ports,
+registers and the outcome of every conflict are in the interface
+specification. This document fixes the arithmetic and the cycle of every
+event, so that the reference model is bit-exact with the RTL.
 
 Notation
 --------
@@ -1147,3 +1149,187 @@ every other figure                     as released                 as released
 =====================================  ==========================  ==========================
 
 The measured figures are in the run record (release 3.1).
+
+Derivative: the compact block
+-----------------------------
+
+``echo_canceller_compact`` is the hard block of release 4.0. At its ports it
+is ``echo_canceller`` bit for bit. It is built at ``OUT_TAPS = 8`` (two
+lanes), instantiated as ``u_core`` in ``rtl/echo_canceller_compact.v``, and
+keeps the base block's function, latencies (20 and 2 cycles), register map
+and ID word, clocks (``core_clk`` 6.25 ns, ``axi_clk`` 12.5 ns), modes
+(``func`` and ``shift``), scan chains, port names, pin edges and pin order,
+and the testbench's FIGURE names. Only the memories of the regressor history
+differ, and the outline follows from them. Its design description,
+``design_compact.json``, names the wrapper as top and sets the define
+``COMPACT`` for synthesis and the testbench.
+
+Memories
+~~~~~~~~
+
+The bulk delay and the two gain banks hold 256 words and keep their macro.
+The four delay lines move to the kit's 64-word two-port macros:
+
+=================================  ===================================  ==================
+memory                             macro                                size (um)
+=================================  ===================================  ==================
+bulk delay, gain even and odd      ``RM_IHPSG13_2P_256x32_c2_bm_bist``  702.83 by 136.97
+banks
+``xd``, ``u`` and ``v`` lines      ``RM_IHPSG13_2P_64x32_c2``           702.83 by 74.87
+magnitude line (14 bits)           ``RM_IHPSG13_2P_64x22_c2``           526.03 by 74.87
+=================================  ===================================  ==================
+
+The seven SRAMs cover 0.486 mm2, against 0.674 mm2 on ``echo_canceller``.
+
+A line is written at address ``c mod N`` in cycle c and read at its fixed
+offset o behind the write (section `Delay lines and offsets`_). A word
+written in cycle w is overwritten in cycle ``w + N``, so a read at an offset
+of at most ``N - 1`` returns it intact. The two ports meet on one address
+only when o is 0 or N, which no offset is. The offsets follow the lane count:
+
+=================  ==============  ==========  ==========  ==========
+line               read offset     T = 8       T = 16      T = 20
+=================  ==============  ==========  ==========  ==========
+``xd``             ``4L + 29``     37          45          49
+``u``              ``4L + 17``     25          33          37
+magnitude          ``4L + 11``     19          27          31
+``v``              2               2           2           2
+=================  ==============  ==========  ==========  ==========
+
+The largest offset is 37 at 8 taps and 49 at 20 taps, so 64 words serve
+every tap count from 8 to 20 and leave 14 words spare at 20. The sparse
+lines write an address again 64 cycles later, in the same phase because 64
+is a multiple of 4, so their read and write phases do not move. The ``xd``
+line is still read and written in every cycle, and the other three once a
+period.
+
+The kit's Liberty gives the new macros less energy per access and no later
+read. Energies are at the typical corner, and clock-to-output is taken at
+the lightest load, for the later edge at the slow corner and the earlier
+edge at the fast corner:
+
+===================================  =========  =========  ===========  ===========  ===========
+macro                                read       write      leakage      slow clock   fast clock
+                                     (pJ)       (pJ)       (nW)         to output    to output
+                                                                        (ns)         (ns)
+===================================  =========  =========  ===========  ===========  ===========
+``RM_IHPSG13_2P_256x32_c2_bm_bist``  26.01      33.45      159          5.25         1.87
+``RM_IHPSG13_2P_64x32_c2``           20.36      26.46      40           5.21         1.86
+``RM_IHPSG13_2P_64x22_c2``           14.52      18.95      27           5.09         1.82
+===================================  =========  =========  ===========  ===========  ===========
+
+The Liberty's leakage unit is 1 nW, so leakage plays no part in the power.
+The reads end no later than the 256-word macro's at the slow corner, so the
+SRAM clock advance and the rule of at most one gate between a read and its
+register stand (sections `Timing budget`_ and `Sizes and margins`_). At the
+fast corner they end within 0.05 ns of it, which leaves hold at the read
+registers far from its limit.
+
+Addressing
+~~~~~~~~~~
+
+The delay lines keep their logic and their 8-bit cycle address, ``c mod
+256`` for the write and ``(c - o) mod 256`` for the read. The wrappers
+``rtl/sram_2p_64x32.v`` and ``rtl/sram_2p_64x22.v`` take the ports of the
+256-word wrapper and pass the low six bits of each address to the macro.
+Since 256 is a multiple of 64, those bits are ``c mod 64`` and ``(c - o) mod
+64`` exactly, also where the 8-bit address wraps. The wrappers drive only the
+pins that the macros have, which carry no bit mask and no BIST port, and tie
+``A_DLY`` and ``B_DLY`` high. The magnitude wrapper writes bits 21:0 and
+returns zero in bits 31:22.
+
+The define ``COMPACT`` chooses the 64-word wrappers in ``rtl/echo_canceller.v``
+at compile time. A parameter would need a generate block, whose scope renames
+the line instances on every level, and the released levels would then no
+longer rebuild their release 3.1 layouts byte for byte (design review,
+row 73).
+
+Memory initialization
+~~~~~~~~~~~~~~~~~~~~~
+
+``memory_init`` runs in cycles 0 to 255 as on ``echo_canceller``, because the
+bulk delay and the gain banks still hold 256 words. The lines are written
+with zero at ``c mod 64`` in every cycle of it, so each of their words is
+written four times, last in cycles 192 to 255, and no line is read. STATUS
+reports ``init_done`` from cycle 256, as on the base block.
+
+Same-address access
+~~~~~~~~~~~~~~~~~~~
+
+The testbench's models of the two new macros behave as its model of the
+256-word macro (design review, row 7). A write that meets any access of the
+other port on the same address inverts the stored word and the read data,
+and raises an error. The check is armed once a port has been idle for eight
+cycles in a row, which ``memory_init`` gives every line. A model that
+returned X instead would pass under a two-state simulator, which turns X
+into a constant that can look like data. A bench run plants a meeting in
+each new model after arming and expects its error, and the same run without
+the meeting must pass clean.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The macro rows follow the base block's rules and order (section
+`Floorplan`_). The north row holds the bulk delay and the even and odd gain
+banks, 137 um tall and 2.19 mm long as on the base block. The south row
+holds the ``xd``, ``u`` and magnitude lines and then the ``v`` line, 75 um
+tall and 2.75 mm long against the base block's 2.93 mm. Both start 150 um from the west edge,
+with 40 um between macros and a 40 um halo. The lanes, the subtractor and
+the receive pins lie east of the rows, at the south-east end of the strip.
+
+The flow takes the level's list of SRAM masters and reads the LEF, GDS and
+Liberty of each. It places every macro of a row by the instance's own size
+and builds the macro grid over every master's supply pins. The shortest
+supply stripe, ``VDDARRAY!`` of a 64-word macro, is 21.5 um tall, more than
+the 20 um pitch of the Metal5 straps, so at least one strap crosses it.
+
+The pins keep the base block's edges, groups and order, and are spread by
+the same rules along the narrower die. The transmit pins use the window west
+of the north row, ``clk`` and ``rst_n`` sit on the north edge east of it,
+the receive and output pins lie at the east end of the south edge, and the
+AXI4-Lite and scan pins use the west edge.
+
+The SRAM clocks keep the base block's window (section `Clock tree`_). Each
+of the seven SRAMs, four of them 64-word macros, is clocked 0.5 to 0.65 ns
+ahead of the registers' mean arrival at the slow corner on placement
+estimates, and the routed layout is held to 0.4 to 0.75 ns. The clock stage
+and ``make sram-clocks`` cover all seven.
+
+Power budget
+~~~~~~~~~~~~
+
+The budget is set before the first layout from ``echo_canceller``'s release
+3.1 sign-off power, 149.2 mW (typical corner, functional mode, sustained
+workload). Only the four history macros change. We took each one's power
+from the per-instance table of that sign-off and scaled it by the ratio of
+the new macro's read and write energy to the old one's, (20.36 + 26.46) /
+(26.01 + 33.45) = 0.7876 for the 64x32 macro and (14.52 + 18.95) / 59.46 =
+0.5630 for the 64x22 macro:
+
+=================  ==================  ==========  ==================
+line               release 3.1 (mW)    ratio       compact (mW)
+=================  ==================  ==========  ==================
+``xd``             9.602               0.7876      7.56
+``u``              0.853               0.7876      0.67
+``v``              0.866               0.7876      0.68
+magnitude          0.739               0.5630      0.42
+total              12.06                           9.33
+=================  ==================  ==========  ==================
+
+The bulk delay and the gain banks (16.05 mW together) are unchanged, so the
+macros draw 25.38 mW against 28.11 mW, and the block 149.21 - 2.73 =
+146.5 mW.
+
+Rate times energy gives a larger saving. With a read and a write in every
+cycle (160 MHz) for ``xd`` and one of each a period (40 MHz) for the others,
+the four lines draw 16.65 mW in 256-word macros and 12.58 mW in 64-word
+ones, 4.07 mW less. For ``xd`` that agrees with the sign-off (9.51 mW against 9.60 mW), but it
+puts each sparse line at 2.38 mW, where the sign-off reads 0.74 to 0.87 mW.
+We use the scaled figure, because the sign-off's power analysis is what
+holds the budget and scaling its own figures keeps the estimate in its
+terms, and because it is the smaller saving. Leakage falls by under 0.5 uW
+in all and is left out.
+
+The budget is 146.5 mW, which keeps the compact block 2.7 mW below
+``echo_canceller``'s 149.2 mW. A smaller outline may also lower the clock
+tree's and the wires' power, which the budget does not count.
