@@ -756,3 +756,49 @@ readback range, chain width and the cross-strip paths were found to hold.
      - low
      - The tools' notes and the specification were rewritten.
      - Reading.
+   * - 72
+     - The shared flow knew one SRAM master, with one macro name, LEF and
+       GDS. The floorplan sized both rows from the first macro it found, the
+       grid connected only that master's supply pins and the SRAM clock
+       check selected the SRAMs by it. With the 64-word macros their supply
+       pins would stay open, a 137 um north macro would stand 62 um outside
+       the core if a 75 um one came first, and the clock advance of four
+       SRAMs would go unchecked.
+     - high
+     - The shared scripts take the level's list of masters (LEF, GDS and
+       Liberty), place each row by each instance's own size, build the
+       macro grid over every master and check the clock of every SRAM.
+       Both released levels rebuild through the change byte for byte.
+     - The release targets of release 3.1 and earlier (final DEFs as
+       released). On the compact block ``make check-floorplan``, the grid
+       stage's supply checks and ``make sram-clocks`` (all seven SRAMs).
+   * - 73
+     - Choosing the 64-word wrappers by a parameter needs a generate block,
+       whose scope renames the line instances on every level, so the
+       released levels would no longer rebuild their release 3.1 layouts.
+     - high
+     - The define ``COMPACT`` chooses the wrappers at compile time
+       (specification, Derivative: the compact block, Addressing), and the
+       other levels compile the same instances as before.
+     - The final DEFs of release 3.1 from a clean clone hash as released.
+   * - 74
+     - The plan had the SRAM models return X on a same-address access, but
+       the project's model inverts the word and raises an error, because a
+       two-state simulator turns X into a constant that can look like
+       data and pass.
+     - medium
+     - The 64-word models copy the 256-word model's behaviour, armed after
+       the same idle cycles (specification, Derivative: the compact block,
+       Same-address access).
+     - The collision run: a meeting planted in each 64-word model after
+       arming raises its error, and the run without it passes clean.
+   * - 75
+     - The macros' leakage was read as microwatts (40, 27 and 159), but the
+       Liberty's leakage unit is 1 nW, so the 64-word macros save no
+       leakage worth counting.
+     - low
+     - The saving is dynamic only, about 4 mW at the workload by rate and
+       energy and 2.7 mW scaled from the sign-off's per-instance power,
+       which the budget uses (specification, Derivative: the compact block,
+       Power budget).
+     - The sign-off's power table on both blocks.
