@@ -491,6 +491,13 @@ access-check:
 	@mkdir -p $(LOG_DIR)
 	ACCESS_DIR=$(BUILD_DIR)/access tools/access_check.sh 2>&1 | tee $(LOG_DIR)/access.log
 
+# The 64-word SRAM models must raise their error on a same-address meeting
+# once armed, and stay quiet on traffic without one.
+.PHONY: collision-check
+collision-check:
+	@mkdir -p $(LOG_DIR)
+	COLLISION_DIR=$(BUILD_DIR)/collision tests/sram_collision.sh 2>&1 | tee $(LOG_DIR)/collision.log
+
 # The two surviving mutants that the ports cannot show, each run beside the
 # block from reset on the same stimulus, every output compared every cycle.
 survivors:
