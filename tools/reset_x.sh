@@ -29,7 +29,8 @@ if top != "echo_canceller":
 bench_copy = os.path.join(out, os.path.basename(bench))
 with open(bench_copy, "w") as handle:
     handle.write(text)
-print("\n".join(files + [bench_copy]))
+defines = design.get("defines") or {}
+print("".join("-D%s=%s\n" % item for item in sorted(defines.items())) + "\n".join(files + [bench_copy]))
 PY
 then
     echo "reset_x: cannot build the file list from $design_file" >&2
