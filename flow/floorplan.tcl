@@ -4,7 +4,7 @@ set_thread_count $::env(THREADS)
 # DESIGN
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
-read_lef $::env(MACRO_LEF)
+foreach lef $::env(MACRO_LEF) { read_lef $lef }
 read_libraries
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN)
@@ -68,40 +68,49 @@ proc find_macro {macros name} {
     return [[ord::get_db_block] findInst [lindex $found 0]]
 }
 
-# Every signal pin of the SRAM sits on one long edge. Turn each row so that
+# Every signal pin of an SRAM sits on one long edge. Turn each macro so that
 # this edge faces the band between the rows.
-set master [[lindex $macros 0] getMaster]
-set macro_width [microns [$master getWidth]]
-set macro_height [microns [$master getHeight]]
-set pin_y {}
-foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] { lappend pin_y [microns [$box yMin]] }
+proc pins_on_bottom {master} {
+    set pin_y {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] { lappend pin_y [microns [$box yMin]] }
+        }
     }
+    expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y] < [microns [$master getHeight]] / 2}
 }
-set pins_on_bottom [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y] < $macro_height / 2}]
-set north_orientation [expr {$pins_on_bottom ? "R0" : "MX"}]
-set south_orientation [expr {$pins_on_bottom ? "MX" : "R0"}]
 
+# The north row hangs from the top of the core and the south row stands on its
+# bottom, each macro by its own size, so rows of unlike masters stay inside.
 set core_bottom $margin_y
-set core_top [expr {$margin_y + $core_height}]
-set north_y [expr {$core_bottom + floor(($core_height - $macro_height) / $row_height) * $row_height}]
-set south_y $core_bottom
 set west_x [expr {round($::env(MACRO_WEST_OFFSET) / $site_width) * $site_width}]
-set pitch_x [expr {$macro_width + $::env(MACRO_SPACING)}]
-
 set row_end(north) 0
 set row_end(south) 0
-foreach {row y orientation} [list north $north_y $north_orientation south $south_y $south_orientation] {
+set north_bottom [expr {$core_bottom + $core_height}]
+set south_top $core_bottom
+foreach row {north south} {
     set x $west_x
     foreach name $::env(MACRO_[string toupper $row]_ROW) {
         set inst [find_macro $macros $name]
+        set master [$inst getMaster]
+        set macro_width [microns [$master getWidth]]
+        set macro_height [microns [$master getHeight]]
+        set bottom [pins_on_bottom $master]
+        if {$row eq "north"} {
+            set y [expr {$core_bottom + floor(($core_height - $macro_height) / $row_height) * $row_height}]
+            set orientation [expr {$bottom ? "R0" : "MX"}]
+            set north_bottom [expr {min($north_bottom, $y)}]
+        } else {
+            set y $core_bottom
+            set orientation [expr {$bottom ? "MX" : "R0"}]
+            set south_top [expr {max($south_top, $y + $macro_height)}]
+        }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         puts [format "Macro %s: %s row at (%.2f, %.2f) %s" [$inst getName] $row $x $y $orientation]
         set row_end($row) [expr {$x + $macro_width}]
-        set x [expr {round(($x + $pitch_x) / $site_width) * $site_width}]
+        set x [expr {round(($x + ($macro_width + $::env(MACRO_SPACING))) / $site_width) * $site_width}]
     }
 }
 if {[llength $macros] != [llength $::env(MACRO_NORTH_ROW)] + [llength $::env(MACRO_SOUTH_ROW)]} {
@@ -177,7 +186,7 @@ set clock_from [expr {$row_end(north) + $halo}]
 place_edge $clocks north $clock_from [expr {$clock_from + 20}]
 set receive_from [expr {max($row_end(south) + $halo, $die_width - $::env(RECEIVE_WINDOW))}]
 place_edge $receive south $receive_from $die_width
-place_edge $west west [expr {$south_y + $macro_height + $halo}] [expr {$north_y - $halo}]
+place_edge $west west [expr {$south_top + $halo}] [expr {$north_bottom - $halo}]
 
 write_stage floorplan
 report_design_area

@@ -7,7 +7,7 @@ import klayout.db as db
 design = os.environ["DESIGN"]
 def_file = os.path.abspath(layout_def)  # noqa: F821 (given by klayout -rd)
 gds_file = os.path.abspath(layout_gds)  # noqa: F821 (given by klayout -rd)
-lefs = [os.path.abspath(os.environ[name]) for name in ("TECH_LEF", "CELL_LEF", "MACRO_LEF")]
+lefs = [os.path.abspath(path) for name in ("TECH_LEF", "CELL_LEF", "MACRO_LEF") for path in os.environ[name].split()]
 cell_gds = os.environ["CELL_GDS"].split()
 macro_gds = os.environ["MACRO_GDS"].split()
 

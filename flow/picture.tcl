@@ -1,6 +1,6 @@
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
-read_lef $::env(MACRO_LEF)
+foreach lef $::env(MACRO_LEF) { read_lef $lef }
 read_def $::env(PLACED_DEF)
 
 # PICTURE

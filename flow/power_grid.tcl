@@ -29,9 +29,11 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAMs bring their supplies up on Metal4 stripes. Metal5 straps across
-# every macro pick them up and hand them to the TopMetal1 straps above.
+# every macro pick them up and hand them to the TopMetal1 straps above. The
+# shortest stripe, VDDARRAY! of a 64-word macro, is 21 um tall, so the 20 um
+# pitch crosses it on every master.
 set halo $::env(MACRO_HALO)
-define_pdn_grid -name sram -macro -cells $::env(MACRO_NAME) -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE \
     -halo [list $halo $halo $halo $halo] -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $::env(MACRO_STRAP_M5_WIDTH) -pitch $::env(MACRO_STRAP_M5_PITCH) \
     -offset [expr {$::env(MACRO_STRAP_M5_PITCH) / 4}]

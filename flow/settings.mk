@@ -20,12 +20,13 @@ export KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-export MACRO_NAME ?= RM_IHPSG13_2P_256x32_c2_bm_bist
-export MACRO_LEF ?= $(KIT_DIR)/sg13g2_sram/lef/$(MACRO_NAME).lef
+# Every SRAM master of the level, each with its LEF, GDS and Liberty from the kit.
+export MACRO_NAMES ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+export MACRO_LEF ?= $(foreach name,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lef/$(name).lef)
 export SLOW_LIB_FILES ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export MACRO_SLOW_LIB_FILES ?= $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_NAME)_slow_1p08V_125C.lib
-export MACRO_FAST_LIB_FILES ?= $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_NAME)_fast_1p32V_m55C.lib
+export MACRO_SLOW_LIB_FILES ?= $(foreach name,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+export MACRO_FAST_LIB_FILES ?= $(foreach name,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lib/$(name)_fast_1p32V_m55C.lib)
 export WIRE_RC_FILE ?= $(PLATFORM_DIR)/setRC.tcl
 
 # Scan flops are swapped in by the flow, latches and three-state cells have
@@ -197,5 +198,5 @@ export RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # GDS
 export CELL_GDS ?= $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-export MACRO_GDS ?= $(KIT_DIR)/sg13g2_sram/gds/$(MACRO_NAME).gds
+export MACRO_GDS ?= $(foreach name,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/gds/$(name).gds)
 export LAYER_MAP ?= $(PLATFORM_DIR)/sg13g2.map

@@ -155,8 +155,8 @@ def macros(design, cells, report):
             previous = inst["x"]
             box = (inst["x"], inst["y"], inst["x"] + cell["width"], inst["y"] + cell["height"])
             boxes[row].append((name, box))
-            report.check(die[0] <= box[0] and die[1] <= box[1] and box[2] <= die[2] and box[3] <= die[3],
-                         "%s lies inside the die" % name)
+            report.check(x0 - 0.01 <= box[0] and y0 - 0.01 <= box[1] and box[2] <= x1 + 0.01 and box[3] <= y1 + 0.01,
+                         "%s lies inside the core" % name)
             report.check(round(box[0] / 0.005, 3).is_integer() and round(box[1] / 0.005, 3).is_integer(),
                          "%s lies on the manufacturing grid" % name)
             covered = any(b[0] <= box[0] - halo + 0.01 and b[1] <= max(die[1], box[1] - halo) + 0.01
@@ -318,7 +318,7 @@ def main():
     parser.add_argument("--no-chains", action="store_true", help="leave the scan chains out (before stitching)")
     args = parser.parse_args()
 
-    lefs = [setting("TECH_LEF"), setting("CELL_LEF"), setting("MACRO_LEF")]
+    lefs = [setting("TECH_LEF"), setting("CELL_LEF")] + setting("MACRO_LEF").split()
     for path in lefs + [args.placed, args.floorplan_def]:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             sys.exit("check_floorplan: cannot read %s" % path)

@@ -11,7 +11,10 @@ set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 3
 
-set srams [get_cells -quiet -filter "ref_name == $::env(MACRO_NAME)" *]
+set srams {}
+foreach name $::env(MACRO_NAMES) {
+    set srams [concat $srams [get_cells -quiet -filter "ref_name == $name" *]]
+}
 if {[llength $srams] != $::env(SRAM_COUNT)} {
     puts "sram_clocks: FAIL, [llength $srams] SRAMs in the netlist, $::env(SRAM_COUNT) expected"
     exit 1

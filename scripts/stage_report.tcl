@@ -1,5 +1,5 @@
 # INPUTS
-foreach name {TECH_LEF CELL_LEF MACRO_LEF SLOW_LIB_FILES MACRO_SLOW_LIB_FILES FUNC_SDC MACRO_NAME STAGE_REPORT} {
+foreach name {TECH_LEF CELL_LEF MACRO_LEF SLOW_LIB_FILES MACRO_SLOW_LIB_FILES FUNC_SDC MACRO_NAMES STAGE_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 foreach name {STAGE_DEF STAGE_NETLIST STAGE_SPEF WIRE_RC_FILE} {
@@ -7,7 +7,7 @@ foreach name {STAGE_DEF STAGE_NETLIST STAGE_SPEF WIRE_RC_FILE} {
 }
 
 # DESIGN
-foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEF)] {
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEF)] {
     read_lef $lef
 }
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_SLOW_LIB_FILES)] {
@@ -42,9 +42,13 @@ if {[info exists ::env(STAGE_SPEF)]} {
 
 # REGISTER GROUPS
 # A group is a register vector (its bits and clones) or one port of an SRAM.
-set macro_name $::env(MACRO_NAME)
-set macros [get_cells -quiet -filter "ref_name == $macro_name"]
-if {![llength $macros]} { error "no $macro_name in the design" }
+set macro_names $::env(MACRO_NAMES)
+set macros {}
+foreach name $macro_names {
+    set found [get_cells -quiet -filter "ref_name == $name"]
+    if {![llength $found]} { error "no $name in the design" }
+    set macros [concat $macros $found]
+}
 set registers {}
 foreach cell [all_registers -cells] {
     if {![string match sg13g2_slgcp* [get_property $cell ref_name]]} { dict set registers [get_full_name $cell] 1 }
@@ -58,12 +62,12 @@ proc register_group {name} {
 
 # Returns the group that a pin feeds, or "" for pins that start no stage.
 proc pin_group {pin} {
-    global registers macro_name
+    global registers macro_names
     set cell [$pin instance]
     if {$cell eq "NULL"} { return "" }
     set name [get_full_name $cell]
     set pin_name [get_property $pin lib_pin_name]
-    if {[get_property $cell ref_name] eq $macro_name} {
+    if {[get_property $cell ref_name] in $macro_names} {
         if {![regexp {^([AB])_} $pin_name -> port] || [string match *_CLK $pin_name]} { return "" }
         return "$name:$port"
     }
@@ -205,16 +209,16 @@ while {$changed} {
 # tap products of the input FIR and the partial sums of the output FIR's
 # transposed chain count in the stage of the adder they feed.
 proc is_logic {cell} {
-    global registers macro_name
+    global registers macro_names
     set kind [get_property $cell ref_name]
-    expr {![regexp {^sg13g2_(buf|inv|dlygate)} $kind] && $kind ne $macro_name
+    expr {![regexp {^sg13g2_(buf|inv|dlygate)} $kind] && $kind ni $macro_names
           && ![dict exists $registers [get_full_name $cell]]}
 }
 
 proc pin_is_launch {pin} {
-    global registers macro_name
+    global registers macro_names
     set cell [$pin instance]
-    expr {[get_property $cell ref_name] eq $macro_name || [dict exists $registers [get_full_name $cell]]}
+    expr {[get_property $cell ref_name] in $macro_names || [dict exists $registers [get_full_name $cell]]}
 }
 
 # Returns the longest path's delay from the launching clock pin to the
@@ -295,7 +299,7 @@ foreach port {A B} {
     set result [worst_path {} $address_pins]
     if {![llength $result]} continue
     lassign $result delay period cells launch
-    if {![dict exists $registers $launch] && [get_property [get_cells $launch] ref_name] ne $macro_name} {
+    if {![dict exists $registers $launch] && [get_property [get_cells $launch] ref_name] ni $macro_names} {
         error "port $port address path starts at $launch, which is not a register"
     }
     lappend rows [list [expr {[dict get $position $bulk_macro:A] - 1}] address $delay $cells \
