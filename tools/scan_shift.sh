@@ -19,7 +19,7 @@ mkdir -p "$out" || exit 2
 for setting in TECH_LEF CELL_LEF MACRO_LEF; do
     [ -n "${!setting:-}" ] || { echo "scan_shift: $setting is not set; run it through make" >&2; exit 2; }
 done
-for input in "$layout" "$stitch_log" "$TECH_LEF" "$CELL_LEF" "$MACRO_LEF"; do
+for input in "$layout" "$stitch_log" "$TECH_LEF" "$CELL_LEF" $MACRO_LEF; do
     [ -s "$input" ] || { echo "scan_shift: missing $input" >&2; exit 2; }
 done
 
@@ -63,7 +63,7 @@ sed 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' \
 {
     echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "$out/sg13g2_stdcell.v"
-    echo "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+    ls tb/models/*.v | grep -v /sg13g2_
     echo "$out/netlist.v"
     echo "$out/scan_shift_tb.sv"
 } > "$out/files.f"

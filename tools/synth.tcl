@@ -11,7 +11,7 @@ foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_SLOW_LIB_FILES)] {
 # With the LEF the wires are the process's own, not the library's wire load model.
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
-read_lef $::env(MACRO_LEF)
+foreach lef $::env(MACRO_LEF) { read_lef $lef }
 set_dont_use $::env(SYNTH_DONT_USE_CELLS)
 
 # REGISTERS

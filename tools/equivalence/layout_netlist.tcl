@@ -1,4 +1,4 @@
-foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEF)] {
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEF)] {
     read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
