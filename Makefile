@@ -540,17 +540,21 @@ CI_STEPS = bench model-check cases-check reset-x access-check early check-floorp
 LEVEL_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
 LONG_DESIGN = echo_canceller_long
 CI_LONG_STEPS = bench reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread scan-shift equivalence gds
+COMPACT_DESIGN = echo_canceller_compact
+CI_COMPACT_STEPS = bench collision-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread eco-test scan-shift equivalence gds topmetal2 views check-views stages sram-clocks
 ci: final
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 	$(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(LONG_DESIGN) final
 	for step in $(CI_LONG_STEPS); do $(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(LONG_DESIGN) $$step || exit 1; done
-	@echo "ci: $(words $(CI_STEPS)) passed for echo_canceller and $(words $(CI_LONG_STEPS)) for $(LONG_DESIGN), 0 failed"
+	$(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(COMPACT_DESIGN) final
+	for step in $(CI_COMPACT_STEPS); do $(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(COMPACT_DESIGN) $$step || exit 1; done
+	@echo "ci: $(words $(CI_STEPS)) passed for echo_canceller, $(words $(CI_LONG_STEPS)) for $(LONG_DESIGN) and $(words $(CI_COMPACT_STEPS)) for $(COMPACT_DESIGN), 0 failed"
 
 # EARLIER RELEASES
 # Each release is rebuilt from its own commit with that commit's flow, in a
 # folder of its own and with only the kit's settings passed on, and its final
 # DEF must hash as released. Release 1.4 is release 1.3 rebuilt from its
-# commit with the metal-only change wired on its spares. Release 3.0 holds
+# commit with the metal-only change wired on its spares. Releases 3.0 and 3.1 hold
 # both levels. The last release of each level starts that level's frozen
 # check in the sign-off, which keeps its outline and pins as released.
 RELEASE_COMMIT_1.0 = f4fb9d8
@@ -560,8 +564,10 @@ RELEASE_COMMIT_1.3 = b7e8361
 RELEASE_COMMIT_1.4 = a80e4f0
 RELEASE_COMMIT_2.0 = 5b7d434
 RELEASE_COMMIT_3.0 = 7718738
-RELEASES = 1.0 1.1 1.2 1.3 1.4 2.0 3.0
+RELEASE_COMMIT_3.1 = 30dace8
+RELEASES = 1.0 1.1 1.2 1.3 1.4 2.0 3.0 3.1
 RELEASE_LEVELS_3.0 = echo_canceller echo_canceller_long
+RELEASE_LEVELS_3.1 = echo_canceller echo_canceller_long
 release_levels = $(or $(RELEASE_LEVELS_$(1)),echo_canceller)
 
 # Final DEF SHA-256 by release and level. Release 1.0's record gives no hash,
@@ -575,6 +581,8 @@ RELEASE_DEF_1.4.echo_canceller = f98e09010e7206ff6c10abbee03f8e5bf60be20774e9736
 RELEASE_DEF_2.0.echo_canceller = ac8ca39ba6ef914844b39c505250887fcfd31973ae0d4ef60a37d29c59a354df
 RELEASE_DEF_3.0.echo_canceller = ac8ca39ba6ef914844b39c505250887fcfd31973ae0d4ef60a37d29c59a354df
 RELEASE_DEF_3.0.echo_canceller_long = 655ecda1a9a323ccf1c9e22fc62bc236a08de9da60b6f35a7ffab0ff5de45fbd
+RELEASE_DEF_3.1.echo_canceller = 8cfe0226b0adbcd71e15b2e9b41046f26f580200c78a34939a451c1180bb64ff
+RELEASE_DEF_3.1.echo_canceller_long = 056a8f40461bc10fb02b51a92b5f3f7c4bd0f3510d72a13428e4e7d2a23fcb16
 
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
 FROZEN_START = $(if $(FROZEN_RELEASE),$(RELEASE_DIR)/$(FROZEN_RELEASE)/build/$(DESIGN)/final/final.def)
@@ -639,14 +647,15 @@ signoff: $(FINAL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START)) $(if $
 	echo "signoff: passed: $${passed:-none}; failed: $${failed:-none}"; \
 	test -z "$$failed"
 
-# Both levels, one whole sign-off after the other, each from a clean
+# The three levels, one whole sign-off after another, each from a clean
 # environment.
 .PHONY: signoff-levels
 signoff-levels:
 	@$(LEVEL_ENV) $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; base=$$?; \
 	$(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(LONG_DESIGN) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; long=$$?; \
-	echo "signoff-levels: echo_canceller exit $$base, $(LONG_DESIGN) exit $$long"; \
-	test $$base -eq 0 -a $$long -eq 0
+	$(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(COMPACT_DESIGN) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; compact=$$?; \
+	echo "signoff-levels: echo_canceller exit $$base, $(LONG_DESIGN) exit $$long, $(COMPACT_DESIGN) exit $$compact"; \
+	test $$base -eq 0 -a $$long -eq 0 -a $$compact -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)/*
