@@ -1266,6 +1266,84 @@ into a constant that can look like data. A bench run plants a meeting in
 each new model after arming and expects its error, and the same run without
 the meeting must pass clean.
 
+Synthesis
+~~~~~~~~~
+
+The first synthesis of the compact block (``make synth
+DESIGN=echo_canceller_compact``) gave 93,823 cells with the seven SRAMs,
+4,962 registers and 1,577,285 um2, against 94,936 cells, the same registers
+and 1,774,064 um2 for ``echo_canceller`` at release 3.1 (``results.rpt`` of
+each build). We counted both netlists by unit from the instance names, which
+begin with the unit's path (under ``u_core`` in the compact block).
+
+==================================  ==========  =========  ==========
+unit                                base        registers  compact
+==================================  ==========  =========  ==========
+output FIR                          51,976      2,468      51,057
+input FIR                           13,256      318        13,248
+input FIR update                    11,653      485        11,402
+gain update                         6,211       301        6,206
+gain multiply                       4,940       456        4,965
+interpolation                       1,891       116        1,896
+magnitude                           1,732       167        1,729
+table                               890         223        890
+delay line logic (four)             620         104        620
+control registers                   457         77         459
+subtractor                          422         57         427
+AXI slave                           279         73         277
+bulk delay logic                    245         74         245
+top level                           267         24         305
+memory init, resets, freeze         90          19         90
+SRAMs                               7                      7
+total                               94,936      4,962      93,823
+==================================  ==========  =========  ==========
+
+The registers and the delay lines' logic are the same, since the wrappers
+only pass the low six address bits on. Synthesis estimates every wire from
+the die's area, and on the smaller die it built the output FIR 919 cells
+smaller and the input FIR update 251 smaller. The top level holds 38 more
+buffers, 33 of them ``sg13g2_buf_8``, on nets between the units. On ideal wires at the
+slow corner the netlist meets the period with 0.231 ns to spare (``make
+synth-slack``), against 0.184 ns on the base block.
+
+Outline
+~~~~~~~
+
+The outline follows the base block's rule (section `Sizes and margins`_) on
+the compact block's own netlist. The standard cells with scan flops and the
+SRAMs fill 62% of a 5:1 core of whole 0.48 um sites and 3.78 um rows, and the
+die adds margins of 4.8 um and 3.78 um.
+
+=========================================  ================  ============================
+figure                                     value             source
+=========================================  ================  ============================
+standard cells after synthesis             1,091,567 um2     floorplan stage, cell LEF
+standard cells with scan flops             1,163,591 um2     ``scan/scan.def`` of the build
+                                                             (4,962 flops)
+SRAMs (seven)                              486,046 um2       same
+core at 62%                                2,660,706 um2
+=========================================  ================  ============================
+
+At 5:1 in whole sites and rows this gives 7599 sites by 193 rows, which
+``CORE_SIZE`` in ``flow/echo_canceller_compact.mk`` holds.
+
+===========================  ======================  ======================
+figure                       compact                 echo_canceller
+===========================  ======================  ======================
+sites by rows                7599 by 193             8068 by 205
+core (um)                    3647.52 by 729.54       3872.64 by 774.90
+core area                    2.661 mm2               3.001 mm2
+utilization with scan flops  62.0%                   62.2% (RTL freeze)
+aspect                       5.000                   4.998
+die (um)                     3657.12 by 737.10       3882.24 by 782.46
+die area                     2.696 mm2               3.038 mm2
+===========================  ======================  ======================
+
+The die is 11% smaller than ``echo_canceller``'s and within the
+specification's 2.80 mm2. The band between the macro rows is 729.54 - 136.97
+- 74.87 = 517.7 um tall before halos, against 500.96 um on the base block,
+and 437.7 um within the 40 um halos.
+
 Macros and pins
 ~~~~~~~~~~~~~~~
 
