@@ -1158,11 +1158,23 @@ is ``echo_canceller`` bit for bit. It is built at ``OUT_TAPS = 8`` (two
 lanes), instantiated as ``u_core`` in ``rtl/echo_canceller_compact.v``, and
 keeps the base block's function, latencies (20 and 2 cycles), register map
 and ID word, clocks (``core_clk`` 6.25 ns, ``axi_clk`` 12.5 ns), modes
-(``func`` and ``shift``), scan chains, port names, pin edges and pin order,
-and the testbench's FIGURE names. Only the memories of the regressor history
-differ, and the outline follows from them. Its design description,
+(``func`` and ``shift``), scan chains, port names, the edges, groups and
+order of its pins (not their coordinates, section `Macros and pins`_), and the
+testbench's FIGURE names. Only the memories of the regressor history differ,
+and the outline follows from them. Its design description,
 ``design_compact.json``, names the wrapper as top and sets the define
-``COMPACT`` for synthesis and the testbench.
+``COMPACT``, which every compile of its RTL must take (section
+`Addressing`_).
+
+The compact block departs from the requirements on purpose. They ask for the
+regressor history in four two-port 256x32 delay lines, and the compact block
+keeps it in lines 64 words deep. No line is read more than 49 words behind
+its write at any tap count from 8 to 20, so 64 words hold every offset, and
+the smaller macros make the die 11% smaller. ``echo_canceller`` and
+``echo_canceller_long`` keep the 256x32 lines. The evidence is the offsets
+table in `Memories`_, the twelve bench runs on the compact level, which match
+the model bit for bit, and a run with a 32-word ``xd`` line, which fails all
+twelve (run record: compact level's history lines).
 
 Memories
 ~~~~~~~~
@@ -1222,8 +1234,40 @@ The Liberty's leakage unit is 1 nW, so leakage plays no part in the power.
 The reads end no later than the 256-word macro's at the slow corner, so the
 SRAM clock advance and the rule of at most one gate between a read and its
 register stand (sections `Timing budget`_ and `Sizes and margins`_). At the
-fast corner they end within 0.05 ns of it, which leaves hold at the read
-registers far from its limit.
+fast corner they end 0.016 ns (64x32) and 0.055 ns (64x22) earlier than the
+256-word macro's reads. Hold at the read registers loses as much, and it held
+with over 1.4 ns to spare on the base block (design review, row 57).
+
+On the input side, the table gives the largest setup at the slow corner and
+the largest hold at the fast corner in each pin's Liberty tables, over every
+slew, both edges and both ports:
+
+=========================  ===================  ========  ========  ========
+pins                       check                256x32    64x32     64x22
+                                                (ns)      (ns)      (ns)
+=========================  ===================  ========  ========  ========
+``ADDR``                   setup, slow corner   -0.073    -0.073    -0.073
+                           hold, fast corner    0.642     0.642     0.642
+``MEN``, ``WEN``, ``REN``  setup, slow corner   0.974     0.974     0.974
+                           hold, fast corner    0.493     0.493     0.493
+``DIN``                    setup, slow corner   -0.340    -0.292    -0.135
+                           hold, fast corner    0.464     0.449     0.393
+=========================  ===================  ========  ========  ========
+
+The address and enable tables of the three macros are equal entry by entry,
+at both corners. Only the write data differs. It needs 0.034 to 0.049 ns more
+setup on a 64x32 macro and 0.190 to 0.205 ns more on the 64x22, and 0.013 to
+0.018 ns and 0.070 to 0.075 ns less hold. The magnitude line's write data
+therefore needs about 0.2 ns more of the input paths' margin, which already
+pays for the SRAM clock advance (section `Timing budget`_).
+
+The kit characterizes its fast SRAM Liberty at 1.32 V and -55 C, while the
+block's fast corner is 1.32 V and -40 C (section `Clocks`_), and it has no
+SRAM view at -40 C. ``echo_canceller`` is timed at its fast corner, in the
+flow and at sign-off, with the -55 C view of its 256-word macro beside the
+standard cells at -40 C. The same practice applies to the compact block's
+three masters, so its fast-corner figures for the SRAMs, the clock-to-output
+and hold figures above included, are estimates from a colder model.
 
 Addressing
 ~~~~~~~~~~
@@ -1243,6 +1287,25 @@ at compile time. A parameter would need a generate block, whose scope renames
 the line instances on every level, and the released levels would then no
 longer rebuild their release 3.1 layouts byte for byte (design review,
 row 73).
+
+The design description sets the define (``defines``, and the bench's own
+``defines``), and every compile of the compact block's RTL must take it:
+
+* synthesis
+* the simulator's testbench runs, the reset and access checks and the
+  lockstep runs
+* equivalence, whose reference is compiled from the RTL
+* the sign-off's runs on the RTL, which read the design description's
+  ``defines``
+* any simulation of the chip that includes the block's RTL
+
+Without the define, ``rtl/echo_canceller_compact.v`` does not elaborate.
+Under ```ifndef COMPACT`` it instantiates a module that does not exist, so a
+compile that misses the define stops instead of building the 256-word lines
+and passing (design review, row 78). A define is global to a compile, so one
+compile cannot hold the compact block's RTL beside that of
+``echo_canceller`` or ``echo_canceller_long``. A chip simulation with the
+compact block and another level therefore takes their netlists.
 
 Memory initialization
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1362,10 +1425,13 @@ supply stripe, ``VDDARRAY!`` of a 64-word macro, is 21.5 um tall, more than
 the 20 um pitch of the Metal5 straps, so at least one strap crosses it.
 
 The pins keep the base block's edges, groups and order, and are spread by
-the same rules along the narrower die. The transmit pins use the window west
+the same rules along the shorter die. The transmit pins use the window west
 of the north row, ``clk`` and ``rst_n`` sit on the north edge east of it,
 the receive and output pins lie at the east end of the south edge, and the
-AXI4-Lite and scan pins use the west edge.
+AXI4-Lite and scan pins use the west edge. Their coordinates are not
+``echo_canceller``'s. The die is 225 um shorter and 45 um lower, so the
+block is not a drop-in for ``echo_canceller``'s abstract. The integration
+notes give its pin places, and its own LEF holds them.
 
 The SRAM clocks keep the base block's window (section `Clock tree`_). Each
 of the seven SRAMs, four of them 64-word macros, is clocked 0.5 to 0.65 ns
@@ -1401,13 +1467,44 @@ macros draw 25.38 mW against 28.11 mW, and the block 149.21 - 2.73 =
 Rate times energy gives a larger saving. With a read and a write in every
 cycle (160 MHz) for ``xd`` and one of each a period (40 MHz) for the others,
 the four lines draw 16.65 mW in 256-word macros and 12.58 mW in 64-word
-ones, 4.07 mW less. For ``xd`` that agrees with the sign-off (9.51 mW against 9.60 mW), but it
-puts each sparse line at 2.38 mW, where the sign-off reads 0.74 to 0.87 mW.
-We use the scaled figure, because the sign-off's power analysis is what
-holds the budget and scaling its own figures keeps the estimate in its
-terms, and because it is the smaller saving. Leakage falls by under 0.5 uW
-in all and is left out.
+ones, 4.07 mW less. For ``xd`` that agrees with the sign-off (9.51 mW
+against 9.60 mW), but it puts each sparse line at 2.38 mW, where the
+sign-off reads 0.74 to 0.87 mW, about a third. Leakage falls by under
+0.5 uW in all and is left out.
 
-The budget is 146.5 mW, which keeps the compact block 2.7 mW below
-``echo_canceller``'s 149.2 mW. A smaller outline may also lower the clock
-tree's and the wires' power, which the budget does not count.
+The sign-off's power analysis sets every macro pin, the enables included, to
+the toggle rate and the fraction of time high that the workload's gate-level
+run gives it, and propagates no activity to them. The access energy sits on
+the macro's clock pin under conditions on ``MEN``, ``WEN`` and ``REN``,
+whose probability the analysis forms from those fractions as if the pins
+were independent. A sparse line asserts ``MEN`` with ``WEN`` or ``REN`` in a
+quarter of the cycles, so its accesses are counted in about a sixteenth.
+Recomputed this way from the annotated fractions, the figure of each of
+``echo_canceller``'s seven macros matches its release 3.1 sign-off to
+0.1 uW. The gain banks' port B, which reads in one phase and writes in
+another, is undercounted in the same way, by about 1.3 mW a bank. The
+enables of ``xd`` and the bulk delay are high in almost every cycle, so those
+macros are counted in full.
+
+The budget stays 146.5 mW. It is the sign-off analysis's own measure,
+comparable with ``echo_canceller``'s 149.2 mW from the same analysis, and
+keeps the compact block 2.7 mW below it. Replacing the sign-off's figures
+of the sparsely enabled macros by rate times energy gives the upper bound of
+both blocks:
+
+========================================  ==============  ==========
+power, typical corner (mW)                echo_canceller  compact
+========================================  ==============  ==========
+sign-off analysis (compact: budget)       149.2           146.5
+``u``, ``v`` and magnitude lines at rate  153.9           149.8
+times energy
+also the gain banks' port B (upper        156.4           152.3
+bound)
+========================================  ==============  ==========
+
+Each gain bank draws 6.54 mW by rate times energy (a read in every cycle on
+port A, a read and a write a period on port B) against 5.27 mW in the
+sign-off. Rate times energy counts the accesses alone. On ``echo_canceller``
+the sign-off gives the address and data pins of these macros 0.07 to 0.22 mW
+a macro, which the bound leaves out. A smaller outline may also lower the
+clock tree's and the wires' power, which neither figure counts.
