@@ -802,3 +802,72 @@ readback range, chain width and the cross-strip paths were found to hold.
        which the budget uses (specification, Derivative: the compact block,
        Power budget).
      - The sign-off's power table on both blocks.
+   * - 76
+     - The requirements ask for the regressor history in four two-port
+       256x32 delay lines, and the compact block keeps it in 64-word lines
+       without saying that it departs from them.
+     - medium
+     - The compact section opens with the departure and its reason: the
+       largest offset is 49 at 20 taps, so 64 words hold every offset from
+       8 to 20 taps. ``echo_canceller`` and ``echo_canceller_long`` keep the
+       256x32 lines.
+     - The offsets table (specification, Derivative: the compact block,
+       Memories), the twelve bench runs on the compact level and the run
+       with a 32-word ``xd`` line, which fails all twelve (run record:
+       compact level's history lines).
+   * - 77
+     - The specification said that the pins keep their edges and order, but
+       the die is 225 um shorter and 45 um lower, so no pin keeps
+       ``echo_canceller``'s coordinates. A chip that placed the compact
+       block by ``echo_canceller``'s abstract would miss its pins.
+     - high
+     - The pins keep their edges, groups and order but not their
+       coordinates, and the block is not a drop-in for
+       ``echo_canceller``'s abstract (specification, Derivative: the compact
+       block, Macros and pins). The integration notes give its pin places.
+     - ``make check-floorplan`` (edges, windows and order) and the hand-off
+       LEF.
+   * - 78
+     - A compile of ``rtl/echo_canceller_compact.v`` without ``COMPACT``
+       builds the 256-word lines, and a check compiled that way passes, as
+       the reset and access checks did before they took the design
+       description's defines (run record: compact level's history lines).
+       Nothing said which runs must set the define, and a define holds for
+       the whole compile.
+     - high
+     - Without the define the wrapper instantiates a module that does not
+       exist, so the compile stops. The specification lists every run that
+       must set it (synthesis, the simulator's bench, reset, access and
+       lockstep runs, equivalence, the sign-off's runs on the RTL and any
+       chip simulation of the RTL), and a chip simulation that holds the
+       compact block beside another level takes the netlists
+       (specification, Derivative: the compact block, Addressing).
+     - A compile without the define fails.
+   * - 79
+     - The sign-off's power analysis reads each sparse history line at 0.74
+       to 0.87 mW, about a third of rate times energy (2.38 mW). It forms
+       the probability of each access condition on an SRAM's clock pin from
+       the enables' annotated fractions as if they were independent, so the
+       lines and the gain banks' port B are undercounted, and the budget of
+       146.5 mW with them.
+     - medium
+     - The budget stays the sign-off's own measure, comparable with
+       ``echo_canceller``'s 149.2 mW from the same analysis. Rate times
+       energy gives the upper bound of both blocks, 156.4 mW and 152.3 mW
+       (153.9 mW and 149.8 mW with the history lines alone), in the
+       specification (Derivative: the compact block, Power budget).
+     - The sign-off's power table on both blocks.
+   * - 80
+     - Only the read side of the 64-word macros was compared with the
+       256-word macro. Their write data needs up to 0.05 ns (64x32) and
+       0.21 ns (64x22) more setup at the slow corner, the fast read of the
+       64x22 ends 0.055 ns earlier, where the specification said within
+       0.05 ns, and the kit's fast SRAM Liberty is at -55 C against the
+       block's -40 C.
+     - medium
+     - The specification gives setup and hold of the address, enable and
+       data pins of all three macros, the corrected read figure and the
+       -55 C view, which ``echo_canceller`` takes in the same way at its
+       fast corner (Derivative: the compact block, Memories).
+     - ``make sram-clocks`` on the compact layout (worst slack into each
+       SRAM) and the sign-off's slack check.
