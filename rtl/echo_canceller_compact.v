@@ -36,6 +36,12 @@ module echo_canceller_compact (
     output wire [7:0]  scan_out
 );
 
+    // Without the define the shared RTL builds 256-word history lines, so
+    // the level must not elaborate.
+`ifndef COMPACT
+    compact_level_built_without_define_COMPACT u_define_missing ();
+`endif
+
     echo_canceller #(
         .OUT_TAPS(8)
     ) u_core (
