@@ -78,8 +78,13 @@ rebuilt=$(grep -c . "$netlists/copies.txt")
 echo "equivalence: $registers flip-flops in the layout, $copies of them copies, $rebuilt with rebuilt data logic"
 
 # REFERENCE
-gatesyn ref --top "$DESIGN" --lib $SLOW_LIB_FILES --lib $MACRO_SLOW_LIB_FILES --remove-port scan_out \
-    --findings "$work/rtl/inputs/findings.txt" -o "$work/rtl/inputs/ref.v" $RTL_FILES > "$work/rtl/ref.log" 2>&1 \
+# The level's defines choose its parts of the RTL, as in synthesis.
+defines=()
+for define in ${RTL_DEFINES:-}; do defines+=(-D "$define"); done
+libraries=()
+for lib in $SLOW_LIB_FILES $MACRO_SLOW_LIB_FILES; do libraries+=(--lib "$lib"); done
+gatesyn ref --top "$DESIGN" "${libraries[@]}" --remove-port scan_out \
+    --findings "$work/rtl/inputs/findings.txt" -o "$work/rtl/inputs/ref.v" "${defines[@]}" $RTL_FILES > "$work/rtl/ref.log" 2>&1 \
     || fail "cannot write the reference (see $work/rtl/ref.log)"
 [ -s "$work/rtl/inputs/ref.v" ] || fail "no reference written (see $work/rtl/ref.log)"
 # Values that the RTL leaves open would need golden_x dont_care, which proves less.

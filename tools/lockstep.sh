@@ -64,8 +64,9 @@ for f in copies:
 renamed = declared(copies)
 if sorted(renamed) != sorted(prefix + m for m in modules):
     sys.exit("rename incomplete: the copy declares %s" % " ".join(m for m in renamed if not m.startswith(prefix)))
+defines = ["-D%s=%s" % item for item in sorted((design.get("defines") or {}).items())]
 with open(os.path.join(folder, "copy.f"), "w") as listing:
-    listing.write("\n".join(sorted(glob.glob(os.path.join(root, "tb/models/*.v"))) + copies) + "\n")
+    listing.write("\n".join(defines + sorted(glob.glob(os.path.join(root, "tb/models/*.v"))) + copies) + "\n")
 
 header = open(patch_file).read().split("\n---", 1)[0]
 signal = re.search(r"in the logic of (u_\w+(?:\.[\w\[\]]+)+)", header) or re.search(r"(u_\w+(?:\.[\w\[\]]+)+)", header)
@@ -74,7 +75,7 @@ if not signal:
 print("mutated signal " + signal.group(1), file=sys.stderr)
 print("design top " + design["top"], file=sys.stderr)
 
-print("\n".join(names + copies))
+print("\n".join(defines + names + copies))
 print("\n".join(sorted(glob.glob(os.path.join(root, "tb/models/*.v")))))
 print(os.path.join(root, "tests/survivors/lockstep_tb.sv"))
 PY
