@@ -18,6 +18,12 @@ export MACRO_SOUTH_ROW ?= u_core.u_line_xd u_core.u_line_u u_core.u_line_magnitu
 # SPARE CELLS
 export SPARE_ISLANDS ?= 104
 
+# ROUTING
+# On global routes no net of this block misses a design-rule limit, yet the
+# repair split 1,397 nets by fanout that setup repair kept (run record:
+# compact block's first layout), so it runs only where a limit is missed.
+export ROUTE_DESIGN_REPAIR ?= misses
+
 # SIGN-OFF
 # The block has no earlier release, so the sign-off has no frozen table.
 export FROZEN_RELEASE ?=

@@ -20,7 +20,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
-repair_design
+# On global routes the design-rule repair splits nets that break no limit,
+# which a later setup repair may or may not take back. A level may keep it to
+# nets that miss a limit, as the ECO stage does.
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+if {$::env(ROUTE_DESIGN_REPAIR) eq "all" || $limit_misses} { repair_design }
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

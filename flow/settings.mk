@@ -168,6 +168,8 @@ export ROUTING_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE ?= sg13g2_antennanp
 export ANTENNA_MARGIN ?= 10
 export DETAILED_ROUTE_ITERATIONS ?= 64
+# The design-rule repair on global routes: all nets, or only with a limit missed.
+export ROUTE_DESIGN_REPAIR ?= all
 
 # ECO
 # The functional change that the routed layout carries, made on the released
