@@ -93,6 +93,12 @@ row    layout                                                       seed     ran
 45     43, the loads of the gain update's 11 copies moved, as row   default  0 differences
        37 (70 loads)
 46     as row 45                                                    2        0 differences
+47     release 4.0 compact block (final DEF ``94ffd6f0...``), as    default  30 differences: ``gain_i`` first, cycle 0
+       built
+48     as row 47                                                    2        0 differences
+49     47, the loads of the gain update's 11 copies moved, as row   default  0 differences
+       37 (61 loads)
+50     as row 49                                                    2        0 differences
 =====  ===========================================================  =======  ================================================
 
 Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
@@ -162,6 +168,18 @@ byte for byte, so the scratch layouts differ from the release layouts in the
 moved loads alone. Row 39 repeats the base block's clean sign-off: 43
 differences, 3,615 of 5,469 registers' next states proved and 1,855 of
 18,625 compare points on the random runs.
+
+Rows 47 to 50 are of the compact block's release 4.0 layout (final DEF
+``94ffd6f0...``), built from the same RTL under the level's define
+``COMPACT``. Row 47 is its clean sign-off, row 48 the comparison alone with
+``--seed 2`` on the same build, and rows 49 and 50 were made with the
+command of row 37 with ``SIGNOFF_CONFIG=signoff/echo_canceller_compact.toml``
+and ``BUILD_DIR=build/echo_canceller_compact``. The gain update's registers
+have the same 11 copies, with 61 loads. As built the comparison leaves 1,908
+of its 17,693 compare points to the random runs, and with the loads moved
+1,908 of 17,654. Like the derivative on release 3.0 (rows 35 and 36), the
+layout fails under the default draw and passes under ``--seed 2``, and with
+the loads on their sources it passes under both.
 
 The clone tables hold 449 copies of 333 registers on the base block and 654
 copies of 431 registers on the derivative. The gain update's registers have

@@ -15,6 +15,22 @@ echo_canceller,setup_slack_ns,0.152145
 echo_canceller,synth_cells,94929
 echo_canceller,timed_endpoints,22496
 echo_canceller,wire_length_um,4.04247e+06
+echo_canceller_compact,bench_residual_reduction_db,31.6
+echo_canceller_compact,bench_rx_latency_cycles,2
+echo_canceller_compact,bench_samples_per_cycle,1
+echo_canceller_compact,bench_tx_latency_cycles,20
+echo_canceller_compact,cell_area_um2,1.28421e+06
+echo_canceller_compact,core_area_um2,2.66101e+06
+echo_canceller_compact,die_area_um2,2.69566e+06
+echo_canceller_compact,excepted_endpoints,0
+echo_canceller_compact,exceptions,4
+echo_canceller_compact,hold_slack_ns,0.035228
+echo_canceller_compact,period_ns,6.25
+echo_canceller_compact,power_mw,147.03
+echo_canceller_compact,setup_slack_ns,0.147389
+echo_canceller_compact,synth_cells,93816
+echo_canceller_compact,timed_endpoints,22436
+echo_canceller_compact,wire_length_um,4.03213e+06
 echo_canceller_long,bench_residual_reduction_db,31.7
 echo_canceller_long,bench_rx_latency_cycles,2
 echo_canceller_long,bench_samples_per_cycle,1
