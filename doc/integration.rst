@@ -28,6 +28,10 @@ output FIR on a larger outline, and keeps ``echo_canceller`` as release 2.0
 Release 3.1 lays both blocks out again with the same function, register map,
 latencies, outlines, pins and pin order (section Release 3.1).
 
+Release 4.0 adds a third block, ``echo_canceller_compact``, which is
+``echo_canceller`` at its ports with smaller history memories, a smaller
+outline and pins of its own places (section The compact derivative).
+
 Clocks
 ------
 
@@ -723,3 +727,310 @@ power straps and the SRAMs are those of the last release of each block
   sustained workload: 149.2 mW on the base block (150.2 mW at release 2.0)
   and 220.2 mW on the derivative (223.2 mW at release 3.0). The budgets of
   160 and 230 mW stand.
+
+The compact derivative
+----------------------
+
+``echo_canceller_compact`` is the hard block of release 4.0. At its ports it
+is ``echo_canceller`` bit for bit, with the same function, latencies (20 and
+2 cycles), register map and ID word, clocks and periods, modes, resets, scan
+chains, port names, port budgets, and edges, groups and order of its pins.
+Its four regressor-history lines are 64-word SRAMs, and the smaller outline
+that follows from them moves its pins (specification, Derivative: the
+compact block). Everything in the sections above holds for it except the
+figures below.
+
+Every compile of its RTL must set the define ``COMPACT``. A define holds for
+a whole compile, so a chip simulation that has the compact block beside
+``echo_canceller`` or ``echo_canceller_long`` takes their netlists
+(specification, Addressing). Its views carry its name
+(``echo_canceller_compact.gds``, ``.lef``, ``_slow.lib``, ``_fast.lib``,
+``.v``, ``_slow.spef``, ``_fast.spef``, ``_func.sdc``, ``_shift.sdc``,
+``_stages.rpt`` and ``_clones.txt``), and ``make views
+DESIGN=echo_canceller_compact`` and ``make check-views
+DESIGN=echo_canceller_compact`` write and check them. The shared RTL sits
+in the wrapper as ``u_core``, so every instance and register name inside
+begins with ``u_core.``.
+
+The figures come from the compact block's sign-off of release 4.0's layout,
+whose final DEF has a SHA-256 starting ``94ffd6f0``, and from the views of
+that build. Those of ``echo_canceller`` are release 3.1's (section Release
+3.1), from its sign-off and its views.
+
+Outline and SRAMs
+~~~~~~~~~~~~~~~~~
+
+=====================  =======================  ============================
+figure                 ``echo_canceller``       ``echo_canceller_compact``
+=====================  =======================  ============================
+die (um)               3882.24 by 782.46        3657.12 by 737.10
+die area               3.038 mm2                2.696 mm2
+core (um)              3872.64 by 774.90        3647.52 by 729.54
+core origin (um)       (4.80, 3.78)             (4.80, 3.78)
+rows                   205 of 8068 sites        193 of 7599 sites
+=====================  =======================  ============================
+
+Both blocks have margins of 4.80 um west and east and 3.78 um south and
+north. The compact die is 225.12 um shorter and 45.36 um lower. The SRAMs
+keep their rows, order and 40 um halos. The north row hangs from the core's
+top, so it sits 45.36 um lower than on ``echo_canceller``, and the south row
+is 75 um tall instead of 137 um. The places below are read from the final
+DEF.
+
+=====================================  ===================================  ==================  ================  ======
+instance                               macro                                x (um)              y (um)            orient
+=====================================  ===================================  ==================  ================  ======
+``u_core.u_bulk_delay.u_macro``        ``RM_IHPSG13_2P_256x32_c2_bm_bist``  150.24 to 853.07    593.46 to 730.43  N
+``u_core.u_gain_even.u_macro``         ``RM_IHPSG13_2P_256x32_c2_bm_bist``  893.28 to 1596.11   593.46 to 730.43  N
+``u_core.u_gain_odd.u_macro``          ``RM_IHPSG13_2P_256x32_c2_bm_bist``  1636.32 to 2339.15  593.46 to 730.43  N
+``u_core.u_line_xd.u_macro``           ``RM_IHPSG13_2P_64x32_c2``           150.24 to 853.07    3.78 to 78.65     FS
+``u_core.u_line_u.u_macro``            ``RM_IHPSG13_2P_64x32_c2``           893.28 to 1596.11   3.78 to 78.65     FS
+``u_core.u_line_magnitude.u_macro``    ``RM_IHPSG13_2P_64x22_c2``           1636.32 to 2162.35  3.78 to 78.65     FS
+``u_core.u_line_v.u_macro``            ``RM_IHPSG13_2P_64x32_c2``           2202.24 to 2905.07  3.78 to 78.65     FS
+=====================================  ===================================  ==================  ================  ======
+
+On ``echo_canceller`` the north row spans y = 638.82 to 775.79 um, the south
+row y = 3.78 to 140.75 um, and the ``v`` line x = 2379.36 to 3082.19 um. The
+other x ranges are the same.
+
+Pin places
+~~~~~~~~~~
+
+The compact block has ``echo_canceller``'s 209 signal pins with the same
+edges, layers, groups, order and shapes (0.2 um wide, 0.72 um deep), spread by
+the same rules along its own edges. The pins of the north edge keep their x
+and move down with the edge. The receive and output pins keep their 9.256 um
+pitch in the east 500 um of the south edge, which ends 225.12 um further west.
+The west window lies between the two rows' halos, y = 118.65 to 553.46 um
+against 180.75 to 598.82 um, so the AXI4-Lite and scan pins start 61.74 um
+lower and stand 3.451 um apart instead of 3.320 um. The first and last pin of
+each group, as pin centres from both LEF abstracts:
+
+===============  ========================  ====================  ============================
+pin              group, edge, layer        ``echo_canceller``    ``echo_canceller_compact``
+                                           (um)                  (um)
+===============  ========================  ====================  ============================
+``tx_i[0]``      ``tx_*``, north, Metal2   (12.00, 782.10)       (12.00, 736.74)
+``tx_valid``     ``tx_*``, north, Metal2   (108.00, 782.10)      (108.00, 736.74)
+``clk``          ``clk``, ``rst_n``,       (2384.16, 782.10)     (2384.16, 736.74)
+                 north, Metal2
+``rst_n``        ``clk``, ``rst_n``,       (2394.24, 782.10)     (2394.24, 736.74)
+                 north, Metal2
+``out_i[0]``     ``rx_*``, ``out_*``,      (3386.88, 0.36)       (3161.76, 0.36)
+                 south, Metal2
+``rx_valid``     ``rx_*``, ``out_*``,      (3877.44, 0.36)       (3652.32, 0.36)
+                 south, Metal2
+``s_axi_aclk``   ``s_axi_*``, ``scan_*``,  (0.36, 182.28)        (0.36, 120.54)
+                 west, Metal3
+``scan_out[7]``  ``s_axi_*``, ``scan_*``,  (0.36, 597.24)        (0.36, 551.88)
+                 west, Metal3
+===============  ========================  ====================  ============================
+
+The abstract is therefore not a drop-in for ``echo_canceller``'s. The chip's
+floorplan, pin routing and antenna check must read
+``echo_canceller_compact.lef``, which also has its own antenna figures. Its
+obstructions cover Metal1 to TopMetal1 over the whole outline and leave
+TopMetal2 to the chip, as on ``echo_canceller`` (section Power).
+
+Clock insertion and SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handed-off SDCs state each clock's insertion delay, the mean late
+arrival at the slow corner for ``-max`` and the mean early arrival at the
+fast corner for ``-min`` (section Port timing). The spread is the range of
+the registers' clock arrivals, each midway between early and late, which we
+timed on each block's hand-off netlist with the SPEF of that corner. The
+sign-off measures its skew on its own extraction, and its port skew is the
+largest distance of a port register from the mean in either mode.
+
+=========================================  ======================  ============================
+figure (ns)                                ``echo_canceller``      ``echo_canceller_compact``
+=========================================  ======================  ============================
+``core_clk`` insertion, ``-max`` (slow)    1.9458                  1.8476
+``core_clk`` insertion, ``-min`` (fast)    0.6991                  0.6750
+``axi_clk`` insertion, ``-max`` (slow)     1.9900                  1.8313
+``axi_clk`` insertion, ``-min`` (fast)     0.7273                  0.6940
+``core_clk`` spread, slow and fast         0.287, 0.134            0.286, 0.142
+``axi_clk`` spread, slow and fast          0.033, 0.010            0.025, 0.013
+sign-off skew, slow                        0.283                   0.282
+sign-off port skew, slow                   0.143                   0.182
+=========================================  ======================  ============================
+
+The insertion is up to 0.16 ns shorter, and the skew inside the block is much
+the same. The port skew of 0.182 ns comes from the shift mode, which counts
+834 port registers on ``core_clk`` against 91 in the functional mode. In the
+functional mode the compact block's port registers spread by 0.131 ns on
+``core_clk`` and 0.018 ns on ``axi_clk`` at the slow corner. A chip path that
+is timed against the mean latency alone should keep 0.182 ns of its margin for
+it.
+
+The SRAMs take their clocks ahead of the registers' mean arrival as on
+``echo_canceller`` (section SRAM clocks). Both clock pins of each SRAM arrive
+within 1 ps of each other, and the shift mode reads the same as the
+functional mode. The registers' mean arrival is 1.741 ns at the slow corner
+and 0.722 ns at the fast corner, against 1.834 and 0.748 ns, and every SRAM
+lies within the 0.4 to 0.75 ns window at the slow corner. The advance, from
+the SRAM clock reports:
+
+==================  ==================  ==================  ==================  ==================
+SRAM                ``echo_canceller``  compact, slow (ns)  ``echo_canceller``  compact, fast (ns)
+                    slow (ns)                               fast (ns)
+==================  ==================  ==================  ==================  ==================
+bulk delay          0.615               0.649               0.235               0.243
+gain, even bank     0.684               0.602               0.279               0.242
+gain, odd bank      0.617               0.602               0.241               0.242
+``xd`` line         0.613               0.641               0.232               0.237
+``u`` line          0.686               0.576               0.281               0.234
+magnitude line      0.594               0.608               0.243               0.248
+``v`` line          0.628               0.651               0.250               0.271
+==================  ==================  ==================  ==================  ==================
+
+As on ``echo_canceller``, no port path starts or ends at an SRAM, so the
+advance reaches neither the Liberty views nor the port budgets.
+
+Port budgets and Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets, drives and loads are those of ``echo_canceller`` (section
+Port timing). The handed-off SDCs count them from the clock ports with the
+compact block's own insertion:
+
+==============  ===========  ===========  ========================  ========================
+clock           ``-max``     ``-min``     input budget              output budget
+                (slow, ns)   (fast, ns)   ``-max``, ``-min`` (ns)   ``-max``, ``-min`` (ns)
+==============  ===========  ===========  ========================  ========================
+``core_clk``    1.8476       0.6750       4.5476, 0.6750            1.1524, -0.6750
+                                          (``tx_*``, ``rx_*``)      (``out_*``)
+``axi_clk``     1.8313       0.6940       8.5313, 0.6940            4.8687, -0.6940
+                                          (``s_axi_*``)             (``s_axi_*``)
+==============  ===========  ===========  ========================  ========================
+
+Every port meets its budget at sign-off. Timed on the views in the
+functional mode, the worst port path of each group keeps the slack below.
+
+=============================  ==================  ==================  ==================  ==================
+ports                          ``echo_canceller``  compact             ``echo_canceller``  compact
+                               setup, slow (ns)    setup, slow (ns)    hold, fast (ns)     hold, fast (ns)
+=============================  ==================  ==================  ==================  ==================
+``tx_*``, ``rx_*``, ``rst_n``  1.660               1.507               0.128               0.071
+``s_axi_*`` inputs             1.563               2.724               0.081               0.044
+``scan_in``                    8.647               8.854               0.069               0.017
+``out_*``                      1.672               1.010               0.159               0.286
+``s_axi_*`` outputs            3.397               3.376               0.174               0.178
+``scan_out``                   8.336               8.622               0.245               0.173
+=============================  ==================  ==================  ==================  ==================
+
+The closest port is again ``scan_in[7]``, into the first stage of the AXI
+reset synchronizer, with 0.017 ns of hold at the fast corner. The Liberty
+views differ most in the ports below, read at the sharpest clock and data
+edges and the lightest load. For an output the figure is the latest
+clock-to-output at the slow corner or the earliest at the fast corner, and
+for an input its setup or hold requirement.
+
+=====================  =====================  ==================  ============================
+port                   figure                 ``echo_canceller``  ``echo_canceller_compact``
+                                              (ns)                (ns)
+=====================  =====================  ==================  ============================
+``out_q[12]``          clock-to-output, slow  2.566               3.533
+``s_axi_awready``      clock-to-output, slow  3.864               2.423
+``out_q[12]``          clock-to-output, fast  0.979               1.244
+``s_axi_awready``      clock-to-output, fast  1.373               0.976
+``s_axi_araddr[2]``    setup, slow            2.047               1.039
+``s_axi_araddr[5]``    setup, slow            -0.980              -0.251
+``rx_q[0]``            setup, slow            -0.532              -0.013
+``tx_i[9]``            setup, slow            -0.414              -0.823
+``s_axi_araddr[3]``    hold, fast             0.589               0.405
+``scan_in[5]``         hold, fast             0.444               0.587
+=====================  =====================  ==================  ============================
+
+The core-clock outputs leave the block up to 0.97 ns later at the slow
+corner, and the receive inputs need up to 0.52 ns more setup, both within
+the same budgets. A chip that timed its paths with ``echo_canceller``'s
+Liberty views must time them again with these.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep their ports and clocks. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and the lengths are those of the build's stitching report
+(``clone/scan_chains.rpt``). The block has ``echo_canceller``'s 4,962
+registers, and its layout makes 442 copies of 324 registers against 449 of
+333, so the chains hold 7 flops fewer.
+
+=========  ==================  ===================  ============================
+chain      clock               ``echo_canceller``   ``echo_canceller_compact``
+=========  ==================  ===================  ============================
+0          ``clk``             761                  760
+1 to 6     ``clk``             762                  761
+7          ``s_axi_aclk``      78                   78
+total                          5,411                5,404
+=========  ==================  ===================  ============================
+
+The chip's test patterns must be generated for the compact block's own
+netlist, whose flop names begin with ``u_core.``.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At the typical corner, in the functional mode on the testbench's sustained
+workload, the compact block draws 147.0 mW against ``echo_canceller``'s
+149.2 mW. The SRAMs take 25.6 mW of it against 28.1 mW, and the clock tree
+15.2 mW. The rest of the block draws 121.4 mW against 121.1 mW.
+
+==================================  ==================  ============================
+power, typical corner (mW)          ``echo_canceller``  ``echo_canceller_compact``
+==================================  ==================  ============================
+whole block                         149.2               147.0
+bulk delay and gain banks           16.05               16.05
+``xd`` line                         9.60                7.62
+``u`` line                          0.85                0.74
+``v`` line                          0.87                0.75
+magnitude line                      0.74                0.44
+all SRAMs                           28.11               25.61
+==================================  ==================  ============================
+
+The layout draws 0.5 mW more than the specification's budget of 146.5 mW,
+which scaled each history macro of ``echo_canceller`` by its access energy
+(specification, Derivative: the compact block). The four lines take 9.56 mW
+against the budget's 9.33 mW, and the rest of the block the 0.3 mW above. The
+sign-off configuration's goal of 149.1 mW, below ``echo_canceller``'s 149.2
+mW, is met. The sign-off's power analysis undercounts the accesses of sparsely
+enabled SRAMs. Taking rate times energy for the ``u``, ``v`` and magnitude
+lines and for the gain banks' port B instead, as the specification does, this
+layout's upper bound is 152.7 mW against 156.4 mW on ``echo_canceller``.
+
+The supply pins are TopMetal1 straps as on ``echo_canceller``, 73 for VDD at
+x = 42.3 to 3642.3 um and 73 for VSS at x = 17.3 to 3617.3 um, over nearly
+the whole height of the die. The feed points follow the rule of section Feed
+points and IR drop, every second strap of a net where the chip's TopMetal2
+straps cross it. ``scripts/ir_sources.py`` on this final DEF writes the
+points that the sign-off configuration holds. The chip's VSS strap at
+y = 775 um lies above the shorter die, so VSS has seven straps and 259
+points.
+
+=======  ==========================  ====================  ======  ==================  ==================
+net      TopMetal1 straps fed        TopMetal2 straps      points  ``echo_canceller``  compact drop
+         (x, um)                     (y, um)                       drop
+=======  ==========================  ====================  ======  ==================  ==================
+VDD      42.3 to 3642.3, 37 straps   25 to 725, 8 straps   296     0.066%              0.057% (0.68 mV)
+VSS      17.3 to 3617.3, 37 straps   75 to 675, 7 straps   259     0.058%              0.119% (1.43 mV)
+=======  ==========================  ====================  ======  ==================  ==================
+
+``echo_canceller`` is fed at 312 points on each net. Both drops stay far
+below the specification's 3%.
+
+What differs from echo_canceller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline: a die of 3657.12 by 737.10 um, 225.12 um shorter and
+  45.36 um lower, with the north SRAM row 45.36 um lower and a 75 um south
+  row of 64-word macros.
+* The pin coordinates, though not their edges, groups or order, so the
+  block needs its own LEF abstract and pin plan.
+* Instance and register names under ``u_core.``, and the define ``COMPACT``
+  in every compile of the RTL.
+* Insertion delays up to 0.16 ns shorter, port skew 0.182 ns against
+  0.143 ns, and Liberty figures that differ by up to 1.4 ns on a port.
+* Scan chains 7 flops shorter, 5,404 flops in all.
+* Power of 147.0 mW against 149.2 mW, and 0.119% of IR drop on VSS against
+  0.058% with the chip's straps at the assumed pitch.
