@@ -1508,3 +1508,8 @@ sign-off. Rate times energy counts the accesses alone. On ``echo_canceller``
 the sign-off gives the address and data pins of these macros 0.07 to 0.22 mW
 a macro, which the bound leaves out. A smaller outline may also lower the
 clock tree's and the wires' power, which neither figure counts.
+
+The release 4.0 layout draws 147.0 mW in the sign-off, 0.5 mW over the
+budget and 2.2 mW under ``echo_canceller``. Its SRAMs draw 25.61 mW, 2.50 mW
+less than the base block's, and its clock tree 15.22 mW, 0.54 mW more (run
+record: release 4.0).
