@@ -842,7 +842,10 @@ readback range, chain width and the cross-strip paths were found to hold.
        chip simulation of the RTL), and a chip simulation that holds the
        compact block beside another level takes the netlists
        (specification, Derivative: the compact block, Addressing).
-     - A compile without the define fails.
+     - A lint of the compact file list without the define stops on the
+       missing module, and with it passes; the compact block's equivalence
+       passes with its reference built under the define (run record:
+       release 4.0).
    * - 79
      - The sign-off's power analysis reads each sparse history line at 0.74
        to 0.87 mW, about a third of rate times energy (2.38 mW). It forms
@@ -870,4 +873,6 @@ readback range, chain width and the cross-strip paths were found to hold.
        -55 C view, which ``echo_canceller`` takes in the same way at its
        fast corner (Derivative: the compact block, Memories).
      - ``make sram-clocks`` on the compact layout (worst slack into each
-       SRAM) and the sign-off's slack check.
+       SRAM; at the slow corner the lines keep at least 1.45 ns of setup on
+       their inputs and 0.25 ns on their read data)
+       and the sign-off's slack check (+0.147 ns).
