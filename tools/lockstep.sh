@@ -72,7 +72,19 @@ header = open(patch_file).read().split("\n---", 1)[0]
 signal = re.search(r"in the logic of (u_\w+(?:\.[\w\[\]]+)+)", header) or re.search(r"(u_\w+(?:\.[\w\[\]]+)+)", header)
 if not signal:
     sys.exit("the patch names no mutated signal")
-print("mutated signal " + signal.group(1), file=sys.stderr)
+signal = signal.group(1)
+
+# The testbench runs echo_canceller itself, so a path that the sign-off
+# gives through a wrapping top loses the top's instance of the block.
+if design["top"] != "echo_canceller":
+    source = "".join(open(f).read() for f in names)
+    body = re.search(r"^\s*module\s+%s\b(.*?)^\s*endmodule" % design["top"], source, re.M | re.S)
+    core = body and re.search(r"\becho_canceller\s*(?:#\s*\(.*?\)\s*\)\s*)?(\w+)\s*\(", body.group(1), re.S)
+    if not core:
+        sys.exit("%s holds no instance of echo_canceller" % design["top"])
+    if signal.startswith(core.group(1) + "."):
+        signal = signal[len(core.group(1)) + 1:]
+print("mutated signal " + signal, file=sys.stderr)
 print("design top " + design["top"], file=sys.stderr)
 
 print("\n".join(defines + names + copies))
