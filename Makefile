@@ -128,7 +128,7 @@ $(eval $(call stage_hash,eco,ECO,$(if $(METAL_CHANGE),$(BASE_FINAL_GDS),$(ROUTE_
 $(eval $(call stage_hash,final,FINAL,$(ECO_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
 
-.PHONY: all synth floorplan scan grid spares place clone cts route final gds picture routed-picture spares-picture survivors survivors-prove early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check bench-run model-check cases-check bench ci clean FORCE
+.PHONY: all synth floorplan scan grid spares place clone cts route final gds picture routed-picture spares-picture survivors survivors-prove survivors-compact early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check bench-run model-check cases-check bench ci clean FORCE
 all: gds
 
 # SYNTHESIS
@@ -503,6 +503,33 @@ collision-check:
 survivors:
 	@mkdir -p $(LOG_DIR)
 	LOCKSTEP_DIR=$(BUILD_DIR)/lockstep tools/lockstep.sh tests/survivors/mutant_22.patch tests/survivors/mutant_94.patch 2>&1 | tee $(LOG_DIR)/lockstep.log
+
+# The compact block's five survivors. Mutants 24 and 26 fail a case of their
+# own on the bench, 15 and 109 fail the enables check, 15, 20 and 109 run
+# beside the block with no port difference, and 20 is proved equal at the
+# ports of the bus interface and registers (run record: surviving mutants).
+SURVIVORS_COMPACT_DIR ?= build/$(COMPACT_DESIGN)/survivors
+SURVIVORS_COMPACT_SEEDS ?= 1 2 3
+SURVIVORS_COMPACT_PATCHES ?= tests/survivors/compact
+survivors-compact:
+	@mkdir -p $(SURVIVORS_COMPACT_DIR)
+	@{ \
+	    patches=$(SURVIVORS_COMPACT_PATCHES); \
+	    export DESIGN_FILE=design_compact.json SURVIVOR_DIR=$(SURVIVORS_COMPACT_DIR)/checks SURVIVOR_CASES=$(SURVIVORS_COMPACT_DIR)/cases; \
+	    python3 tests/survivors/compact/make_survivor_cases.py --out $(SURVIVORS_COMPACT_DIR)/cases/tests/cases || exit 1; \
+	    passed=0; failed=0; \
+	    count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
+	    tools/survivor_check.sh enables 'g_lane[1].u_lane.u_back_gate_1.' $$patches/mutant_15.patch; count $$?; \
+	    tools/survivor_check.sh keeps freeze_status $$patches/mutant_20.patch; count $$?; \
+	    tools/survivor_check.sh kills fine_step $$patches/mutant_24.patch; count $$?; \
+	    tools/survivor_check.sh kills readback $$patches/mutant_26.patch; count $$?; \
+	    tools/survivor_check.sh enables 'u_gain_odd.u_macro.u_sram_watch: port B' $$patches/mutant_109.patch; count $$?; \
+	    SEEDS="$(SURVIVORS_COMPACT_SEEDS)" LOCKSTEP_DIR=$(SURVIVORS_COMPACT_DIR)/lockstep \
+	        tools/lockstep.sh $$patches/mutant_15.patch $$patches/mutant_20.patch $$patches/mutant_109.patch; count $$?; \
+	    SURVIVORS_DIR=$(SURVIVORS_COMPACT_DIR) tests/survivors/compact/prove_status.sh $$patches/mutant_20.patch; count $$?; \
+	    echo "survivors-compact: $$passed passed, $$failed failed"; \
+	    test $$failed -eq 0; \
+	} 2>&1 | tee $(SURVIVORS_COMPACT_DIR)/survivors.log
 
 # The proof of the same two at the scope of their units, which no engine has
 # decided yet, so it fails (run record: surviving mutants).

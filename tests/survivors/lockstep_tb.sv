@@ -596,6 +596,11 @@ module lockstep_tb #(
         internal["u_gain_update.pair_weight_odd"] = 0;
         internal["u_gain_update.update_data"] = 0;
         internal["u_output_fir.g_lane[0].u_lane.lane_error_valid"] = 0;
+        internal["u_output_fir.g_lane[1].u_lane.back_k1"] = 0;
+        internal["u_adaptation_control.frozen"] = 0;
+        internal["u_output_fir.g_lane[0].u_lane.update_k1"] = 0;
+        internal["u_gain_table.readback_pending"] = 0;
+        internal["u_gain_odd.b_read_data"] = 0;
     end
 
     always @(posedge clk) begin
@@ -614,6 +619,13 @@ module lockstep_tb #(
             else `INTERNAL("u_gain_update.update_data", u_gain_update.update_data_odd)
         end
         `INTERNAL("u_output_fir.g_lane[0].u_lane.lane_error_valid", u_output_fir.g_lane[0].u_lane.lane_error_valid)
+
+        // compact block's survivors
+        `INTERNAL("u_output_fir.g_lane[1].u_lane.back_k1", u_output_fir.g_lane[1].u_lane.back_k1)
+        `INTERNAL("u_adaptation_control.frozen", u_adaptation_control.frozen)
+        `INTERNAL("u_output_fir.g_lane[0].u_lane.update_k1", u_output_fir.g_lane[0].u_lane.update_k1)
+        `INTERNAL("u_gain_table.readback_pending", u_gain_table.readback_pending)
+        `INTERNAL("u_gain_odd.b_read_data", u_gain_odd.b_read_data)
     end
 
     // PORT COMPARISON
