@@ -65,11 +65,11 @@ def case_readback():
     return case
 
 
-def case_fine_step():
+def case_fine_step(seed=40):
     # SW at 1 leaves the lane update's low bits in the rounded increment, and
     # the weights still settle. The seed gives early increments that k1's
-    # lowest bit decides.
-    case = Case("fine_step", 12000, 40)
+    # lowest bit decides (seek_step_seed.py).
+    case = Case("fine_step", 12000, seed)
     normal_start(case)
     start = case.start(0)
     traffic(case, start - 40, case.n, MILD, 20, rms=250.0)

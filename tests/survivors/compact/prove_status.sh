@@ -81,12 +81,22 @@ EOF
 
     # PROOF
     # Signal correspondence merges the registers that the copies share, and
-    # PDR takes what is left.
-    (cd "$folder" && timeout --kill-after=30 "$budget" yosys-abc -c "read_aiger model.aig; strash; print_stats; scorr -F 8; print_stats; pdr -T $budget" \
+    # PDR takes what is left. A change that leaves the copies alike leaves no
+    # register at all, and PDR cannot answer on that, so a SAT check of the
+    # bare output does.
+    (cd "$folder" && timeout --kill-after=30 "$budget" yosys-abc -c "read_aiger model.aig; strash; print_stats; scorr -F 8; print_stats; write_aiger reduced.aig" \
         > proof.log 2>&1)
     code=$?
+    if [ $code -eq 0 ] && sed 's/\x1b\[[0-9;]*m//g' "$folder/proof.log" | tail -1 | grep -q 'lat = *0 '; then
+        (cd "$folder" && yosys-abc -c "read_aiger reduced.aig; iprove" >> proof.log 2>&1)
+        code=$?
+        grep -q '^UNSATISFIABLE' "$folder/proof.log" && echo "Property proved by the output alone." >> "$folder/proof.log"
+    elif [ $code -eq 0 ]; then
+        (cd "$folder" && timeout --kill-after=30 "$budget" yosys-abc -c "read_aiger reduced.aig; pdr -T $budget" >> proof.log 2>&1)
+        code=$?
+    fi
     seconds=$(( $(date +%s) - start ))
-    grep -E 'lat =|^Invariant|Property proved|was asserted' "$folder/proof.log" | sed 's/\x1b\[[0-9;]*m//g' | tail -4
+    grep -E 'lat =|^Invariant|Property proved|was asserted|SATISFIABLE' "$folder/proof.log" | sed 's/\x1b\[[0-9;]*m//g' | tail -4
     if [ $code -eq 0 ] && grep -q '^Property proved' "$folder/proof.log"; then
         echo "prove $name: PASS, every output of status_scope is equal, proved in $seconds s"
     else
