@@ -568,7 +568,7 @@ LEVEL_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT
 LONG_DESIGN = echo_canceller_long
 CI_LONG_STEPS = bench reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread scan-shift equivalence gds
 COMPACT_DESIGN = echo_canceller_compact
-CI_COMPACT_STEPS = bench collision-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread eco-test scan-shift equivalence gds topmetal2 views check-views stages sram-clocks
+CI_COMPACT_STEPS = bench collision-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread eco-test scan-shift equivalence gds topmetal2 views check-views stages sram-clocks survivors-compact
 ci: final
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 	$(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(LONG_DESIGN) final
