@@ -18,7 +18,13 @@ capacity. The release-3.0 rows are the derivative's layouts in the order of
 its run record: the first layout, the lane bands, the bands sized for 62%
 (the router's own reading), the working build's whole sign-off (its spares
 check and ECO test failed) and the clean release build. The release-3.1 rows
-are the clean builds of the base block and the derivative.
+are the clean builds of the base block and the derivative. The
+compact-history row simulates the compact level's RTL alone. The
+release-4.0 rows are the compact block's first layout (its working build's
+whole sign-off, which failed on the RTL comparison before its pending row
+and on its record of figures before its first row), the power recovery that
+was dropped (the router's own reading), and the clean builds of the compact
+block, the base block and the long-span derivative.
 
 =================  ================  =========  =========  =========  ==========  =======  ==========
 run                stage reached     WNS (ns)   TNS (ns)   hold (ns)  overflow    DRC      area (mm2)
@@ -49,4 +55,10 @@ release-3.0        sign-off (FAIL)   +0.214     0          +0.085     0         
 release-3.0        sign-off (OPEN)   +0.254     0          +0.095     0           0        2.03
 release-3.1        sign-off (OPEN)   +0.152     0          +0.089     0           0        1.30
 release-3.1        sign-off (OPEN)   +0.176     0          +0.089     0           0        1.99
+compact-history    RTL simulation    not timed  not timed  not timed  not routed  not run  not built
+release-4.0        sign-off (FAIL)   +0.232     0          +0.064     0           0        1.30
+release-4.0        routed (flow)     +0.097     0          +0.022     0           0        not read
+release-4.0        sign-off (OPEN)   +0.147     0          +0.035     0           0        1.28
+release-4.0        sign-off (OPEN)   +0.152     0          +0.089     0           0        1.30
+release-4.0        sign-off (OPEN)   +0.176     0          +0.089     0           0        1.99
 =================  ================  =========  =========  =========  ==========  =======  ==========
