@@ -37,13 +37,17 @@ def read_section(path):
 
 
 def path_nets(path):
-    """Nets of the paths in a timer report, in order, each once."""
+    """Nets of the failing paths in a timer report, in order, each once."""
     nets = []
-    if os.path.isfile(path):
-        for line in open(path):
-            match = re.match(r"^\s+(\S+) \(net\)\s*$", line)
-            if match and match.group(1) not in nets:
-                nets.append(match.group(1))
+    if not os.path.isfile(path):
+        return nets
+    for block in open(path).read().split("Startpoint:")[1:]:
+        slack = re.search(r"^\s*(-?[\d.]+)\s+slack \(", block, re.M)
+        if not slack or float(slack.group(1)) >= 0:
+            continue
+        for net in re.findall(r"^\s+(\S+) \(net\)\s*$", block, re.M):
+            if net not in nets:
+                nets.append(net)
     return nets
 
 
@@ -70,7 +74,7 @@ if not os.path.isfile(arguments.nets):
 for line in open(arguments.nets):
     words = line.rstrip("\n").split("\t")
     if len(words) >= 4 and words[0] != "net":
-        added[words[0]] = (float(words[1]), float(words[2]), float(words[3]))
+        added[words[0].replace("\\", "")] = (float(words[1]), float(words[2]), float(words[3]))
 if not added:
     fail(f"no nets in {arguments.nets}")
 
@@ -108,8 +112,8 @@ for mode, corner, check in failing:
     lines.append(f"nets on the failing {mode} {check} paths at the {corner} corner")
     lines.append(f"  {'without fF':>10} {'with fF':>10} {'added fF':>9}  net")
     for net in nets:
-        if net in added:
-            before, after, delta = added[net]
+        if net.replace("\\", "") in added:
+            before, after, delta = added[net.replace("\\", "")]
             lines.append(f"  {before:10.3f} {after:10.3f} {delta:9.3f}  {net}")
         else:
             lines.append(f"  {'-':>10} {'-':>10} {'-':>9}  {net}")
