@@ -19,6 +19,7 @@ ECO_DB = $(BUILD_DIR)/eco/eco.odb
 FINAL_DB = $(BUILD_DIR)/final/final.odb
 FINAL_DEF = $(BUILD_DIR)/final/final.def
 FINAL_GDS = $(BUILD_DIR)/final/final.gds
+FILL_GDS = $(BUILD_DIR)/fill/fill.gds
 PICTURE = $(BUILD_DIR)/picture/placed.png
 RELEASE_DIR = build/releases
 
@@ -50,6 +51,7 @@ BASE_FINAL_GDS = $(BASE_DIR)/final/final.gds
 # The release's synthesis netlist with the change's gates, which the layout
 # implements.
 CHANGE_NETLIST = $(BUILD_DIR)/eco/synth.v
+BASE_FILL_GDS = $(BASE_DIR)/fill/fill.gds
 PLACED_STAGE = $(ECO_DB)
 SIGNOFF_CONFIG = $(METAL_CHANGE)/$(DESIGN).toml
 SLACK_REPORT ?= $(BUILD_DIR)/final/timing.rpt
@@ -106,6 +108,10 @@ FINAL_INPUTS = $(ECO_DB) flow/final.tcl flow/load.tcl $(FUNC_SDC) constraints/co
 FINAL_SETTINGS = FILL_CELLS RCX_RULES MACRO_HOLD_UNCERTAINTY
 GDS_INPUTS = $(FINAL_DEF) flow/gds.py
 GDS_SETTINGS = CELL_GDS MACRO_GDS LAYER_MAP
+FILL_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+FILL_PROCEDURES = $(FILL_KIT)/scripts/filler.py $(foreach area,ActGatP Metal TopMetal,$(FILL_KIT)/macros/sg13g2_filler_$(area).lym)
+FILL_INPUTS = $(FINAL_GDS) $(FINAL_DEF) flow/fill.py $(FILL_PROCEDURES) $(if $(METAL_CHANGE),$(BASE_FILL_GDS))
+FILL_SETTINGS = MACRO_LEF
 
 define stage_hash
 $(HASH_DIR)/$(1).sha: FORCE $(3)
@@ -127,8 +133,9 @@ $(eval $(call stage_hash,route,ROUTE,$(if $(ECO_CHANGE),base $(SYNTH_NETLIST),$(
 $(eval $(call stage_hash,eco,ECO,$(if $(METAL_CHANGE),$(BASE_FINAL_GDS),$(ROUTE_DB))))
 $(eval $(call stage_hash,final,FINAL,$(ECO_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
+$(eval $(call stage_hash,fill,FILL,$(FINAL_GDS) $(if $(METAL_CHANGE),$(BASE_FILL_GDS))))
 
-.PHONY: all synth floorplan scan grid spares place clone cts route final gds picture routed-picture spares-picture survivors survivors-prove survivors-compact early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check bench-run model-check cases-check bench ci clean FORCE
+.PHONY: all synth floorplan scan grid spares place clone cts route final gds fill check-fill fill-case density-table picture routed-picture spares-picture survivors survivors-prove survivors-compact early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check bench-run model-check cases-check bench ci clean FORCE
 all: gds
 
 # SYNTHESIS
@@ -249,6 +256,14 @@ $(BASE_FINAL_GDS): $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE)/Makefile FORCE
 	@mkdir -p $(LOG_DIR)
 	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE) gds 2>&1 | tee $(LOG_DIR)/release_$(METAL_CHANGE_RELEASE).log
 	@test -s $@
+
+# The release's layout filled by this flow. The change keeps its Activ and
+# GatPoly fill, which lie on the base masks.
+$(BASE_FILL_GDS): $(BASE_FINAL_GDS) flow/fill.py
+	@mkdir -p $(LOG_DIR) $(@D)
+	$(PYTHON_EXE) flow/fill.py --gds $(BASE_FINAL_GDS) --def $(BASE_DIR)/final/final.def --top $(DESIGN) --lef $(MACRO_LEF) \
+	    --work $(@D)/work --out $@ --summary $(@D)/fill.rpt 2>&1 | tee $(LOG_DIR)/release_fill.log
+	@test -s $@
 endif
 
 final: $(FINAL_DB)
@@ -262,6 +277,46 @@ $(FINAL_GDS): $(HASH_DIR)/gds.sha $(FINAL_DB)
 	@mkdir -p $(LOG_DIR) $(@D)
 	$(STREAM_RUN) -rd layout_def=$(FINAL_DEF) -rd layout_gds=$@ -r flow/gds.py 2>&1 | tee $(LOG_DIR)/gds.log
 	@test -s $@
+
+# FILL
+# The kit's fill procedures on scratch copies of the GDS. After a metal-only
+# change the base layers' fill is the release's, and the metal fill is drawn
+# again.
+fill: $(FILL_GDS)
+$(FILL_GDS): $(HASH_DIR)/fill.sha $(FINAL_GDS)
+	@mkdir -p $(LOG_DIR) $(@D)
+	$(PYTHON_EXE) flow/fill.py --gds $(FINAL_GDS) --def $(FINAL_DEF) --top $(DESIGN) --lef $(MACRO_LEF) \
+	    --work $(BUILD_DIR)/fill/work --out $@ --summary $(BUILD_DIR)/fill/fill.rpt \
+	    $(if $(METAL_CHANGE),--base-fill $(BASE_FILL_GDS)) 2>&1 | tee $(LOG_DIR)/fill.log
+	@test -s $@
+
+check-fill: $(FILL_GDS)
+	$(PYTHON_EXE) scripts/check_fill.py --gds $(FILL_GDS) --def $(FINAL_DEF) --top $(DESIGN) \
+	    --site-lef $(CELL_LEF) --macro-lef $(MACRO_LEF) --report $(BUILD_DIR)/fill/check_fill.rpt 2>&1 | tee $(LOG_DIR)/check_fill.log
+
+# Each density rule of the kit before and after fill, with every layer's
+# lowest 800 um window, for the specification's tables.
+density-table: $(FILL_GDS)
+	$(PYTHON_EXE) scripts/density_table.py --before $(FINAL_GDS) --after $(FILL_GDS) --top $(DESIGN) \
+	    --out $(BUILD_DIR)/fill/density.tsv 2>&1 | tee $(LOG_DIR)/density_table.log
+
+# Fill that keeps every keep-out must pass, and each copy that breaks one
+# must fail on that fault.
+FILL_CASE_DIR = $(BUILD_DIR)/fill_case
+FILL_CASES = edge_band:Metal3.fill.in.the topmetal1_band:TopMetal1.fill.in.the activ_in_sram:Activ.fill.inside.an.SRAM \
+    metal_in_sram:Metal5.fill.inside.an.SRAM gatpoly_on_row:GatPoly.fill.over.a.standard-cell.row topmetal2:fill.on.134/22 no_topmetal1:no.TopMetal1.fill
+fill-case:
+	rm -rf $(FILL_CASE_DIR) && mkdir -p $(FILL_CASE_DIR)
+	$(PYTHON_EXE) tests/make_fill_case.py $(FILL_CASE_DIR)
+	@check() { $(PYTHON_EXE) scripts/check_fill.py --gds $(FILL_CASE_DIR)/$$1.gds --def $(FILL_CASE_DIR)/case.def --top fill_case \
+	    --site-lef $(CELL_LEF) --macro-lef $(FILL_CASE_DIR)/case_ram.lef > $(FILL_CASE_DIR)/$$1.log 2>&1; }; \
+	check good || { cat $(FILL_CASE_DIR)/good.log; echo "fill-case: FAIL, fill that keeps every keep-out fails"; exit 1; }; \
+	for entry in $(FILL_CASES); do \
+	    name=$${entry%%:*}; fault=$$(echo "$${entry#*:}" | tr . ' '); \
+	    if check $$name; then echo "fill-case: FAIL, the check passes $$name"; exit 1; fi; \
+	    grep -q "^FAULT .*$$fault" $(FILL_CASE_DIR)/$$name.log || { cat $(FILL_CASE_DIR)/$$name.log; echo "fill-case: FAIL, $$name fails without '$$fault'"; exit 1; }; \
+	done; \
+	echo "fill-case: pass, good fill passes and $(words $(FILL_CASES)) broken copies fail"
 
 # PICTURE
 picture: $(PICTURE)
@@ -292,11 +347,11 @@ $(CHANGE_PICTURE): $(FINAL_DB) scripts/change_picture.py
 # The GDS layers whose shapes differ from the release's stream, which are the
 # masks that the change needs. Only the signal metals and their vias may
 # differ in a metal-only change.
-MASK_LAYERS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+MASK_LAYERS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 $(foreach layer,1 2 3 4 5,Metal$(layer).filler)
 .PHONY: mask-list
-mask-list: $(FINAL_GDS)
+mask-list: $(FILL_GDS)
 	@test -n "$(METAL_CHANGE)" || { echo "mask-list: no metal-only change in this build"; exit 1; }
-	$(PYTHON_EXE) scripts/gds_layer_diff.py $(BASE_FINAL_GDS) $(FINAL_GDS) --layers $(PLATFORM_DIR)/sg13g2.lyp \
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(BASE_FILL_GDS) $(FILL_GDS) --layers $(PLATFORM_DIR)/sg13g2.lyp \
 	    --allowed $(MASK_LAYERS) --report $(BUILD_DIR)/final/mask_list.rpt --threads 4 2>&1 | tee $(LOG_DIR)/mask_list.log
 
 # The spare islands and their reach over the rows and macros of the final layout.
@@ -426,7 +481,7 @@ VIEW_MODES = func shift
 RELEASE_LEF ?=
 # The folder is written afresh from one routed database, and its manifest
 # holds the checksum of every file in it.
-views: $(FINAL_GDS)
+views: $(FILL_GDS)
 	@mkdir -p $(LOG_DIR)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
@@ -435,14 +490,14 @@ views: $(FINAL_GDS)
 	for mode in $(VIEW_MODES); do \
 	    VIEW_MODE=$$mode VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$$mode.log || exit 1; \
 	done
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(FILL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/clone/clone_report.txt $(VIEWS_DIR)/$(DESIGN)_clones.txt
 	$(MAKE) --no-print-directory stages
 	cd $(VIEWS_DIR) && sha256sum * > manifest.sha256
 
 check-views:
 	@mkdir -p $(LOG_DIR)
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS) --design $(DESIGN) \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FILL_GDS) --design $(DESIGN) \
 	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --constraints $(FUNC_SDC) $(SHIFT_SDC) \
 	    --clone-table $(BUILD_DIR)/clone/clone_report.txt --fill-cells $(FILL_CELLS) \
 	    --clocks core_clk:$(CORE_CLOCK_PORT) axi_clk:$(AXI_CLOCK_PORT) \
@@ -460,8 +515,8 @@ stages:
 	STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef STAGE_REPORT=$(VIEWS_DIR)/$(DESIGN)_stages.rpt \
 	    $(VIEWER_RUN) scripts/stage_report.tcl 2>&1 | tee $(LOG_DIR)/stages.log
 
-topmetal2: $(FINAL_GDS)
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --report $(BUILD_DIR)/final/topmetal2.rpt
+topmetal2: $(FILL_GDS)
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FILL_GDS) --report $(BUILD_DIR)/final/topmetal2.rpt
 
 # A kit inverter whose input has a long Metal2 line and no diode must make the
 # strict antenna deck report an Ant.b marker and exit 1.
@@ -477,8 +532,8 @@ antenna-case:
 	echo "antenna-case: pass"
 
 # The strict reading of the whole block's GDS, outside CI: about half an hour.
-strict-antenna: $(FINAL_GDS)
-	python3 scripts/strict_antenna.py $(FINAL_GDS) --top $(DESIGN) --work $(BUILD_DIR)/strict_antenna \
+strict-antenna: $(FILL_GDS)
+	python3 scripts/strict_antenna.py $(FILL_GDS) --top $(DESIGN) --work $(BUILD_DIR)/strict_antenna \
 	    --summary $(BUILD_DIR)/strict_antenna/summary.txt 2>&1 | tee $(LOG_DIR)/strict_antenna.log
 
 reset-x:

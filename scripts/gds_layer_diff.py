@@ -46,7 +46,7 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--layers", required=True, help="the kit's layer properties (.lyp)")
     parser.add_argument("--allowed", nargs="*", default=None,
-                        help="layers whose drawn shapes may differ; any other layer or purpose that differs fails")
+                        help="layers whose drawn shapes may differ, or LAYER.PURPOSE; any other layer or purpose that differs fails")
     parser.add_argument("--report", required=True)
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
@@ -102,7 +102,8 @@ def main():
     masks = sorted({row[0] for row in differing})
     print(f"gds_layer_diff: {len(rows)} layers compared, {len(differing)} differ: {' '.join(masks) if masks else 'none'}")
     if arguments.allowed is not None:
-        others = [name for name in masks if not (name.endswith(".drawing") and name[:-len(".drawing")] in arguments.allowed)]
+        others = [name for name in masks if name not in arguments.allowed
+                  and not (name.endswith(".drawing") and name[:-len(".drawing")] in arguments.allowed)]
         if others:
             fail(f"layers outside the allowed list differ: {' '.join(others)}")
     return 0

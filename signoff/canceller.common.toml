@@ -60,8 +60,8 @@ from = ["s_axi_aresetn"]
 modes = ["func"]
 reason = "AXI reset, asserted and released through two axi_clk stages"
 
-# DECKS
-# Over 10,000 cells the extra rules may be left out, as at a release.
-[decks]
-extra_rules = false
 
+# DECKS
+# The kit's density rules, on the GDS with its fill.
+[decks]
+density = true

@@ -88,3 +88,9 @@ max = 4
 [[goal]]
 figure = "die_area_um2"
 max = 3037700
+
+# DECKS
+# Release 4.1: the kit's whole DRC deck, its extra rules included, on every
+# full sign-off run. Release runs of a block this size leave them out.
+[decks]
+extra_rules = true

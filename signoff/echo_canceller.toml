@@ -3,7 +3,7 @@ include = ["signoff/echo_canceller.limits.toml", "signoff/canceller.common.toml"
 [files]
 synth = "$build/synth/synth.v"
 def = "$build/final/final.def"
-gds = "$build/final/final.gds"
+gds = "$build/fill/fill.gds"
 
 # The chip's abstract of the block stays as released: release 2.0's ports,
 # pin shapes and order, and outline, which every release since 1.1 kept.

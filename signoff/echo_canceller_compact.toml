@@ -4,7 +4,7 @@ design = "design_compact.json"
 [files]
 synth = "$build/synth/synth.v"
 def = "$build/final/final.def"
-gds = "$build/final/final.gds"
+gds = "$build/fill/fill.gds"
 
 # The flow's build folder, which 'make signoff' passes on.
 [vars]

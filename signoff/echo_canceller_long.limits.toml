@@ -88,3 +88,9 @@ max = 4
 # OUTLINE
 # A 5:1 strip at 62% starting utilization, fixed by the specification from
 # the derivative's own netlist and held by the project's floorplan check.
+
+# DECKS
+# Release 4.1: the kit's whole DRC deck, its extra rules included, on every
+# full sign-off run. Release runs of a block this size leave them out.
+[decks]
+extra_rules = true

@@ -4,7 +4,7 @@ design = "design_long.json"
 [files]
 synth = "$build/synth/synth.v"
 def = "$build/final/final.def"
-gds = "$build/final/final.gds"
+gds = "$build/fill/fill.gds"
 
 # The chip's abstract of the derivative stays as released: release 3.0's
 # ports, pin shapes and order, and outline.

@@ -11,7 +11,7 @@ base = "build/echo_canceller.base"
 [files]
 synth = "$build/route/synth.v"
 def = "$build/final/final.def"
-gds = "$build/final/final.gds"
+gds = "$build/fill/fill.gds"
 
 # CHANGE
 [frozen]

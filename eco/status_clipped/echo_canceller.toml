@@ -12,7 +12,7 @@ change = "METAL_CHANGE=eco/status_clipped"
 [files]
 synth = "$build/synth/synth.v"
 def = "$build/final/final.def"
-gds = "$build/final/final.gds"
+gds = "$build/fill/fill.gds"
 
 # CHANGE
 # Metal only: the release's cells in their places, fill included, and its
@@ -30,10 +30,10 @@ reason = "the spare flop of STATUS bit 2 takes its clock from a leaf of the core
 # layer at all.
 [[fault]]
 name = "mask_list_stream_cut"
-build = "head -c 1000000 $build/final/final.gds > $build/final/cut.gds && mv $build/final/cut.gds $build/final/final.gds"
-command = "make -o $build/final/final.gds -o $build/final/final.odb -o $base/final/final.gds mask-list BUILD_DIR=$build ECO_CHANGE= $change"
+build = "head -c 1000000 $build/fill/fill.gds > $build/fill/cut.gds && mv $build/fill/cut.gds $build/fill/fill.gds"
+command = "make -o $build/fill/fill.gds -o $build/final/final.gds -o $build/final/final.odb -o $base/fill/fill.gds -o $base/final/final.gds mask-list BUILD_DIR=$build ECO_CHANGE= $change"
 says = "gds_layer_diff: FAIL, cannot read"
-needs = ["$build/final/final.gds", "$base/final/final.gds"]
+needs = ["$build/fill/fill.gds", "$base/fill/fill.gds"]
 
 # The equivalence proof reads the new synthesis with its stages and the
 # change's netlist, which the layout implements.
