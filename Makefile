@@ -616,14 +616,14 @@ bench:
 	    2>&1 | tee build/signoff/$(DESIGN).bench.log
 	@grep -q '^SIGNOFF PARTIAL' build/signoff/$(DESIGN).bench.log
 
-CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread eco-test scan-shift equivalence gds topmetal2 antenna-case views check-views stages sram-clocks survivors $(if $(METAL_CHANGE),mask-list)
+CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread eco-test scan-shift equivalence gds fill check-fill fill-case topmetal2 antenna-case views check-views stages sram-clocks survivors $(if $(METAL_CHANGE),mask-list)
 # The derivative runs in a make of its own, from a clean environment, since
 # every setting of this level is exported.
 LEVEL_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
 LONG_DESIGN = echo_canceller_long
-CI_LONG_STEPS = bench reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread scan-shift equivalence gds
+CI_LONG_STEPS = bench reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread scan-shift equivalence gds fill check-fill topmetal2
 COMPACT_DESIGN = echo_canceller_compact
-CI_COMPACT_STEPS = bench collision-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread eco-test scan-shift equivalence gds topmetal2 views check-views stages sram-clocks survivors-compact
+CI_COMPACT_STEPS = bench collision-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread eco-test scan-shift equivalence gds fill check-fill topmetal2 views check-views stages sram-clocks survivors-compact
 ci: final
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 	$(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(LONG_DESIGN) final
@@ -705,8 +705,8 @@ endif
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 # The views come first, since faults of the sign-off configuration damage them.
-OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread eco-test scan-shift reset-x access-check equivalence topmetal2 antenna-case check-views stages sram-clocks model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
-signoff: $(FINAL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START)) $(if $(METAL_CHANGE),$(SYNTH_NETLIST))
+OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread eco-test scan-shift reset-x access-check equivalence topmetal2 check-fill fill-case antenna-case check-views stages sram-clocks model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
+signoff: $(FILL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START)) $(if $(METAL_CHANGE),$(SYNTH_NETLIST))
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \
 	echo "== views"; \
