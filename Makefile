@@ -135,7 +135,7 @@ $(eval $(call stage_hash,final,FINAL,$(ECO_DB)))
 $(eval $(call stage_hash,gds,GDS,$(FINAL_DB)))
 $(eval $(call stage_hash,fill,FILL,$(FINAL_GDS) $(if $(METAL_CHANGE),$(BASE_FILL_GDS))))
 
-.PHONY: all synth floorplan scan grid spares place clone cts route final gds fill check-fill fill-case density-table picture routed-picture spares-picture survivors survivors-prove survivors-compact early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check bench-run model-check cases-check bench ci clean FORCE
+.PHONY: all synth floorplan scan grid spares place clone cts route final gds fill check-fill fill-case density-table fill-timing picture routed-picture spares-picture survivors survivors-prove survivors-compact early signoff check-floorplan check-slack check-route check-clones check-spares scan-shift equivalence views check-views stages topmetal2 antenna-case strict-antenna reset-x access-check bench-run model-check cases-check bench ci clean FORCE
 all: gds
 
 # SYNTHESIS
@@ -257,12 +257,17 @@ $(BASE_FINAL_GDS): $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE)/Makefile FORCE
 	$(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE) gds 2>&1 | tee $(LOG_DIR)/release_$(METAL_CHANGE_RELEASE).log
 	@test -s $@
 
-# The release's layout filled by this flow. The change keeps its Activ and
-# GatPoly fill, which lie on the base masks.
-$(BASE_FILL_GDS): $(BASE_FINAL_GDS) flow/fill.py
+# The release's filled GDS, whose Activ and GatPoly fill the change keeps,
+# since they lie on the base masks. A release with a fill stage draws it with
+# its own flow. One delivered before fill existed is filled by this flow.
+$(BASE_FILL_GDS): $(BASE_FINAL_GDS) $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE)/Makefile $(if $(shell grep -s '^fill:' $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE)/Makefile),,flow/fill.py $(FILL_PROCEDURES))
 	@mkdir -p $(LOG_DIR) $(@D)
-	$(PYTHON_EXE) flow/fill.py --gds $(BASE_FINAL_GDS) --def $(BASE_DIR)/final/final.def --top $(DESIGN) --lef $(MACRO_LEF) \
-	    --work $(@D)/work --out $@ --summary $(@D)/fill.rpt 2>&1 | tee $(LOG_DIR)/release_fill.log
+	if grep -q '^fill:' $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE)/Makefile; then \
+	    $(RELEASE_ENV) $(MAKE) --no-print-directory -C $(RELEASE_DIR)/$(METAL_CHANGE_RELEASE) fill; \
+	else \
+	    $(PYTHON_EXE) flow/fill.py --gds $(BASE_FINAL_GDS) --def $(BASE_DIR)/final/final.def --top $(DESIGN) --lef $(MACRO_LEF) \
+	        --work $(@D)/work --out $@ --summary $(@D)/fill.rpt; \
+	fi 2>&1 | tee $(LOG_DIR)/release_fill.log
 	@test -s $@
 endif
 
@@ -293,6 +298,40 @@ $(FILL_GDS): $(HASH_DIR)/fill.sha $(FINAL_GDS)
 check-fill: $(FILL_GDS)
 	$(PYTHON_EXE) scripts/check_fill.py --gds $(FILL_GDS) --def $(FINAL_DEF) --top $(DESIGN) \
 	    --site-lef $(CELL_LEF) --macro-lef $(MACRO_LEF) --report $(BUILD_DIR)/fill/check_fill.rpt 2>&1 | tee $(LOG_DIR)/check_fill.log
+
+# TIMING WITH FILL
+# The routed layout is extracted without and with its fill, each fill shape
+# taken as grounded metal, which bounds what floating fill adds. Both are
+# timed with the libraries that the sign-off reads, the platform's, and the
+# added capacitance is priced with the activity of the sign-off run of the
+# same layout.
+FILL_TIMING_DIR ?= $(BUILD_DIR)/fill
+FILL_BOXES_OPTIONS ?=
+FILL_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+FILL_SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIB_FILES)
+FILL_FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIB_FILES)
+fill-timing: $(FILL_GDS)
+	@mkdir -p $(LOG_DIR) $(FILL_TIMING_DIR)/timing
+	$(PYTHON_EXE) scripts/fill_boxes.py $(FILL_GDS) --top $(DESIGN) --out $(FILL_TIMING_DIR)/fill_boxes.txt $(FILL_BOXES_OPTIONS)
+	FILL_THREADS=4 FILL_DIR=$(FILL_TIMING_DIR) FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt \
+	    $(LAYOUT_RUN) flow/fill_parasitics.tcl 2>&1 | tee $(LOG_DIR)/fill_parasitics.log
+	python3 scripts/fill_power.py --without $(FILL_TIMING_DIR)/nofill_typ.spef --with $(FILL_TIMING_DIR)/fill_typ.spef \
+	    --activity $(FILL_SIGNOFF_DIR)/activity/activity.tcl --signoff-report $(FILL_SIGNOFF_DIR)/report.json --def $(FINAL_DEF) \
+	    --clock $(CORE_CLOCK_PORT):6.25 --limit $(FILL_POWER_LIMIT) --report $(FILL_TIMING_DIR)/power.rpt --nets $(FILL_TIMING_DIR)/nets.tsv
+	@failed=0; pids=""; for mode in func shift; do for corner in slow fast; do for fill in without with; do \
+	    if [ $$corner = slow ]; then liberty="$(FILL_SLOW_LIBERTY)"; else liberty="$(FILL_FAST_LIBERTY)"; fi; \
+	    spef=$(FILL_TIMING_DIR)/$$([ $$fill = with ] && echo fill || echo nofill)_$$corner.spef; \
+	    sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	    FILL_NETLIST=$(BUILD_DIR)/final/final.v FILL_LIBERTY="$$liberty" FILL_SPEF=$$spef FILL_SDC=$$sdc FILL_MODE=$$mode \
+	        FILL_CORNER=$$corner FILL_REPORT=$(FILL_TIMING_DIR)/timing/$${mode}_$${corner}_$$fill.rpt \
+	        sta -no_init -no_splash -exit scripts/fill_timing.tcl > $(LOG_DIR)/fill_timing_$${mode}_$${corner}_$$fill.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	    while [ $$(jobs -r | wc -l) -ge 4 ]; do sleep 5; done; \
+	done; done; done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	test $$failed -eq 0 || { echo "fill-timing: a timing run failed (logs in $(LOG_DIR)/fill_timing_*.log)"; exit 1; }
+	python3 scripts/fill_report.py --folder $(FILL_TIMING_DIR)/timing --nets $(FILL_TIMING_DIR)/nets.tsv \
+	    --seen $(FILL_TIMING_DIR)/fill_seen.rpt --design $(DESIGN) --out $(FILL_TIMING_DIR)/timing.rpt
 
 # Each density rule of the kit before and after fill, with every layer's
 # lowest 800 um window, for the specification's tables.
@@ -637,8 +676,9 @@ ci: final
 # folder of its own and with only the kit's settings passed on, and its final
 # DEF must hash as released. Release 1.4 is release 1.3 rebuilt from its
 # commit with the metal-only change wired on its spares. Releases 3.0 and 3.1 hold
-# both levels. The last release of each level starts that level's frozen
-# check in the sign-off, which keeps its outline and pins as released.
+# the base and long-span levels, and release 4.0 adds the compact block. The
+# base and long-span levels' frozen checks in the sign-off start from releases
+# 2.0 and 3.0, and keep their outlines and pins as released.
 RELEASE_COMMIT_1.0 = f4fb9d8
 RELEASE_COMMIT_1.1 = 8f63921
 RELEASE_COMMIT_1.2 = b7fc26f
@@ -647,9 +687,11 @@ RELEASE_COMMIT_1.4 = a80e4f0
 RELEASE_COMMIT_2.0 = 5b7d434
 RELEASE_COMMIT_3.0 = 7718738
 RELEASE_COMMIT_3.1 = 30dace8
-RELEASES = 1.0 1.1 1.2 1.3 1.4 2.0 3.0 3.1
+RELEASE_COMMIT_4.0 = cfee9fe
+RELEASES = 1.0 1.1 1.2 1.3 1.4 2.0 3.0 3.1 4.0
 RELEASE_LEVELS_3.0 = echo_canceller echo_canceller_long
 RELEASE_LEVELS_3.1 = echo_canceller echo_canceller_long
+RELEASE_LEVELS_4.0 = echo_canceller_compact
 release_levels = $(or $(RELEASE_LEVELS_$(1)),echo_canceller)
 
 # Final DEF SHA-256 by release and level. Release 1.0's record gives no hash,
@@ -665,6 +707,7 @@ RELEASE_DEF_3.0.echo_canceller = ac8ca39ba6ef914844b39c505250887fcfd31973ae0d4ef
 RELEASE_DEF_3.0.echo_canceller_long = 655ecda1a9a323ccf1c9e22fc62bc236a08de9da60b6f35a7ffab0ff5de45fbd
 RELEASE_DEF_3.1.echo_canceller = 8cfe0226b0adbcd71e15b2e9b41046f26f580200c78a34939a451c1180bb64ff
 RELEASE_DEF_3.1.echo_canceller_long = 056a8f40461bc10fb02b51a92b5f3f7c4bd0f3510d72a13428e4e7d2a23fcb16
+RELEASE_DEF_4.0.echo_canceller_compact = 94ffd6f0c82424b104bb4ff2aa853bb224dcbe612916f23d71456e59b46e1d5a
 
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
 FROZEN_START = $(if $(FROZEN_RELEASE),$(RELEASE_DIR)/$(FROZEN_RELEASE)/build/$(DESIGN)/final/final.def)
@@ -705,7 +748,7 @@ endif
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 # The views come first, since faults of the sign-off configuration damage them.
-OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread eco-test scan-shift reset-x access-check equivalence topmetal2 check-fill fill-case antenna-case check-views stages sram-clocks model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
+OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread eco-test scan-shift reset-x access-check equivalence topmetal2 check-fill fill-case fill-timing antenna-case check-views stages sram-clocks model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
 signoff: $(FILL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START)) $(if $(METAL_CHANGE),$(SYNTH_NETLIST))
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \

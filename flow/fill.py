@@ -13,15 +13,19 @@ NOFILL = 23
 EDGE_SEAL = (39, 0)
 
 # Each procedure of the kit, the layers whose fill the block keeps from it,
-# and the band along the die's edge that it leaves empty (um). Activ and
-# GatPoly keep 1.1 um, the procedure's spacing of their fill to another
-# block's Activ, GatPoly and contacts; Metal1 to Metal5 keep MnFil.c's
-# 0.42 um to the chip's wires, and TopMetal1 TM1Fil.c's 3 um.
+# and the band along the die's edge that it leaves empty (um), so that the
+# chip's shapes may reach the edge. Activ and GatPoly keep AFil.i's 1.5 um to
+# a p-well block edge, which covers the 1.1 um to Activ, GatPoly and
+# contacts; Metal1 to Metal5 keep MnFil.c's 0.42 um to wires, and TopMetal1
+# the 3.05 um that the procedure itself keeps from TopMetal1.
 PROCEDURES = {
-    "ActGatP": {"keep": [(1, FILL), (5, FILL)], "band": 1.1},
+    "ActGatP": {"keep": [(1, FILL), (5, FILL)], "band": 1.5},
     "Metal": {"keep": [(8, FILL), (10, FILL), (30, FILL), (50, FILL), (67, FILL)], "band": 0.42},
-    "TopMetal": {"keep": [(126, FILL)], "band": 3.0},
+    "TopMetal": {"keep": [(126, FILL)], "band": 3.05},
 }
+# Distance between metal fill squares on Metal1 to Metal5 (um), MnFil.b's
+# minimum, which the procedure accepts.
+METAL_DISTANCE = 0.42
 SWITCHES = {"ActGatP": "no_activ", "Metal": "no_metal", "TopMetal": "no_topmetal"}
 # Fill layers that the procedures draw and the block leaves to the chip.
 DROPPED = [(134, FILL)]
@@ -80,6 +84,14 @@ def run_procedure(name, scratch, output, log):
     os.makedirs(tmp, exist_ok=True)
     env = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=kit, TMPDIR=tmp)
     command = ["klayout", "-n", "sg13g2", "-zz", "-r", script, "-rd", "output_file=" + output]
+
+    # The metal procedure takes its distances between fill squares from a
+    # dialog, which only a session with a main window shows; in batch mode
+    # it keeps 1.5 and 2 um. It runs offscreen with the dialog answered.
+    if name == "Metal":
+        answer = os.path.join(os.path.dirname(os.path.abspath(__file__)), "fill_distances.py")
+        env.update(QT_QPA_PLATFORM="offscreen", FILL_DISTANCE="%g" % METAL_DISTANCE, FILL_OUTPUT=os.path.abspath(output))
+        command = ["klayout", "-n", "sg13g2", "-rm", answer, "-r", script, "-rd", "output_file=" + os.path.abspath(output)]
     for other, switch in SWITCHES.items():
         if other != name:
             command += ["-rd", switch]
@@ -173,6 +185,10 @@ def main():
             if status != 0:
                 fail("the kit's %s procedure exited %d (see %s)" % (name, status, os.path.join(args.work, "procedure_%s.log" % name)))
             print("fill: %s procedure took %.0f s" % (name, seconds))
+    if "Metal" in procedures:
+        log = os.path.join(args.work, "procedure_Metal.log")
+        if "fill_distances: %g um" % METAL_DISTANCE not in open(log).read():
+            fail("the metal procedure ran without the distances given (see %s)" % log)
 
     # FILL SHAPES INTO THE TOP CELL
     counts = {}

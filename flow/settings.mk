@@ -195,6 +195,8 @@ export ECO_SETUP_MARGIN ?= $(SETUP_MARGIN)
 export ECO_HOLD_MARGIN ?= 0.0
 
 # FINISHING
+# Power with the fill's capacitance must stay within the specification's limit.
+export FILL_POWER_LIMIT ?= 160
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 

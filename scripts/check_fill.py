@@ -7,14 +7,14 @@ import klayout.db as db
 FILL = 22
 # Layer, name and the band along the die's edge that its fill keeps clear (um).
 LAYERS = {
-    1: ("Activ", 1.1),
-    5: ("GatPoly", 1.1),
+    1: ("Activ", 1.5),
+    5: ("GatPoly", 1.5),
     8: ("Metal1", 0.42),
     10: ("Metal2", 0.42),
     30: ("Metal3", 0.42),
     50: ("Metal4", 0.42),
     67: ("Metal5", 0.42),
-    126: ("TopMetal1", 3.0),
+    126: ("TopMetal1", 3.05),
 }
 BASE_LAYERS = (1, 5)
 SHOWN = 5
