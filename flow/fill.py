@@ -225,7 +225,7 @@ def main():
             fail("%s has no cell %s" % (args.base_fill, args.top))
         for key in PROCEDURES["ActGatP"]["keep"]:
             index = base.find_layer(*key)
-            shapes = db.Region(btop.begin_shapes(index)) if index is not None else db.Region()
+            shapes = db.Region(btop.shapes(index)) if index is not None else db.Region()
             top.shapes(layout.layer(*key)).insert(shapes)
             counts[key] = shapes.count()
     if any(counts[key] == 0 for key in counts):
