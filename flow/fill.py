@@ -172,6 +172,9 @@ def main():
         regions[name] = region
         top.shapes(layout.layer(*EDGE_SEAL)).insert(ring)
         scratch = os.path.join(args.work, "scratch_%s.gds" % name)
+        output = os.path.join(args.work, "filled_%s.gds" % name)
+        if os.path.exists(output):
+            os.remove(output)
         layout.write(scratch)
         top.shapes(layout.layer(*EDGE_SEAL)).clear()
         jobs.append((name, scratch, os.path.join(args.work, "filled_%s.gds" % name),

@@ -1,4 +1,5 @@
 import os
+import time
 
 import pya
 
@@ -11,7 +12,7 @@ import pya
 DISTANCE = os.environ["FILL_DISTANCE"]
 OUTPUT = os.environ["FILL_OUTPUT"]
 TIME_LIMIT_S = 900
-state = {"answered": False, "size": -1, "ticks": 0}
+state = {"answered": False, "size": -1, "ticks": 0, "start": time.time()}
 
 
 def finish(code, message=None):
@@ -41,7 +42,9 @@ def tick():
         if state["ticks"] > TIME_LIMIT_S:
             finish(1, "the procedure asked for no distances in %d s" % TIME_LIMIT_S)
         return
-    size = os.path.getsize(OUTPUT) if os.path.exists(OUTPUT) else -1
+    # An output left by an earlier session must not end this one.
+    written = os.path.exists(OUTPUT) and os.path.getmtime(OUTPUT) >= state["start"]
+    size = os.path.getsize(OUTPUT) if written else -1
     if size > 0 and size == state["size"]:
         finish(0)
     state["size"] = size
