@@ -876,3 +876,157 @@ readback range, chain width and the cross-strip paths were found to hold.
        SRAM; at the slow corner the lines keep at least 1.45 ns of setup on
        their inputs and 0.25 ns on their read data)
        and the sign-off's slack check (+0.147 ns).
+
+Tape-out verification, release 4.1
+----------------------------------
+
+The plan's section on fill and the whole DRC deck (specification,
+Tape-out verification: fill and the whole DRC deck) was read against the
+requirements, the notes on the grid, spares and abstracts, the sign-off's
+description of its decks, and the kit's density deck and fill procedures,
+before the fill stage was written. Fill in the GDS alone passing the
+sign-off's test of the GDS against the database, LVS leaving floating fill
+out, density windows on dies 737 to 900 um high, the SRAMs' own density and
+the unchanged IR drop were found to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 81
+     - The kit's fill procedures fill only the holes of a seal ring, and a
+       block's GDS has none, so they would draw nothing and the density
+       check would read a bare block: TopMetal1 at about 16% against TM1.c's
+       25%, Metal5 at about 19% against Mn.j's 35%.
+     - high
+     - Each procedure runs on a scratch copy of the GDS with a temporary
+       ring around its fill region, and only the fill of the block's own
+       layers is taken into the delivered GDS (specification, Tape-out
+       verification, Fill procedure).
+     - ``make density-table`` on each filled block, with the figures before
+       and after fill, and the sign-off's density rules on the filled base
+       and compact blocks (run record: release 4.1).
+   * - 82
+     - The TopMetal procedure draws TopMetal1 and TopMetal2 fill in one
+       run, and its only switch turns off both. Either TM1.c fails, or
+       about half of the block is tiled in TopMetal2, which the TopMetal2
+       check rejects and which the chip's straps would break TM2Fil.c
+       against.
+     - high
+     - Only the TopMetal1 fill is kept from the scratch run, and the
+       integration notes leave TopMetal2 fill to the chip (Floorplan, Fill).
+     - ``make topmetal2`` and ``make check-fill`` on each filled GDS, and
+       TM1.c in the sign-off's density rules.
+   * - 83
+     - The procedures honour keep-outs only as nofill layers, and a GatPoly
+       nofill shape over a 702.83 um macro or a 3.87 mm row is longer than
+       GFil.i's 400 um, so every run would carry seven or more markers.
+     - medium
+     - No nofill shape is drawn. Activ and GatPoly fill keep out of the rows
+       by the procedure's own spacings, and the SRAM outlines lie outside
+       the fill region, since the spacings alone let Activ fill into the
+       margin inside the top SRAMs' outlines (specification, Tape-out
+       verification, Keep-outs).
+     - The sign-off's whole deck on the filled base and compact blocks;
+       ``make check-fill``,
+       which found the 37 Activ squares inside the SRAM outlines on the
+       first fill of the base block, and ``make fill-case``, which sees it
+       fail on fill placed inside an outline.
+   * - 84
+     - The sign-off runs the kit's extra rules only on full runs of a block
+       over 10,000 cells, never on a release run, and the project's common
+       configuration set ``extra_rules = false``, which the locked ``true``
+       turns into a configuration error.
+     - medium
+     - The project's line goes, and the evidence for the extra rules comes
+       from the full runs of ``make signoff``. The README says that release
+       runs leave them out.
+     - The runs of the sign-off's DRC with the extra rules on each released
+       layout before fill, and the full sign-offs of the base and compact
+       blocks with their fill (run record: release 4.1).
+   * - 85
+     - Fill up to the die's edge fails the chip's DRC. The chip may route up
+       to the block's edge, where a TopMetal1 wire can come within 1.64 um of
+       the outline and a Metal2 to Metal5 wire end within 0.21 um, while fill
+       needs 3 um (TM1Fil.c) and 0.42 um (MnFil.c) from metal.
+     - medium
+     - The fill region is inset from the outline by 3 um on TopMetal1,
+       0.42 um on Metal1 to Metal5 and 1.1 um on Activ and GatPoly, and the
+       integration notes give the band (Floorplan, Fill).
+     - ``make check-fill`` on each filled GDS, and ``make fill-case``, which
+       sees it fail on a Metal3 and a TopMetal1 shape in the band.
+
+The fill stage and its specification section were then read afresh against
+the requirements, for about ten minutes, by a reader with no part in them,
+once the stage had filled all three blocks and before the release runs.
+Each row below is a fault that the reading reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 86
+     - With the density rules on, no block can pass: TM2.c reads 0% on every
+       block by design, and Metal1 to Metal5 miss their minimums, yet
+       ``signoff/pending`` listed none of these rules and no run record
+       gave the attempts that the specification cited.
+     - high
+     - Each rule that a block misses with its fill stands in
+       ``signoff/pending`` with its figure and cause, and the run record
+       (release 4.1) gives three attempts. The third, the procedure at its
+       own smallest distance of 0.42 um, which the reading proposed, is now
+       the flow's and passes M1.j everywhere and M4.j on two blocks.
+     - The release 4.1 sign-offs of the base and compact blocks, open only on
+       pending rows.
+   * - 87
+     - After a metal-only change the release's Activ and GatPoly fill was
+       drawn again by this checkout's stage, not taken from what the release
+       delivered, so a later change of the bands, the keep-outs or the
+       kit's procedure would move the base masks unseen, and the mask list
+       compares against that same redrawn fill.
+     - medium
+     - A release with a fill stage now draws its fill with its own flow
+       from its own commit. A release delivered before fill existed (1.3
+       and earlier) has no fill to take, so this flow fills it.
+     - The metal-only demonstration on release 1.4's change, whose Activ
+       and GatPoly fill came out identical (run record: release 4.1). No
+       check compares a release's Activ and GatPoly fill with a stored
+       checksum of what it delivered.
+   * - 88
+     - The edge bands did not cover every kit spacing to a neighbour's
+       shapes: AFil.i asks 1.5 um from Activ fill to a p-well block edge,
+       MnFil.d and TM1Fil.d 1 um and 4.9 um from metal fill to TRANS, and
+       the TopMetal1 band was 3 um where the procedure itself keeps 3.05 um.
+     - medium
+     - The Activ and GatPoly band is 1.5 um and the TopMetal1 band
+       3.05 um, and the integration notes give the distances that the
+       chip's TRANS shapes keep from the block's edge (Floorplan, Fill).
+     - ``make check-fill`` on each block, and ``make fill-case``, whose
+       TopMetal1 shape 3.02 um from the edge must fail.
+   * - 89
+     - The specification's section on timing with fill gave no pass
+       criterion and no figure, and no record held the long-span block's.
+     - medium
+     - The section states the criterion (setup and hold at least zero in
+       both modes, power within each block's limit) and the compact block's
+       figures, and the run record gives all three blocks'.
+     - ``make fill-timing`` in the base and compact blocks' sign-offs, and
+       alone on the long-span block.
+   * - 90
+     - The specification gave 3.5 um metal fill squares on every layer,
+       where the procedure draws 4 um ones on Metal3 to Metal5 in batch
+       mode.
+     - low
+     - The table gives the pattern that the flow now draws, 2.42 and 1 um
+       squares 0.42 um apart on Metal1 to Metal5.
+     - The specification (Tape-out verification, Layers).

@@ -32,6 +32,10 @@ Release 4.0 adds a third block, ``echo_canceller_compact``, which is
 ``echo_canceller`` at its ports with smaller history memories, a smaller
 outline and pins of its own places (section The compact derivative).
 
+Release 4.1 keeps all three layouts and their views, and adds fill to each
+block's GDS (section Fill). The chip's fill keeps out of the blocks on every
+layer but TopMetal2.
+
 Clocks
 ------
 
@@ -286,6 +290,60 @@ chip GDS and ``--allow-drawn``, the same script checks the kit's rule
 TM2.bR, which asks for 5 um of space beside a TopMetal2 line wider than 5 um
 over a run of more than 50 um.
 
+Fill
+~~~~
+
+Each block carries its own fill on Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1, drawn by the kit's fill procedures into the top cell of the
+delivered GDS (specification, Tape-out verification: fill and the whole DRC
+deck). The chip's fill must keep out of the block's outline on every layer
+but TopMetal2. The block leaves a band along its edge free of fill, so that
+the chip's wires may run up to the edge with the kit's fill spacing:
+
+==============  ==========  ==================================================
+layer           band (um)   rule that sets it
+==============  ==========  ==================================================
+TopMetal1       3.05        TM1Fil.c (3 um), at the fill procedure's distance
+Metal1 to 5     0.42        MnFil.c
+Activ, GatPoly  1.5         AFil.i, which covers AFil.c and GFil.d (1.1 um)
+==============  ==========  ==================================================
+
+The chip's TRANS shapes must stay 0.58 um outside the block's edge, and
+1.85 um outside it where TopMetal1 fill lies, to keep MnFil.d and TM1Fil.d.
+
+The block draws no TopMetal2, fill included. The chip may route and fill
+TopMetal2 over the whole block. Each block's global density per layer after
+fill, in percent:
+
+=========  ==================  =======================  ==========================
+layer      ``echo_canceller``  ``echo_canceller_long``  ``echo_canceller_compact``
+=========  ==================  =======================  ==========================
+Activ      38.05               38.24                    38.49
+GatPoly    21.46               21.27                    21.03
+Metal1     37.50               37.17                    38.17
+Metal2     29.90               28.78                    27.45
+Metal3     32.29               30.85                    30.04
+Metal4     36.50               35.08                    34.69
+Metal5     33.02               34.05                    31.89
+TopMetal1  25.67               26.52                    26.13
+=========  ==================  =======================  ==========================
+
+Metal2, Metal3 and Metal5, and Metal4 on the compact block, stay below the
+kit's global minimum of 35%, because the fill procedure reaches only the
+space at least 1.84 um wide between the block's wires. On the long-span
+block the lowest 800 um windows of Metal2 to Metal4 also stay below 25%
+(specification, Tape-out verification, Density). The chip's own fill and
+wiring around the block count toward the chip's global figures. The LEF
+abstract and every other view are as released, and ``make check-views
+RELEASE_LEF=...`` holds the abstract to the release's.
+
+The chip's TopMetal2 can add capacitance to the block's upper wires. A
+grounded TopMetal2 sheet over the whole die, added to the fill in the
+block's extraction, bounds what any TopMetal2 wiring or fill above it can
+add. It gives the block's Metal5 wires about 0.8 fF more per mm. On the
+compact block with its fill it takes a further 8.6 ps of setup and 0.05 mW,
+and hold does not move (run record: release 4.1).
+
 Feed points and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -378,8 +436,8 @@ so the fast model never takes the slow corner's clock-to-output.
 =============================  ======================================================
 view                           what the check compares
 =============================  ======================================================
-``echo_canceller.gds``         equal to the final GDS, which the TopMetal2 check and
-                               sign-off's DRC and LVS read
+``echo_canceller.gds``         equal to the filled GDS, which the TopMetal2 and fill
+                               checks and sign-off's DRC and LVS read
 ``echo_canceller.lef``         size equal to the die, pins and directions equal to
                                the routed DEF's; with ``--release-lef``, header,
                                pins, pin shapes and obstructions equal to that

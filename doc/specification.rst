@@ -1513,3 +1513,224 @@ The release 4.0 layout draws 147.0 mW in the sign-off, 0.5 mW over the
 budget and 2.2 mW under ``echo_canceller``. Its SRAMs draw 25.61 mW, 2.50 mW
 less than the base block's, and its clock tree 15.22 mW, 0.54 mW more (run
 record: release 4.0).
+
+Tape-out verification: fill and the whole DRC deck
+--------------------------------------------------
+
+Release 4.1 takes the three released layouts through the kit's whole DRC
+deck, its extra rules included, and gives each block fill of its own on the
+layers that it owns. Function, netlists, placement and routing are as
+released: ``echo_canceller`` and ``echo_canceller_long`` on release 3.1's
+layouts, ``echo_canceller_compact`` on release 4.0's. The fill lies in the
+delivered GDS alone, so the routed database and its DEF keep their release
+hashes.
+
+Layers
+~~~~~~
+
+The block owns Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and fills
+them. TopMetal2 is the chip's (section `Floorplan`_), so the block draws no
+TopMetal2 fill and the chip may fill and route TopMetal2 over it.
+
+==============  ==========  ===================================  ==============
+layer           fill        pattern                              edge band (um)
+==============  ==========  ===================================  ==============
+Activ           1/22        3.4 by 3.4 um squares                1.5
+GatPoly         5/22        5 by 1.4 um bars, one across each    1.5
+                            Activ square
+Metal1 to       8/22 to     2.42 and 1 um squares, 0.42 um       0.42
+Metal5          67/22       apart
+TopMetal1       126/22      5 by 10 um, 3.05 um apart            3.05
+==============  ==========  ===================================  ==============
+
+Fill procedure
+~~~~~~~~~~~~~~
+
+The fill is drawn by the kit's three fill procedures (Activ and GatPoly,
+Metal1 to Metal5, TopMetal1 and TopMetal2), run from where the kit keeps
+them, as a flow stage after the GDS merge (``make fill``,
+``flow/fill.py``). The procedures fill only the holes of a seal ring
+(EdgeSeal), which a block has none of, and the TopMetal procedure draws
+TopMetal2 together with TopMetal1. So each procedure runs on a scratch copy
+of the block's GDS that carries a temporary ring around that procedure's
+fill region, and only the fill shapes of the block's own layers are taken,
+flat, into the design's top cell of ``build/DESIGN/fill/fill.gds``. The
+ring and the TopMetal2 fill stay in the scratch copies. The three
+procedures run side by side, and the Activ and GatPoly one sets the time:
+10 to 11 minutes and 11 GB on the base block.
+
+The metal procedure asks for its distance between fill squares in a dialog,
+which only a session with a main window shows, and keeps 1.5 um (Metal1 and
+Metal2) or 2 um (Metal3 to Metal5) in batch mode. It runs in an offscreen
+session whose startup macro (``flow/fill_distances.py``) answers the dialog
+with 0.42 um on every layer, MnFil.b's minimum and the smallest value that
+the dialog accepts, and ends the session once the procedure has written its
+output. Any other dialog, or none within 15 minutes, fails the stage, and
+the stage fails unless the procedure's log shows the distance given. At
+0.42 um the metal fill covers about half the free area between wires, against
+a sixth at the batch distances (run record: release 4.1, attempts).
+
+The fill region of a procedure is the die inset by its layer's edge band,
+less each SRAM's outline together with the strip between the outline and the
+nearest edge of the die. The band holds the kit's fill spacings to shapes
+that the chip may draw up to the block's edge: 3.05 um on TopMetal1, the
+procedure's own distance to TopMetal1 (TM1Fil.c asks for 3 um), 0.42 um on
+Metal1 to Metal5 (MnFil.c), and 1.5 um on Activ and GatPoly (AFil.i to a
+p-well block edge, which covers the 1.1 um to Activ, GatPoly and contacts).
+The chip keeps its TRANS shapes 0.58 um outside the edge for the metal fill
+(MnFil.d's 1 um less the band) and 1.85 um for the TopMetal1 fill
+(TM1Fil.d's 4.9 um less the band).
+
+Keep-outs
+~~~~~~~~~
+
+- No fill lies inside an SRAM's outline. The macros are the kit's and carry
+  their own density. The procedure's spacings keep Activ fill out of the
+  macros' cores, but on the base block they let 37 Activ squares into the
+  empty margin along the top SRAMs' far edge. So the outlines are left out
+  of the fill region itself, with their strips to the die edge, which keeps
+  the temporary ring one polygon.
+- No Activ or GatPoly fill lies over a standard-cell row. This follows from
+  the procedure's own spacings to Activ, GatPoly, contacts, pSD and the
+  n-well edges, which every row carries. No nofill shape is drawn on Activ or
+  GatPoly, since one longer than 400 um would break GFil.i.
+- Metal fill keeps 0.42 um from every wire of its layer and from other
+  fill. TopMetal1 fill keeps 3 um from the straps. No wider distance to any
+  net is kept, since the fill's capacitance leaves every path with positive
+  slack (`Timing with fill`_).
+- The Activ and GatPoly fill of a metal-only change is the release's, since
+  those layers lie on the base masks. The metal and TopMetal1 fill is drawn
+  again over the whole block, and comes out identical on every layer whose
+  wires the change leaves alone.
+
+``make check-fill`` fails on fill in a layer's edge band, fill inside an
+SRAM's outline, Activ or GatPoly fill over a row, fill on any other layer
+and a fill layer left empty. ``make fill-case`` runs it on a small block
+whose fill keeps every keep-out, which must pass, and on seven copies that
+each break one, which must fail on that fault.
+
+Density
+~~~~~~~
+
+The kit's density rules are read on each block's GDS with its fill, over the
+die, with 800 um windows stepped by 400 um. ``make density-table`` gives
+every rule before and after fill (``scripts/density_table.py``, which
+counts a layer's drawn, fill and mask shapes less its slits, as the deck
+does). Each cell gives the figure before and after fill, in percent. A
+window rule's figure is the lowest window for a minimum and the highest for
+a maximum (run: ``make density-table`` on the release 4.1 layouts).
+
+=======  ===============  ============  ==================  ==============  ===============
+rule     layer            bound         ``echo_canceller``  ``..._long``    ``..._compact``
+=======  ===============  ============  ==================  ==============  ===============
+AFil.g   Activ            at least 35%  34.61 to 38.05      35.64 to 38.24  34.78 to 38.49
+AFil.g1  Activ            at most 55%   34.61 to 38.05      35.64 to 38.24  34.78 to 38.49
+AFil.g2  Activ (window)   at least 25%  32.83 to 37.00      31.82 to 36.07  33.14 to 37.56
+AFil.g3  Activ (window)   at most 65%   36.96 to 38.81      40.08 to 40.11  37.42 to 39.07
+GFil.g   GatPoly          at least 15%  19.38 to 21.46      19.69 to 21.27  18.78 to 21.03
+M1.j     Metal1           at least 35%  28.71 to 37.50      29.53 to 37.17  29.13 to 38.17
+M1.k     Metal1           at most 60%   28.71 to 37.50      29.53 to 37.17  29.13 to 38.17
+M2.j     Metal2           at least 35%  15.61 to 29.90      14.51 to 28.78  14.51 to 27.45
+M2.k     Metal2           at most 60%   15.61 to 29.90      14.51 to 28.78  14.51 to 27.45
+M3.j     Metal3           at least 35%  18.80 to 32.29      17.46 to 30.85  17.68 to 30.04
+M3.k     Metal3           at most 60%   18.80 to 32.29      17.46 to 30.85  17.68 to 30.04
+M4.j     Metal4           at least 35%  16.76 to 36.50      15.93 to 35.08  15.71 to 34.69
+M4.k     Metal4           at most 60%   16.76 to 36.50      15.93 to 35.08  15.71 to 34.69
+M5.j     Metal5           at least 35%  18.92 to 33.02      19.20 to 34.05  19.27 to 31.89
+M5.k     Metal5           at most 60%   18.92 to 33.02      19.20 to 34.05  19.27 to 31.89
+M1Fil.h  Metal1 (window)  at least 25%  27.56 to 34.04      24.18 to 36.34  28.08 to 34.63
+M1Fil.k  Metal1 (window)  at most 75%   30.30 to 39.23      34.80 to 38.82  30.50 to 39.87
+M2Fil.h  Metal2 (window)  at least 25%  9.44 to 23.20       12.08 to 16.82  10.21 to 20.99
+M2Fil.k  Metal2 (window)  at most 75%   19.01 to 33.92      15.86 to 38.62  16.99 to 30.68
+M3Fil.h  Metal3 (window)  at least 25%  11.26 to 24.83      14.59 to 19.58  12.61 to 22.57
+M3Fil.k  Metal3 (window)  at most 75%   22.52 to 36.76      20.00 to 39.68  20.26 to 34.35
+M4Fil.h  Metal4 (window)  at least 25%  10.31 to 30.51      13.15 to 24.27  10.66 to 28.62
+M4Fil.k  Metal4 (window)  at most 75%   20.30 to 40.60      17.62 to 43.51  18.64 to 39.18
+M5Fil.h  Metal5 (window)  at least 25%  17.43 to 30.73      16.31 to 30.77  18.08 to 29.27
+M5Fil.k  Metal5 (window)  at most 75%   21.96 to 37.12      23.15 to 39.26  21.52 to 33.92
+TM1.c    TopMetal1        at least 25%  15.83 to 25.67      15.82 to 26.52  15.82 to 26.13
+TM1.d    TopMetal1        at most 70%   15.83 to 25.67      15.82 to 26.52  15.82 to 26.13
+TM2.c    TopMetal2        at least 25%  0.00 to 0.00        0.00 to 0.00    0.00 to 0.00
+TM2.d    TopMetal2        at most 70%   0.00 to 0.00        0.00 to 0.00    0.00 to 0.00
+=======  ===============  ============  ==================  ==============  ===============
+
+After fill every rule on Activ, GatPoly and TopMetal1 passes, AFil.g on
+``echo_canceller`` and the compact block and TM1.c on all three among them,
+which failed before, and so do every maximum, M1.j and Metal1's windows
+(M1Fil.h failed before on the long-span block). M4.j passes on
+``echo_canceller`` and the long-span block. These stay missed:
+
+- M2.j, M3.j and M5.j on every block, and M4.j on the compact block (27.5
+  to 34.7% against 35%).
+- On the long-span block, the lowest windows of Metal2 to Metal4 (16.8 to
+  24.3% against 25%).
+- TM2.c on every block (0%), since TopMetal2 is the chip's.
+
+The routed wires cover 15 to 19% of Metal2 to Metal5 and leave the free
+space in strips a few microns wide. The procedure puts a 1 um square only
+where 1.84 um is free of the layer's wires, so even at its smallest distance
+it adds about half of the space it can reach, and the blocks end 0.3 to
+7.6 points short. Three attempts are recorded in the run record (release
+4.1). The missed rules stand open in ``signoff/pending`` with their figures.
+
+The kit's deck keeps only the windows that lie wholly inside the die. A
+window 800 um high fits only the long-span block (899.64 um), so on
+``echo_canceller`` (782.46 um) and the compact block (737.10 um) the deck
+reads no window and passes every window rule. The table's windows are
+clipped to the die and counted against the area inside it, and on those two
+blocks they read under 25% on Metal2 and Metal3.
+
+The lowest 800 um window of each layer after fill, in percent, at its
+lower left corner (um):
+
+=========  ==================  ==================  ================
+layer      ``echo_canceller``  ``..._long``        ``..._compact``
+=========  ==================  ==================  ================
+Activ      37.00 at 3082, 0    36.07 at 0, 100     37.56 at 2857, 0
+GatPoly    21.01 at 0, 0       18.42 at 3664, 0    20.55 at 0, 0
+Metal1     34.04 at 3082, 0    36.34 at 3200, 0    34.63 at 2857, 0
+Metal2     23.20 at 2800, 0    16.82 at 3664, 0    20.99 at 2800, 0
+Metal3     24.83 at 2800, 0    19.58 at 3600, 0    22.57 at 2800, 0
+Metal4     30.51 at 2800, 0    24.27 at 3664, 0    28.62 at 2800, 0
+Metal5     30.73 at 2400, 0    30.77 at 2400, 0    29.27 at 2000, 0
+TopMetal1  24.43 at 1200, 0    26.17 at 1200, 100  25.12 at 1200, 0
+TopMetal2  0.00 at 0, 0        0.00 at 0, 0        0.00 at 0, 0
+=========  ==================  ==================  ================
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+Floating fill adds coupling capacitance to the wires beside it. Setup at
+the slow corner and hold at the fast corner must keep at least zero slack
+in both modes with the fill's capacitance in, with the constraints' 5%
+derates and full uncertainty, and power at the typical corner must stay
+within each block's limit (160 mW, 230 mW, and under 149.2 mW for the
+compact block) with it.
+
+``make fill-timing`` extracts the routed database twice with the flow's
+rules, once as it is and once with every Metal1 to TopMetal1 fill shape
+added as a grounded shape, and times both with the libraries that the
+sign-off reads. A grounded shape bounds the capacitance that a floating one
+adds, since a floating shape couples in series. Power adds, for each net,
+its toggle rate in the sign-off's activity times half the added capacitance
+times the supply squared. The fill adds about 5% to the blocks' wire
+capacitance. It costs the compact block 85 ps of setup, the most of the
+three, and leaves it +0.062 ns against the sign-off's figure, while hold
+moves by 2 ps or less; its power rises 1.36 mW to 148.4 mW (run record:
+release 4.1). The fill costs no path more than its slack, so no wider
+distance is kept from any net.
+
+Fill connects to nothing, so the IR drop is the sign-off's figure without
+it.
+
+The deck
+~~~~~~~~
+
+Every level's limits turn on the kit's extra rules (``[decks] extra_rules
+= true``), and the project's configuration turns on its density rules. The
+sign-off runs the extra rules on every full run of ``make signoff`` and
+leaves them out of release runs of a block this size, so the evidence for
+them comes from the full runs. Their longest part runs on one core: on the
+bare GDS it took 39 minutes on ``echo_canceller``, 38 on the compact block and
+73 on the long-span block, and on the filled base block 42 minutes
+(run record: release 4.1).

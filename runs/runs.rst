@@ -24,7 +24,10 @@ release-4.0 rows are the compact block's first layout (its working build's
 whole sign-off, which failed on the RTL comparison before its pending row
 and on its record of figures before its first row), the power recovery that
 was dropped (the router's own reading), and the clean builds of the compact
-block, the base block and the long-span derivative.
+block, the base block and the long-span derivative. The release-4.1 rows
+are the clean builds of the base and compact blocks with their fill, whose
+DRC column counts the markers of the main and extra rules, the density
+rules aside.
 
 =================  ================  =========  =========  =========  ==========  =======  ==========
 run                stage reached     WNS (ns)   TNS (ns)   hold (ns)  overflow    DRC      area (mm2)
@@ -61,4 +64,6 @@ release-4.0        routed (flow)     +0.097     0          +0.022     0         
 release-4.0        sign-off (OPEN)   +0.147     0          +0.035     0           0        1.28
 release-4.0        sign-off (OPEN)   +0.152     0          +0.089     0           0        1.30
 release-4.0        sign-off (OPEN)   +0.176     0          +0.089     0           0        1.99
+release-4.1        sign-off (OPEN)   +0.152     0          +0.089     0           0        1.30
+release-4.1        sign-off (OPEN)   +0.147     0          +0.035     0           0        1.28
 =================  ================  =========  =========  =========  ==========  =======  ==========
