@@ -2,8 +2,11 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 210000
 
+# IR DROP
+# The 3% static budget counts from the chip's bumps, so the chip's and the
+# block's drops add. The block takes 1% and leaves 2% to the chip.
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1
 
 [routing]
 top_layer = "Metal5"

@@ -6,8 +6,11 @@ cells = 300000
 # counted 147,540 cells), about 150,000 placed; the planned size is twice
 # that estimate.
 
+# IR DROP
+# The 3% static budget counts from the chip's bumps, so the chip's and the
+# block's drops add. The block takes 1% and leaves 2% to the chip.
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1
 
 [routing]
 top_layer = "Metal5"
