@@ -2,6 +2,7 @@
 module axi_slave (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        reset_port_n,        // s_axi_aresetn itself, before the synchronizer
     input  wire        core_reset_seen_n,
     input  wire        init_done,
     input  wire        s_axi_awvalid,
@@ -41,6 +42,7 @@ module axi_slave (
     reg [1:0] busy_count;               // bus edges since the handshake, less one
     reg       write_response_error;
     reg       read_response_error;
+    reg       read_owed;                // a write won an edge at which a read was presented
 
     wire core_reset_seen = ~core_reset_seen_n;
     wire idle = ~(s_axi_awready | s_axi_arready | write_busy | read_busy | s_axi_bvalid | s_axi_rvalid);
@@ -48,15 +50,22 @@ module axi_slave (
     wire write_seen = s_axi_awvalid & s_axi_wvalid;
     wire write_pending = s_axi_awready | write_busy;
     wire read_pending = s_axi_arready | read_busy;
+    wire read_first = read_owed & s_axi_arvalid;
 
     // ACCEPT
+    // A write goes before a read presented at the same edge, and that read
+    // goes before any later write.
     always @(posedge clk) begin
         if (!reset_n) begin
             s_axi_awready <= 1'b0;
             s_axi_arready <= 1'b0;
+            read_owed <= 1'b0;
         end else begin
-            s_axi_awready <= accept & write_seen;
-            s_axi_arready <= accept & ~write_seen & s_axi_arvalid;
+            s_axi_awready <= accept & write_seen & ~read_first;
+            s_axi_arready <= accept & s_axi_arvalid & (~write_seen | read_first);
+            if (accept) begin
+                read_owed <= write_seen & s_axi_arvalid & ~read_first;
+            end
         end
     end
 
@@ -132,6 +141,11 @@ module axi_slave (
         end else if (s_axi_bready) begin
             s_axi_bvalid <= 1'b0;
         end
+        // Low from the first edge that samples the AXI reset, which the
+        // synchronizer passes on only two edges later.
+        if (!reset_port_n) begin
+            s_axi_bvalid <= 1'b0;
+        end
     end
 
     assign s_axi_bresp = {write_response_error, 1'b0};
@@ -151,6 +165,9 @@ module axi_slave (
             read_response_error <= read_error;
             s_axi_rdata <= read_data;
         end else if (s_axi_rready) begin
+            s_axi_rvalid <= 1'b0;
+        end
+        if (!reset_port_n) begin
             s_axi_rvalid <= 1'b0;
         end
     end

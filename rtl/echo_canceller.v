@@ -103,6 +103,7 @@ module echo_canceller #(
     axi_slave u_axi_slave (
         .clk(s_axi_aclk),
         .reset_n(bus_reset_n),
+        .reset_port_n(s_axi_aresetn),
         .core_reset_seen_n(core_stage_n[1]),
         .init_done(init_done),
         .s_axi_awvalid(s_axi_awvalid),

@@ -4,6 +4,7 @@ module status_scope (
     input  wire        s_axi_aclk,
     input  wire        reset_n,
     input  wire        bus_reset_n,
+    input  wire        s_axi_aresetn,
     input  wire        core_reset_seen_n,
     input  wire        s_axi_awvalid,
     output wire        s_axi_awready,
@@ -65,6 +66,7 @@ module status_scope (
     axi_slave u_axi_slave (
         .clk(s_axi_aclk),
         .reset_n(bus_reset_n),
+        .reset_port_n(s_axi_aresetn),
         .core_reset_seen_n(core_reset_seen_n),
         .init_done(init_done),
         .s_axi_awvalid(s_axi_awvalid),
@@ -156,6 +158,7 @@ endmodule
 module status_clocks (
     input wire        reset_n,
     input wire        bus_reset_n,
+    input wire        s_axi_aresetn,
     input wire        core_reset_seen_n,
     input wire        s_axi_awvalid,
     input wire [11:0] s_axi_awaddr,
@@ -187,6 +190,7 @@ module status_clocks (
         .in_s_axi_aclk(s_axi_aclk),
         .in_reset_n(reset_n),
         .in_bus_reset_n(bus_reset_n),
+        .in_s_axi_aresetn(s_axi_aresetn),
         .in_core_reset_seen_n(core_reset_seen_n),
         .in_s_axi_awvalid(s_axi_awvalid),
         .in_s_axi_awaddr(s_axi_awaddr),
