@@ -54,6 +54,17 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asserted and released through three core_clk stages"
 
+# The AXI reset port also clears the two response valids at the first
+# axi_clk edge that samples it low, as AXI asks of a slave in reset, while
+# their release waits for the synchronizer. The bench's case axi_order
+# checks both.
+[[crossing]]
+scheme = "other"
+from = ["s_axi_aresetn"]
+to = ["*u_axi_slave.s_axi_bvalid*", "*u_axi_slave.s_axi_rvalid*"]
+modes = ["func"]
+reason = "AXI reset clearing s_axi_bvalid and s_axi_rvalid, sampled as a timed axi_clk input; a valid already low stays low, and the synchronized reset holds both low until its release"
+
 [[crossing]]
 scheme = "reset"
 from = ["s_axi_aresetn"]

@@ -491,6 +491,9 @@ module echo_canceller_tb;
              s_axi_rresp !== 2'b00 || s_axi_rdata !== 32'd0))
             fail($sformatf("slot %0d: AXI outputs still high %0d edges into s_axi_aresetn",
                            t, axi_low_edges));
+        if (word[53] && axi_low_edges >= 1 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+            fail($sformatf("slot %0d: s_axi_bvalid %b s_axi_rvalid %b after %0d edges of s_axi_aresetn low",
+                           t, s_axi_bvalid, s_axi_rvalid, axi_low_edges));
         axi_low_edges = s_axi_aresetn ? 0 : axi_low_edges + 1;
 
         if (checking) begin

@@ -1147,6 +1147,74 @@ def case_reset_minimum():
     return [reset_minimum(1), reset_minimum(2)]
 
 
+def held_response(case, epoch, kind, address, value=0):
+    """A transfer whose master holds off its response, cut by an AXI reset while the valid is up.
+
+    The response rises six edges after a write's handshake and at most four
+    after a read's, and the master keeps its ready low well past the reset,
+    so the valid must fall at the first edge that samples the reset.
+    """
+    start = case.start(epoch)
+    slot = even(case.free)
+    op = case.raw(kind, slot, address, value)
+    op.handshake = slot + 4
+    op.ready_lag = 40
+    op.unchecked = True
+    op.abort_hold = 2
+    if kind == "write":
+        op.b_timing = True
+        case.at(epoch, op.handshake - start + 5,
+                lambda model: model.write_register(address, value))
+    low = op.handshake + 16
+    case.reset_axi(low, MIN_RESET_SLOTS)
+    end = low + MIN_RESET_SLOTS
+    read = case.raw("read", end, address)
+    read.handshake = first_accept(start, end)
+    model_value(case, read, epoch, read.handshake - start + 1)
+    case.free = read.handshake + SPACING
+    return read.handshake - start
+
+
+def case_axi_order():
+    case = Case("axi_order", 2200, 23)
+    normal_start(case)
+    start = case.start(0)
+    quiet(case, 0, case.n)
+
+    # READ BESIDE A STREAM OF WRITES
+    # The first write goes first, the read follows its response, and the
+    # other seven writes wait for the read.
+    c = case.write(0, 300, DELAY, 0x2A)
+    slot = even(max(start + c + 20, case.free))
+    first = slot + 4
+    read = case.raw("read", slot, DELAY)
+    read.handshake = first + 12
+    read.after_write = True
+    model_value(case, read, 0, read.handshake - start + 1)
+    for k in range(8):
+        write = case.raw("write", slot, CLIP_COUNT, 0x0000FFFF, 0x3)
+        write.handshake = first if k == 0 else first + 12 + 12 * k
+        write.b_timing = True
+        case.at(0, write.handshake - start + 5,
+                lambda model: model.write_register(CLIP_COUNT, 0x0000FFFF, 0x3))
+    case.free = first + 12 * 8 + SPACING
+
+    # RESPONSES HELD INTO AN AXI RESET
+    # Once in each alignment of s_axi_aclk to the core's cycles: the second
+    # epoch starts one slot later in its AXI cycle than the first.
+    held_response(case, 0, "write", DELAY, 0x15)
+    c = held_response(case, 0, "read", W_BASE + 4)
+    low = even(start + c + 40)
+    case.reset_core(low, MIN_RESET_SLOTS + 1)
+    assert (case.start(1) - start) % 2 == 1
+    case.free = case.start(1) + INIT_CYCLES + 20
+    held_response(case, 1, "write", DELAY, 0x33)
+    c = held_response(case, 1, "read", H_BASE)
+    assert case.start(1) + c < case.n - 40
+    case.run()
+    return case
+
+
 def case_scan():
     case = Case("scan", 4800, 20)
     normal_start(case)
