@@ -124,9 +124,9 @@ tree's leaves like the registers.
 Resets
 ------
 
-Both resets are active low and are asserted and released through
-synchronizers in the block, so every register changes on an edge of its own
-clock. Both clocks must run during reset.
+Both resets are active low and pass synchronizers in the block, so every
+register changes on an edge of its own clock. Both clocks must run during
+reset.
 
 ===================  ==========  ============  ================================
 port                 domain      synchronizer  minimum low time
@@ -144,9 +144,11 @@ If R is the first rising edge of ``clk`` that samples ``rst_n`` high, the
 core's cycle 0 starts at edge R + 2. The block then runs ``memory_init`` for
 256 cycles, in which it takes no transmit sample and the AXI side accepts no
 transfer. ``init_done`` in ``STATUS`` is set from cycle 256. The AXI side
-sees the core reset one cycle before the core does, and its outputs go low
-within three ``s_axi_aclk`` edges of the AXI reset's assertion, so the master
-must not sample them during its own reset.
+sees the core reset one cycle before the core does. In an AXI reset,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the first ``s_axi_aclk``
+edge that samples ``s_axi_aresetn`` low, as AMBA AXI4 asks of a slave in
+reset, and the slave's other outputs go low within three edges of the
+assertion.
 
 Port timing
 -----------
@@ -361,14 +363,13 @@ VDD      42.3 to 3842.3, 39 straps            25 to 725, 8 straps           312
 VSS      17.3 to 3817.3, 39 straps            75 to 775, 8 straps           312
 =======  ===================================  ============================  ======
 
-The analysis is static, with ideal supplies at the feed points and the
-power of the sign-off workload. The specification allows 3% on each rail. On
-the release 2.0 layout, at the assumed pitch, the sign-off reads 0.056% on
+The analysis is static, with ideal supplies at the feed points and the power
+of the sign-off workload. The specification gives the block 1% on each rail.
+On the release 2.0 layout, at the assumed pitch, the sign-off reads 0.056% on
 VDD and 0.064% on VSS at 150.2 mW (run record: release 2.0), and on the
 release 1.3 and 1.4 layouts it read 0.054% and 0.061% at 138.3 mW (run
-records: release 1.3 and release 1.4). The
-table shows what fewer feeds do on the release 1.1 layout, whose grid
-releases 1.2 and 1.3 keep.
+records: release 1.3 and release 1.4). The table shows what fewer feeds do on
+the release 1.1 layout, whose grid releases 1.2 and 1.3 keep.
 
 =========  ===============  =================  =================
 pitch      points per net   VDD drop           VSS drop
@@ -1075,7 +1076,7 @@ VSS      17.3 to 3617.3, 37 straps   75 to 675, 7 straps   259     0.058%       
 =======  ==========================  ====================  ======  ==================  ==================
 
 ``echo_canceller`` is fed at 312 points on each net. Both drops stay far
-below the specification's 3%.
+below the block's 1% (specification, IR drop).
 
 What differs from echo_canceller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,11 +2,13 @@ SicilyStrait-EC interface
 =========================
 
 This note specifies what is seen at the ports and registers of
-``echo_canceller`` and of its long-span derivative ``echo_canceller_long``,
-fully enough to verify either block from outside. The two have the same
-ports, streams, timing and transfers. Only the tap count, and with it the ID
-register and the coefficient readback, differ (section `Tap count`_). Cycle
-numbers and arithmetic are those of the specification.
+``echo_canceller``, of its long-span derivative ``echo_canceller_long`` and
+of its compact derivative ``echo_canceller_compact``, fully enough to verify
+each block from outside. The three have the same ports, streams, timing and
+transfers, and the compact block has the base block's registers. Only the tap
+count, and with it the ID register and the coefficient readback, differ
+(section `Tap count`_). Cycle numbers and arithmetic are those of the
+specification.
 
 Ports
 -----
@@ -75,6 +77,8 @@ offset     register      access  reset        fields
                                               2 ``clipped``
 0x00C      DELAY         RW      0            7:0 bulk delay D
 0x010      STEP          RW      0x00060006   3:0 SW, 11:8 SG, 19:16 SH
+                                              (reset values below full scale,
+                                              specification, Step sizes)
 0x014      CLIP_COUNT    R, W    0            15:0 clipped samples ``K``,
                                               a write clears
 0x100      H0 to H3      R       see below    15:0 I, 31:16 Q, sign extended
@@ -107,15 +111,16 @@ answers SLVERR and changes nothing. Revisions 1 and 2 read bit 2 as zero.
 Tap count
 ~~~~~~~~~
 
-``OUT_TAPS`` sets the low byte of ID and the number of ``W`` registers. Both
-blocks read revision 3.
+``OUT_TAPS`` sets the low byte of ID and the number of ``W`` registers. All
+three blocks read revision 3.
 
-=======================  ====  ============  ======================  ================
-block                    taps  ID            ``W0`` to ``W(T-1)``    unmapped
-=======================  ====  ============  ======================  ================
-``echo_canceller``       8     0x5EC10308    0x200 to 0x21C          0x220 to 0x2FF
-``echo_canceller_long``  16    0x5EC10310    0x200 to 0x23C          0x240 to 0x2FF
-=======================  ====  ============  ======================  ================
+==========================  ====  ============  ======================  ================
+block                       taps  ID            ``W0`` to ``W(T-1)``    unmapped
+==========================  ====  ============  ======================  ================
+``echo_canceller``          8     0x5EC10308    0x200 to 0x21C          0x220 to 0x2FF
+``echo_canceller_long``     16    0x5EC10310    0x200 to 0x23C          0x240 to 0x2FF
+``echo_canceller_compact``  8     0x5EC10308    0x200 to 0x21C          0x220 to 0x2FF
+==========================  ====  ============  ======================  ================
 
 An access to an address in the unmapped range answers SLVERR, and a read
 returns zero data, as at every unmapped address.
@@ -139,9 +144,11 @@ waits until it presents the data too.
 
 * When idle, the slave samples the valid inputs at each edge. After an edge at
   which it sees a write (both valids) or a read, it raises the matching readies
-  for one cycle, and the handshake completes at the next edge.
-* When it sees a write and a read at the same edge, the write goes first and
-  the read is accepted after the write's response handshake.
+  for one cycle, and the handshake completes at the next edge. After a
+  response handshake the slave samples from the next edge on.
+* When it sees a write and a read at the same edge, the write goes first. The
+  read is taken at the slave's first acceptance after the write's response
+  handshake, ahead of any write presented later.
 * A write whose handshake completes at the edge that ends core cycle c changes
   the register in cycle ``c + 6``. ``s_axi_bvalid`` rises three ``s_axi_aclk``
   edges after the handshake.
@@ -151,7 +158,10 @@ waits until it presents the data too.
   entry as left by all earlier writes. ``s_axi_rvalid`` rises within four
   ``s_axi_aclk`` edges of the handshake.
 * No transfer is accepted while either reset is active, while the AXI side
-  sees the core reset, or before ``init_done``.
+  sees the core reset, or before ``init_done``. The slave samples
+  ``init_done`` at each ``s_axi_aclk`` edge, so a transfer that waits through
+  memory initialization completes its handshake at the edge that ends cycle
+  258 or 259, by the alignment of ``s_axi_aclk``.
 
 Where requests meet
 -------------------
@@ -223,31 +233,36 @@ Coefficient readback against update
     read during adaptation returns a value that the model gives for that cycle.
 
 Core reset during a transfer
-    The AXI side sees the core reset one cycle before the core does. It stops
-    accepting, answers any accepted transfer that has no response yet with
-    SLVERR (reads with zero data), and leaves a response that is already valid
-    at the port unchanged until its handshake. No read is left without a
-    response. The reset clears the clip count and the clipped flag in its
-    first cycle in the core, whatever clear or clipped sample meets it there.
-    A clear that the reset cuts answers SLVERR like any write, whether or not
-    it had acted in its cycle ``c + 5``, and the flag is 0 after the reset
-    either way. A STATUS read that the reset cuts answers SLVERR with zero
-    data, even when it had taken the flag in its cycle ``c + 2``. No sample
-    counts during ``memory_init``, so the first STATUS read accepted after the
-    reset returns the flag set only for a sample that clipped from cycle 257
-    up to the read's cycle ``c + 1``.
+    The AXI side sees the core reset one cycle before the core does. It
+    samples the second stage of the core reset's synchronizer at each
+    ``s_axi_aclk`` edge. A transfer whose response is not valid before the
+    first edge that samples it low is answered SLVERR, also one whose
+    handshake completes at that edge. It stops accepting, answers any accepted
+    transfer that has no response yet with SLVERR (reads with zero data), and
+    leaves a response that is already valid at the port unchanged until its
+    handshake. No read is left without a response. The reset clears the clip
+    count and the clipped flag in its first cycle in the core, whatever clear
+    or clipped sample meets it there. A clear that the reset cuts answers
+    SLVERR like any write, whether or not it had acted in its cycle ``c + 5``,
+    and the flag is 0 after the reset either way. A STATUS read that the reset
+    cuts answers SLVERR with zero data, even when it had taken the flag in its
+    cycle ``c + 2``. No sample counts during ``memory_init``, so the first
+    STATUS read accepted after the reset returns the flag set only for a
+    sample that clipped from cycle 257 up to the read's cycle ``c + 1``.
 
 AXI reset during a transfer
-    The interface returns to idle and drops any held transfer and response.
-    A write that was accepted less than two edges before the synchronized
-    reset appears does not change the configuration. A clear that is dropped
-    this way leaves the clip count counting and the clipped flag as it is,
-    and an AXI reset alone never changes either. A clear that is not dropped
-    acts in its cycle ``c + 5`` as above. Samples that clip while the bus side
-    is in reset count and set the flag, and a STATUS read dropped by the reset
-    has no effect on it. The slave's outputs go
-    low within three ``s_axi_aclk`` edges of the reset's assertion, so the
-    master must not sample them during its own reset.
+    The interface returns to idle and drops any held transfer and response. A
+    write whose handshake completes at the first ``s_axi_aclk`` edge that
+    samples ``s_axi_aresetn`` low is dropped, since the master may not have
+    seen it. Every earlier write acts in its cycle ``c + 6``. A clear that is
+    dropped this way leaves the clip count counting and the clipped flag as it
+    is, and an AXI reset alone never changes either. A clear that is not
+    dropped acts in its cycle ``c + 5`` as above. Samples that clip while the
+    bus side is in reset count and set the flag, and a STATUS read dropped by
+    the reset has no effect on it. ``s_axi_bvalid`` and ``s_axi_rvalid`` are
+    low from the first ``s_axi_aclk`` edge that samples ``s_axi_aresetn`` low,
+    as AMBA AXI4 asks of a slave in reset, and the slave's other outputs go
+    low within three edges of the assertion.
 
 Integration
 -----------

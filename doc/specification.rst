@@ -230,8 +230,9 @@ In lane cycle c of an unfrozen period, tap ``k = 4g + ph(c)`` is updated by
 ``w_k <- sat14(w_k + round(ee(c - 2) * conj(v(c - 2 - k)), 12 + SW))``
 
 where ``SW`` is the output FIR step field in cycle c. The new value is held
-from cycle ``c + 3``, before the tap's next update at ``c + 4``. In a frozen
-period no output coefficient changes.
+from cycle ``c + 3``, before the tap's next update at ``c + 4``. No update is
+formed in a frozen period's lane cycles, but one formed in the last three lane
+cycles of an unfrozen period still lands in cycle ``c + 3``.
 
 Backpropagation
 ~~~~~~~~~~~~~~~
@@ -362,11 +363,20 @@ Step sizes
 
 The step register holds three 4-bit fields, ``SW``, ``SG`` and ``SH``, reset
 to 6, 0 and 6. A larger field is a smaller step. With the synthetic echo path
-of the model's checks the output FIR settles within about 4,000 cycles at
-these values. With that echo path at 8 taps, ``SW = 2`` diverges and
-``SH = 3`` lets ``h`` drift towards saturation, so ``SW`` must be at least 3
-and ``SH`` at least 4. The derivative's limit for ``SW`` is one higher
-(section `Derivative: the long-span block`_).
+of the model's checks, a Gaussian transmit of 400 rms per part, the output FIR
+settles within about 4,000 cycles at these values. With that echo path at 8
+taps, ``SW = 2`` diverges and ``SH = 3`` lets ``h`` drift towards saturation,
+so ``SW`` must be at least 3 and ``SH`` at least 4. The derivative's limit for
+``SW`` is one higher (section `Derivative: the long-span block`_).
+
+The reset values hold only for a transmit well below full scale. With a linear
+echo of -8.8 dB power gain they converge for random 16-QAM up to -4.2 dBFS
+(parts at +-400 and +-1200) and for a complex tone up to -3.3 dBFS (amplitude
+1400), and diverge for every transmit at full scale, random or narrowband,
+with ``h`` and the table saturating (run record: step sizes over transmit
+level). For a transmit that can reach full scale, ``SW`` 8, ``SG`` 4 and
+``SH`` 10 converge on 16-QAM, QPSK with both parts at +-2047 and tones up to
+amplitude 2047, at 43 to 56 dB, with ``h0`` held at unity.
 
 Reset values
 ~~~~~~~~~~~~
@@ -545,15 +555,20 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are
-active low and both clocks run during reset. Each reset is asserted and
-released through its own synchronizer, so every register changes on an edge of
-its own clock.
+active low and both clocks run during reset. Each reset passes its own
+synchronizer, so every register changes on an edge of its own clock.
 
 * ``rst_n`` passes three ``core_clk`` registers. The AXI side sees the second
   stage, one cycle before the third stage resets the core. If edge R is the
   first rising edge of ``clk`` that samples ``rst_n`` high, cycle 0 starts at
-  edge ``R + 2``.
-* ``s_axi_aresetn`` passes two ``axi_clk`` registers.
+  edge ``R + 2``. The assertion passes the same three registers. If edge Q is
+  the first rising edge of ``clk`` that samples ``rst_n`` low, the core takes
+  its reset at edge ``Q + 3``, and ``out_valid`` and the outputs are low from
+  then.
+* ``s_axi_aresetn`` passes two ``axi_clk`` registers. ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` also take the port itself, so they are low from the first
+  ``s_axi_aclk`` edge that samples it low. Their release waits for the
+  synchronizer like that of every other register.
 * Each reset must be held low for at least four ``axi_clk`` periods, that is
   four consecutive ``s_axi_aclk`` rising edges and eight ``clk`` rising edges.
   That clears the synchronizers, the AXI side's view of the core reset and
@@ -565,9 +580,9 @@ stops accepting when it sees the core reset, completes any transfer it holds
 with SLVERR, and keeps a response that is already valid at the port unchanged.
 
 An AXI reset alone returns the bus interface to idle. The configuration and
-adaptation are untouched. A write that was accepted less than two ``axi_clk``
-edges before the synchronized reset appears is dropped, because the master
-may not have seen the handshake.
+adaptation are untouched. A write whose handshake completes at the first
+``s_axi_aclk`` edge that samples ``s_axi_aresetn`` low is dropped, since the
+master may not have seen it. Every earlier write acts in its cycle ``c + 6``.
 
 In scan mode (``scan_mode`` high) both resets come straight from their ports
 and every clock gate is enabled.
@@ -645,12 +660,12 @@ IR drop
 
 Static IR drop is at most 3% of the supply on each rail, counted from the
 chip's supply bumps, so the drops of the chip's grid and of the block add.
-The block takes 1% of it and leaves 2% to the chip. The sign-off's limit
-stays at 3%, since a configuration cannot restate a locked limit, and the
-measured drops (under 0.1% on both levels) are held by the sign-off's record
-of figures, which fails on a change of over 2% of a figure. The analysis feeds the grid where
-the chip's TopMetal2 straps cross the block's TopMetal1 straps, at a pitch of
-100 um in both directions.
+The block takes 1% of it and leaves 2% to the chip, and the sign-off holds
+the block to its 1% on each rail. The analysis feeds the grid where the
+chip's TopMetal2 straps cross the block's TopMetal1 straps, at a pitch of
+100 um in both directions. The worse rail reads 0.066% on ``echo_canceller``
+and 0.077% on ``echo_canceller_long`` (run record: release 3.1), and 0.119%
+on the compact block (run record: release 4.0).
 
 Tie cells
 ~~~~~~~~~
@@ -1014,7 +1029,13 @@ reset      32.7 to 34.4            26.9 to 31.5
 =========  ======================  ======================
 
 On the derivative ``SW`` must therefore be at least 4, and ``SH`` at least 4
-as on the base block. The reset values (6, 0, 6) meet both.
+as on the base block. The reset values (6, 0, 6) meet both for that transmit.
+At 16 taps they converge only up to about -4 dBFS (16-QAM at +-400 and
++-1200, a tone of amplitude 1000) and diverge on 16-QAM at -1.2 dBFS and on a
+tone at -3.3 dBFS. ``SW`` 8, ``SG`` 4 and ``SH`` 10 converge on every transmit
+up to full scale at 39.5 to 54.4 dB, least on QPSK with both parts at
++-2047, and ``SW`` 9, ``SG`` 5 and ``SH`` 11 keep one step of margin there
+(run record: step sizes over transmit level).
 
 Power budget
 ~~~~~~~~~~~~
