@@ -40,8 +40,7 @@
       "+test=latency",
       "+test=registers +then=clipped",
       "+test=reset_core",
-      "+test=reset_axi",
-      "+test=axi_order",
+      "+test=reset_axi +then=axi_order",
       "+test=reset_minimum +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_minimum +seed=2 +verilator+rand+reset+2 +verilator+seed+29",
       "+test=freeze",
