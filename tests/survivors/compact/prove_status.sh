@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/survivors/compact
 work=$(realpath -m "${SURVIVORS_DIR:-$root/build/survivors_compact}/proofs")
 budget=${SURVIVORS_BUDGET:-600}
-units="memory_init axi_slave control_registers adaptation_control"
+units="reset_synchronizer memory_init axi_slave control_registers adaptation_control"
 export TMPDIR=/tmp
 
 [ $# -ge 1 ] || { echo "usage: prove_status.sh PATCH..." >&2; exit 2; }

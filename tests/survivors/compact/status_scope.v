@@ -3,7 +3,6 @@ module status_scope (
     input  wire        clk,
     input  wire        s_axi_aclk,
     input  wire        reset_n,
-    input  wire        bus_reset_n,
     input  wire        s_axi_aresetn,
     input  wire        core_reset_seen_n,
     input  wire        s_axi_awvalid,
@@ -36,6 +35,21 @@ module status_scope (
     output wire        table_read_request,
     output wire [8:0]  table_read_index
 );
+
+    // verilator lint_off UNUSEDSIGNAL
+    wire [1:0]  bus_stage_n;
+    // verilator lint_on UNUSEDSIGNAL
+    wire        bus_reset_n;
+
+    reset_synchronizer #(
+        .STAGES(2)
+    ) u_bus_reset (
+        .clk(s_axi_aclk),
+        .reset_in_n(s_axi_aresetn),
+        .scan_mode(1'b0),
+        .stage_n(bus_stage_n),
+        .reset_n(bus_reset_n)
+    );
 
     wire        init_active;
     wire        init_done;
@@ -157,7 +171,6 @@ endmodule
 // step, and s_axi_aclk with every other rising edge of clk.
 module status_clocks (
     input wire        reset_n,
-    input wire        bus_reset_n,
     input wire        s_axi_aresetn,
     input wire        core_reset_seen_n,
     input wire        s_axi_awvalid,
@@ -189,7 +202,6 @@ module status_clocks (
         .in_clk(clk),
         .in_s_axi_aclk(s_axi_aclk),
         .in_reset_n(reset_n),
-        .in_bus_reset_n(bus_reset_n),
         .in_s_axi_aresetn(s_axi_aresetn),
         .in_core_reset_seen_n(core_reset_seen_n),
         .in_s_axi_awvalid(s_axi_awvalid),
