@@ -99,7 +99,19 @@ row    layout                                                       seed     ran
 49     47, the loads of the gain update's 11 copies moved, as row   default  0 differences
        37 (61 loads)
 50     as row 49                                                    2        0 differences
+51     base block on the mended bus interface (final DEF            default  41 differences: ``gain_i`` first, cycle 0
+       ``3aa17293...``), as built
+52     compact block on the mended bus interface (final DEF         default  34 differences: ``gain_i`` first, cycle 0
+       ``6a92125a...``), as built
+53     long-span block on the mended bus interface (final DEF       default  49 differences: ``gain_i`` first, cycle 0
+       ``7b296b3e...``), as built
 =====  ===========================================================  =======  ================================================
+
+Rows 51 to 53 are the clean sign-offs of the new layouts that the bus
+interface fixes needed (run record: bus interface fixes). They fail as the
+released layouts did, every list beginning with ``gain_i`` of the input FIR
+update in cycle 0. The loads of the copies were not moved on them, and
+``--seed 2`` was not run.
 
 Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
 marked do-not-touch; ``UNLOCK=1`` clears that on the scratch copy before the

@@ -27,7 +27,9 @@ was dropped (the router's own reading), and the clean builds of the compact
 block, the base block and the long-span derivative. The release-4.1 rows
 are the clean builds of the base and compact blocks with their fill, whose
 DRC column counts the markers of the main and extra rules, the density
-rules aside.
+rules aside. The step-sizes row runs the model alone. The bus-interface rows
+are the clean builds of the base, compact and long-span blocks on the mended
+RTL, with the same DRC column.
 
 =================  ================  =========  =========  =========  ==========  =======  ==========
 run                stage reached     WNS (ns)   TNS (ns)   hold (ns)  overflow    DRC      area (mm2)
@@ -66,4 +68,8 @@ release-4.0        sign-off (OPEN)   +0.152     0          +0.089     0         
 release-4.0        sign-off (OPEN)   +0.176     0          +0.089     0           0        1.99
 release-4.1        sign-off (OPEN)   +0.152     0          +0.089     0           0        1.30
 release-4.1        sign-off (OPEN)   +0.147     0          +0.035     0           0        1.28
+step-sizes         model simulation  not timed  not timed  not timed  not routed  not run  not built
+bus-interface      sign-off (FAIL)   +0.244     0          +0.092     0           0        1.30
+bus-interface      sign-off (FAIL)   +0.168     0          +0.061     0           0        1.29
+bus-interface      sign-off (OPEN)   +0.204     0          +0.104     0           0        2.00
 =================  ================  =========  =========  =========  ==========  =======  ==========
