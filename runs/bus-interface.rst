@@ -179,6 +179,11 @@ What was not run or failed
 - ``make survivors-compact`` failed in the compact block's sign-off on the
   proof of mutant 20, before the harness was mended; it was run again on
   its own afterwards (above), not within a sign-off.
-- No release run (``--release``) was made, and CI was not run beforehand.
-  CI builds the base block first, and its ``views`` step fails on the
-  per-stage report.
+- No release run (``--release``) was made.
+- ``.ci/run`` on a clean clone of ``808d85c`` with an empty HOME passed
+  every step of the base block up to ``views``, which failed on the
+  per-stage report (the same 2.974 ns) after 16 minutes, so CI built
+  neither derivative::
+
+      0     m-19   2.974    -0.151   8     FAIL     u_memory_init.cycle_count -> u_bulk_delay.u_macro:B
+      make: *** [Makefile:667: ci] Error 1
