@@ -179,7 +179,13 @@ What was not run or failed
 - ``make survivors-compact`` failed in the compact block's sign-off on the
   proof of mutant 20, before the harness was mended; it was run again on
   its own afterwards (above), not within a sign-off.
-- No release run (``--release``) was made.
+- The long-span block's release run (``signoff run
+  signoff/echo_canceller_long.toml --release``, 26 minutes) fails on
+  ``rtl`` and ``drc``, whose pending rows a release run does not take, and
+  its record of figures passes 18 of 18. No release run was made on the
+  base and compact blocks::
+
+      SIGNOFF FAIL echo_canceller_long (not signed off): 30 passed; failed: rtl, drc; not applicable: rebuilt, levels
 - ``.ci/run`` on a clean clone of ``808d85c`` with an empty HOME passed
   every step of the base block up to ``views``, which failed on the
   per-stage report (the same 2.974 ns) after 16 minutes, so CI built
