@@ -705,9 +705,12 @@ readback range, chain width and the cross-strip paths were found to hold.
        address, used 3.158 ns against the half period of 3.125 ns. A faster
        synthesis could take it below.
      - high
-     - Measured before adopting the aim: on the release 3.1 layout the
-       stage takes 4.069 ns.
-     - Per-stage report (``make stages``) on both levels.
+     - The bulk delay's read address and enable are registered from the
+       count and delay of the cycle that they serve (specification, Bulk
+       delay), so the stage holds no logic and the subtraction sits in a
+       register stage off the transmit path.
+     - Per-stage report (``make stages``) on all three levels (run record:
+       bulk delay read address).
    * - 65
      - The derivative's power had 6.8 mW of room against its budget, and the
        new registers of the update's pre-sums add flops and clock load.

@@ -76,7 +76,10 @@ Bulk delay
     delay SRAM is written with ``x(c)`` at address ``c mod 256`` in cycle c and
     read at ``(c - D) mod 256`` in the same cycle. At ``D = 0`` the read would
     meet the write, so the read is not issued and the registered write data is
-    returned in its place. ``xd(m)`` is available in cycle ``m - 17``.
+    returned in its place. The read address and enable are registered at the
+    edge that starts cycle c, from the count and ``D`` that cycle c holds, so
+    no logic lies between a register and the SRAM's pins. ``xd(m)`` is
+    available in cycle ``m - 17``.
 
 Input FIR
     ``u(m) = sat15(round(sum_{j=0..3} h_j * xd(m - j), 9))``, with ``h_j`` as

@@ -1,9 +1,10 @@
 // Programmable delay of 0 to 255 transmit samples in one SRAM.
 module bulk_delay (
     input  wire        clk,
-    input  wire        init_active,
     input  wire [7:0]  cycle_address,
-    input  wire [7:0]  delay,
+    input  wire [7:0]  next_cycle_address,
+    input  wire        next_init_active,
+    input  wire [7:0]  next_delay,
     input  wire [11:0] x_i,
     input  wire [11:0] x_q,
     output wire [11:0] xd_i,
@@ -23,7 +24,8 @@ module bulk_delay (
 );
 
     wire [23:0] sample;
-    wire        read_enable;
+    reg  [7:0]  read_address;
+    reg         read_enable;
     reg  [23:0] held_sample;
     reg  [23:0] held_sample_late;
     reg         bypass;
@@ -43,12 +45,17 @@ module bulk_delay (
     // READ PORT
     // At zero delay the read address equals the write address, which the
     // macro cannot resolve, so the read is dropped and the sample is taken
-    // from the bypass registers instead.
-    assign read_enable = !init_active && (delay != 8'd0);
+    // from the bypass registers instead. Address and enable are registered
+    // from the next cycle's count and delay: the macro's pins are then driven
+    // straight from flops, and a DELAY write still acts in the same cycle.
+    always @(posedge clk) begin
+        read_address <= next_cycle_address - next_delay;
+        read_enable <= !next_init_active && (next_delay != 8'd0);
+    end
 
     assign sram_b_enable = read_enable;
     assign sram_b_write = 1'b0;
-    assign sram_b_address = cycle_address - delay;
+    assign sram_b_address = read_address;
     assign sram_b_write_data = 32'd0;
 
     // BYPASS

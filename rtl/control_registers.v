@@ -20,6 +20,7 @@ module control_registers #(
     input  wire        clipped,
     output reg         freeze,
     output reg  [7:0]  bulk_delay,
+    output wire [7:0]  next_bulk_delay,
     output wire [11:0] step,              // {SH, SG, SW}
     output wire [1:0]  h_read_index,
     input  wire [27:0] h_read_data,
@@ -75,16 +76,12 @@ module control_registers #(
     always @(posedge clk) begin
         if (!reset_n) begin
             freeze <= 1'b0;
-            bulk_delay <= 8'd0;
             step_output <= 4'd6;
             step_table <= 4'd0;
             step_input <= 4'd6;
         end else if (write_enable) begin
             if (select_control & write_strobe[0]) begin
                 freeze <= write_data[0];
-            end
-            if (select_delay & write_strobe[0]) begin
-                bulk_delay <= write_data[7:0];
             end
             if (select_step & write_strobe[0]) begin
                 step_output <= write_data[3:0];
@@ -99,6 +96,17 @@ module control_registers #(
     end
 
     assign step = {step_input, step_table, step_output};
+
+    // BULK DELAY
+    // The next value is an output, so that the bulk delay's read address can
+    // be registered and still follow a write in the same cycle.
+    wire delay_write = write_enable & select_delay & write_strobe[0];
+
+    assign next_bulk_delay = !reset_n ? 8'd0 : (delay_write ? write_data[7:0] : bulk_delay);
+
+    always @(posedge clk) begin
+        bulk_delay <= next_bulk_delay;
+    end
 
     // CLIP COUNT
     // Counts the cancelled samples that clipped, holding at 0xFFFF. A write

@@ -76,6 +76,8 @@ module echo_canceller #(
     wire       init_active;
     wire       init_done;
     wire [7:0] cycle_address;
+    wire [7:0] next_cycle_address;
+    wire       next_init_active;
     wire [1:0] phase;
     wire [7:0] period_count;
 
@@ -85,6 +87,8 @@ module echo_canceller #(
         .init_active(init_active),
         .init_done(init_done),
         .cycle_address(cycle_address),
+        .next_cycle_address(next_cycle_address),
+        .next_init_active(next_init_active),
         .phase(phase),
         .period_count(period_count)
     );
@@ -137,7 +141,7 @@ module echo_canceller #(
     // CONFIGURATION AND STATUS
     wire        freeze;
     wire        frozen;
-    wire [7:0]  bulk_delay;
+    wire [7:0]  next_bulk_delay;
     wire [11:0] step;
     wire [1:0]  h_read_index;
     wire [27:0] h_read_data;
@@ -170,7 +174,8 @@ module echo_canceller #(
         .frozen(frozen),
         .clipped(output_clipped),
         .freeze(freeze),
-        .bulk_delay(bulk_delay),
+        .bulk_delay(),
+        .next_bulk_delay(next_bulk_delay),
         .step(step),
         .h_read_index(h_read_index),
         .h_read_data(h_read_data),
@@ -425,9 +430,10 @@ module echo_canceller #(
 
     bulk_delay u_bulk_delay_logic (
         .clk(clk),
-        .init_active(init_active),
         .cycle_address(cycle_address),
-        .delay(bulk_delay),
+        .next_cycle_address(next_cycle_address),
+        .next_init_active(next_init_active),
+        .next_delay(next_bulk_delay),
         .x_i(x_i),
         .x_q(x_q),
         .xd_i(xd_i),
