@@ -289,9 +289,9 @@ dict for {group targets} $edges {
     }
 }
 
-# The read address of the bulk delay SRAM comes from the cycle counter and
-# the delay register, not from the transmit port, but it is set up in the
-# write cycle, so it is judged with that stage.
+# The bulk delay SRAM's addresses and enables come from registers off the
+# transmit path, but they are set up in the write cycle, so they are judged
+# with that stage.
 foreach port {A B} {
     set address_pins [get_pins -quiet [list $bulk_macro/${port}_ADDR* $bulk_macro/${port}_MEN \
         $bulk_macro/${port}_REN $bulk_macro/${port}_WEN]]
