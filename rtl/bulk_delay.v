@@ -10,14 +10,10 @@ module bulk_delay (
     output wire [11:0] xd_i,
     output wire [11:0] xd_q,
 
-    output wire        sram_a_enable,
-    output wire        sram_a_write,
     output wire [7:0]  sram_a_address,
     output wire [31:0] sram_a_write_data,
     output wire        sram_b_enable,
-    output wire        sram_b_write,
     output wire [7:0]  sram_b_address,
-    output wire [31:0] sram_b_write_data,
     // verilator lint_off UNUSEDSIGNAL
     input  wire [31:0] sram_b_read_data
     // verilator lint_on UNUSEDSIGNAL
@@ -37,8 +33,6 @@ module bulk_delay (
     // SRAM is zeroed with no gate on its data pins.
     assign sample = {x_q, x_i};
 
-    assign sram_a_enable = 1'b1;
-    assign sram_a_write = 1'b1;
     assign sram_a_address = cycle_address;
     assign sram_a_write_data = {8'd0, sample};
 
@@ -54,9 +48,7 @@ module bulk_delay (
     end
 
     assign sram_b_enable = read_enable;
-    assign sram_b_write = 1'b0;
     assign sram_b_address = read_address;
-    assign sram_b_write_data = 32'd0;
 
     // BYPASS
     always @(posedge clk) begin

@@ -220,30 +220,30 @@ module echo_canceller #(
     end
 
     // MEMORIES
-    wire        bulk_a_enable;
-    wire        bulk_a_write;
     wire [7:0]  bulk_a_address;
     wire [31:0] bulk_a_write_data;
     // verilator lint_off UNUSEDSIGNAL
     wire [31:0] bulk_a_read_data;           // port A only writes
     // verilator lint_on UNUSEDSIGNAL
     wire        bulk_b_enable;
-    wire        bulk_b_write;
     wire [7:0]  bulk_b_address;
-    wire [31:0] bulk_b_write_data;
     wire [31:0] bulk_b_read_data;
 
+    // Port A writes in every cycle and port B only reads. The constants are
+    // tied here rather than in the bulk delay unit, whose ports synthesis
+    // keeps, so that no gate stands between the read enable's register and
+    // the macro's enables.
     sram_2p_256x32 u_bulk_delay (
         .clk(clk),
-        .a_enable(bulk_a_enable),
-        .a_write(bulk_a_write),
+        .a_enable(1'b1),
+        .a_write(1'b1),
         .a_address(bulk_a_address),
         .a_write_data(bulk_a_write_data),
         .a_read_data(bulk_a_read_data),
         .b_enable(bulk_b_enable),
-        .b_write(bulk_b_write),
+        .b_write(1'b0),
         .b_address(bulk_b_address),
-        .b_write_data(bulk_b_write_data),
+        .b_write_data(32'd0),
         .b_read_data(bulk_b_read_data)
     );
 
@@ -438,14 +438,10 @@ module echo_canceller #(
         .x_q(x_q),
         .xd_i(xd_i),
         .xd_q(xd_q),
-        .sram_a_enable(bulk_a_enable),
-        .sram_a_write(bulk_a_write),
         .sram_a_address(bulk_a_address),
         .sram_a_write_data(bulk_a_write_data),
         .sram_b_enable(bulk_b_enable),
-        .sram_b_write(bulk_b_write),
         .sram_b_address(bulk_b_address),
-        .sram_b_write_data(bulk_b_write_data),
         .sram_b_read_data(bulk_b_read_data)
     );
 
