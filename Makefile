@@ -425,7 +425,10 @@ check-floorplan: $(PLACED_STAGE)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(BUILD_DIR)/scan/scan.def \
 	    2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
-# Negative slack fails unless signoff/pending lists the slack check.
+# Negative slack fails unless signoff/pending lists it under an own key, the
+# level and the stage whose report was read (echo_canceller_long/slack/cts),
+# since the sign-off takes keys with a colon as its own.
+SLACK_REPORT_STAGE = $(notdir $(patsubst %/,%,$(dir $(SLACK_REPORT))))
 check-slack: $(if $(ECO_CHANGE)$(METAL_CHANGE),$(FINAL_DB),$(BUILD_DIR)/$(SLACK_STAGE)/$(SLACK_STAGE).odb)
 	@slack=$$(awk '/worst slack max/ { print $$4 }' $(SLACK_REPORT)); \
 	test -n "$$slack" || { echo "no worst slack in $(SLACK_REPORT)"; exit 1; }; \
@@ -433,7 +436,7 @@ check-slack: $(if $(ECO_CHANGE)$(METAL_CHANGE),$(FINAL_DB),$(BUILD_DIR)/$(SLACK_
 	echo "worst setup slack $$slack ns, hold $${hold:-not timed} in $(SLACK_REPORT)"; \
 	for value in $$slack $$hold; do \
 	    if awk -v s="$$value" 'BEGIN { exit !(s < 0) }'; then \
-	        grep -qs '^$(DESIGN)[^ ]*:slack' signoff/pending || { echo "negative slack is not listed in signoff/pending"; exit 1; }; \
+	        grep -qs '^$(DESIGN)/slack/$(SLACK_REPORT_STAGE) ' signoff/pending || { echo "negative slack is not listed in signoff/pending as $(DESIGN)/slack/$(SLACK_REPORT_STAGE)"; exit 1; }; \
 	    fi; \
 	done
 
