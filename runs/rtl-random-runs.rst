@@ -105,13 +105,21 @@ row    layout                                                       seed     ran
        ``6a92125a...``), as built
 53     long-span block on the mended bus interface (final DEF       default  49 differences: ``gain_i`` first, cycle 0
        ``7b296b3e...``), as built
+54     base block with the registered bulk delay address (final     default  25 differences: ``gain_i`` first, cycle 0
+       DEF ``b82f02c1...``), as built
+55     compact block with the registered bulk delay address         default  49 differences: ``gain_i`` first, cycle 0
+       (final DEF ``7332253f...``), as built
+56     long-span block with the registered bulk delay address       default  46 differences: ``gain_i`` first, cycle 0
+       (final DEF ``71cb8edc...``), as built
 =====  ===========================================================  =======  ================================================
 
 Rows 51 to 53 are the clean sign-offs of the new layouts that the bus
 interface fixes needed (run record: bus interface fixes). They fail as the
 released layouts did, every list beginning with ``gain_i`` of the input FIR
 update in cycle 0. The loads of the copies were not moved on them, and
-``--seed 2`` was not run.
+``--seed 2`` was not run. Rows 54 to 56 are the clean sign-offs of the
+layouts with the registered bulk delay address (run record: bulk delay read
+address), with the same first difference and the same omissions.
 
 Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
 marked do-not-touch; ``UNLOCK=1`` clears that on the scratch copy before the
