@@ -11,7 +11,7 @@ module bulk_delay (
     output wire [11:0] xd_q,
 
     output wire [7:0]  sram_a_address,
-    output wire [31:0] sram_a_write_data,
+    output wire [23:0] sram_a_write_data,
     output wire        sram_b_enable,
     output wire [7:0]  sram_b_address,
     // verilator lint_off UNUSEDSIGNAL
@@ -34,7 +34,7 @@ module bulk_delay (
     assign sample = {x_q, x_i};
 
     assign sram_a_address = cycle_address;
-    assign sram_a_write_data = {8'd0, sample};
+    assign sram_a_write_data = sample;
 
     // READ PORT
     // At zero delay the read address equals the write address, which the

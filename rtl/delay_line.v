@@ -15,14 +15,15 @@ module delay_line #(
     input  wire [WIDTH-1:0] write_data,
     output reg  [WIDTH-1:0] read_data,
 
+    // Port A only writes and port B only reads. Those constants, the word's
+    // bits above WIDTH and the port A enable of a line written in every cycle
+    // are tied where the SRAM is instantiated, since synthesis keeps this
+    // unit's ports and would leave a gate with a tied input at the macro.
     output wire             sram_a_enable,
-    output wire             sram_a_write,
     output wire [7:0]       sram_a_address,
-    output wire [31:0]      sram_a_write_data,
+    output wire [WIDTH-1:0] sram_a_write_data,
     output wire             sram_b_enable,
-    output wire             sram_b_write,
     output wire [7:0]       sram_b_address,
-    output wire [31:0]      sram_b_write_data,
     // verilator lint_off UNUSEDSIGNAL
     input  wire [31:0]      sram_b_read_data
     // verilator lint_on UNUSEDSIGNAL
@@ -32,17 +33,7 @@ module delay_line #(
     localparam [1:0] FIRST_PHASE = READ_PHASE[1:0];
     localparam [1:0] WRITE_PHASE = FIRST_PHASE - DISTANCE[1:0];
 
-    wire [31:0] word;
     reg         read_issued;
-
-    // WORD LAYOUT
-    generate
-        if (WIDTH < 32) begin : g_padded
-            assign word = {{(32 - WIDTH){1'b0}}, write_data};
-        end else begin : g_full
-            assign word = write_data;
-        end
-    endgenerate
 
     // ACCESS CYCLES
     // A sparse line serves a reader that takes one word a period. Only the
@@ -54,15 +45,12 @@ module delay_line #(
 
     // WRITE PORT
     assign sram_a_enable = init_active | write_cycle;
-    assign sram_a_write = 1'b1;
     assign sram_a_address = cycle_address;
-    assign sram_a_write_data = init_active ? 32'd0 : word;
+    assign sram_a_write_data = init_active ? {WIDTH{1'b0}} : write_data;
 
     // READ PORT
     assign sram_b_enable = !init_active & read_cycle;
-    assign sram_b_write = 1'b0;
     assign sram_b_address = cycle_address - DISTANCE;
-    assign sram_b_write_data = 32'd0;
 
     always @(posedge clk) begin
         if (!reset_n) begin

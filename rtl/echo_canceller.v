@@ -221,7 +221,7 @@ module echo_canceller #(
 
     // MEMORIES
     wire [7:0]  bulk_a_address;
-    wire [31:0] bulk_a_write_data;
+    wire [23:0] bulk_a_write_data;
     // verilator lint_off UNUSEDSIGNAL
     wire [31:0] bulk_a_read_data;           // port A only writes
     // verilator lint_on UNUSEDSIGNAL
@@ -229,16 +229,17 @@ module echo_canceller #(
     wire [7:0]  bulk_b_address;
     wire [31:0] bulk_b_read_data;
 
-    // Port A writes in every cycle and port B only reads. The constants are
-    // tied here rather than in the bulk delay unit, whose ports synthesis
-    // keeps, so that no gate stands between the read enable's register and
-    // the macro's enables.
+    // SRAM pins that never change are tied here, where the SRAMs stand,
+    // rather than in the units, whose ports synthesis keeps: a constant that
+    // crosses a kept port leaves a gate with a tied input at the macro.
+
+    // Port A writes in every cycle and port B only reads.
     sram_2p_256x32 u_bulk_delay (
         .clk(clk),
         .a_enable(1'b1),
         .a_write(1'b1),
         .a_address(bulk_a_address),
-        .a_write_data(bulk_a_write_data),
+        .a_write_data({8'd0, bulk_a_write_data}),
         .a_read_data(bulk_a_read_data),
         .b_enable(bulk_b_enable),
         .b_write(1'b0),
@@ -248,9 +249,7 @@ module echo_canceller #(
     );
 
     wire        even_a_enable;
-    wire        even_a_write;
     wire [7:0]  even_a_address;
-    wire [31:0] even_a_write_data;
     wire [31:0] even_a_read_data;
     wire        even_b_enable;
     wire        even_b_write;
@@ -258,12 +257,13 @@ module echo_canceller #(
     wire [31:0] even_b_write_data;
     wire [31:0] even_b_read_data;
 
+    // Port A of each bank only reads.
     sram_2p_256x32 u_gain_even (
         .clk(clk),
         .a_enable(even_a_enable),
-        .a_write(even_a_write),
+        .a_write(1'b0),
         .a_address(even_a_address),
-        .a_write_data(even_a_write_data),
+        .a_write_data(32'd0),
         .a_read_data(even_a_read_data),
         .b_enable(even_b_enable),
         .b_write(even_b_write),
@@ -273,9 +273,7 @@ module echo_canceller #(
     );
 
     wire        odd_a_enable;
-    wire        odd_a_write;
     wire [7:0]  odd_a_address;
-    wire [31:0] odd_a_write_data;
     wire [31:0] odd_a_read_data;
     wire        odd_b_enable;
     wire        odd_b_write;
@@ -286,9 +284,9 @@ module echo_canceller #(
     sram_2p_256x32 u_gain_odd (
         .clk(clk),
         .a_enable(odd_a_enable),
-        .a_write(odd_a_write),
+        .a_write(1'b0),
         .a_address(odd_a_address),
-        .a_write_data(odd_a_write_data),
+        .a_write_data(32'd0),
         .a_read_data(odd_a_read_data),
         .b_enable(odd_b_enable),
         .b_write(odd_b_write),
@@ -297,19 +295,17 @@ module echo_canceller #(
         .b_read_data(odd_b_read_data)
     );
 
-    wire        line_xd_a_enable;
-    wire        line_xd_a_write;
     wire [7:0]  line_xd_a_address;
-    wire [31:0] line_xd_a_write_data;
+    wire [23:0] line_xd_a_write_data;
     // verilator lint_off UNUSEDSIGNAL
     wire [31:0] line_xd_a_read_data;           // port A only writes
     // verilator lint_on UNUSEDSIGNAL
     wire        line_xd_b_enable;
-    wire        line_xd_b_write;
     wire [7:0]  line_xd_b_address;
-    wire [31:0] line_xd_b_write_data;
     wire [31:0] line_xd_b_read_data;
 
+    // Port A of each history line only writes and port B only reads. The xd
+    // line writes in every cycle, so its port A is always enabled.
     // The compact level builds the four history lines from 64-word macros,
     // chosen here rather than by a parameter so that the other levels keep
     // their instance names.
@@ -319,29 +315,26 @@ module echo_canceller #(
     sram_2p_256x32 u_line_xd (
 `endif
         .clk(clk),
-        .a_enable(line_xd_a_enable),
-        .a_write(line_xd_a_write),
+        .a_enable(1'b1),
+        .a_write(1'b1),
         .a_address(line_xd_a_address),
-        .a_write_data(line_xd_a_write_data),
+        .a_write_data({8'd0, line_xd_a_write_data}),
         .a_read_data(line_xd_a_read_data),
         .b_enable(line_xd_b_enable),
-        .b_write(line_xd_b_write),
+        .b_write(1'b0),
         .b_address(line_xd_b_address),
-        .b_write_data(line_xd_b_write_data),
+        .b_write_data(32'd0),
         .b_read_data(line_xd_b_read_data)
     );
 
     wire        line_u_a_enable;
-    wire        line_u_a_write;
     wire [7:0]  line_u_a_address;
-    wire [31:0] line_u_a_write_data;
+    wire [29:0] line_u_a_write_data;
     // verilator lint_off UNUSEDSIGNAL
     wire [31:0] line_u_a_read_data;           // port A only writes
     // verilator lint_on UNUSEDSIGNAL
     wire        line_u_b_enable;
-    wire        line_u_b_write;
     wire [7:0]  line_u_b_address;
-    wire [31:0] line_u_b_write_data;
     wire [31:0] line_u_b_read_data;
 
 `ifdef COMPACT
@@ -351,28 +344,25 @@ module echo_canceller #(
 `endif
         .clk(clk),
         .a_enable(line_u_a_enable),
-        .a_write(line_u_a_write),
+        .a_write(1'b1),
         .a_address(line_u_a_address),
-        .a_write_data(line_u_a_write_data),
+        .a_write_data({2'd0, line_u_a_write_data}),
         .a_read_data(line_u_a_read_data),
         .b_enable(line_u_b_enable),
-        .b_write(line_u_b_write),
+        .b_write(1'b0),
         .b_address(line_u_b_address),
-        .b_write_data(line_u_b_write_data),
+        .b_write_data(32'd0),
         .b_read_data(line_u_b_read_data)
     );
 
     wire        line_magnitude_a_enable;
-    wire        line_magnitude_a_write;
     wire [7:0]  line_magnitude_a_address;
-    wire [31:0] line_magnitude_a_write_data;
+    wire [13:0] line_magnitude_a_write_data;
     // verilator lint_off UNUSEDSIGNAL
     wire [31:0] line_magnitude_a_read_data;           // port A only writes
     // verilator lint_on UNUSEDSIGNAL
     wire        line_magnitude_b_enable;
-    wire        line_magnitude_b_write;
     wire [7:0]  line_magnitude_b_address;
-    wire [31:0] line_magnitude_b_write_data;
     wire [31:0] line_magnitude_b_read_data;
 
 `ifdef COMPACT
@@ -382,28 +372,25 @@ module echo_canceller #(
 `endif
         .clk(clk),
         .a_enable(line_magnitude_a_enable),
-        .a_write(line_magnitude_a_write),
+        .a_write(1'b1),
         .a_address(line_magnitude_a_address),
-        .a_write_data(line_magnitude_a_write_data),
+        .a_write_data({18'd0, line_magnitude_a_write_data}),
         .a_read_data(line_magnitude_a_read_data),
         .b_enable(line_magnitude_b_enable),
-        .b_write(line_magnitude_b_write),
+        .b_write(1'b0),
         .b_address(line_magnitude_b_address),
-        .b_write_data(line_magnitude_b_write_data),
+        .b_write_data(32'd0),
         .b_read_data(line_magnitude_b_read_data)
     );
 
     wire        line_v_a_enable;
-    wire        line_v_a_write;
     wire [7:0]  line_v_a_address;
     wire [31:0] line_v_a_write_data;
     // verilator lint_off UNUSEDSIGNAL
     wire [31:0] line_v_a_read_data;           // port A only writes
     // verilator lint_on UNUSEDSIGNAL
     wire        line_v_b_enable;
-    wire        line_v_b_write;
     wire [7:0]  line_v_b_address;
-    wire [31:0] line_v_b_write_data;
     wire [31:0] line_v_b_read_data;
 
 `ifdef COMPACT
@@ -413,14 +400,14 @@ module echo_canceller #(
 `endif
         .clk(clk),
         .a_enable(line_v_a_enable),
-        .a_write(line_v_a_write),
+        .a_write(1'b1),
         .a_address(line_v_a_address),
         .a_write_data(line_v_a_write_data),
         .a_read_data(line_v_a_read_data),
         .b_enable(line_v_b_enable),
-        .b_write(line_v_b_write),
+        .b_write(1'b0),
         .b_address(line_v_b_address),
-        .b_write_data(line_v_b_write_data),
+        .b_write_data(32'd0),
         .b_read_data(line_v_b_read_data)
     );
 
@@ -512,9 +499,7 @@ module echo_canceller #(
         .table_read_data(table_read_data),
         .table_read_done(table_read_done),
         .even_a_enable(even_a_enable),
-        .even_a_write(even_a_write),
         .even_a_address(even_a_address),
-        .even_a_write_data(even_a_write_data),
         .even_a_read_data(even_a_read_data),
         .even_b_enable(even_b_enable),
         .even_b_write(even_b_write),
@@ -522,9 +507,7 @@ module echo_canceller #(
         .even_b_write_data(even_b_write_data),
         .even_b_read_data(even_b_read_data),
         .odd_a_enable(odd_a_enable),
-        .odd_a_write(odd_a_write),
         .odd_a_address(odd_a_address),
-        .odd_a_write_data(odd_a_write_data),
         .odd_a_read_data(odd_a_read_data),
         .odd_b_enable(odd_b_enable),
         .odd_b_write(odd_b_write),
@@ -626,14 +609,11 @@ module echo_canceller #(
         .cycle_address(cycle_address),
         .write_data({xd_line_q, xd_line_i}),
         .read_data(xd_history),
-        .sram_a_enable(line_xd_a_enable),
-        .sram_a_write(line_xd_a_write),
+        .sram_a_enable(),                   // high: tied at u_line_xd
         .sram_a_address(line_xd_a_address),
         .sram_a_write_data(line_xd_a_write_data),
         .sram_b_enable(line_xd_b_enable),
-        .sram_b_write(line_xd_b_write),
         .sram_b_address(line_xd_b_address),
-        .sram_b_write_data(line_xd_b_write_data),
         .sram_b_read_data(line_xd_b_read_data)
     );
 
@@ -651,13 +631,10 @@ module echo_canceller #(
         .write_data({u_q, u_i}),
         .read_data(u_history),
         .sram_a_enable(line_u_a_enable),
-        .sram_a_write(line_u_a_write),
         .sram_a_address(line_u_a_address),
         .sram_a_write_data(line_u_a_write_data),
         .sram_b_enable(line_u_b_enable),
-        .sram_b_write(line_u_b_write),
         .sram_b_address(line_u_b_address),
-        .sram_b_write_data(line_u_b_write_data),
         .sram_b_read_data(line_u_b_read_data)
     );
 
@@ -675,13 +652,10 @@ module echo_canceller #(
         .write_data(magnitude),
         .read_data(magnitude_history),
         .sram_a_enable(line_magnitude_a_enable),
-        .sram_a_write(line_magnitude_a_write),
         .sram_a_address(line_magnitude_a_address),
         .sram_a_write_data(line_magnitude_a_write_data),
         .sram_b_enable(line_magnitude_b_enable),
-        .sram_b_write(line_magnitude_b_write),
         .sram_b_address(line_magnitude_b_address),
-        .sram_b_write_data(line_magnitude_b_write_data),
         .sram_b_read_data(line_magnitude_b_read_data)
     );
 
@@ -699,13 +673,10 @@ module echo_canceller #(
         .write_data({v_q, v_i}),
         .read_data(v_history),
         .sram_a_enable(line_v_a_enable),
-        .sram_a_write(line_v_a_write),
         .sram_a_address(line_v_a_address),
         .sram_a_write_data(line_v_a_write_data),
         .sram_b_enable(line_v_b_enable),
-        .sram_b_write(line_v_b_write),
         .sram_b_address(line_v_b_address),
-        .sram_b_write_data(line_v_b_write_data),
         .sram_b_read_data(line_v_b_read_data)
     );
 

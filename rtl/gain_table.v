@@ -28,9 +28,7 @@ module gain_table (
     output reg         table_read_done,
 
     output wire        even_a_enable,
-    output wire        even_a_write,
     output wire [7:0]  even_a_address,
-    output wire [31:0] even_a_write_data,
     input  wire [31:0] even_a_read_data,
     output wire        even_b_enable,
     output wire        even_b_write,
@@ -38,9 +36,7 @@ module gain_table (
     output wire [31:0] even_b_write_data,
     input  wire [31:0] even_b_read_data,
     output wire        odd_a_enable,
-    output wire        odd_a_write,
     output wire [7:0]  odd_a_address,
-    output wire [31:0] odd_a_write_data,
     input  wire [31:0] odd_a_read_data,
     output wire        odd_b_enable,
     output wire        odd_b_write,
@@ -52,6 +48,7 @@ module gain_table (
     localparam [31:0] UNITY = 32'h0000_4000;
 
     // FORWARD READ ON PORT A
+    // Port A only reads, so its write and data pins are tied at the SRAM.
 
     wire [7:0] forward_address_even = magnitude[13:6] + {7'd0, magnitude[5]};
     wire [7:0] forward_address_odd = magnitude[13:6];
@@ -60,14 +57,10 @@ module gain_table (
     wire odd_hit = update_write & (update_address_odd == forward_address_odd);
 
     assign even_a_enable = ~init_active & ~even_hit;
-    assign even_a_write = 1'b0;
     assign even_a_address = forward_address_even;
-    assign even_a_write_data = 32'd0;
 
     assign odd_a_enable = ~init_active & ~odd_hit;
-    assign odd_a_write = 1'b0;
     assign odd_a_address = forward_address_odd;
-    assign odd_a_write_data = 32'd0;
 
     // Bypass source
     // The last update write stays in a register until the forward read that
