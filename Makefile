@@ -505,6 +505,16 @@ check-unread: $(FINAL_DB)
 	    --liberty $(SLOW_LIB_FILES) $(MACRO_SLOW_LIB_FILES) --test-ports 'scan_out*' \
 	    2>&1 | tee $(LOG_DIR)/check_unread.log
 
+# No gate with a constant input may drive an SRAM pin, in the synthesis
+# netlist or in the layout's: a pin that never changes is tied at the SRAM.
+.PHONY: check-macro-pins
+check-macro-pins: $(FINAL_DB)
+	@mkdir -p $(LOG_DIR)
+	for netlist in $(SYNTH_NETLIST) $(BUILD_DIR)/final/final.v; do \
+	    python3 scripts/check_macro_pins.py $$netlist --liberty $(SLOW_LIB_FILES) --macro-liberty $(MACRO_SLOW_LIB_FILES) \
+	        --macros 7 --report $$netlist.macro_pins.rpt || exit 1; \
+	done 2>&1 | tee $(LOG_DIR)/check_macro_pins.log
+
 scan-shift: $(if $(ECO_CHANGE)$(METAL_CHANGE),$(FINAL_DB),$(CLONE_DB))
 	SCAN_DEF=$(FINAL_DEF) SCAN_LOG=$(BUILD_DIR)/clone/scan_chains.rpt SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift tools/scan_shift.sh
 
@@ -658,14 +668,14 @@ bench:
 	    2>&1 | tee build/signoff/$(DESIGN).bench.log
 	@grep -q '^SIGNOFF PARTIAL' build/signoff/$(DESIGN).bench.log
 
-CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread eco-test scan-shift equivalence gds fill check-fill fill-case topmetal2 antenna-case views check-views stages sram-clocks survivors $(if $(METAL_CHANGE),mask-list)
+CI_STEPS = bench model-check cases-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread check-macro-pins eco-test scan-shift equivalence gds fill check-fill fill-case topmetal2 antenna-case views check-views stages sram-clocks survivors $(if $(METAL_CHANGE),mask-list)
 # The derivative runs in a make of its own, from a clean environment, since
 # every setting of this level is exported.
 LEVEL_ENV = env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
 LONG_DESIGN = echo_canceller_long
-CI_LONG_STEPS = bench reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread scan-shift equivalence gds fill check-fill topmetal2
+CI_LONG_STEPS = bench reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread check-macro-pins scan-shift equivalence gds fill check-fill topmetal2
 COMPACT_DESIGN = echo_canceller_compact
-CI_COMPACT_STEPS = bench collision-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread eco-test scan-shift equivalence gds fill check-fill topmetal2 views check-views stages sram-clocks survivors-compact
+CI_COMPACT_STEPS = bench collision-check reset-x access-check early check-floorplan check-slack check-route check-clones check-spares check-unread check-macro-pins eco-test scan-shift equivalence gds fill check-fill topmetal2 views check-views stages sram-clocks survivors-compact
 ci: final
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 	$(LEVEL_ENV) $(MAKE) --no-print-directory DESIGN=$(LONG_DESIGN) final
@@ -751,7 +761,7 @@ endif
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 # The views come first, since faults of the sign-off configuration damage them.
-OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread eco-test scan-shift reset-x access-check equivalence topmetal2 check-fill fill-case fill-timing antenna-case check-views stages sram-clocks model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
+OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread check-macro-pins eco-test scan-shift reset-x access-check equivalence topmetal2 check-fill fill-case fill-timing antenna-case check-views stages sram-clocks model-check cases-check survivors $(if $(METAL_CHANGE),mask-list)
 signoff: $(FILL_GDS) $(if $(ECO_CHANGE)$(METAL_CHANGE),,$(FROZEN_START)) $(if $(METAL_CHANGE),$(SYNTH_NETLIST))
 	@mkdir -p $(LOG_DIR)
 	@passed=""; failed=""; \
