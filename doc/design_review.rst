@@ -1033,3 +1033,19 @@ Each row below is a fault that the reading reported.
      - The table gives the pattern that the flow now draws, 2.42 and 1 um
        squares 0.42 um apart on Metal1 to Metal5.
      - The specification (Tape-out verification, Layers).
+   * - 91
+     - The specification's section on tie cells kept buffers and inverters
+       off constant nets, but the units that drive the SRAMs gave their
+       constant write, enable and data values through ports that synthesis
+       keeps, so a buffer, AND2 or NOR2B with a tied input stood in front
+       of 249 SRAM pin bits on the base block. The layout's repair takes
+       such a net as a constant and leaves it unbuffered, and one of them,
+       the long-span block's ``v`` line read enable, missed the sign-off's
+       slew limit.
+     - medium
+     - Every SRAM pin that never changes is tied where the SRAM is
+       instantiated, and the units have no such ports (specification, Tie
+       cells).
+     - ``make check-macro-pins`` on the synthesis and layout netlists of
+       every level, and the sign-off's ``electrical`` check with no
+       pending row.

@@ -677,10 +677,23 @@ Tie cells
 Every input pin that the netlist holds at a constant is driven by a tie cell
 (``sg13g2_tiehi`` or ``sg13g2_tielo``) near it. This covers the reset pins of
 the flops without a reset, the SRAMs' constant inputs (BIST, delay and
-unused port pins), the spare cells' inputs and the rest. No buffer or
-inverter stands on a constant net. The one exception is a port's own buffer,
-which every port keeps: the two response bits that are always low
-(``s_axi_bresp[0]``, ``s_axi_rresp[0]``) leave through theirs.
+unused port pins, the write pins of a port that only reads or only writes,
+the write data of a port that only reads, the data bits above the word of
+the unit that writes, and the ``xd`` line's write enable), the spare cells' inputs and
+the rest. No buffer or inverter stands on a constant net. The one exception
+is a port's own buffer, which every port keeps: the two response bits that
+are always low (``s_axi_bresp[0]``, ``s_axi_rresp[0]``) leave through
+theirs.
+
+The SRAMs' constants are tied where the SRAMs are instantiated, in the top
+module, and not in the units that drive them: synthesis keeps each unit's
+ports, so a constant that crossed one would reach the macro through a gate
+with a tied input, a net that the layout's repair leaves unbuffered. ``make
+check-macro-pins`` reads the synthesis netlist and the layout's for any
+gate with a constant input in front of an SRAM pin. The synthesis netlist
+holds one buffer on a constant behind the ``xd`` history unit's
+unused write enable port, which drives nothing and which the layout
+removes.
 
 * A tie cell holds at most 8 pins, the kit's fanout limit in Liberty. The
   flow fills a tie with 7 at most, so that each keeps a slot for a later
