@@ -27,7 +27,7 @@ export ROUTE_DESIGN_REPAIR ?= misses
 # SIGN-OFF
 # The block has no earlier release, so the sign-off has no frozen table.
 export FROZEN_RELEASE ?=
-export OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread eco-test scan-shift reset-x access-check collision-check equivalence topmetal2 check-fill fill-case fill-timing check-views stages sram-clocks cases-check survivors-compact
+export OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread check-macro-pins eco-test scan-shift reset-x access-check collision-check equivalence topmetal2 check-fill fill-case fill-timing check-views stages sram-clocks cases-check survivors-compact
 
 # Power must stay below echo_canceller's 149.2 mW at release 3.1.
 export FILL_POWER_LIMIT ?= 149.1

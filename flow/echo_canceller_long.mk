@@ -29,7 +29,7 @@ export SLACK_STAGE ?= cts
 # model, the strict antenna case and the surviving mutants' lockstep runs do
 # not depend on the level and run with the base block.
 export FROZEN_RELEASE ?= 3.0
-export OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread eco-test scan-shift reset-x access-check equivalence topmetal2 check-fill fill-case fill-timing check-views stages sram-clocks cases-check
+export OWN_CHECKS ?= check-floorplan check-route check-clones check-spares check-unread check-macro-pins eco-test scan-shift reset-x access-check equivalence topmetal2 check-fill fill-case fill-timing check-views stages sram-clocks cases-check
 
 # The specification's power limit of the derivative.
 export FILL_POWER_LIMIT ?= 230
