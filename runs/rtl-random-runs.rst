@@ -111,6 +111,12 @@ row    layout                                                       seed     ran
        (final DEF ``7332253f...``), as built
 56     long-span block with the registered bulk delay address       default  46 differences: ``gain_i`` first, cycle 0
        (final DEF ``71cb8edc...``), as built
+57     base block with the SRAMs' constants tied at the top (final  default  28 differences: ``gain_i`` first, cycle 0
+       DEF ``74df76c3...``), as built
+58     compact block with the SRAMs' constants tied at the top      default  24 differences: ``gain_i`` first, cycle 0
+       (final DEF ``c616f95e...``), as built
+59     long-span block with the SRAMs' constants tied at the top    default  44 differences: ``gain_q`` first, cycle 0
+       (final DEF ``3030aa73...``), as built
 =====  ===========================================================  =======  ================================================
 
 Rows 51 to 53 are the clean sign-offs of the new layouts that the bus
@@ -119,7 +125,11 @@ released layouts did, every list beginning with ``gain_i`` of the input FIR
 update in cycle 0. The loads of the copies were not moved on them, and
 ``--seed 2`` was not run. Rows 54 to 56 are the clean sign-offs of the
 layouts with the registered bulk delay address (run record: bulk delay read
-address), with the same first difference and the same omissions.
+address), with the same first difference and the same omissions. Rows 57 to
+59 are the clean sign-offs of the layouts with the SRAMs' constants tied at
+the top (run record: constant SRAM pins), with the same omissions; on the
+long-span block the list begins with ``gain_q`` of the input FIR update in
+cycle 0, and the sign-off's note gives only the first five of its 44.
 
 Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
 marked do-not-touch; ``UNLOCK=1`` clears that on the scratch copy before the

@@ -32,7 +32,9 @@ are the clean builds of the base, compact and long-span blocks on the mended
 RTL, with the same DRC column. The bulk-delay-address rows are the base
 block's first layout with the registered address (the router's own
 reading, stopped at its per-stage report) and the clean builds of the base,
-compact and long-span blocks, with the same DRC column.
+compact and long-span blocks, with the same DRC column. The constant-sram-pins
+rows are the clean builds of the base, compact and long-span blocks with
+the SRAMs' constants tied at the top, with the same DRC column.
 
 ==================  ================  =========  =========  =========  ==========  =======  ==========
 run                 stage reached     WNS (ns)   TNS (ns)   hold (ns)  overflow    DRC      area (mm2)
@@ -79,4 +81,7 @@ bulk-delay-address  per-stage (FAIL)  +0.167     0          +0.039     0        
 bulk-delay-address  sign-off (OPEN)   +0.190     0          +0.044     0           0        1.29
 bulk-delay-address  sign-off (OPEN)   +0.182     0          +0.075     0           0        1.29
 bulk-delay-address  sign-off (FAIL)   +0.107     0          +0.082     0           0        2.00
+constant-sram-pins  sign-off (OPEN)   +0.150     0          +0.080     0           0        1.29
+constant-sram-pins  sign-off (OPEN)   +0.227     0          +0.054     0           0        1.29
+constant-sram-pins  sign-off (OPEN)   +0.164     0          +0.081     0           0        2.01
 ==================  ================  =========  =========  =========  ==========  =======  ==========
