@@ -666,10 +666,10 @@ chip's supply bumps, so the drops of the chip's grid and of the block add.
 The block takes 1% of it and leaves 2% to the chip, and the sign-off holds
 the block to its 1% on each rail. The analysis feeds the grid where the
 chip's TopMetal2 straps cross the block's TopMetal1 straps, at a pitch of
-100 um in both directions. On the layouts with the registered bulk delay
-address the worse rail reads 0.064% on ``echo_canceller``, 0.089% on
-``echo_canceller_long`` and 0.072% on the compact block (run record: bulk
-delay read address).
+100 um in both directions. On the layouts with the SRAMs' constants tied
+at the top the worse rail reads 0.070% on ``echo_canceller``, 0.079% on
+``echo_canceller_long`` and 0.085% on the compact block (run record:
+constant SRAM pins).
 
 Tie cells
 ~~~~~~~~~

@@ -105,6 +105,13 @@ both directions, and the block's wiring leaves little of that on Metal2 and
 Metal3. The rules that stay missed stand in ``signoff/pending`` with their
 figures (specification, Tape-out verification, Density).
 
+.. image:: ../doc/layout/compact-fill-logic-4.1.png
+   :width: 400
+
+The picture shows the compact block's Metal2, Metal3 and Activ with
+GatPoly in a 40 by 30 um window of its logic, wires dark and fill light:
+1 um fill squares fit only where the wires leave 1.84 um free.
+
 Timing and power with the fill
 ------------------------------
 
