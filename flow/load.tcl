@@ -17,8 +17,11 @@ proc read_libraries {{corners slow}} {
 }
 
 # The router's own settings, which are kept with its database, come from a
-# file that the tool set names.
+# file that the tool set names. It may set some of them for one stage only,
+# which ::layout_stage names: the stage's script without its folder and
+# extension (place, clone, cts, route and so on).
 proc read_stage {database {corners slow}} {
+    set ::layout_stage [file rootname [file tail [info script]]]
     read_libraries $corners
     read_db $database
     if {[info exists ::env(LAYOUT_SETUP)] && $::env(LAYOUT_SETUP) ne ""} { source $::env(LAYOUT_SETUP) }
