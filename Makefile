@@ -98,7 +98,7 @@ ROUTE_SETTINGS = ECO_CHANGE ECO_BUFFER BASE_DIR PLACE_DENSITY ROUTE_SETUP_MARGIN
 endif
 ifeq ($(METAL_CHANGE),)
 ECO_INPUTS = $(ROUTE_DB) flow/eco.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)
-ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN MACRO_HOLD_UNCERTAINTY RCX_RULES TECH_LEF DETAILED_ROUTE_ITERATIONS
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN TEST_MODE_PORT MACRO_HOLD_UNCERTAINTY RCX_RULES TECH_LEF DETAILED_ROUTE_ITERATIONS
 else
 SPARE_PLAN_INPUTS = $(RTL_FILES) $(METAL_CHANGE)/change.patch $(METAL_CHANGE)/base_rtl.sha256 $(BASE_DIR)/final/final.def $(BASE_DIR)/final/final.v $(BASE_DIR)/synth/synth.v $(BASE_DIR)/clone/scan_chains.rpt $(METAL_CHANGE)/logic.txt scripts/spare_change_plan.py scripts/netlist_signals.py scripts/change_netlist.py
 ECO_INPUTS = $(BASE_DIR)/final/final.odb $(SPARE_PLAN_INPUTS) $(METAL_CHANGE)/mapping.txt $(METAL_CHANGE)/spares_used.txt flow/spare_change.tcl flow/load.tcl $(FUNC_SDC) constraints/common.sdc $(LAYOUT_SETUP)

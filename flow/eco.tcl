@@ -62,14 +62,28 @@ proc read_parasitics {} {
     file delete $reports/nominal.spef
 }
 
+# TEST MODE NETS
+# The constraints hold the test mode port at 0, so no slew reaches the nets
+# behind it, while the sign-off judges their slew in every mode. The limits
+# are judged and repaired with that port free.
+proc with_test_mode_free {script} {
+    unset_case_analysis [get_ports $::env(TEST_MODE_PORT)]
+    set result [uplevel 1 $script]
+    set_case_analysis 0 [get_ports $::env(TEST_MODE_PORT)]
+    return $result
+}
+
 proc timing_figures {} {
     foreach corner {slow fast} {
         dict set figures "setup slack $corner (ns)" [format %.3f [worst_slack -max -corner $corner]]
         dict set figures "hold slack $corner (ns)" [format %.3f [worst_slack -min -corner $corner]]
     }
-    dict set figures "slew limit misses" [sta::max_slew_violation_count]
-    dict set figures "capacitance limit misses" [sta::max_capacitance_violation_count]
-    dict set figures "fanout limit misses" [sta::max_fanout_violation_count]
+    with_test_mode_free {
+        dict set figures "slew limit misses" [sta::max_slew_violation_count]
+        dict set figures "least slew room (%)" [format %.1f [expr {100 * [sta::max_slew_check_slack_limit]}]]
+        dict set figures "capacitance limit misses" [sta::max_capacitance_violation_count]
+        dict set figures "fanout limit misses" [sta::max_fanout_violation_count]
+    }
     return $figures
 }
 
@@ -99,7 +113,18 @@ report_checks -path_delay max -group_path_count 20 -format end > $reports/setup_
 
 set setup_miss [expr {min([dict get $before "setup slack slow (ns)"], [dict get $before "setup slack fast (ns)"]) < $setup_margin}]
 set hold_miss [expr {min([dict get $before "hold slack slow (ns)"], [dict get $before "hold slack fast (ns)"]) < $hold_margin}]
-set limit_miss [expr {[dict get $before "slew limit misses"] + [dict get $before "capacitance limit misses"] + [dict get $before "fanout limit misses"] > 0}]
+# SLEW ROOM
+# The sign-off's extraction can read a long net's slew well above this
+# stage's: a test mode net of 1.8 mm into a clock gate on the long-span
+# block read 2.708 ns there against 2.303 ns in the router's extraction,
+# with a limit of 2.507 ns. A pin whose slew comes within ECO_SLEW_MARGIN
+# percent of its limit counts as a miss, and the repair keeps that much
+# room.
+proc limit_miss {figures} {
+    expr {[dict get $figures "slew limit misses"] + [dict get $figures "capacitance limit misses"] + \
+        [dict get $figures "fanout limit misses"] > 0 || [dict get $figures "least slew room (%)"] < $::env(ECO_SLEW_MARGIN)}
+}
+set limit_miss [limit_miss $before]
 puts "Misses: setup $setup_miss, hold $hold_miss, limits $limit_miss"
 
 proc write_table {before after changes result {listed {}}} {
@@ -166,7 +191,7 @@ for {set round 1} {$round <= 2} {incr round} {
 
     # REPAIR
     global_route -start_incremental
-    if {$limit_miss} { repair_design }
+    if {$limit_miss} { with_test_mode_free { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) } }
     if {$setup_miss} { repair_timing -setup -setup_margin $setup_margin }
     # Hold buffers can take back the setup slack of a tight path, so setup is
     # guarded during the hold repair and repaired once more after it.
@@ -215,7 +240,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set after [timing_figures]
     set setup_miss [expr {min([dict get $after "setup slack slow (ns)"], [dict get $after "setup slack fast (ns)"]) < $setup_margin}]
     set hold_miss [expr {min([dict get $after "hold slack slow (ns)"], [dict get $after "hold slack fast (ns)"]) < $hold_margin}]
-    set limit_miss [expr {[dict get $after "slew limit misses"] + [dict get $after "capacitance limit misses"] + [dict get $after "fanout limit misses"] > 0}]
+    set limit_miss [limit_miss $after]
     puts "ECO round $round: setup miss $setup_miss, hold miss $hold_miss, limit miss $limit_miss"
     if {!$setup_miss && !$hold_miss && !$limit_miss} break
 }

@@ -72,6 +72,7 @@ export MAX_ROUTING_LAYER ?= Metal5
 export SCAN_CHAINS ?= 8
 export SCAN_AXI_CHAINS ?= 7
 export SCAN_ENABLE_PORT ?= scan_en
+export TEST_MODE_PORT ?= scan_mode
 export SCAN_SYNCHRONIZER_INPUTS ?= rst_n s_axi_aresetn
 export CORE_CLOCK_PORT ?= clk
 export AXI_CLOCK_PORT ?= s_axi_aclk
@@ -193,6 +194,10 @@ export METAL_CHANGE_RELEASE ?= 1.3
 # passes.
 export ECO_SETUP_MARGIN ?= $(SETUP_MARGIN)
 export ECO_HOLD_MARGIN ?= 0.0
+# The routed layout keeps this share of each slew limit, in percent, where
+# the stage's extraction reads slew within it of the limit: the sign-off's
+# extraction read a long net 18% slower.
+export ECO_SLEW_MARGIN ?= 20
 
 # FINISHING
 # Power with the fill's capacitance must stay within the specification's limit.
