@@ -5,10 +5,12 @@ design = "design.json"
 build = "build/echo_canceller"
 
 # POWER
-# Typical corner, functional mode, the testbench's sustained workload.
+# Typical corner, functional mode, the testbench's sustained workload. The
+# limit is 160 mW, and the goal is release 3.1's recovery target
+# (specification, Recovery: release 3.1, Targets).
 [[goal]]
 figure = "power_mw"
-max = 160
+max = 150.2
 
 # Feed points where the chip's TopMetal2 straps, 100 um apart both ways,
 # cross the block's TopMetal1 straps. Regenerate them from the final DEF with

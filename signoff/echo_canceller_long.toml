@@ -19,11 +19,12 @@ build = "build/echo_canceller_long"
 
 # POWER
 # Typical corner, functional mode, the testbench's sustained workload. The
-# budget scales release 2.0's breakdown by what the 16 taps add
-# (specification, Derivative).
+# budget of 230 mW scales release 2.0's breakdown by what the 16 taps add
+# (specification, Derivative), and the goal is release 3.1's recovery
+# target (specification, Recovery: release 3.1, Targets).
 [[goal]]
 figure = "power_mw"
-max = 230
+max = 223.2
 
 # Feed points where the chip's TopMetal2 straps, 100 um apart both ways,
 # cross the block's TopMetal1 straps, written by scripts/ir_sources.py from
