@@ -18,10 +18,10 @@ export SPARE_ISLANDS ?= 147
 
 # PLACEMENT
 export LANE_BANDS ?= 1
-# The clone stage's repair leaves a few of the lanes' forward products and
-# the input FIR update's scaled error about 0.12 ns short on placement
-# estimates, which the clock tree stage's repair closes, so make check-slack
-# holds the slack after the tree.
+# The clone stage's repair leaves the input FIR update's scaled error and an
+# SRAM read of the xd line 0.06 ns short on placement estimates, which the
+# clock tree stage's repair closes, so make check-slack holds the slack after
+# the tree.
 export SLACK_STAGE ?= cts
 
 # SIGN-OFF
