@@ -193,6 +193,11 @@ for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     if {$limit_miss} { with_test_mode_free { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) } }
     if {$setup_miss} { repair_timing -setup -setup_margin $setup_margin }
+    # Those repairs can cost hold, where an earlier round's hold buffers had
+    # met it, so hold is read again after them.
+    if {!$hold_miss && ($limit_miss || $setup_miss)} {
+        set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $hold_margin}]
+    }
     # Hold buffers can take back the setup slack of a tight path, so setup is
     # guarded during the hold repair and repaired once more after it.
     if {$hold_miss} {
