@@ -1049,3 +1049,26 @@ Each row below is a fault that the reading reported.
      - ``make check-macro-pins`` on the synthesis and layout netlists of
        every level, and the sign-off's ``electrical`` check with no
        pending row.
+   * - 92
+     - The sign-off's goal on power held the base block to its limit of
+       160 mW and the long-span block to its budget of 230 mW, so layouts
+       that missed release 3.1's recovery targets of 150.2 and 223.2 mW
+       (151.0 and 223.4 mW) failed no check.
+     - medium
+     - The goal holds each block to its target (specification,
+       Derivative: the long-span block, Power budget), and the layouts'
+       clock trees were cut to meet it (run record: clock tree power).
+     - The sign-off's ``goals`` check, which fails on the layouts that
+       missed (``fail power_mw: 150.99 (at most 150.2)``) and passes on
+       the new ones.
+   * - 93
+     - The constraints hold ``scan_mode`` at 0 in the functional mode, so
+       no layout stage propagated a slew into the nets behind it, while the
+       sign-off judges their slew in every mode. On the long-span block a
+       1.8 mm test mode net into a clock gate read 2.708 ns against its
+       limit of 2.507 ns.
+     - medium
+     - The ECO stage judges and repairs slew, capacitance and fanout with
+       the test mode port free, and keeps 20% of each slew limit in hand
+       where its extraction reads a pin within that.
+     - The sign-off's ``electrical`` check on every level.

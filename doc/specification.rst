@@ -1076,18 +1076,21 @@ total                                             150.22                        
 ================================================  =========  ========================  =========
 
 We expect the derivative to draw about 214.7 mW, and with 7% margin the budget is
-230 mW, which ``signoff/echo_canceller_long.toml`` holds. Within the output
+230 mW. Within the output
 FIR the two lanes take 14.33 and 14.22 mW by name and the cells named at its
 own level 20.64 mW. Scaling the output FIR by its cells (50,869 to 102,849)
 instead adds 50.27 mW, which the margin covers. The input FIR (11.78 mW), the
 ``xd`` line (9.61 mW), the input FIR update (8.03 mW) and the gain multiply
 (7.91 mW) are the largest of the unchanged units.
 
-The budget is the figure that the sign-off holds and that integration gets
-for each copy of the derivative: 230 mW, or 920 mW for four copies, against
-160 mW (640 mW for four) for the base block. The release 3.0 layout draws
-223.2 mW in the sign-off's power check, 8.5 mW above the estimate (run
-record: release 3.0).
+The budget is the figure that integration gets for each copy of the
+derivative: 230 mW, or 920 mW for four copies, against 160 mW (640 mW for
+four) for the base block. The release 3.0 layout draws 223.2 mW in the
+sign-off's power check, 8.5 mW above the estimate (run record: release
+3.0). The sign-off's goal holds each level to the tighter of its figures:
+the derivative to 223.2 mW and the base block to 150.2 mW, release 3.1's
+recovery targets (section `Recovery: release 3.1`_), in
+``signoff/echo_canceller_long.toml`` and ``signoff/echo_canceller.common.toml``.
 
 Size
 ~~~~
@@ -1186,7 +1189,8 @@ placed slack at the clone stage        at least 0                  at least 0
 every other figure                     as released                 as released
 =====================================  ==========================  ==========================
 
-The measured figures are in the run record (release 3.1).
+The measured figures are in the run record (release 3.1). The sign-off's
+goal on power holds each block to its power target here.
 
 Derivative: the compact block
 -----------------------------
