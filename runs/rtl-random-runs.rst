@@ -117,6 +117,12 @@ row    layout                                                       seed     ran
        (final DEF ``c616f95e...``), as built
 59     long-span block with the SRAMs' constants tied at the top    default  44 differences: ``gain_q`` first, cycle 0
        (final DEF ``3030aa73...``), as built
+60     base block with the registers lined up for their clock       default  37 differences: ``gain_i`` first, cycle 0
+       (final DEF ``0f613eeb...``), as built
+61     compact block with the registers lined up for their clock    default  27 differences: ``gain_i`` first, cycle 0
+       (final DEF ``4795bf54...``), as built
+62     long-span block with the registers lined up for their clock  default  32 differences: ``gain_q`` first, cycle 0
+       (final DEF ``f77293a8...``), as built
 =====  ===========================================================  =======  ================================================
 
 Rows 51 to 53 are the clean sign-offs of the new layouts that the bus
@@ -130,6 +136,9 @@ address), with the same first difference and the same omissions. Rows 57 to
 the top (run record: constant SRAM pins), with the same omissions; on the
 long-span block the list begins with ``gain_q`` of the input FIR update in
 cycle 0, and the sign-off's note gives only the first five of its 44.
+Rows 60 to 62 are the clean sign-offs of the layouts with the registers
+lined up for their clock (run record: clock tree power), with the same
+omissions.
 
 Rows 18 to 20 are of the release 1.2 layout, in which every released cell is
 marked do-not-touch; ``UNLOCK=1`` clears that on the scratch copy before the

@@ -34,7 +34,11 @@ block's first layout with the registered address (the router's own
 reading, stopped at its per-stage report) and the clean builds of the base,
 compact and long-span blocks, with the same DRC column. The constant-sram-pins
 rows are the clean builds of the base, compact and long-span blocks with
-the SRAMs' constants tied at the top, with the same DRC column.
+the SRAMs' constants tied at the top, with the same DRC column. The
+clock-tree-power rows are the clean builds of the base, compact and
+long-span blocks with the registers lined up for their clock, with the same
+DRC column; the attempts before them were judged by the power check alone
+and stand in their run record's own table.
 
 ==================  ================  =========  =========  =========  ==========  =======  ==========
 run                 stage reached     WNS (ns)   TNS (ns)   hold (ns)  overflow    DRC      area (mm2)
@@ -84,4 +88,7 @@ bulk-delay-address  sign-off (FAIL)   +0.107     0          +0.082     0        
 constant-sram-pins  sign-off (OPEN)   +0.150     0          +0.080     0           0        1.29
 constant-sram-pins  sign-off (OPEN)   +0.227     0          +0.054     0           0        1.29
 constant-sram-pins  sign-off (OPEN)   +0.164     0          +0.081     0           0        2.01
+clock-tree-power    sign-off (OPEN)   +0.108     0          +0.063     0           0        1.29
+clock-tree-power    sign-off (OPEN)   +0.164     0          +0.043     0           0        1.29
+clock-tree-power    sign-off (OPEN)   +0.121     0          +0.043     0           0        1.99
 ==================  ================  =========  =========  =========  ==========  =======  ==========
